@@ -1,0 +1,120 @@
+// ============================================================================
+// ras_copy_window.v    Copy lines in flight, compare and merge marks
+// ============================================================================
+
+module ras_copy_window #(
+  parameter DEPTH = 32
+) (
+  input         clk,
+  input         rst_n,
+
+  input         insert_valid,
+  input  [28:0] insert_line,
+  output [5:0]  insert_index,
+  output        full,
+
+  output        head_valid,
+  output [28:0] head_line,
+  output        head_landed,
+  input         remove,
+
+  input         compare_valid,
+  input  [28:0] compare_line,
+  output        hit,
+  input         merge_start,
+
+  input  [5:0]  land_a_index,
+  output        land_a_merged,
+  input         land_a_done,
+  input  [5:0]  land_b_index,
+  output        land_b_merged,
+  input         land_b_done
+);
+
+  reg  [DEPTH-1:0] valid_q;
+  reg  [DEPTH-1:0] landed_q;
+  reg  [DEPTH-1:0] merged_q;
+  reg  [28:0]      line_q [0:DEPTH-1];
+  reg  [5:0]       head_q;
+  reg  [5:0]       tail_q;
+  reg  [6:0]       count_q;
+
+  // --------------------------------------------------------------------------
+  // Compare against every entry
+  // --------------------------------------------------------------------------
+
+  wire [DEPTH-1:0] match;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_match
+      assign match[entry] = valid_q[entry] & (line_q[entry] == compare_line);
+    end
+  endgenerate
+
+  assign hit = compare_valid & (|match);
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+
+  wire [5:0] head_next = (head_q == DEPTH - 1) ? 6'd0 : head_q + 6'd1;
+  wire [5:0] tail_next = (tail_q == DEPTH - 1) ? 6'd0 : tail_q + 6'd1;
+
+  assign insert_index = tail_q;
+  assign full         = (count_q == DEPTH);
+  assign head_valid   = valid_q[head_q];
+  assign head_line    = line_q[head_q];
+  assign head_landed  = landed_q[head_q];
+
+  assign land_a_merged = merged_q[land_a_index];
+  assign land_b_merged = merged_q[land_b_index];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_q  <= 6'd0;
+      tail_q  <= 6'd0;
+      count_q <= 7'd0;
+    end else begin
+      if (insert_valid)
+        tail_q <= tail_next;
+      if (remove)
+        head_q <= head_next;
+      count_q <= count_q + {6'd0, insert_valid} - {6'd0, remove};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
+  integer index;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q  <= {DEPTH{1'b0}};
+      landed_q <= {DEPTH{1'b0}};
+      merged_q <= {DEPTH{1'b0}};
+    end else begin
+      for (index = 0; index < DEPTH; index = index + 1) begin
+        if (merge_start & match[index])
+          merged_q[index] <= 1'b1;
+        if ((land_a_done & (land_a_index == index)) | (land_b_done & (land_b_index == index)))
+          landed_q[index] <= 1'b1;
+      end
+      if (remove)
+        valid_q[head_q] <= 1'b0;
+      if (insert_valid) begin
+        valid_q[tail_q]  <= 1'b1;
+        landed_q[tail_q] <= 1'b0;
+        merged_q[tail_q] <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (insert_valid)
+      line_q[tail_q] <= insert_line;
+  end
+
+endmodule

@@ -1,0 +1,313 @@
+// ============================================================================
+// ras_lane_ctl.v    Lane order entries, decoder sideband, landing
+// ============================================================================
+
+module ras_lane_ctl (
+  input          clk,
+  input          rst_n,
+  input          quiet,
+
+  input          ord_valid,
+  input          ord_write,
+  input  [9:0]   ord_tag,
+
+  output [6:0]   lookup_id,
+  input  [1:0]   lookup_kind,
+  input  [11:0]  lookup_tag,
+  input  [2:0]   lookup_rank,
+  input  [4:0]   lookup_bank,
+
+  input  [7:0]   erase_valid,
+  input  [31:0]  erase_dev,
+
+  input          lane_valid,
+  input          lane_second,
+  output         run,
+
+  output         dec_in_valid,
+  output         dec_in_erase_valid,
+  output [3:0]   dec_in_erase_dev,
+  input          dec_out_valid,
+  input          dec_out_corrected,
+  input          dec_out_uncorrectable,
+
+  output         rsp_valid,
+  output         rsp_second,
+  output         rsp_poison,
+  output [11:0]  rsp_tag,
+
+  output         wbuf_land_valid,
+  input          wbuf_land_stall,
+  output         cbuf_land_valid,
+  input          cbuf_land_stall,
+  output [4:0]   land_slot,
+  output         land_second,
+  output         land_poison,
+
+  output [5:0]   window_index,
+  input          window_merged,
+  output         window_landed,
+
+  output         line_valid,
+  output         line_corrected,
+  output         line_uncorrectable,
+  output [7:0]   line_index,
+  output         line_scrub,
+  input          count_full,
+
+  output         release_valid,
+  output [6:0]   release_id,
+
+  output         wbuf_launch_valid,
+  output         cbuf_launch_valid,
+  output [4:0]   launch_slot,
+  input          wbuf_out_valid,
+  input  [255:0] wbuf_out_data,
+  input          cbuf_out_valid,
+  input  [255:0] cbuf_out_data,
+  input          cbuf_out_poison,
+  output         enc_in_valid,
+  output [255:0] enc_in_data,
+  output         enc_in_poison,
+
+  output         wbuf_free_valid,
+  output         cbuf_free_valid,
+  output [4:0]   free_slot
+);
+
+  localparam KIND_HOST  = 2'd0;
+  localparam KIND_SCRUB = 2'd1;
+  localparam KIND_COPY  = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Order entry input register
+  // --------------------------------------------------------------------------
+
+  reg       ord_valid_q;
+  reg       ord_write_q;
+  reg [9:0] ord_tag_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ord_valid_q <= 1'b0;
+      ord_write_q <= 1'b0;
+      ord_tag_q   <= 10'd0;
+    end else begin
+      ord_valid_q <= ord_valid & ~quiet;
+      ord_write_q <= ord_write;
+      ord_tag_q   <= ord_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write launch
+  // --------------------------------------------------------------------------
+
+  wire launch = ord_valid_q & ord_write_q;
+
+  assign wbuf_launch_valid = launch & ~ord_tag_q[5];
+  assign cbuf_launch_valid = launch & ord_tag_q[5];
+  assign launch_slot       = ord_tag_q[4:0];
+  assign wbuf_free_valid   = wbuf_launch_valid;
+  assign cbuf_free_valid   = cbuf_launch_valid;
+  assign free_slot         = ord_tag_q[4:0];
+
+  assign enc_in_valid  = wbuf_out_valid | cbuf_out_valid;
+  assign enc_in_data   = cbuf_out_valid ? cbuf_out_data : wbuf_out_data;
+  assign enc_in_poison = cbuf_out_valid & cbuf_out_poison;
+
+  // --------------------------------------------------------------------------
+  // Read order queue
+  // --------------------------------------------------------------------------
+
+  assign lookup_id = ord_tag_q[6:0];
+
+  wire push = ord_valid_q & ~ord_write_q;
+
+  reg [6:0]  queue_id_q   [0:31];
+  reg [1:0]  queue_kind_q [0:31];
+  reg [11:0] queue_tag_q  [0:31];
+  reg [2:0]  queue_rank_q [0:31];
+  reg [4:0]  queue_bank_q [0:31];
+  reg [5:0]  queue_head_q;
+  reg [5:0]  queue_tail_q;
+
+  wire queue_empty = (queue_head_q == queue_tail_q);
+  wire queue_full  = (queue_head_q[4:0] == queue_tail_q[4:0]) & (queue_head_q[5] != queue_tail_q[5]);
+
+  always @(posedge clk) begin
+    if (push & ~queue_full) begin
+      queue_id_q[queue_tail_q[4:0]]   <= ord_tag_q[6:0];
+      queue_kind_q[queue_tail_q[4:0]] <= lookup_kind;
+      queue_tag_q[queue_tail_q[4:0]]  <= lookup_tag;
+      queue_rank_q[queue_tail_q[4:0]] <= lookup_rank;
+      queue_bank_q[queue_tail_q[4:0]] <= lookup_bank;
+    end
+  end
+
+  wire [6:0]  head_id   = queue_id_q[queue_head_q[4:0]];
+  wire [1:0]  head_kind = queue_kind_q[queue_head_q[4:0]];
+  wire [11:0] head_tag  = queue_tag_q[queue_head_q[4:0]];
+  wire [2:0]  head_rank = queue_rank_q[queue_head_q[4:0]];
+  wire [4:0]  head_bank = queue_bank_q[queue_head_q[4:0]];
+
+  // --------------------------------------------------------------------------
+  // Pairing halves with order entries
+  // --------------------------------------------------------------------------
+
+  // A first half with no entry waiting (or inside the quiet window) is
+  // dropped together with its second half.
+  reg        keep_q;
+  reg [6:0]  line_id_q;
+  reg [1:0]  line_kind_q;
+  reg [11:0] line_tag_q;
+  reg [2:0]  line_rank_q;
+  reg [4:0]  line_bank_q;
+
+  wire first_half  = lane_valid & ~lane_second;
+  wire first_keep  = ~queue_empty & ~quiet;
+  wire pop         = run & first_half & first_keep;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head_q <= 6'd0;
+      queue_tail_q <= 6'd0;
+      keep_q       <= 1'b0;
+    end else begin
+      if (push & ~queue_full)
+        queue_tail_q <= queue_tail_q + 6'd1;
+      if (pop)
+        queue_head_q <= queue_head_q + 6'd1;
+      if (run & first_half)
+        keep_q <= first_keep;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pop) begin
+      line_id_q   <= head_id;
+      line_kind_q <= head_kind;
+      line_tag_q  <= head_tag;
+      line_rank_q <= head_rank;
+      line_bank_q <= head_bank;
+    end
+  end
+
+  wire        in_keep = lane_second ? keep_q : first_keep;
+  wire [6:0]  in_id   = lane_second ? line_id_q : head_id;
+  wire [1:0]  in_kind = lane_second ? line_kind_q : head_kind;
+  wire [11:0] in_tag  = lane_second ? line_tag_q : head_tag;
+  wire [2:0]  in_rank = lane_second ? line_rank_q : head_rank;
+  wire [4:0]  in_bank = lane_second ? line_bank_q : head_bank;
+
+  assign dec_in_valid       = lane_valid & in_keep;
+  assign dec_in_erase_valid = erase_valid[in_rank];
+  assign dec_in_erase_dev   = erase_dev[4*in_rank +: 4];
+
+  // --------------------------------------------------------------------------
+  // Sideband alongside the decoder
+  // --------------------------------------------------------------------------
+
+  reg        side_valid_q  [0:2];
+  reg        side_second_q [0:2];
+  reg [6:0]  side_id_q     [0:2];
+  reg [1:0]  side_kind_q   [0:2];
+  reg [11:0] side_tag_q    [0:2];
+  reg [2:0]  side_rank_q   [0:2];
+  reg [4:0]  side_bank_q   [0:2];
+
+  integer stage;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (stage = 0; stage < 3; stage = stage + 1)
+        side_valid_q[stage] <= 1'b0;
+    end else if (run) begin
+      side_valid_q[0] <= dec_in_valid;
+      for (stage = 1; stage < 3; stage = stage + 1)
+        side_valid_q[stage] <= side_valid_q[stage-1];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (run) begin
+      side_second_q[0] <= lane_second;
+      side_id_q[0]     <= in_id;
+      side_kind_q[0]   <= in_kind;
+      side_tag_q[0]    <= in_tag;
+      side_rank_q[0]   <= in_rank;
+      side_bank_q[0]   <= in_bank;
+      for (stage = 1; stage < 3; stage = stage + 1) begin
+        side_second_q[stage] <= side_second_q[stage-1];
+        side_id_q[stage]     <= side_id_q[stage-1];
+        side_kind_q[stage]   <= side_kind_q[stage-1];
+        side_tag_q[stage]    <= side_tag_q[stage-1];
+        side_rank_q[stage]   <= side_rank_q[stage-1];
+        side_bank_q[stage]   <= side_bank_q[stage-1];
+      end
+    end
+  end
+
+  wire        out_valid  = dec_out_valid & side_valid_q[2];
+  wire        out_second = side_second_q[2];
+  wire [1:0]  out_kind   = side_kind_q[2];
+  wire [11:0] out_tag    = side_tag_q[2];
+
+  // --------------------------------------------------------------------------
+  // Line status
+  // --------------------------------------------------------------------------
+
+  reg first_corrected_q;
+  reg first_uncorrectable_q;
+
+  always @(posedge clk) begin
+    if (run & out_valid & ~out_second) begin
+      first_corrected_q     <= dec_out_corrected;
+      first_uncorrectable_q <= dec_out_uncorrectable;
+    end
+  end
+
+  wire any_uncorrectable = first_uncorrectable_q | dec_out_uncorrectable;
+  wire any_corrected     = first_corrected_q | dec_out_corrected;
+  wire line_end          = out_valid & out_second;
+
+  assign line_uncorrectable = any_uncorrectable;
+  assign line_corrected     = any_corrected & ~any_uncorrectable;
+  assign line_index         = {side_rank_q[2], side_bank_q[2]};
+
+  // The pending count of this rank and bank is nearly full: hold the lane
+  // for a cycle rather than lose the increment.
+  wire count_hold = line_end & line_corrected & count_full;
+
+  // --------------------------------------------------------------------------
+  // Routing by kind
+  // --------------------------------------------------------------------------
+
+  wire is_host  = (out_kind == KIND_HOST);
+  wire is_scrub = (out_kind == KIND_SCRUB);
+  wire is_copy  = (out_kind == KIND_COPY);
+
+  assign window_index = out_tag[5:0];
+
+  assign wbuf_land_valid = out_valid & is_scrub & ~count_hold;
+  assign cbuf_land_valid = out_valid & is_copy & ~window_merged & ~count_hold;
+  assign land_slot       = is_scrub ? 5'd31 : side_bank_q[2];
+  assign land_second     = out_second;
+  assign land_poison     = out_second ? any_uncorrectable : dec_out_uncorrectable;
+
+  wire land_stall = (wbuf_land_valid & wbuf_land_stall) | (cbuf_land_valid & cbuf_land_stall);
+
+  assign run = ~(land_stall | count_hold);
+
+  assign rsp_valid  = out_valid & is_host & run;
+  assign rsp_second = out_second;
+  assign rsp_poison = dec_out_uncorrectable;
+  assign rsp_tag    = out_tag;
+
+  assign window_landed = line_end & is_copy & run;
+  assign line_valid    = line_end & run;
+  assign line_scrub    = line_end & is_scrub & run;
+  assign release_valid = line_end & run;
+  assign release_id    = side_id_q[2];
+
+endmodule

@@ -1,0 +1,235 @@
+// ============================================================================
+// ras_sched.v    H2 arbiter, read IDs and read context table
+// ============================================================================
+
+module ras_sched (
+  input         clk,
+  input         rst_n,
+  input         rst_gate_n,
+  output        quiet,
+
+  output        sch_cmd_valid,
+  input         sch_cmd_ready,
+  output        sch_cmd_write,
+  output [31:0] sch_cmd_addr,
+  output [9:0]  sch_cmd_tag,
+
+  input         host_valid,
+  input         host_write,
+  input  [31:0] host_addr,
+  input  [11:0] host_tag,
+  input  [4:0]  host_slot,
+  output        host_grant,
+
+  input         copy_read_valid,
+  input  [31:0] copy_read_addr,
+  input  [5:0]  copy_read_entry,
+  output        copy_read_grant,
+
+  input         spare_write_valid,
+  input  [31:0] spare_write_addr,
+  input  [4:0]  spare_write_slot,
+  output        spare_write_grant,
+
+  input         scrub_read_valid,
+  input         scrub_writeback_valid,
+  input  [31:0] scrub_addr,
+  output        scrub_read_grant,
+  output        scrub_writeback_grant,
+
+  output        granted_write_valid,
+  output [31:0] granted_write_addr,
+
+  input  [6:0]  a_lookup_id,
+  output [1:0]  a_lookup_kind,
+  output [11:0] a_lookup_tag,
+  output [2:0]  a_lookup_rank,
+  output [4:0]  a_lookup_bank,
+  input  [6:0]  b_lookup_id,
+  output [1:0]  b_lookup_kind,
+  output [11:0] b_lookup_tag,
+  output [2:0]  b_lookup_rank,
+  output [4:0]  b_lookup_bank,
+
+  input         a_release_valid,
+  input  [6:0]  a_release_id,
+  input         b_release_valid,
+  input  [6:0]  b_release_id
+);
+
+  localparam KIND_HOST  = 2'd0;
+  localparam KIND_SCRUB = 2'd1;
+  localparam KIND_COPY  = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Quiet window after reset
+  // --------------------------------------------------------------------------
+
+  // Commands stay blocked and lane data is dropped for 128 cycles, longer
+  // than the longest read return, so nothing from before the reset survives.
+  reg [7:0] quiet_count_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      quiet_count_q <= 8'd0;
+    else if (~quiet_count_q[7])
+      quiet_count_q <= quiet_count_q + 8'd1;
+  end
+
+  assign quiet = ~quiet_count_q[7];
+
+  // --------------------------------------------------------------------------
+  // Read IDs
+  // --------------------------------------------------------------------------
+
+  wire       id_valid;
+  wire [6:0] id;
+  wire       id_alloc;
+
+  ras_slot_pool #(
+    .SLOTS (128),
+    .WIDTH (7)
+  ) u_ids (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .alloc       (id_alloc),
+    .free0_valid (a_release_valid),
+    .free0_slot  (a_release_id),
+    .free1_valid (b_release_valid),
+    .free1_slot  (b_release_id),
+    .slot_valid  (id_valid),
+    .slot        (id)
+  );
+
+  // --------------------------------------------------------------------------
+  // Arbitration
+  // --------------------------------------------------------------------------
+
+  reg        out_valid_q;
+  reg        out_new_q;
+  reg        out_write_q;
+  reg [31:0] out_addr_q;
+  reg [9:0]  out_tag_q;
+  reg        copy_turn_q;
+
+  wire out_load = ~out_valid_q | sch_cmd_ready;
+
+  wire host_ready  = host_valid & (host_write | id_valid);
+  wire copy_ready  = copy_read_valid & id_valid;
+  wire spare_ready = spare_write_valid;
+  wire copy_side   = copy_ready | spare_ready;
+  wire busy        = host_valid | copy_read_valid | spare_write_valid;
+
+  wire pick_copy      = copy_side & (~host_ready | copy_turn_q);
+  wire pick_spare     = pick_copy & spare_ready;
+  wire pick_copy_read = pick_copy & ~spare_ready;
+  wire pick_host      = host_ready & ~pick_copy;
+  wire pick_writeback = ~busy & scrub_writeback_valid;
+  wire pick_scrub     = ~busy & ~scrub_writeback_valid & scrub_read_valid & id_valid;
+
+  wire grant_enable = out_load & ~quiet;
+
+  assign host_grant            = grant_enable & pick_host;
+  assign copy_read_grant       = grant_enable & pick_copy_read;
+  assign spare_write_grant     = grant_enable & pick_spare;
+  assign scrub_writeback_grant = grant_enable & pick_writeback;
+  assign scrub_read_grant      = grant_enable & pick_scrub;
+
+  wire grant_any = host_grant | copy_read_grant | spare_write_grant | scrub_writeback_grant | scrub_read_grant;
+
+  wire read_grant = (host_grant & ~host_write) | copy_read_grant | scrub_read_grant;
+
+  assign id_alloc = read_grant;
+
+  reg        next_write;
+  reg [31:0] next_addr;
+  reg [9:0]  next_tag;
+  reg [1:0]  next_kind;
+  reg [11:0] next_context;
+
+  always @(*) begin
+    next_write   = 1'b0;
+    next_addr    = scrub_addr;
+    next_tag     = {3'd0, id};
+    next_kind    = KIND_SCRUB;
+    next_context = 12'd0;
+    if (pick_spare) begin
+      next_write = 1'b1;
+      next_addr  = spare_write_addr;
+      next_tag   = {5'd1, spare_write_slot};
+    end else if (pick_copy_read) begin
+      next_addr    = copy_read_addr;
+      next_kind    = KIND_COPY;
+      next_context = {6'd0, copy_read_entry};
+    end else if (pick_host) begin
+      next_write   = host_write;
+      next_addr    = host_addr;
+      next_kind    = KIND_HOST;
+      next_context = host_tag;
+      if (host_write)
+        next_tag = {5'd0, host_slot};
+    end else if (pick_writeback) begin
+      next_write = 1'b1;
+      next_tag   = {5'd0, 5'd31};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_new_q   <= 1'b0;
+      out_write_q <= 1'b0;
+      out_addr_q  <= 32'd0;
+      out_tag_q   <= 10'd0;
+      copy_turn_q <= 1'b0;
+    end else begin
+      out_new_q <= grant_any;
+      if (out_load) begin
+        out_valid_q <= grant_any;
+        out_write_q <= next_write;
+        out_addr_q  <= next_addr;
+        out_tag_q   <= next_tag;
+      end
+      if (copy_read_grant | spare_write_grant)
+        copy_turn_q <= 1'b0;
+      else if (host_grant & copy_side)
+        copy_turn_q <= 1'b1;
+    end
+  end
+
+  assign sch_cmd_valid = out_valid_q & rst_gate_n;
+  assign sch_cmd_write = out_write_q;
+  assign sch_cmd_addr  = out_addr_q;
+  assign sch_cmd_tag   = out_tag_q;
+
+  assign granted_write_valid = out_new_q & out_write_q;
+  assign granted_write_addr  = out_addr_q;
+
+  // --------------------------------------------------------------------------
+  // Read context table
+  // --------------------------------------------------------------------------
+
+  reg [1:0]  context_kind_q [0:127];
+  reg [11:0] context_tag_q  [0:127];
+  reg [2:0]  context_rank_q [0:127];
+  reg [4:0]  context_bank_q [0:127];
+
+  always @(posedge clk) begin
+    if (read_grant) begin
+      context_kind_q[id] <= next_kind;
+      context_tag_q[id]  <= next_context;
+      context_rank_q[id] <= next_addr[31:29];
+      context_bank_q[id] <= next_addr[5:1];
+    end
+  end
+
+  assign a_lookup_kind = context_kind_q[a_lookup_id];
+  assign a_lookup_tag  = context_tag_q[a_lookup_id];
+  assign a_lookup_rank = context_rank_q[a_lookup_id];
+  assign a_lookup_bank = context_bank_q[a_lookup_id];
+  assign b_lookup_kind = context_kind_q[b_lookup_id];
+  assign b_lookup_tag  = context_tag_q[b_lookup_id];
+  assign b_lookup_rank = context_rank_q[b_lookup_id];
+  assign b_lookup_bank = context_bank_q[b_lookup_id];
+
+endmodule

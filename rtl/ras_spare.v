@@ -1,0 +1,540 @@
+// ============================================================================
+// ras_spare.v    Error counts, spare state and copy engine
+// ============================================================================
+
+module ras_spare (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+  input          test_mode,
+
+  input          spare_enable,
+  input  [2:0]   spare_rank,
+  input  [4:0]   rank_lines_log2,
+  input  [127:0] threshold,
+  input          migrate_kick_valid,
+  input  [2:0]   migrate_kick_rank,
+
+  output [1:0]   spare_state,
+  output [2:0]   spare_owner,
+  output [7:0]   spare_pending,
+  output [239:0] boundary,
+  output [31:0]  corrected_count,
+  output [31:0]  uncorrectable_count,
+  output         event_migrate_done,
+  output         event_pending,
+  output         event_uncorrectable,
+
+  input          count_req_valid,
+  input  [7:0]   count_req_index,
+  input  [1:0]   count_req_id,
+  output         count_rsp_valid,
+  output [1:0]   count_rsp_id,
+  output [15:0]  count_rsp_value,
+
+  input          a_line_valid,
+  input          a_line_corrected,
+  input          a_line_uncorrectable,
+  input  [7:0]   a_line_index,
+  output         a_count_full,
+  input          b_line_valid,
+  input          b_line_corrected,
+  input          b_line_uncorrectable,
+  input  [7:0]   b_line_index,
+  output         b_count_full,
+
+  output         remap_active,
+  output [2:0]   remap_rank,
+  output [2:0]   remap_spare,
+  output [29:0]  remap_boundary,
+
+  output         window_insert_valid,
+  output [28:0]  window_insert_line,
+  input  [5:0]   window_insert_index,
+  input          window_full,
+  input          window_head_valid,
+  input  [28:0]  window_head_line,
+  input          window_head_landed,
+  output         window_remove,
+
+  input          cbuf_a_free_valid,
+  input  [4:0]   cbuf_a_free_slot,
+  input          cbuf_b_free_valid,
+  input  [4:0]   cbuf_b_free_slot,
+
+  output [31:0]  copy_read_addr,
+  output [31:0]  copy_write_addr,
+  input          copy_read_conflict,
+  input          copy_write_conflict,
+
+  output         copy_read_valid,
+  output [5:0]   copy_read_entry,
+  input          copy_read_grant,
+  output         spare_write_valid,
+  output [31:0]  spare_write_addr,
+  output [4:0]   spare_write_slot,
+  input          spare_write_grant
+);
+
+  // --------------------------------------------------------------------------
+  // Line results
+  // --------------------------------------------------------------------------
+
+  wire a_increment = a_line_valid & a_line_corrected;
+  wire b_increment = b_line_valid & b_line_corrected;
+  wire a_failure   = a_line_valid & a_line_uncorrectable;
+  wire b_failure   = b_line_valid & b_line_uncorrectable;
+
+  reg [31:0] corrected_total_q;
+  reg [31:0] uncorrectable_total_q;
+
+  wire [32:0] corrected_sum     = {1'b0, corrected_total_q} + {31'd0, a_increment} + {31'd0, b_increment};
+  wire [32:0] uncorrectable_sum = {1'b0, uncorrectable_total_q} + {31'd0, a_failure} + {31'd0, b_failure};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_total_q     <= 32'd0;
+      uncorrectable_total_q <= 32'd0;
+    end else begin
+      corrected_total_q     <= corrected_sum[32] ? 32'hFFFF_FFFF : corrected_sum[31:0];
+      uncorrectable_total_q <= uncorrectable_sum[32] ? 32'hFFFF_FFFF : uncorrectable_sum[31:0];
+    end
+  end
+
+  assign corrected_count     = corrected_total_q;
+  assign uncorrectable_count = uncorrectable_total_q;
+
+  // --------------------------------------------------------------------------
+  // Pending increments
+  // --------------------------------------------------------------------------
+
+  reg  [3:0] pending_q [0:255];
+  wire       drain_take;
+  wire [7:0] drain_index;
+
+  // Full at 14 leaves room for both lanes in one cycle, so a lane only
+  // has to look at its own entry.
+  assign a_count_full = (pending_q[a_line_index] >= 4'd14);
+  assign b_count_full = (pending_q[b_line_index] >= 4'd14);
+
+  integer entry;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (entry = 0; entry < 256; entry = entry + 1)
+        pending_q[entry] <= 4'd0;
+    end else begin
+      for (entry = 0; entry < 256; entry = entry + 1) begin
+        pending_q[entry] <= ((drain_take & (drain_index == entry[7:0])) ? 4'd0 : pending_q[entry])
+                          + {3'd0, a_increment & (a_line_index == entry[7:0])}
+                          + {3'd0, b_increment & (b_line_index == entry[7:0])};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fullest entry search, two stages
+  // --------------------------------------------------------------------------
+
+  reg [3:0] group_value_q [0:15];
+  reg [3:0] group_index_q [0:15];
+  reg [3:0] group_value   [0:15];
+  reg [3:0] group_index   [0:15];
+  reg [3:0] best_value;
+  reg [7:0] best_index;
+  reg [3:0] candidate_value_q;
+  reg [7:0] candidate_index_q;
+  reg [7:0] last_drain_q;
+  reg       last_drain_valid_q;
+
+  integer group;
+  integer member;
+
+  always @(*) begin
+    for (group = 0; group < 16; group = group + 1) begin
+      group_value[group] = pending_q[16*group];
+      group_index[group] = 4'd0;
+      for (member = 1; member < 16; member = member + 1) begin
+        if (pending_q[16*group + member] > group_value[group]) begin
+          group_value[group] = pending_q[16*group + member];
+          group_index[group] = member[3:0];
+        end
+      end
+    end
+  end
+
+  always @(*) begin
+    best_value = 4'd0;
+    best_index = 8'd0;
+    for (group = 0; group < 16; group = group + 1) begin
+      if ((group_value_q[group] > best_value)
+          & ~(last_drain_valid_q & ({group[3:0], group_index_q[group]} == last_drain_q))) begin
+        best_value = group_value_q[group];
+        best_index = {group[3:0], group_index_q[group]};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (group = 0; group < 16; group = group + 1) begin
+        group_value_q[group] <= 4'd0;
+        group_index_q[group] <= 4'd0;
+      end
+      candidate_value_q <= 4'd0;
+      candidate_index_q <= 8'd0;
+    end else begin
+      for (group = 0; group < 16; group = group + 1) begin
+        group_value_q[group] <= group_value[group];
+        group_index_q[group] <= group_index[group];
+      end
+      candidate_value_q <= best_value;
+      candidate_index_q <= best_index;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Count memory: clear, then read-modify-write slots
+  // --------------------------------------------------------------------------
+
+  reg        clearing_q;
+  reg [7:0]  clear_index_q;
+  reg        phase_q;
+  reg [2:0]  slot_q;
+  reg        drain_q;
+  reg        read_q;
+  reg [7:0]  access_index_q;
+  reg [3:0]  drain_value_q;
+
+  reg        request_q;
+  reg [7:0]  request_index_q;
+  reg [1:0]  request_id_q;
+  reg        request_seen_q;
+  reg [1:0]  request_seen_id_q;
+
+  reg        response_q;
+  reg        response_hold_q;
+  reg [1:0]  response_id_q;
+  reg [15:0] response_value_q;
+
+  wire [31:0] ram_rdata;
+
+  wire read_slot  = ~clearing_q & ~phase_q & (slot_q == 3'd7) & request_q;
+  wire drain_slot = ~clearing_q & ~phase_q & ~read_slot & (candidate_value_q != 4'd0);
+
+  assign drain_take  = drain_slot;
+  assign drain_index = candidate_index_q;
+
+  wire [16:0] drain_sum    = {1'b0, ram_rdata[15:0]} + {13'd0, drain_value_q};
+  wire [15:0] drain_result = drain_sum[16] ? 16'hFFFF : drain_sum[15:0];
+  wire [16:0] read_sum     = {1'b0, ram_rdata[15:0]} + {13'd0, pending_q[access_index_q]};
+  wire [15:0] read_result  = read_sum[16] ? 16'hFFFF : read_sum[15:0];
+
+  wire new_request = count_req_valid & (~request_seen_q | (count_req_id != request_seen_id_q));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clearing_q        <= 1'b1;
+      clear_index_q     <= 8'd0;
+      phase_q           <= 1'b0;
+      slot_q            <= 3'd0;
+      drain_q           <= 1'b0;
+      read_q            <= 1'b0;
+      access_index_q    <= 8'd0;
+      drain_value_q     <= 4'd0;
+      last_drain_q      <= 8'd0;
+      last_drain_valid_q <= 1'b0;
+      request_q         <= 1'b0;
+      request_index_q   <= 8'd0;
+      request_id_q      <= 2'd0;
+      request_seen_q    <= 1'b0;
+      request_seen_id_q <= 2'd0;
+      response_q        <= 1'b0;
+      response_hold_q   <= 1'b0;
+      response_id_q     <= 2'd0;
+      response_value_q  <= 16'd0;
+    end else begin
+      if (clearing_q) begin
+        clear_index_q <= clear_index_q + 8'd1;
+        if (clear_index_q == 8'd255)
+          clearing_q <= 1'b0;
+      end else begin
+        phase_q <= ~phase_q;
+        if (phase_q)
+          slot_q <= slot_q + 3'd1;
+      end
+
+      drain_q            <= drain_slot;
+      last_drain_valid_q <= drain_slot;
+      read_q  <= read_slot;
+      if (drain_slot | read_slot)
+        access_index_q <= read_slot ? request_index_q : candidate_index_q;
+      if (drain_slot) begin
+        drain_value_q <= pending_q[candidate_index_q];
+        last_drain_q  <= candidate_index_q;
+      end
+
+      request_seen_q    <= count_req_valid;
+      request_seen_id_q <= count_req_id;
+      if (new_request) begin
+        request_q       <= 1'b1;
+        request_index_q <= count_req_index;
+        request_id_q    <= count_req_id;
+      end else if (read_slot) begin
+        request_q <= 1'b0;
+      end
+
+      // responses stay up for two cycles so that clk_cfg samples them
+      response_hold_q <= response_q & ~response_hold_q;
+      if (read_q) begin
+        response_q       <= 1'b1;
+        response_id_q    <= request_id_q;
+        response_value_q <= read_result;
+      end else if (response_hold_q) begin
+        response_q <= 1'b0;
+      end
+    end
+  end
+
+  assign count_rsp_valid = response_q;
+  assign count_rsp_id    = response_id_q;
+  assign count_rsp_value = response_value_q;
+
+  wire shift_mode = scan_en | test_mode;
+
+  wire       ram_ce    = ~shift_mode & (clearing_q | drain_slot | read_slot | drain_q);
+  wire       ram_we    = ~shift_mode & (clearing_q | drain_q);
+  wire [7:0] ram_addr  = clearing_q ? clear_index_q
+                       : drain_q ? access_index_q
+                       : read_slot ? request_index_q
+                       : candidate_index_q;
+  wire [31:0] ram_wdata = clearing_q ? 32'd0 : {16'd0, drain_result};
+
+  ras_sram_256x32 u_count_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Rank totals and threshold crossings
+  // --------------------------------------------------------------------------
+
+  reg  [15:0] rank_total_q [0:7];
+  reg  [7:0]  crossed;
+  integer     rank;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (rank = 0; rank < 8; rank = rank + 1)
+        rank_total_q[rank] <= 16'd0;
+    end else begin
+      for (rank = 0; rank < 8; rank = rank + 1) begin
+        if ((a_increment & (a_line_index[7:5] == rank[2:0])) & (b_increment & (b_line_index[7:5] == rank[2:0])))
+          rank_total_q[rank] <= (rank_total_q[rank] >= 16'hFFFE) ? 16'hFFFF : rank_total_q[rank] + 16'd2;
+        else if ((a_increment & (a_line_index[7:5] == rank[2:0])) | (b_increment & (b_line_index[7:5] == rank[2:0])))
+          rank_total_q[rank] <= (rank_total_q[rank] == 16'hFFFF) ? 16'hFFFF : rank_total_q[rank] + 16'd1;
+      end
+    end
+  end
+
+  always @(*) begin
+    for (rank = 0; rank < 8; rank = rank + 1)
+      crossed[rank] = (rank_total_q[rank] > threshold[16*rank +: 16]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Spare state
+  // --------------------------------------------------------------------------
+
+  localparam FREE    = 2'd0;
+  localparam COPYING = 2'd1;
+  localparam HOLDING = 2'd2;
+
+  reg [1:0]  state_q;
+  reg [2:0]  owner_q;
+  reg [2:0]  spare_q;
+  reg [29:0] limit_q;
+  reg [29:0] boundary_q;
+  reg [29:0] next_read_q;
+  reg [7:0]  pending_rank_q;
+  reg        kick_seen_q;
+
+  wire       kick = migrate_kick_valid & ~kick_seen_q;
+  reg  [7:0] wanted;
+  reg  [7:0] start_mask;
+  reg        start;
+  reg  [2:0] start_rank;
+
+  always @(*) begin
+    for (rank = 0; rank < 8; rank = rank + 1) begin
+      wanted[rank] = (crossed[rank] | (kick & (migrate_kick_rank == rank[2:0])))
+                   & (spare_rank != rank[2:0])
+                   & ~((state_q != FREE) & (owner_q == rank[2:0]));
+    end
+    start_mask = (wanted | pending_rank_q) & ~(8'd1 << spare_rank);
+    start      = (state_q == FREE) & spare_enable & (|start_mask);
+    start_rank = 3'd0;
+    for (rank = 7; rank >= 0; rank = rank - 1) begin
+      if (start_mask[rank])
+        start_rank = rank[2:0];
+    end
+  end
+
+  wire [7:0] newly_pending = start ? 8'd0 : (wanted & ~pending_rank_q);
+
+  reg pending_event_q;
+  reg pending_event_hold_q;
+  reg done_event_q;
+  reg done_event_hold_q;
+  reg failure_event_q;
+  reg failure_event_hold_q;
+
+  wire finished = (state_q == COPYING) & (boundary_q == limit_q);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state_q        <= FREE;
+      owner_q        <= 3'd0;
+      spare_q        <= 3'd0;
+      limit_q        <= 30'd0;
+      pending_rank_q <= 8'd0;
+      kick_seen_q    <= 1'b0;
+    end else begin
+      kick_seen_q    <= migrate_kick_valid;
+      pending_rank_q <= (pending_rank_q | newly_pending) & ~(start ? (8'd1 << start_rank) : 8'd0);
+      if (start) begin
+        state_q <= COPYING;
+        owner_q <= start_rank;
+        spare_q <= spare_rank;
+        limit_q <= 30'd1 << rank_lines_log2;
+      end else if (finished) begin
+        state_q <= HOLDING;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pending_event_q      <= 1'b0;
+      pending_event_hold_q <= 1'b0;
+      done_event_q         <= 1'b0;
+      done_event_hold_q    <= 1'b0;
+      failure_event_q      <= 1'b0;
+      failure_event_hold_q <= 1'b0;
+    end else begin
+      pending_event_q      <= |newly_pending;
+      pending_event_hold_q <= pending_event_q;
+      done_event_q         <= finished;
+      done_event_hold_q    <= done_event_q;
+      failure_event_q      <= a_failure | b_failure;
+      failure_event_hold_q <= failure_event_q;
+    end
+  end
+
+  assign event_pending       = pending_event_q | pending_event_hold_q;
+  assign event_migrate_done  = done_event_q | done_event_hold_q;
+  assign event_uncorrectable = failure_event_q | failure_event_hold_q;
+
+  assign spare_state   = state_q;
+  assign spare_owner   = owner_q;
+  assign spare_pending = pending_rank_q;
+
+  genvar slice;
+  generate
+    for (slice = 0; slice < 8; slice = slice + 1) begin : g_boundary
+      assign boundary[30*slice +: 30] = ((state_q != FREE) & (owner_q == slice)) ? boundary_q : 30'd0;
+    end
+  endgenerate
+
+  assign remap_active   = (state_q != FREE);
+  assign remap_rank     = owner_q;
+  assign remap_spare    = spare_q;
+  assign remap_boundary = boundary_q;
+
+  // --------------------------------------------------------------------------
+  // Copy reads
+  // --------------------------------------------------------------------------
+
+  localparam READ_IDLE    = 2'd0;
+  localparam READ_ARM     = 2'd1;
+  localparam READ_REQUEST = 2'd2;
+
+  reg [1:0]  read_state_q;
+  reg [28:0] read_line_q;
+  reg [5:0]  read_entry_q;
+  reg [31:0] cbuf_a_busy_q;
+  reg [31:0] cbuf_b_busy_q;
+
+  wire next_lane = next_read_q[0];
+  wire [4:0] next_slot = next_read_q[5:1];
+  wire next_busy = next_lane ? cbuf_b_busy_q[next_slot] : cbuf_a_busy_q[next_slot];
+
+  // A line enters the window one cycle before its copy read can be granted,
+  // so every host command in H1 has compared against it first.
+  assign window_insert_valid = (state_q == COPYING) & (next_read_q != limit_q) & ~window_full & ~next_busy
+                             & ((read_state_q == READ_IDLE) | copy_read_grant);
+  assign window_insert_line  = next_read_q[28:0];
+
+  assign copy_read_addr  = {owner_q, read_line_q};
+  assign copy_read_valid = (read_state_q == READ_REQUEST) & ~copy_read_conflict;
+  assign copy_read_entry = read_entry_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_state_q  <= READ_IDLE;
+      read_line_q   <= 29'd0;
+      read_entry_q  <= 6'd0;
+      next_read_q   <= 30'd0;
+      cbuf_a_busy_q <= 32'd0;
+      cbuf_b_busy_q <= 32'd0;
+    end else begin
+      if (start)
+        next_read_q <= 30'd0;
+      else if (window_insert_valid)
+        next_read_q <= next_read_q + 30'd1;
+
+      if (window_insert_valid) begin
+        read_state_q <= READ_ARM;
+        read_line_q  <= next_read_q[28:0];
+        read_entry_q <= window_insert_index;
+      end else if (read_state_q == READ_ARM) begin
+        read_state_q <= READ_REQUEST;
+      end else if (copy_read_grant) begin
+        read_state_q <= READ_IDLE;
+      end
+
+      if (cbuf_a_free_valid)
+        cbuf_a_busy_q[cbuf_a_free_slot] <= 1'b0;
+      if (cbuf_b_free_valid)
+        cbuf_b_busy_q[cbuf_b_free_slot] <= 1'b0;
+      if (window_insert_valid & ~next_lane)
+        cbuf_a_busy_q[next_slot] <= 1'b1;
+      if (window_insert_valid & next_lane)
+        cbuf_b_busy_q[next_slot] <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Spare writes in address order
+  // --------------------------------------------------------------------------
+
+  assign copy_write_addr   = {owner_q, window_head_line};
+  assign spare_write_valid = (state_q == COPYING) & window_head_valid & window_head_landed & ~copy_write_conflict;
+  assign spare_write_addr  = {spare_q, window_head_line};
+  assign spare_write_slot  = window_head_line[5:1];
+  assign window_remove     = spare_write_grant;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      boundary_q <= 30'd0;
+    else if (start)
+      boundary_q <= 30'd0;
+    else if (spare_write_grant)
+      boundary_q <= boundary_q + 30'd1;
+  end
+
+endmodule
