@@ -67,7 +67,7 @@ sch_cmd_valid      out  1      a command is offered
 sch_cmd_ready      in   1      the scheduler takes the command
 sch_cmd_write      out  1      1 for a write
 sch_cmd_addr       out  32     physical line address, after the remap to the spare rank
-sch_cmd_tag        out  10     read: the read ID (0 to 127); write: {4'b0, buffer, slot[4:0]}
+sch_cmd_tag        out  10     the read ID (0 to 127) of a read, {4'b0, buffer, slot[4:0]} of a write
 sch_ord_a_valid    in   1      an order entry for lane a
 sch_ord_a_write    in   1      1 for a write entry
 sch_ord_a_tag      in   10     the read ID, or the write's tag as sent
