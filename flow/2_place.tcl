@@ -1,0 +1,271 @@
+# ------------------------------------------------------------------------------
+# 2_place.tcl  Placement, scan stitching and placed timing
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/lib/common.tcl
+
+set_thread_count $thread_count
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+read_kit
+read_db $build_dir/1_floorplan.odb
+read_constraints $func_sdc
+source $rc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [current_block]
+set db    [ord::get_db]
+
+# ==============================================================================
+# First global placement
+# ==============================================================================
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+# Flops of each domain are cut into strips across the longer side of their
+# spread, one strip a chain, and chained along each strip. The SDFH cells
+# have only QN, so every chain inverts at each stage.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc spread_axis {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [cell_centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+}
+
+proc sort_by_axis {insts axis} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [cell_centre $inst] $axis] [lindex [cell_centre $inst] [expr {1 - $axis}]] $inst]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [current_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set flops_by_domain {}
+foreach domain [dict keys $scan_domains] {
+  dict set flops_by_domain $domain {}
+}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    dict lappend flops_by_domain [scan_domain $inst] $inst
+  }
+}
+
+set buffer_master [$db findMaster $scan_buffer]
+set chain_report [open $report_dir/2_scan_chains.rpt w]
+foreach {domain range} $scan_domains {
+  lassign $range first last
+  set chains [expr {$last - $first + 1}]
+  set flops  [dict get $flops_by_domain $domain]
+  set count  [llength $flops]
+  if {$count < $chains} {
+    fail "domain $domain has $count scan flops for $chains chains"
+  }
+  set axis   [spread_axis $flops]
+  set flops  [sort_by_axis $flops $axis]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set from  [expr {$chain * $count / $chains}]
+    set to    [expr {($chain + 1) * $count / $chains - 1}]
+    set strip [lrange $flops $from $to]
+    set strip [sort_by_axis $strip [expr {1 - [spread_axis $strip]}]]
+
+    # A synchronizer's first stage must not drive the scan output, so such
+    # a flop at the end changes place with the nearest earlier flop.
+    set end [expr {[llength $strip] - 1}]
+    for {set index $end} {$index >= 0} {incr index -1} {
+      if {![string match *stage1_q* [[lindex $strip $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      fail "chain of $domain holds only synchronizer first stages"
+    }
+    if {$index != $end} {
+      set swap  [lindex $strip $index]
+      set strip [lreplace $strip $index $index [lindex $strip $end]]
+      set strip [lreplace $strip $end $end $swap]
+    }
+
+    set port   [expr {$first + $chain}]
+    set input  [$block findBTerm "scan_in\[$port\]"]
+    set output [$block findBTerm "scan_out\[$port\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      fail "scan port $port is missing"
+    }
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$port"]
+      $input connect $previous
+    }
+    foreach flop $strip {
+      set scan_input [$flop findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+      }
+      $scan_input connect $previous
+      set previous [output_net $flop QN]
+    }
+
+    # The scan output leaves through a buffer of its own; the tie-off of
+    # the netlist stays on the old net.
+    $output disconnect
+    set out_net [odb::dbNet_create $block "scan_out_$port"]
+    $output connect $out_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    lassign [cell_centre [lindex $strip end]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    puts $chain_report [format "chain %2d  %-8s  %5d flops  first %s  last %s" \
+      $port $domain [llength $strip] [[lindex $strip 0] getName] [[lindex $strip end] getName]]
+  }
+}
+close $chain_report
+
+# ==============================================================================
+# Scan enable tree
+# ==============================================================================
+
+# The loads of scan_en are split in halves across their longer spread until
+# each group is small enough for one buffer at its centre; the buffers are
+# then grouped the same way, level by level, up to the port.
+proc split_loads {iterms fanout} {
+  if {[llength $iterms] <= $fanout} {
+    return [list $iterms]
+  }
+  set insts {}
+  foreach iterm $iterms {
+    lappend insts [$iterm getInst]
+  }
+  set axis   [spread_axis $insts]
+  set keyed  {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [cell_centre [$iterm getInst]] $axis] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [split_loads [lrange $sorted $half end] $fanout]]
+}
+
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set level 0
+while {1} {
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $scan_enable_fanout} {
+    break
+  }
+  set group_index 0
+  foreach group [split_loads $loads $scan_enable_fanout] {
+    set name   "scan_en_buffer_${level}_$group_index"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net    [odb::dbNet_create $block "scan_en_${level}_$group_index"]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [cell_centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr group_index
+  }
+  puts "scan enable tree: level $level, $group_index buffers"
+  incr level
+}
+
+global_connect
+
+# ==============================================================================
+# Placement again, electrical repair and legalization
+# ==============================================================================
+
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+
+if {[catch {check_placement -verbose -report_file_name $report_dir/2_check_placement.rpt} message]} {
+  fail "check_placement: $message"
+}
+check_macros $macro_halo
+check_supplies [list $power_net $ground_net]
+check_constraints $report_dir/2_check_setup.rpt
+
+write_stage 2_place
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+with_output_to_variable timing {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+}
+set handle [open $report_dir/2_place_timing.rpt w]
+puts $handle $timing
+close $handle
+with_output_to_variable summary {
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set handle [open $report_dir/2_place_summary.rpt w]
+puts $handle $summary
+close $handle
+puts $summary
