@@ -91,7 +91,7 @@ module ras_rd_lane (
   // FIFO macros
   // ==========================================================================
 
-  wire [6:0] read_binary;
+  reg  [6:0] read_binary_q;
   wire       read_enable;
 
   ras_fifo_ram u_fifo_ram_0 (
@@ -101,7 +101,7 @@ module ras_rd_lane (
     .wdata (capture_data_q[63:0]),
     .rclk  (clk),
     .ren   (read_enable),
-    .raddr (read_binary[5:0]),
+    .raddr (read_binary_q[5:0]),
     .rdata (out_data[63:0])
   );
 
@@ -112,7 +112,7 @@ module ras_rd_lane (
     .wdata (capture_data_q[127:64]),
     .rclk  (clk),
     .ren   (read_enable),
-    .raddr (read_binary[5:0]),
+    .raddr (read_binary_q[5:0]),
     .rdata (out_data[127:64])
   );
 
@@ -123,7 +123,7 @@ module ras_rd_lane (
     .wdata (capture_data_q[191:128]),
     .rclk  (clk),
     .ren   (read_enable),
-    .raddr (read_binary[5:0]),
+    .raddr (read_binary_q[5:0]),
     .rdata (out_data[191:128])
   );
 
@@ -134,7 +134,7 @@ module ras_rd_lane (
     .wdata (capture_data_q[255:192]),
     .rclk  (clk),
     .ren   (read_enable),
-    .raddr (read_binary[5:0]),
+    .raddr (read_binary_q[5:0]),
     .rdata (out_data[255:192])
   );
 
@@ -145,7 +145,7 @@ module ras_rd_lane (
     .wdata (capture_data_q[319:256]),
     .rclk  (clk),
     .ren   (read_enable),
-    .raddr (read_binary[5:0]),
+    .raddr (read_binary_q[5:0]),
     .rdata (out_data[319:256])
   );
 
@@ -187,7 +187,6 @@ module ras_rd_lane (
   end
 
   // Read pointer
-  reg  [6:0] read_binary_q;
   reg  [6:0] read_gray_q;
   wire [6:0] write_sync_binary;
   wire [6:0] follow_binary;
@@ -196,7 +195,6 @@ module ras_rd_lane (
   assign write_sync_binary = gray_to_binary(write_gray_sync);
   assign follow_binary     = {write_sync_binary[6:1], 1'b0};
   assign read_binary_next  = read_binary_q + 7'd1;
-  assign read_binary       = read_binary_q;
   assign read_enable       = run & settled & (write_gray_sync != read_gray_q);
 
   always @(posedge clk) begin
