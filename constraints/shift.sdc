@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------------------
+# shift.sdc  Scan shift mode constraints
+# ------------------------------------------------------------------------------
+
+set sdc_dir [file dirname [info script]]
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+# The clock mux passes clk_core to the clk_cfg flops in this mode, so no
+# divided clock is defined.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name rclk_a   -period 10000 [get_ports rclk_a]
+create_clock -name rclk_b   -period 10000 [get_ports rclk_b]
+
+create_generated_clock -name wclk_a -source [get_ports clk_core] -divide_by 1 -invert [get_ports wclk_a]
+create_generated_clock -name wclk_b -source [get_ports clk_core] -divide_by 1 -invert [get_ports wclk_b]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ==============================================================================
+# Mode
+# ==============================================================================
+
+# Shift holds test_mode and scan_en high. test_mode bypasses the divider and
+# holds every reset inactive, and scan_en selects the scan inputs of the
+# flops and opens the clock gates.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ==============================================================================
+# Derates
+# ==============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have a typical view only, so their delays get 10%.
+foreach macro {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# ==============================================================================
+# Drivers, loads and port groups
+# ==============================================================================
+
+source [file join $sdc_dir ports.tcl]
+source /opt/signoff/sdc.tcl
+
+set core [at_mean_arrival clk_core]
+
+# ==============================================================================
+# Port budgets
+# ==============================================================================
+
+# The tester drives and samples every port within 2 ns of the 10 ns period.
+# The PHY lanes keep their functional windows against rclk and wclk.
+set shift_inputs  [concat $mesh_inputs $sch_inputs $axi_inputs \
+                       [get_ports {phase_sync rst_n}] $scan_core_in]
+set shift_outputs [concat $mesh_outputs $sch_outputs $axi_outputs $scan_core_out]
+
+set_input_delay  {*}$core      -min 0    $shift_inputs
+set_input_delay  {*}$core      -max 2000 $shift_inputs
+set_output_delay {*}$core      -min 0    $shift_outputs
+set_output_delay {*}$core      -max 2000 $shift_outputs
+
+set_input_delay  -clock rclk_a -min 0    $scan_a_in
+set_input_delay  -clock rclk_a -max 2000 $scan_a_in
+set_output_delay -clock rclk_a -min 0    $scan_a_out
+set_output_delay -clock rclk_a -max 2000 $scan_a_out
+set_input_delay  -clock rclk_b -min 0    $scan_b_in
+set_input_delay  -clock rclk_b -max 2000 $scan_b_in
+set_output_delay -clock rclk_b -min 0    $scan_b_out
+set_output_delay -clock rclk_b -max 2000 $scan_b_out
+
+set_input_delay  -clock rclk_a -min 150  $phy_a_read
+set_input_delay  -clock rclk_a -max 450  $phy_a_read
+set_input_delay  -clock rclk_b -min 150  $phy_b_read
+set_input_delay  -clock rclk_b -max 450  $phy_b_read
+
+set_output_delay -clock wclk_a -min -150 $phy_a_write
+set_output_delay -clock wclk_a -max 200  $phy_a_write
+set_output_delay -clock wclk_b -min -150 $phy_b_write
+set_output_delay -clock wclk_b -max 200  $phy_b_write
+
+# The forwarded clock ports carry clk_core itself, bounded within one cycle.
+set_output_delay {*}$core      -min 0    [get_ports {wclk_a wclk_b}]
+set_output_delay {*}$core      -max 0    [get_ports {wclk_a wclk_b}]
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+# Only the Gray write pointers cross from a lane's rclk into clk_core, into
+# the first flops of their synchronizers. The bound keeps every pointer bit
+# within one functional rclk period, as in functional mode.
+set write_ptr_sync_a [get_pins u_rd_lane_a/g_write_ptr_sync*/stage1_q*/D]
+set write_ptr_sync_b [get_pins u_rd_lane_b/g_write_ptr_sync*/stage1_q*/D]
+
+# Gray pointer crossing of lane a: bounded, no hold relation between the clocks
+set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_a] -to $write_ptr_sync_a
+set_false_path -hold                    -from [get_clocks rclk_a] -to $write_ptr_sync_a
+
+# Gray pointer crossing of lane b: bounded, no hold relation between the clocks
+set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_b] -to $write_ptr_sync_b
+set_false_path -hold                    -from [get_clocks rclk_b] -to $write_ptr_sync_b
