@@ -91,8 +91,8 @@ module ras_rd_lane (
   // FIFO macros
   // ==========================================================================
 
-  reg  [6:0] read_binary_q;
-  wire       read_enable;
+  reg  [5:0] request_address_q;
+  wire       macro_read;
 
   ras_fifo_ram u_fifo_ram_0 (
     .wclk  (rclk),
@@ -100,8 +100,8 @@ module ras_rd_lane (
     .waddr (write_binary_q[5:0]),
     .wdata (capture_data_q[63:0]),
     .rclk  (clk),
-    .ren   (read_enable),
-    .raddr (read_binary_q[5:0]),
+    .ren   (macro_read),
+    .raddr (request_address_q),
     .rdata (out_data[63:0])
   );
 
@@ -111,8 +111,8 @@ module ras_rd_lane (
     .waddr (write_binary_q[5:0]),
     .wdata (capture_data_q[127:64]),
     .rclk  (clk),
-    .ren   (read_enable),
-    .raddr (read_binary_q[5:0]),
+    .ren   (macro_read),
+    .raddr (request_address_q),
     .rdata (out_data[127:64])
   );
 
@@ -122,8 +122,8 @@ module ras_rd_lane (
     .waddr (write_binary_q[5:0]),
     .wdata (capture_data_q[191:128]),
     .rclk  (clk),
-    .ren   (read_enable),
-    .raddr (read_binary_q[5:0]),
+    .ren   (macro_read),
+    .raddr (request_address_q),
     .rdata (out_data[191:128])
   );
 
@@ -133,8 +133,8 @@ module ras_rd_lane (
     .waddr (write_binary_q[5:0]),
     .wdata (capture_data_q[255:192]),
     .rclk  (clk),
-    .ren   (read_enable),
-    .raddr (read_binary_q[5:0]),
+    .ren   (macro_read),
+    .raddr (request_address_q),
     .rdata (out_data[255:192])
   );
 
@@ -144,8 +144,8 @@ module ras_rd_lane (
     .waddr (write_binary_q[5:0]),
     .wdata (capture_data_q[319:256]),
     .rclk  (clk),
-    .ren   (read_enable),
-    .raddr (read_binary_q[5:0]),
+    .ren   (macro_read),
+    .raddr (request_address_q),
     .rdata (out_data[319:256])
   );
 
@@ -187,7 +187,9 @@ module ras_rd_lane (
   end
 
   // Read pointer
+  reg  [6:0] read_binary_q;
   reg  [6:0] read_gray_q;
+  wire       read_enable;
   wire [6:0] write_sync_binary;
   wire [6:0] follow_binary;
   wire [6:0] read_binary_next;
@@ -207,6 +209,21 @@ module ras_rd_lane (
     end
   end
 
+  // Read request register, which drives the macro pins
+  reg request_valid_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q   <= 1'b0;
+      request_address_q <= 6'd0;
+    end else if (run) begin
+      request_valid_q   <= read_enable;
+      request_address_q <= read_binary_q[5:0];
+    end
+  end
+
+  assign macro_read = request_valid_q & run;
+
   // Output flags beside the macro read register
   reg out_valid_q;
   reg out_second_q;
@@ -216,8 +233,8 @@ module ras_rd_lane (
       out_valid_q  <= 1'b0;
       out_second_q <= 1'b0;
     end else if (run) begin
-      out_valid_q  <= read_enable;
-      out_second_q <= read_binary_q[0];
+      out_valid_q  <= request_valid_q;
+      out_second_q <= request_address_q[0];
     end
   end
 
