@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------------------
+# tools.mk  Tool commands, libraries and the synthesis and equivalence rules
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Tools
+# ==============================================================================
+
+SYNTH_THREADS   := 4
+PNR_THREADS     := 2
+EQCHECK_THREADS := 2
+
+SYNTH           := gatesyn
+PNR             := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
+SIM             := poppy
+EQCHECK         := eqcheck
+
+# ==============================================================================
+# Kit
+# ==============================================================================
+
+FLOW_HOME       ?= /opt/orfs/flow
+ASAP7_DIR       := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR   := $(ASAP7_DIR)/lib/NLDM
+ASAP7_LEF_DIR   := $(ASAP7_DIR)/lef
+MACROS          := fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64
+
+# Vts by their cell suffix. The first gives every flop.
+SYNTH_VT        := L R
+
+vt_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
+          $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+          $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
+          $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+          $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz
+
+# The first library sets the time unit (ps); the macros' views come last.
+SYNTH_LIBS      := $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt))) \
+                   $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+SYNTH_LEFS      := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(SYNTH_VT),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,$(MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+RTL_FILES       ?= $(sort $(wildcard rtl/*.v))
+SYNTH_DIR       := build/synth
+SYNTH_NETLIST   := $(SYNTH_DIR)/lathe_ras.v
+SYNTH_SDC       := constraints/func.sdc
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) constraints/ports.tcl tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'SDC-00[0-9]|FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/counts.txt
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+# make eqcheck                       the synthesized netlist against the RTL
+# make eqcheck EQCHECK_NETLIST=F EQCHECK_SCAN=1
+#                                    a layout netlist with stitched chains, in
+#                                    functional mode and without scan_out
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_SCAN    ?= 0
+EQCHECK_DIR     := build/eqcheck
+EQCHECK_WALL_S  := 3600
+
+eqcheck_remove   = $(if $(filter 1,$(EQCHECK_SCAN)),scan_out)
+eqcheck_consts   = $(if $(filter 1,$(EQCHECK_SCAN)),{scan_en: 0},{})
+
+.PHONY: eqcheck
+eqcheck: $(EQCHECK_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(SYNTH) ref --top lathe_ras $(addprefix --lib ,$(SYNTH_LIBS)) \
+	    $(addprefix --remove-port ,$(eqcheck_remove)) \
+	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	python3 tools/remove_ports.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v $(eqcheck_remove)
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
+	sed -e 's|@LIBS@|$(foreach lib,$(SYNTH_LIBS),"$(lib)",)|; s|,]|]|' \
+	    -e 's|@CONSTANTS@|$(eqcheck_consts)|' \
+	    -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
+	    -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+	    tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $$(cd $(EQCHECK_DIR) && pwd -P) && $(EQCHECK) --config job.yaml
