@@ -239,11 +239,12 @@ module lathe_ras #(
   wire         cbuf_b_fill_done;
 
   // per lane
-  wire [6:0]   a_lookup_id;
-  wire [1:0]   a_lookup_kind;
-  wire [11:0]  a_lookup_tag;
-  wire [2:0]   a_lookup_rank;
-  wire [4:0]   a_lookup_bank;
+  wire [6:0]   a_push_id;
+  wire [2:0]   a_push_rank;
+  wire [6:0]   a_head_id;
+  wire [1:0]   a_head_kind;
+  wire [11:0]  a_head_tag;
+  wire [4:0]   a_head_bank;
   wire         a_run;
   wire         a_lane_valid;
   wire         a_lane_second;
@@ -297,11 +298,12 @@ module lathe_ras #(
   wire         a_cbuf_free_valid;
   wire [4:0]   a_free_slot;
 
-  wire [6:0]   b_lookup_id;
-  wire [1:0]   b_lookup_kind;
-  wire [11:0]  b_lookup_tag;
-  wire [2:0]   b_lookup_rank;
-  wire [4:0]   b_lookup_bank;
+  wire [6:0]   b_push_id;
+  wire [2:0]   b_push_rank;
+  wire [6:0]   b_head_id;
+  wire [1:0]   b_head_kind;
+  wire [11:0]  b_head_tag;
+  wire [4:0]   b_head_bank;
   wire         b_run;
   wire         b_lane_valid;
   wire         b_lane_second;
@@ -463,16 +465,18 @@ module lathe_ras #(
     .scrub_writeback_grant (scrub_writeback_grant),
     .granted_write_valid   (granted_write_valid),
     .granted_write_addr    (granted_write_addr),
-    .a_lookup_id           (a_lookup_id),
-    .a_lookup_kind         (a_lookup_kind),
-    .a_lookup_tag          (a_lookup_tag),
-    .a_lookup_rank         (a_lookup_rank),
-    .a_lookup_bank         (a_lookup_bank),
-    .b_lookup_id           (b_lookup_id),
-    .b_lookup_kind         (b_lookup_kind),
-    .b_lookup_tag          (b_lookup_tag),
-    .b_lookup_rank         (b_lookup_rank),
-    .b_lookup_bank         (b_lookup_bank),
+    .a_push_id             (a_push_id),
+    .a_push_rank           (a_push_rank),
+    .a_head_id             (a_head_id),
+    .a_head_kind           (a_head_kind),
+    .a_head_tag            (a_head_tag),
+    .a_head_bank           (a_head_bank),
+    .b_push_id             (b_push_id),
+    .b_push_rank           (b_push_rank),
+    .b_head_id             (b_head_id),
+    .b_head_kind           (b_head_kind),
+    .b_head_tag            (b_head_tag),
+    .b_head_bank           (b_head_bank),
     .a_release_valid       (a_release_valid),
     .a_release_id          (a_release_id),
     .b_release_valid       (b_release_valid),
@@ -619,11 +623,12 @@ module lathe_ras #(
     .ord_valid             (sch_ord_a_valid),
     .ord_write             (sch_ord_a_write),
     .ord_tag               (sch_ord_a_tag),
-    .lookup_id             (a_lookup_id),
-    .lookup_kind           (a_lookup_kind),
-    .lookup_tag            (a_lookup_tag),
-    .lookup_rank           (a_lookup_rank),
-    .lookup_bank           (a_lookup_bank),
+    .push_id               (a_push_id),
+    .push_rank             (a_push_rank),
+    .head_id               (a_head_id),
+    .head_kind             (a_head_kind),
+    .head_tag              (a_head_tag),
+    .head_bank             (a_head_bank),
     .erase_valid           (erase_valid),
     .erase_dev             (erase_dev),
     .lane_valid            (a_lane_valid),
@@ -783,11 +788,12 @@ module lathe_ras #(
     .ord_valid             (sch_ord_b_valid),
     .ord_write             (sch_ord_b_write),
     .ord_tag               (sch_ord_b_tag),
-    .lookup_id             (b_lookup_id),
-    .lookup_kind           (b_lookup_kind),
-    .lookup_tag            (b_lookup_tag),
-    .lookup_rank           (b_lookup_rank),
-    .lookup_bank           (b_lookup_bank),
+    .push_id               (b_push_id),
+    .push_rank             (b_push_rank),
+    .head_id               (b_head_id),
+    .head_kind             (b_head_kind),
+    .head_tag              (b_head_tag),
+    .head_bank             (b_head_bank),
     .erase_valid           (erase_valid),
     .erase_dev             (erase_dev),
     .lane_valid            (b_lane_valid),

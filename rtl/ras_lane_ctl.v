@@ -11,11 +11,12 @@ module ras_lane_ctl (
   input          ord_write,
   input  [9:0]   ord_tag,
 
-  output [6:0]   lookup_id,
-  input  [1:0]   lookup_kind,
-  input  [11:0]  lookup_tag,
-  input  [2:0]   lookup_rank,
-  input  [4:0]   lookup_bank,
+  output [6:0]   push_id,
+  input  [2:0]   push_rank,
+  output [6:0]   head_id,
+  input  [1:0]   head_kind,
+  input  [11:0]  head_tag,
+  input  [4:0]   head_bank,
 
   input  [7:0]   erase_valid,
   input  [31:0]  erase_dev,
@@ -120,15 +121,14 @@ module ras_lane_ctl (
   // Read order queue
   // --------------------------------------------------------------------------
 
-  assign lookup_id = ord_tag_q[6:0];
+  // The rank is looked up as the entry is queued, in time for the erase
+  // input. The rest of the context is looked up at the head.
+  assign push_id = ord_tag_q[6:0];
 
   wire push = ord_valid_q & ~ord_write_q;
 
   reg [6:0]  queue_id_q   [0:31];
-  reg [1:0]  queue_kind_q [0:31];
-  reg [11:0] queue_tag_q  [0:31];
   reg [2:0]  queue_rank_q [0:31];
-  reg [4:0]  queue_bank_q [0:31];
   reg [5:0]  queue_head_q;
   reg [5:0]  queue_tail_q;
 
@@ -138,18 +138,13 @@ module ras_lane_ctl (
   always @(posedge clk) begin
     if (push & ~queue_full) begin
       queue_id_q[queue_tail_q[4:0]]   <= ord_tag_q[6:0];
-      queue_kind_q[queue_tail_q[4:0]] <= lookup_kind;
-      queue_tag_q[queue_tail_q[4:0]]  <= lookup_tag;
-      queue_rank_q[queue_tail_q[4:0]] <= lookup_rank;
-      queue_bank_q[queue_tail_q[4:0]] <= lookup_bank;
+      queue_rank_q[queue_tail_q[4:0]] <= push_rank;
     end
   end
 
-  wire [6:0]  head_id   = queue_id_q[queue_head_q[4:0]];
-  wire [1:0]  head_kind = queue_kind_q[queue_head_q[4:0]];
-  wire [11:0] head_tag  = queue_tag_q[queue_head_q[4:0]];
-  wire [2:0]  head_rank = queue_rank_q[queue_head_q[4:0]];
-  wire [4:0]  head_bank = queue_bank_q[queue_head_q[4:0]];
+  assign head_id = queue_id_q[queue_head_q[4:0]];
+
+  wire [2:0] head_rank = queue_rank_q[queue_head_q[4:0]];
 
   // --------------------------------------------------------------------------
   // Pairing halves with order entries

@@ -40,16 +40,18 @@ module ras_sched (
   output        granted_write_valid,
   output [31:0] granted_write_addr,
 
-  input  [6:0]  a_lookup_id,
-  output [1:0]  a_lookup_kind,
-  output [11:0] a_lookup_tag,
-  output [2:0]  a_lookup_rank,
-  output [4:0]  a_lookup_bank,
-  input  [6:0]  b_lookup_id,
-  output [1:0]  b_lookup_kind,
-  output [11:0] b_lookup_tag,
-  output [2:0]  b_lookup_rank,
-  output [4:0]  b_lookup_bank,
+  input  [6:0]  a_push_id,
+  output [2:0]  a_push_rank,
+  input  [6:0]  a_head_id,
+  output [1:0]  a_head_kind,
+  output [11:0] a_head_tag,
+  output [4:0]  a_head_bank,
+  input  [6:0]  b_push_id,
+  output [2:0]  b_push_rank,
+  input  [6:0]  b_head_id,
+  output [1:0]  b_head_kind,
+  output [11:0] b_head_tag,
+  output [4:0]  b_head_bank,
 
   input         a_release_valid,
   input  [6:0]  a_release_id,
@@ -223,13 +225,13 @@ module ras_sched (
     end
   end
 
-  assign a_lookup_kind = context_kind_q[a_lookup_id];
-  assign a_lookup_tag  = context_tag_q[a_lookup_id];
-  assign a_lookup_rank = context_rank_q[a_lookup_id];
-  assign a_lookup_bank = context_bank_q[a_lookup_id];
-  assign b_lookup_kind = context_kind_q[b_lookup_id];
-  assign b_lookup_tag  = context_tag_q[b_lookup_id];
-  assign b_lookup_rank = context_rank_q[b_lookup_id];
-  assign b_lookup_bank = context_bank_q[b_lookup_id];
+  assign a_push_rank = context_rank_q[a_push_id];
+  assign a_head_kind = context_kind_q[a_head_id];
+  assign a_head_tag  = context_tag_q[a_head_id];
+  assign a_head_bank = context_bank_q[a_head_id];
+  assign b_push_rank = context_rank_q[b_push_id];
+  assign b_head_kind = context_kind_q[b_head_id];
+  assign b_head_tag  = context_tag_q[b_head_id];
+  assign b_head_bank = context_bank_q[b_head_id];
 
 endmodule

@@ -29,23 +29,31 @@ module ras_slot_pool #(
 
   // The search leaves out the slot on offer, so its result is still free
   // when that slot is taken in this cycle. The take only picks the result.
-  reg  [SLOTS-1:0] search;
+  // It is a tree of pairs, lowest slot first, to keep it log deep.
+  localparam SIZE = 1 << WIDTH;
+
+  reg  [SIZE-1:0]  node_valid;
+  reg  [WIDTH-1:0] node_slot [0:SIZE-1];
   reg              found;
   reg  [WIDTH-1:0] found_slot;
-  integer          index;
+  integer          node;
+  integer          width;
 
   always @(*) begin
-    search = free_q;
+    node_valid = {SIZE{1'b0}};
+    node_valid[SLOTS-1:0] = free_q;
     if (offer_valid_q)
-      search[offer_q] = 1'b0;
-    found      = 1'b0;
-    found_slot = {WIDTH{1'b0}};
-    for (index = SLOTS - 1; index >= 0; index = index - 1) begin
-      if (search[index]) begin
-        found      = 1'b1;
-        found_slot = index[WIDTH-1:0];
+      node_valid[offer_q] = 1'b0;
+    for (node = 0; node < SIZE; node = node + 1)
+      node_slot[node] = node[WIDTH-1:0];
+    for (width = SIZE / 2; width >= 1; width = width / 2) begin
+      for (node = 0; node < width; node = node + 1) begin
+        node_slot[node]  = node_valid[2*node] ? node_slot[2*node] : node_slot[2*node+1];
+        node_valid[node] = node_valid[2*node] | node_valid[2*node+1];
       end
     end
+    found      = node_valid[0];
+    found_slot = node_slot[0];
   end
 
   // --------------------------------------------------------------------------

@@ -140,6 +140,10 @@ module ras_spare (
   reg [3:0] group_index_q [0:15];
   reg [3:0] group_value   [0:15];
   reg [3:0] group_index   [0:15];
+  reg [3:0] node_value    [0:15];
+  reg [7:0] node_index    [0:15];
+  reg [3:0] pick_value    [0:15];
+  reg [7:0] pick_index    [0:15];
   reg [3:0] best_value;
   reg [7:0] best_index;
   reg [3:0] candidate_value_q;
@@ -148,31 +152,52 @@ module ras_spare (
   reg       last_drain_valid_q;
 
   integer group;
-  integer member;
+  integer node;
+  integer width;
 
+  // both stages are trees of pairs
   always @(*) begin
     for (group = 0; group < 16; group = group + 1) begin
-      group_value[group] = pending_q[16*group];
-      group_index[group] = 4'd0;
-      for (member = 1; member < 16; member = member + 1) begin
-        if (pending_q[16*group + member] > group_value[group]) begin
-          group_value[group] = pending_q[16*group + member];
-          group_index[group] = member[3:0];
+      for (node = 0; node < 16; node = node + 1) begin
+        node_value[node] = pending_q[16*group + node];
+        node_index[node] = node[7:0];
+      end
+      for (width = 8; width >= 1; width = width / 2) begin
+        for (node = 0; node < width; node = node + 1) begin
+          if (node_value[2*node+1] > node_value[2*node]) begin
+            node_value[node] = node_value[2*node+1];
+            node_index[node] = node_index[2*node+1];
+          end else begin
+            node_value[node] = node_value[2*node];
+            node_index[node] = node_index[2*node];
+          end
         end
       end
+      group_value[group] = node_value[0];
+      group_index[group] = node_index[0][3:0];
     end
   end
 
+  // The entry drained two cycles ago is still in the group results, so it
+  // is passed over once.
   always @(*) begin
-    best_value = 4'd0;
-    best_index = 8'd0;
-    for (group = 0; group < 16; group = group + 1) begin
-      if ((group_value_q[group] > best_value)
-          & ~(last_drain_valid_q & ({group[3:0], group_index_q[group]} == last_drain_q))) begin
-        best_value = group_value_q[group];
-        best_index = {group[3:0], group_index_q[group]};
+    for (node = 0; node < 16; node = node + 1) begin
+      pick_index[node] = {node[3:0], group_index_q[node]};
+      pick_value[node] = (last_drain_valid_q & (pick_index[node] == last_drain_q)) ? 4'd0 : group_value_q[node];
+    end
+    for (width = 8; width >= 1; width = width / 2) begin
+      for (node = 0; node < width; node = node + 1) begin
+        if (pick_value[2*node+1] > pick_value[2*node]) begin
+          pick_value[node] = pick_value[2*node+1];
+          pick_index[node] = pick_index[2*node+1];
+        end else begin
+          pick_value[node] = pick_value[2*node];
+          pick_index[node] = pick_index[2*node];
+        end
       end
     end
+    best_value = pick_value[0];
+    best_index = pick_index[0];
   end
 
   always @(posedge clk) begin
