@@ -206,8 +206,14 @@ proc check_supplies {nets} {
 # ==============================================================================
 
 # Clock ports that reach a clock pin, traced back through buffers,
-# inverters, gates, the clock mux and the divider flop
+# inverters, gates, the clock mux and the divider flop; kept per net
+set clock_root_cache {}
 proc clock_roots {iterm} {
+  global clock_root_cache
+  set start [$iterm getNet]
+  if {$start ne "NULL" && [dict exists $clock_root_cache [$start getName]]} {
+    return [dict get $clock_root_cache [$start getName]]
+  }
   set roots {}
   set seen  {}
   set queue [list [$iterm getNet]]
@@ -223,10 +229,8 @@ proc clock_roots {iterm} {
         lappend roots [$bterm getName]
       }
     }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
       set inst [$driver getInst]
       set clock_pin [$inst findITerm CLK]
       if {$clock_pin ne "NULL"} {
@@ -240,7 +244,11 @@ proc clock_roots {iterm} {
       }
     }
   }
-  return [lsort -unique $roots]
+  set roots [lsort -unique $roots]
+  if {$start ne "NULL"} {
+    dict set clock_root_cache [$start getName] $roots
+  }
+  return $roots
 }
 
 # Scan domain of a flop: the clock port named in scan_domains that its
