@@ -12,15 +12,17 @@ read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] {
   read_lef $file
 }
-read_def $def_file
-
-# Cells, macros and pins; the grid above M6 and the rails hide the rest
-foreach layer {M1 M2 M6 M7 M8 M9 V1 V2 V5 V6 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
-}
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+# The batch viewer has no display controls, and the power grid would hide
+# the cells, so the picture is drawn from a copy of the DEF without it.
+set handle [open $def_file]
+set text [read $handle]
+close $handle
+regsub {\nSPECIALNETS .*?\nEND SPECIALNETS} $text "" text
+set bare_def [file rootname $image_file].nogrid.def
+set handle [open $bare_def w]
+puts -nonewline $handle $text
+close $handle
+read_def $bare_def
 
 # The default resolution gives an image too large to write.
 set block [[[ord::get_db] getChip] getBlock]
