@@ -269,3 +269,7 @@ set handle [open $report_dir/2_place_summary.rpt w]
 puts $handle $summary
 close $handle
 puts $summary
+
+# Congestion of a trial global route; the written database keeps no routes.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -congestion_report_file $report_dir/2_place_congestion.rpt

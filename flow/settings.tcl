@@ -121,6 +121,7 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* DFF* SDFL*}
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
+set route_adjustment  0.25
 set place_density     0.66
 set place_seed        1
 
