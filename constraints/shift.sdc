@@ -93,6 +93,16 @@ set_output_delay {*}$core      -min 0    [get_ports {wclk_a wclk_b}]
 set_output_delay {*}$core      -max 0    [get_ports {wclk_a wclk_b}]
 
 # ==============================================================================
+# Resets
+# ==============================================================================
+
+# test_mode does not reach the AXI4-Lite reset synchronizer, so axi_aresetn
+# still clears it in this mode. Its release is bounded to one period and has
+# no hold relation, as an asynchronous input.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports axi_aresetn]
+set_false_path -hold                      -from [get_ports axi_aresetn]
+
+# ==============================================================================
 # Crossings
 # ==============================================================================
 
