@@ -12,10 +12,11 @@ create_clock -name clk_core -period 1000 [get_ports clk_core]
 create_clock -name rclk_a   -period 1000 [get_ports rclk_a]
 create_clock -name rclk_b   -period 1000 [get_ports rclk_b]
 
-# clk_cfg is defined on the clock mux after the divider flop, since a clock
-# on the divider's own output stops the clock tree builder.
 set cfg_mux_out [get_pins -of_objects [get_cells u_clk_rst/u_cfg_mux/u_mux] \
                      -filter "direction == output"]
+
+# clk_cfg is defined on the clock mux after the divider flop, since a clock
+# on the divider's own output stops the clock tree builder.
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 $cfg_mux_out
 
 # wclk_x leaves through the clock inverter on the launch flops' clock, so
@@ -100,11 +101,11 @@ set write_ptr_sync_b [get_pins u_rd_lane_b/g_write_ptr_sync*/stage1_q*/D]
 
 # Gray pointer crossing of lane a: bounded, no hold relation between the clocks
 set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_a] -to $write_ptr_sync_a
-set_false_path -hold                    -from [get_clocks rclk_a] -to $write_ptr_sync_a
+set_false_path -hold                    -from [get_clocks rclk_a] -to $write_ptr_sync_a ;# asynchronous clocks
 
 # Gray pointer crossing of lane b: bounded, no hold relation between the clocks
 set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_b] -to $write_ptr_sync_b
-set_false_path -hold                    -from [get_clocks rclk_b] -to $write_ptr_sync_b
+set_false_path -hold                    -from [get_clocks rclk_b] -to $write_ptr_sync_b ;# asynchronous clocks
 
 # ==============================================================================
 # wclk_a, wclk_b: write lanes
@@ -135,20 +136,20 @@ set_input_delay {*}$core -max 0 [get_ports {rst_n scan_en}]
 # rst_n is asserted asynchronously and only clears the reset synchronizers.
 # Its release is bounded to one clk_core period and has no hold relation.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold                     -from [get_ports rst_n]
+set_false_path -hold                     -from [get_ports rst_n] ;# asynchronous reset
 
 # axi_aresetn only clears the AXI4-Lite reset synchronizer. Its bound is one
 # clk_cfg period, of which the port budget takes half, and it has no hold
 # relation.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_aresetn]
-set_false_path -hold                     -from [get_ports axi_aresetn]
+set_false_path -hold                     -from [get_ports axi_aresetn] ;# asynchronous reset
 
 # scan_en is held low in functional operation and changes only while the
 # clocks are stopped. It is bounded instead of held by case analysis, so the
 # scan paths and the enable's tree are repaired with the functional ones,
 # and it has no hold relation.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold                     -from [get_ports scan_en]
+set_false_path -hold                     -from [get_ports scan_en] ;# static in this mode
 
 set_input_delay  {*}$core           -min 0   $scan_core_in
 set_input_delay  {*}$core           -max 500 $scan_core_in

@@ -27,8 +27,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Shift holds test_mode and scan_en high. test_mode bypasses the divider and
 # holds every reset inactive, and scan_en selects the scan inputs of the
 # flops and opens the clock gates.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode] ;# divider bypass, resets off
+set_case_analysis 1 [get_ports scan_en]   ;# scan inputs, clock gates open
 
 # ==============================================================================
 # Derates
@@ -100,7 +100,7 @@ set_output_delay {*}$core      -max 0    [get_ports {wclk_a wclk_b}]
 # still clears it in this mode. Its release is bounded to one period and has
 # no hold relation, as an asynchronous input.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports axi_aresetn]
-set_false_path -hold                      -from [get_ports axi_aresetn]
+set_false_path -hold                      -from [get_ports axi_aresetn] ;# asynchronous reset
 
 # ==============================================================================
 # Crossings
@@ -114,8 +114,8 @@ set write_ptr_sync_b [get_pins u_rd_lane_b/g_write_ptr_sync*/stage1_q*/D]
 
 # Gray pointer crossing of lane a: bounded, no hold relation between the clocks
 set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_a] -to $write_ptr_sync_a
-set_false_path -hold                    -from [get_clocks rclk_a] -to $write_ptr_sync_a
+set_false_path -hold                    -from [get_clocks rclk_a] -to $write_ptr_sync_a ;# asynchronous clocks
 
 # Gray pointer crossing of lane b: bounded, no hold relation between the clocks
 set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_b] -to $write_ptr_sync_b
-set_false_path -hold                    -from [get_clocks rclk_b] -to $write_ptr_sync_b
+set_false_path -hold                    -from [get_clocks rclk_b] -to $write_ptr_sync_b ;# asynchronous clocks
