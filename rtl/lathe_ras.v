@@ -181,6 +181,7 @@ module lathe_ras #(
   // --------------------------------------------------------------------------
 
   wire         quiet;
+  wire         count_full;
 
   wire         remap_active;
   wire [2:0]   remap_rank;
@@ -196,7 +197,6 @@ module lathe_ras #(
   wire [5:0]   window_insert_index;
   wire         window_full;
   wire         window_head_valid;
-  wire [28:0]  window_head_line;
   wire         window_head_landed;
   wire         window_remove;
 
@@ -275,7 +275,6 @@ module lathe_ras #(
   wire         a_line_uncorrectable;
   wire [7:0]   a_line_index;
   wire         a_line_scrub;
-  wire         a_count_full;
   wire         a_release_valid;
   wire [6:0]   a_release_id;
   wire         a_wbuf_launch_valid;
@@ -334,7 +333,6 @@ module lathe_ras #(
   wire         b_line_uncorrectable;
   wire [7:0]   b_line_index;
   wire         b_line_scrub;
-  wire         b_count_full;
   wire         b_release_valid;
   wire [6:0]   b_release_id;
   wire         b_wbuf_launch_valid;
@@ -415,7 +413,6 @@ module lathe_ras #(
     .insert_index  (window_insert_index),
     .full          (window_full),
     .head_valid    (window_head_valid),
-    .head_line     (window_head_line),
     .head_landed   (window_head_landed),
     .remove        (window_remove),
     .compare_valid (window_check),
@@ -547,12 +544,11 @@ module lathe_ras #(
     .a_line_corrected     (a_line_corrected),
     .a_line_uncorrectable (a_line_uncorrectable),
     .a_line_index         (a_line_index),
-    .a_count_full         (a_count_full),
     .b_line_valid         (b_line_valid),
     .b_line_corrected     (b_line_corrected),
     .b_line_uncorrectable (b_line_uncorrectable),
     .b_line_index         (b_line_index),
-    .b_count_full         (b_count_full),
+    .count_full           (count_full),
     .remap_active         (remap_active),
     .remap_rank           (remap_rank),
     .remap_spare          (remap_spare),
@@ -562,7 +558,6 @@ module lathe_ras #(
     .window_insert_index  (window_insert_index),
     .window_full          (window_full),
     .window_head_valid    (window_head_valid),
-    .window_head_line     (window_head_line),
     .window_head_landed   (window_head_landed),
     .window_remove        (window_remove),
     .cbuf_a_free_valid    (a_cbuf_free_valid),
@@ -659,7 +654,7 @@ module lathe_ras #(
     .line_uncorrectable    (a_line_uncorrectable),
     .line_index            (a_line_index),
     .line_scrub            (a_line_scrub),
-    .count_full            (a_count_full),
+    .count_full            (count_full),
     .release_valid         (a_release_valid),
     .release_id            (a_release_id),
     .wbuf_launch_valid     (a_wbuf_launch_valid),
@@ -824,7 +819,7 @@ module lathe_ras #(
     .line_uncorrectable    (b_line_uncorrectable),
     .line_index            (b_line_index),
     .line_scrub            (b_line_scrub),
-    .count_full            (b_count_full),
+    .count_full            (count_full),
     .release_valid         (b_release_valid),
     .release_id            (b_release_id),
     .wbuf_launch_valid     (b_wbuf_launch_valid),

@@ -14,7 +14,6 @@ module ras_copy_window #(
   output        full,
 
   output        head_valid,
-  output [28:0] head_line,
   output        head_landed,
   input         remove,
 
@@ -63,8 +62,7 @@ module ras_copy_window #(
 
   assign insert_index = tail_q;
   assign full         = (count_q == DEPTH);
-  assign head_valid   = valid_q[head_q];
-  assign head_line    = line_q[head_q];
+  assign head_valid   = (count_q != 7'd0);
   assign head_landed  = landed_q[head_q];
 
   assign land_a_merged = merged_q[land_a_index];

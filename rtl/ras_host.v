@@ -294,57 +294,52 @@ module ras_host (
   // H2 queue, two entries
   // --------------------------------------------------------------------------
 
+  // The free entry takes H1 in every cycle; only the push moves the write
+  // pointer, so the window hit steers no data enables.
   reg        h2_write_q [0:1];
   reg [31:0] h2_addr_q  [0:1];
   reg [11:0] h2_tag_q   [0:1];
   reg [4:0]  h2_slot_q  [0:1];
+  reg        h2_in_q;
+  reg        h2_out_q;
 
   wire h2_pop = h2_grant;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       h2_count_q <= 2'd0;
+      h2_in_q    <= 1'b0;
+      h2_out_q   <= 1'b0;
     end else begin
       h2_count_q <= h2_count_q + {1'b0, h2_push} - {1'b0, h2_pop};
+      if (h2_push)
+        h2_in_q <= ~h2_in_q;
+      if (h2_pop)
+        h2_out_q <= ~h2_out_q;
     end
   end
 
-  wire h2_load0 = (h2_push & ((h2_count_q == 2'd0) | (h2_pop & (h2_count_q == 2'd1))));
-  wire h2_shift = h2_pop & (h2_count_q == 2'd2);
-  wire h2_load1 = h2_push & (((h2_count_q == 2'd1) & ~h2_pop) | (h2_count_q == 2'd2));
-
   always @(posedge clk) begin
-    if (h2_shift) begin
-      h2_write_q[0] <= h2_write_q[1];
-      h2_addr_q[0]  <= h2_addr_q[1];
-      h2_tag_q[0]   <= h2_tag_q[1];
-      h2_slot_q[0]  <= h2_slot_q[1];
-    end else if (h2_load0) begin
-      h2_write_q[0] <= h1_write_q;
-      h2_addr_q[0]  <= h1_phys;
-      h2_tag_q[0]   <= h1_tag_q;
-      h2_slot_q[0]  <= h1_slot_q;
-    end
-    if (h2_load1) begin
-      h2_write_q[1] <= h1_write_q;
-      h2_addr_q[1]  <= h1_phys;
-      h2_tag_q[1]   <= h1_tag_q;
-      h2_slot_q[1]  <= h1_slot_q;
+    if (h2_space) begin
+      h2_write_q[h2_in_q] <= h1_write_q;
+      h2_addr_q[h2_in_q]  <= h1_phys;
+      h2_tag_q[h2_in_q]   <= h1_tag_q;
+      h2_slot_q[h2_in_q]  <= h1_slot_q;
     end
   end
 
   assign h2_valid = (h2_count_q != 2'd0);
-  assign h2_write = h2_write_q[0];
-  assign h2_addr  = h2_addr_q[0];
-  assign h2_tag   = h2_tag_q[0];
-  assign h2_slot  = h2_slot_q[0];
+  assign h2_write = h2_write_q[h2_out_q];
+  assign h2_addr  = h2_addr_q[h2_out_q];
+  assign h2_tag   = h2_tag_q[h2_out_q];
+  assign h2_slot  = h2_slot_q[h2_out_q];
 
   // --------------------------------------------------------------------------
   // Copy engine conflict checks
   // --------------------------------------------------------------------------
 
-  wire h2_used0 = (h2_count_q != 2'd0);
-  wire h2_used1 = (h2_count_q == 2'd2);
+  wire h2_used0 = (h2_count_q == 2'd2) | ((h2_count_q == 2'd1) & ~h2_out_q);
+  wire h2_used1 = (h2_count_q == 2'd2) | ((h2_count_q == 2'd1) & h2_out_q);
 
   assign copy_read_conflict = (h2_used0 & (h2_addr_q[0] == copy_read_addr))
                             | (h2_used1 & (h2_addr_q[1] == copy_read_addr));

@@ -122,29 +122,24 @@ module ras_lane_ctl (
   // --------------------------------------------------------------------------
 
   // The rank is looked up as the entry is queued, in time for the erase
-  // input. The rest of the context is looked up at the head.
+  // input. The rest of the context is looked up from the head register,
+  // which holds the oldest entry ahead of the 32 behind it.
   assign push_id = ord_tag_q[6:0];
 
   wire push = ord_valid_q & ~ord_write_q;
 
   reg [6:0]  queue_id_q   [0:31];
   reg [2:0]  queue_rank_q [0:31];
-  reg [5:0]  queue_head_q;
-  reg [5:0]  queue_tail_q;
+  reg [5:0]  queue_read_q;
+  reg [5:0]  queue_write_q;
+  reg        head_valid_q;
+  reg [6:0]  head_id_q;
+  reg [2:0]  head_rank_q;
 
-  wire queue_empty = (queue_head_q == queue_tail_q);
-  wire queue_full  = (queue_head_q[4:0] == queue_tail_q[4:0]) & (queue_head_q[5] != queue_tail_q[5]);
+  wire queue_empty = (queue_read_q == queue_write_q);
+  wire queue_full  = (queue_read_q[4:0] == queue_write_q[4:0]) & (queue_read_q[5] != queue_write_q[5]);
 
-  always @(posedge clk) begin
-    if (push & ~queue_full) begin
-      queue_id_q[queue_tail_q[4:0]]   <= ord_tag_q[6:0];
-      queue_rank_q[queue_tail_q[4:0]] <= push_rank;
-    end
-  end
-
-  assign head_id = queue_id_q[queue_head_q[4:0]];
-
-  wire [2:0] head_rank = queue_rank_q[queue_head_q[4:0]];
+  assign head_id = head_id_q;
 
   // --------------------------------------------------------------------------
   // Pairing halves with order entries
@@ -159,20 +154,40 @@ module ras_lane_ctl (
   reg [2:0]  line_rank_q;
   reg [4:0]  line_bank_q;
 
-  wire first_half  = lane_valid & ~lane_second;
-  wire first_keep  = ~queue_empty & ~quiet;
-  wire pop         = run & first_half & first_keep;
+  wire first_half = lane_valid & ~lane_second;
+  wire first_keep = head_valid_q & ~quiet;
+  wire pop        = run & first_half & first_keep;
+
+  wire head_load  = pop | ~head_valid_q;
+  wire queue_take = head_load & ~queue_empty;
+  wire push_head  = head_load & queue_empty & push;
+  wire push_queue = push & ~push_head & ~queue_full;
+
+  always @(posedge clk) begin
+    if (push_queue) begin
+      queue_id_q[queue_write_q[4:0]]   <= ord_tag_q[6:0];
+      queue_rank_q[queue_write_q[4:0]] <= push_rank;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      queue_head_q <= 6'd0;
-      queue_tail_q <= 6'd0;
-      keep_q       <= 1'b0;
+      queue_read_q  <= 6'd0;
+      queue_write_q <= 6'd0;
+      head_valid_q  <= 1'b0;
+      head_id_q     <= 7'd0;
+      head_rank_q   <= 3'd0;
+      keep_q        <= 1'b0;
     end else begin
-      if (push & ~queue_full)
-        queue_tail_q <= queue_tail_q + 6'd1;
-      if (pop)
-        queue_head_q <= queue_head_q + 6'd1;
+      if (push_queue)
+        queue_write_q <= queue_write_q + 6'd1;
+      if (queue_take)
+        queue_read_q <= queue_read_q + 6'd1;
+      if (head_load) begin
+        head_valid_q <= queue_take | push_head;
+        head_id_q    <= queue_take ? queue_id_q[queue_read_q[4:0]] : ord_tag_q[6:0];
+        head_rank_q  <= queue_take ? queue_rank_q[queue_read_q[4:0]] : push_rank;
+      end
       if (run & first_half)
         keep_q <= first_keep;
     end
@@ -180,19 +195,19 @@ module ras_lane_ctl (
 
   always @(posedge clk) begin
     if (pop) begin
-      line_id_q   <= head_id;
+      line_id_q   <= head_id_q;
       line_kind_q <= head_kind;
       line_tag_q  <= head_tag;
-      line_rank_q <= head_rank;
+      line_rank_q <= head_rank_q;
       line_bank_q <= head_bank;
     end
   end
 
   wire        in_keep = lane_second ? keep_q : first_keep;
-  wire [6:0]  in_id   = lane_second ? line_id_q : head_id;
+  wire [6:0]  in_id   = lane_second ? line_id_q : head_id_q;
   wire [1:0]  in_kind = lane_second ? line_kind_q : head_kind;
   wire [11:0] in_tag  = lane_second ? line_tag_q : head_tag;
-  wire [2:0]  in_rank = lane_second ? line_rank_q : head_rank;
+  wire [2:0]  in_rank = lane_second ? line_rank_q : head_rank_q;
   wire [4:0]  in_bank = lane_second ? line_bank_q : head_bank;
 
   assign dec_in_valid       = lane_valid & in_keep;
@@ -270,8 +285,9 @@ module ras_lane_ctl (
   assign line_corrected     = any_corrected & ~any_uncorrectable;
   assign line_index         = {side_rank_q[2], side_bank_q[2]};
 
-  // The pending count of this rank and bank is nearly full: hold the lane
-  // for a cycle rather than lose the increment.
+  // A pending count is nearly full: hold a corrected line at the decoder
+  // output rather than lose its increment. Landing it again while held
+  // writes the same half twice, which is harmless.
   wire count_hold = line_end & line_corrected & count_full;
 
   // --------------------------------------------------------------------------
@@ -284,8 +300,8 @@ module ras_lane_ctl (
 
   assign window_index = out_tag[5:0];
 
-  assign wbuf_land_valid = out_valid & is_scrub & ~count_hold;
-  assign cbuf_land_valid = out_valid & is_copy & ~window_merged & ~count_hold;
+  assign wbuf_land_valid = out_valid & is_scrub;
+  assign cbuf_land_valid = out_valid & is_copy & ~window_merged;
   assign land_slot       = is_scrub ? 5'd31 : side_bank_q[2];
   assign land_second     = out_second;
   assign land_poison     = out_second ? any_uncorrectable : dec_out_uncorrectable;

@@ -107,14 +107,20 @@ module ras_sched (
   // Arbitration
   // --------------------------------------------------------------------------
 
+  // Grants depend on registered state alone: a command granted while the
+  // output register is held waits in the skid register, so sch_cmd_ready
+  // only steers data and never reaches the grant fan-out.
   reg        out_valid_q;
-  reg        out_new_q;
   reg        out_write_q;
   reg [31:0] out_addr_q;
   reg [9:0]  out_tag_q;
+  reg        skid_valid_q;
+  reg        skid_write_q;
+  reg [31:0] skid_addr_q;
+  reg [9:0]  skid_tag_q;
   reg        copy_turn_q;
-
-  wire out_load = ~out_valid_q | sch_cmd_ready;
+  reg        granted_write_q;
+  reg [31:0] granted_addr_q;
 
   wire host_ready  = host_valid & (host_write | id_valid);
   wire copy_ready  = copy_read_valid & id_valid;
@@ -129,7 +135,7 @@ module ras_sched (
   wire pick_writeback = ~busy & scrub_writeback_valid;
   wire pick_scrub     = ~busy & ~scrub_writeback_valid & scrub_read_valid & id_valid;
 
-  wire grant_enable = out_load & ~quiet;
+  wire grant_enable = ~skid_valid_q & ~quiet;
 
   assign host_grant            = grant_enable & pick_host;
   assign copy_read_grant       = grant_enable & pick_copy_read;
@@ -176,22 +182,19 @@ module ras_sched (
     end
   end
 
+  wire out_free = ~out_valid_q | sch_cmd_ready;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      out_new_q   <= 1'b0;
-      out_write_q <= 1'b0;
-      out_addr_q  <= 32'd0;
-      out_tag_q   <= 10'd0;
-      copy_turn_q <= 1'b0;
+      out_valid_q     <= 1'b0;
+      skid_valid_q    <= 1'b0;
+      copy_turn_q     <= 1'b0;
+      granted_write_q <= 1'b0;
     end else begin
-      out_new_q <= grant_any;
-      if (out_load) begin
-        out_valid_q <= grant_any;
-        out_write_q <= next_write;
-        out_addr_q  <= next_addr;
-        out_tag_q   <= next_tag;
-      end
+      if (out_free)
+        out_valid_q <= skid_valid_q | grant_any;
+      skid_valid_q    <= ~out_free & (skid_valid_q | grant_any);
+      granted_write_q <= grant_any & next_write;
       if (copy_read_grant | spare_write_grant)
         copy_turn_q <= 1'b0;
       else if (host_grant & copy_side)
@@ -199,13 +202,27 @@ module ras_sched (
     end
   end
 
+  always @(posedge clk) begin
+    if (out_free) begin
+      out_write_q <= skid_valid_q ? skid_write_q : next_write;
+      out_addr_q  <= skid_valid_q ? skid_addr_q : next_addr;
+      out_tag_q   <= skid_valid_q ? skid_tag_q : next_tag;
+    end
+    if (~skid_valid_q) begin
+      skid_write_q <= next_write;
+      skid_addr_q  <= next_addr;
+      skid_tag_q   <= next_tag;
+    end
+    granted_addr_q <= next_addr;
+  end
+
   assign sch_cmd_valid = out_valid_q & rst_gate_n;
   assign sch_cmd_write = out_write_q;
   assign sch_cmd_addr  = out_addr_q;
   assign sch_cmd_tag   = out_tag_q;
 
-  assign granted_write_valid = out_new_q & out_write_q;
-  assign granted_write_addr  = out_addr_q;
+  assign granted_write_valid = granted_write_q;
+  assign granted_write_addr  = granted_addr_q;
 
   // --------------------------------------------------------------------------
   // Read context table
@@ -216,8 +233,10 @@ module ras_sched (
   reg [2:0]  context_rank_q [0:127];
   reg [4:0]  context_bank_q [0:127];
 
+  // The offered ID is free, so its entry is written in every cycle and
+  // holds the granted command's context once the ID is taken.
   always @(posedge clk) begin
-    if (read_grant) begin
+    if (id_valid) begin
       context_kind_q[id] <= next_kind;
       context_tag_q[id]  <= next_context;
       context_rank_q[id] <= next_addr[31:29];

@@ -36,12 +36,11 @@ module ras_spare (
   input          a_line_corrected,
   input          a_line_uncorrectable,
   input  [7:0]   a_line_index,
-  output         a_count_full,
   input          b_line_valid,
   input          b_line_corrected,
   input          b_line_uncorrectable,
   input  [7:0]   b_line_index,
-  output         b_count_full,
+  output         count_full,
 
   output         remap_active,
   output [2:0]   remap_rank,
@@ -53,7 +52,6 @@ module ras_spare (
   input  [5:0]   window_insert_index,
   input          window_full,
   input          window_head_valid,
-  input  [28:0]  window_head_line,
   input          window_head_landed,
   output         window_remove,
 
@@ -85,11 +83,37 @@ module ras_spare (
   wire a_failure   = a_line_valid & a_line_uncorrectable;
   wire b_failure   = b_line_valid & b_line_uncorrectable;
 
+  // Totals take the line results a cycle later, off the lanes' run path.
+  reg        a_increment_q;
+  reg        b_increment_q;
+  reg        a_failure_q;
+  reg        b_failure_q;
+  reg [2:0]  a_rank_q;
+  reg [2:0]  b_rank_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      a_increment_q <= 1'b0;
+      b_increment_q <= 1'b0;
+      a_failure_q   <= 1'b0;
+      b_failure_q   <= 1'b0;
+      a_rank_q      <= 3'd0;
+      b_rank_q      <= 3'd0;
+    end else begin
+      a_increment_q <= a_increment;
+      b_increment_q <= b_increment;
+      a_failure_q   <= a_failure;
+      b_failure_q   <= b_failure;
+      a_rank_q      <= a_line_index[7:5];
+      b_rank_q      <= b_line_index[7:5];
+    end
+  end
+
   reg [31:0] corrected_total_q;
   reg [31:0] uncorrectable_total_q;
 
-  wire [32:0] corrected_sum     = {1'b0, corrected_total_q} + {31'd0, a_increment} + {31'd0, b_increment};
-  wire [32:0] uncorrectable_sum = {1'b0, uncorrectable_total_q} + {31'd0, a_failure} + {31'd0, b_failure};
+  wire [32:0] corrected_sum     = {1'b0, corrected_total_q} + {31'd0, a_increment_q} + {31'd0, b_increment_q};
+  wire [32:0] uncorrectable_sum = {1'b0, uncorrectable_total_q} + {31'd0, a_failure_q} + {31'd0, b_failure_q};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -109,15 +133,30 @@ module ras_spare (
   // --------------------------------------------------------------------------
 
   reg  [3:0] pending_q [0:255];
+  integer    entry;
   wire       drain_take;
   wire [7:0] drain_index;
 
-  // Full at 14 leaves room for both lanes in one cycle, so a lane only
-  // has to look at its own entry.
-  assign a_count_full = (pending_q[a_line_index] >= 4'd14);
-  assign b_count_full = (pending_q[b_line_index] >= 4'd14);
+  // One flag for all entries, a cycle late. An entry below 11 when it is
+  // sampled can take two increments in each of the next two cycles and
+  // still fit in four bits.
+  reg count_full_q;
+  reg any_full;
 
-  integer entry;
+  always @(*) begin
+    any_full = 1'b0;
+    for (entry = 0; entry < 256; entry = entry + 1)
+      any_full = any_full | (pending_q[entry] >= 4'd11);
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      count_full_q <= 1'b0;
+    else
+      count_full_q <= any_full;
+  end
+
+  assign count_full = count_full_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -133,17 +172,24 @@ module ras_spare (
   end
 
   // --------------------------------------------------------------------------
-  // Fullest entry search, two stages
+  // Fullest entry search, three stages
   // --------------------------------------------------------------------------
 
-  reg [3:0] group_value_q [0:15];
-  reg [3:0] group_index_q [0:15];
-  reg [3:0] group_value   [0:15];
-  reg [3:0] group_index   [0:15];
-  reg [3:0] node_value    [0:15];
-  reg [7:0] node_index    [0:15];
-  reg [3:0] pick_value    [0:15];
-  reg [7:0] pick_index    [0:15];
+  // Each stage picks the largest of eight (four in the last) in a tree of
+  // pairs. The entry drained in the cycle before is still in the first two
+  // stages' results, so stages two and three pass over it once.
+  reg [3:0] first_value_q  [0:31];
+  reg [2:0] first_index_q  [0:31];
+  reg [3:0] second_value_q [0:3];
+  reg [7:0] second_index_q [0:3];
+  reg [3:0] first_value    [0:31];
+  reg [2:0] first_index    [0:31];
+  reg [3:0] second_value   [0:3];
+  reg [7:0] second_index   [0:3];
+  reg [3:0] node_value     [0:7];
+  reg [7:0] node_index     [0:7];
+  reg [3:0] last_value     [0:3];
+  reg [7:0] last_index     [0:3];
   reg [3:0] best_value;
   reg [7:0] best_index;
   reg [3:0] candidate_value_q;
@@ -155,14 +201,13 @@ module ras_spare (
   integer node;
   integer width;
 
-  // both stages are trees of pairs
   always @(*) begin
-    for (group = 0; group < 16; group = group + 1) begin
-      for (node = 0; node < 16; node = node + 1) begin
-        node_value[node] = pending_q[16*group + node];
+    for (group = 0; group < 32; group = group + 1) begin
+      for (node = 0; node < 8; node = node + 1) begin
+        node_value[node] = pending_q[8*group + node];
         node_index[node] = node[7:0];
       end
-      for (width = 8; width >= 1; width = width / 2) begin
+      for (width = 4; width >= 1; width = width / 2) begin
         for (node = 0; node < width; node = node + 1) begin
           if (node_value[2*node+1] > node_value[2*node]) begin
             node_value[node] = node_value[2*node+1];
@@ -173,45 +218,77 @@ module ras_spare (
           end
         end
       end
-      group_value[group] = node_value[0];
-      group_index[group] = node_index[0][3:0];
+      first_value[group] = node_value[0];
+      first_index[group] = node_index[0][2:0];
     end
   end
 
-  // The entry drained two cycles ago is still in the group results, so it
-  // is passed over once.
+  reg [3:0] stage_value [0:7];
+  reg [7:0] stage_index [0:7];
+
   always @(*) begin
-    for (node = 0; node < 16; node = node + 1) begin
-      pick_index[node] = {node[3:0], group_index_q[node]};
-      pick_value[node] = (last_drain_valid_q & (pick_index[node] == last_drain_q)) ? 4'd0 : group_value_q[node];
+    for (group = 0; group < 4; group = group + 1) begin
+      for (node = 0; node < 8; node = node + 1) begin
+        stage_index[node] = {group[1:0], node[2:0], first_index_q[8*group + node]};
+        stage_value[node] = (last_drain_valid_q & (stage_index[node] == last_drain_q)) ? 4'd0
+                          : first_value_q[8*group + node];
+      end
+      for (width = 4; width >= 1; width = width / 2) begin
+        for (node = 0; node < width; node = node + 1) begin
+          if (stage_value[2*node+1] > stage_value[2*node]) begin
+            stage_value[node] = stage_value[2*node+1];
+            stage_index[node] = stage_index[2*node+1];
+          end else begin
+            stage_value[node] = stage_value[2*node];
+            stage_index[node] = stage_index[2*node];
+          end
+        end
+      end
+      second_value[group] = stage_value[0];
+      second_index[group] = stage_index[0];
     end
-    for (width = 8; width >= 1; width = width / 2) begin
+  end
+
+  always @(*) begin
+    for (node = 0; node < 4; node = node + 1) begin
+      last_index[node] = second_index_q[node];
+      last_value[node] = (last_drain_valid_q & (last_index[node] == last_drain_q)) ? 4'd0 : second_value_q[node];
+    end
+    for (width = 2; width >= 1; width = width / 2) begin
       for (node = 0; node < width; node = node + 1) begin
-        if (pick_value[2*node+1] > pick_value[2*node]) begin
-          pick_value[node] = pick_value[2*node+1];
-          pick_index[node] = pick_index[2*node+1];
+        if (last_value[2*node+1] > last_value[2*node]) begin
+          last_value[node] = last_value[2*node+1];
+          last_index[node] = last_index[2*node+1];
         end else begin
-          pick_value[node] = pick_value[2*node];
-          pick_index[node] = pick_index[2*node];
+          last_value[node] = last_value[2*node];
+          last_index[node] = last_index[2*node];
         end
       end
     end
-    best_value = pick_value[0];
-    best_index = pick_index[0];
+    best_value = last_value[0];
+    best_index = last_index[0];
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      for (group = 0; group < 16; group = group + 1) begin
-        group_value_q[group] <= 4'd0;
-        group_index_q[group] <= 4'd0;
+      for (group = 0; group < 32; group = group + 1) begin
+        first_value_q[group] <= 4'd0;
+        first_index_q[group] <= 3'd0;
+      end
+      for (group = 0; group < 4; group = group + 1) begin
+        second_value_q[group] <= 4'd0;
+        second_index_q[group] <= 8'd0;
       end
       candidate_value_q <= 4'd0;
       candidate_index_q <= 8'd0;
     end else begin
-      for (group = 0; group < 16; group = group + 1) begin
-        group_value_q[group] <= group_value[group];
-        group_index_q[group] <= group_index[group];
+      for (group = 0; group < 32; group = group + 1) begin
+        first_value_q[group] <= first_value[group];
+        first_index_q[group] <= first_index[group];
+      end
+      for (group = 0; group < 4; group = group + 1) begin
+        second_value_q[group] <= second_value[group];
+        second_index_q[group] <= second_index[group];
       end
       candidate_value_q <= best_value;
       candidate_index_q <= best_index;
@@ -358,9 +435,9 @@ module ras_spare (
         rank_total_q[rank] <= 16'd0;
     end else begin
       for (rank = 0; rank < 8; rank = rank + 1) begin
-        if ((a_increment & (a_line_index[7:5] == rank[2:0])) & (b_increment & (b_line_index[7:5] == rank[2:0])))
+        if ((a_increment_q & (a_rank_q == rank[2:0])) & (b_increment_q & (b_rank_q == rank[2:0])))
           rank_total_q[rank] <= (rank_total_q[rank] >= 16'hFFFE) ? 16'hFFFF : rank_total_q[rank] + 16'd2;
-        else if ((a_increment & (a_line_index[7:5] == rank[2:0])) | (b_increment & (b_line_index[7:5] == rank[2:0])))
+        else if ((a_increment_q & (a_rank_q == rank[2:0])) | (b_increment_q & (b_rank_q == rank[2:0])))
           rank_total_q[rank] <= (rank_total_q[rank] == 16'hFFFF) ? 16'hFFFF : rank_total_q[rank] + 16'd1;
       end
     end
@@ -455,7 +532,7 @@ module ras_spare (
       pending_event_hold_q <= pending_event_q;
       done_event_q         <= finished;
       done_event_hold_q    <= done_event_q;
-      failure_event_q      <= a_failure | b_failure;
+      failure_event_q      <= a_failure_q | b_failure_q;
       failure_event_hold_q <= failure_event_q;
     end
   end
@@ -501,7 +578,7 @@ module ras_spare (
   // A line enters the window one cycle before its copy read can be granted,
   // so every host command in H1 has compared against it first.
   assign window_insert_valid = (state_q == COPYING) & (next_read_q != limit_q) & ~window_full & ~next_busy
-                             & ((read_state_q == READ_IDLE) | copy_read_grant);
+                             & (read_state_q == READ_IDLE);
   assign window_insert_line  = next_read_q[28:0];
 
   assign copy_read_addr  = {owner_q, read_line_q};
@@ -547,10 +624,11 @@ module ras_spare (
   // Spare writes in address order
   // --------------------------------------------------------------------------
 
-  assign copy_write_addr   = {owner_q, window_head_line};
+  // The oldest line in the window is always the boundary line.
+  assign copy_write_addr   = {owner_q, boundary_q[28:0]};
   assign spare_write_valid = (state_q == COPYING) & window_head_valid & window_head_landed & ~copy_write_conflict;
-  assign spare_write_addr  = {spare_q, window_head_line};
-  assign spare_write_slot  = window_head_line[5:1];
+  assign spare_write_addr  = {spare_q, boundary_q[28:0]};
+  assign spare_write_slot  = boundary_q[5:1];
   assign window_remove     = spare_write_grant;
 
   always @(posedge clk) begin
