@@ -1,0 +1,762 @@
+// ============================================================================
+// lathe_ras_tests.svh    Test sequences of the lathe_ras testbench
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Shared sequences
+// ----------------------------------------------------------------------------
+
+task automatic wait_until_scrub_read(int count_before, int limit);
+  int waited;
+  waited = 0;
+  while (scrub_reads == count_before && waited < limit) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (scrub_reads == count_before)
+    fail($sformatf("no scrub read within %0d cycles", limit));
+endtask
+
+// host lines of a rank, all lines of the configured size
+task automatic read_rank(int rank, int lines);
+  for (int line = 0; line < lines; line++)
+    host_read(make_addr(rank, line));
+  wait_responses();
+endtask
+
+task automatic expect_irq(bit level, int limit, string what);
+  int waited;
+  waited = 0;
+  while (irq !== level && waited < limit) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (irq !== level)
+    fail($sformatf("irq not %0d %s", level, what));
+endtask
+
+// lines whose status depends on the erasure of their rank
+function automatic void refresh_rank(int rank);
+  line_data_t data;
+  int status;
+  foreach (dram[where]) begin
+    if (addr_rank(where) != rank)
+      continue;
+    status = decode_line(dram[where], cfg_erase_valid[rank], cfg_erase_dev[rank], data);
+    ref_poison[where] = (status == STATUS_UNCORRECTABLE);
+  end
+endfunction
+
+task automatic measure_window(int settle, int length, output longint lines, output longint cycles);
+  wait_cycles(settle);
+  window_lines = 0;
+  window_start = edge_index() + 1;
+  window_end = window_start + length;
+  wait_cycles(length + 2);
+  lines = window_lines;
+  cycles = window_end - window_start;
+  window_start = 1 << 40;
+  window_end = 1 << 40;
+endtask
+
+function automatic void full_rate_reads(bit [7:0] ranks, int line_hi);
+  gen_on = 1;
+  gen_read_pct = 100;
+  gen_rate_pct = 100;
+  gen_alternate = 1;
+  gen_ranks = ranks;
+  gen_line_lo = 0;
+  gen_line_hi = line_hi;
+  sch_ready_pct = 100;
+  sch_in_order = 1;
+  sch_extra_max = 0;
+  sch_min_wait = 1;
+endfunction
+
+// ----------------------------------------------------------------------------
+// workload: streaming reads on both lanes, writes and scrub
+// ----------------------------------------------------------------------------
+
+task automatic test_workload();
+  longint lines;
+  longint cycles;
+  set_scrub(200, 255);
+  set_ctrl(1, 0, 0, 29);
+  for (int i = 0; i < 48; i++)
+    inject(make_addr(i % 4, 20 * i + $urandom % 16), $urandom % 10, -1, 0);
+
+  // mixed traffic
+  gen_on = 1;
+  gen_read_pct = 70;
+  gen_rate_pct = 80;
+  gen_ranks = 8'h0F;
+  gen_line_lo = 0;
+  gen_line_hi = 1023;
+  sch_ready_pct = 90;
+  wait_cycles(2500);
+
+  // steady read stream
+  full_rate_reads(8'h0F, 1023);
+  measure_window(300, 2000, lines, cycles);
+  $display("FIGURE read_lines %0d", lines);
+  $display("FIGURE read_cycles %0d", cycles);
+
+  // back to a mix
+  default_policy();
+  gen_on = 1;
+  gen_ranks = 8'h0F;
+  gen_rate_pct = 70;
+  wait_cycles(1000);
+  quiesce(100);
+  audit();
+  axi_expect(REG_CORRECTED, ref_corrected[31:0], "CORRECTED_COUNT");
+  axi_expect(REG_UNCORRECTABLE, ref_uncorrectable[31:0], "UNCORRECTABLE_COUNT");
+endtask
+
+// ----------------------------------------------------------------------------
+// latency: single reads over a sweep of rclk phases
+// ----------------------------------------------------------------------------
+
+task automatic test_latency();
+  logic [31:0] addr;
+  for (int step = 0; step < 20; step++) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int repeat_read = 0; repeat_read < 2; repeat_read++) begin
+        addr = make_addr(step % 8, 64 * step + 4 * repeat_read + lane);
+        if (repeat_read == 1)
+          inject(addr, (step + lane) % 10, -1, 0);
+        latency_armed = 1;
+        host_read(addr);
+        wait_responses();
+        latency_armed = 0;
+        wait_cycles(20);
+      end
+    end
+    rclk_shift_ns[0] = 0.05 * period_ns;
+    rclk_shift_ns[1] = 0.05 * period_ns;
+    wait_cycles(4);
+  end
+  $display("FIGURE read_latency_cycles %0d", latency_max);
+endtask
+
+// ----------------------------------------------------------------------------
+// ecc: every single-device error and every erasure-plus-one pattern
+// ----------------------------------------------------------------------------
+
+task automatic test_ecc();
+  logic [31:0] addr;
+  logic [31:0] value;
+  sch_ready_pct = 90;
+
+  // one device in error, no erasure, both lanes
+  for (int dev = 0; dev < 10; dev++)
+    for (int lane = 0; lane < 2; lane++) begin
+      addr = make_addr(1, 64 * dev + 2 * (dev % 8) + lane);
+      inject(addr, dev, -1, 0);
+      host_read(addr);
+    end
+  wait_responses();
+
+  // failed device marked, then it alone, it plus one more, and one more alone
+  for (int failed = 0; failed < 10; failed++) begin
+    quiesce(10);
+    set_erase(2, 1, failed);
+    refresh_rank(2);
+    for (int other = 0; other < 10; other++) begin
+      addr = make_addr(2, 256 * failed + 2 * other + (other + failed) % 2);
+      if (other == failed)
+        inject(addr, failed, -1, 0);
+      else
+        inject(addr, failed, other, 0);
+      host_read(addr);
+      if (other != failed) begin
+        addr = make_addr(2, 256 * failed + 64 + 2 * other + other % 2);
+        inject(addr, other, -1, 0);
+        host_read(addr);
+      end
+    end
+    wait_responses();
+
+    // a host write clears the line
+    addr = make_addr(2, 256 * failed + 2 * ((failed + 1) % 10) + (failed + 1 + failed) % 2);
+    host_write(addr, random_line());
+    host_read(addr);
+    wait_responses();
+  end
+  quiesce(10);
+  set_erase(2, 0, 0);
+  refresh_rank(2);
+
+  // poison signature and the line written over it
+  for (int i = 0; i < 4; i++) begin
+    addr = make_addr(3, 100 + i);
+    inject(addr, -1, -1, 1);
+    host_read(addr);
+  end
+  wait_responses();
+  host_write(make_addr(3, 100), random_line());
+  host_read(make_addr(3, 100));
+  wait_responses();
+
+  // counts and the uncorrectable event
+  quiesce(40);
+  check_counts(1, 3);
+  axi_read(REG_IRQ_STATUS, value);
+  if (value[2] !== 1'b1)
+    fail("IRQ_STATUS.uncorrectable not set after uncorrectable reads");
+  if (irq !== 1'b0)
+    fail("irq raised with IRQ_ENABLE clear");
+  axi_write(REG_IRQ_ENABLE, 32'h4);
+  expect_irq(1, 20, "with uncorrectable status enabled");
+  axi_write(REG_IRQ_STATUS, 32'h4);
+  expect_irq(0, 20, "after IRQ_STATUS.uncorrectable was cleared");
+  axi_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+  audit();
+endtask
+
+// ----------------------------------------------------------------------------
+// scrub: interval, walk, write-back, cancel by host writes
+// ----------------------------------------------------------------------------
+
+task automatic test_scrub();
+  logic [31:0] addr;
+  logic [31:0] target;
+  line_data_t data;
+  int first_count;
+  int corrected_lines [$];
+  int status;
+
+  // errors on the patrol's lines: correctable, and uncorrectable in ranks 5 and 6
+  set_erase(5, 1, 3);
+  for (int rank = 0; rank < 8; rank++)
+    for (int line = 0; line < 16; line++) begin
+      addr = make_addr(rank, line);
+      if (rank == 5 && line % 4 == 1)
+        inject(addr, 3, 8, 0);
+      else if (rank == 6 && line % 5 == 2)
+        inject(addr, -1, -1, 1);
+      else if (rank == 5 && line % 4 == 2)
+        inject(addr, 3, -1, 0);
+      else if (rank != 5 && ($urandom % 3) == 0)
+        inject(addr, $urandom % 10, -1, 0);
+    end
+
+  // one patrol pass over 8 ranks of 16 lines, scheduler always ready
+  sch_ready_pct = 100;
+  sch_extra_max = 3;
+  expect_scrub_only = 1;
+  set_scrub(40, 15);
+  set_ctrl(1, 0, 0, 29);
+  first_count = scrub_reads;
+  while (scrub_reads < first_count + 130) begin
+    wait_until_scrub_read(scrub_reads, 400);
+    if (errors > 0)
+      break;
+  end
+  set_ctrl(0, 0, 0, 29);
+  quiesce(60);
+  if (scrub_writebacks != scrub_corrected)
+    fail($sformatf("%0d corrected scrub lines but %0d write-backs", scrub_corrected, scrub_writebacks));
+  if (scrub_uncorrectable == 0)
+    fail("the patrol met no uncorrectable line");
+  for (int rank = 0; rank < 8; rank++)
+    for (int line = 0; line < 16; line++) begin
+      addr = make_addr(rank, line);
+      status = decode_line(dram_line(addr), cfg_erase_valid[rank], cfg_erase_dev[rank], data);
+      if (status == STATUS_CORRECTED)
+        fail($sformatf("line %08h still holds a corrected error after the patrol", addr));
+    end
+  axi_expect(REG_CORRECTED, ref_corrected[31:0], "CORRECTED_COUNT after the patrol");
+  axi_expect(REG_UNCORRECTABLE, ref_uncorrectable[31:0], "UNCORRECTABLE_COUNT after the patrol");
+
+  // host writes racing the write-back of each scrubbed line
+  set_scrub(16, 15);
+  set_ctrl(1, 0, 0, 29);
+  sch_ready_pct = 100;
+  for (int offset = 0; offset < 28; offset++) begin
+    wait_until_scrub_read(scrub_reads, 400);
+    target = ref_scrub_next(scrub_last_addr);
+    if (ref_line_poison(target))
+      continue;
+    inject(target, $urandom % 10, -1, 0);
+    trigger_read_addr = target;
+    trigger_read_delay = (offset % 3 == 0) ? 0 : $urandom % 12;
+    trigger_read_armed = 1;
+    while (trigger_read_armed && errors == 0)
+      @(posedge clk_core);
+    wait_cycles(offset);
+    host_write(target, random_line());
+  end
+  set_ctrl(0, 0, 0, 29);
+  quiesce(60);
+  $display("scrub race: %0d write-backs cancelled", scrub_cancels);
+
+  // read and write turnaround on lanes busy with write-backs
+  expect_scrub_only = 0;
+  for (int rank = 0; rank < 4; rank++)
+    for (int line = 0; line < 16; line++)
+      if (!ref_line_poison(make_addr(rank, line)))
+        inject(make_addr(rank, line), $urandom % 10, -1, 0);
+  set_scrub(4, 15);
+  set_ctrl(1, 0, 0, 29);
+  gen_on = 1;
+  gen_read_pct = 60;
+  gen_rate_pct = 70;
+  gen_ranks = 8'h0F;
+  gen_line_lo = 0;
+  gen_line_hi = 47;
+  sch_ready_pct = 90;
+  sch_extra_max = 6;
+  wait_cycles(3000);
+  gen_on = 0;
+  set_ctrl(0, 0, 0, 29);
+  quiesce(80);
+  check_counts(0, 7);
+  audit();
+endtask
+
+// ----------------------------------------------------------------------------
+// migrate: migration with merges, waiting reads and poisoned copy lines
+// ----------------------------------------------------------------------------
+
+task automatic test_migrate();
+  logic [31:0] value;
+  int step;
+  int line;
+  int offset;
+  longint seen;
+  int lines;
+
+  lines = 128;
+  set_ctrl(0, 1, 7, 7);
+  set_erase(2, 1, 4);
+  fault_dev[2] = 4;
+  fault_on[2] = 1;
+  set_threshold(2, 40);
+
+  // lines the copy engine finds uncorrectable
+  inject(make_addr(2, 37), 7, -1, 0);
+  inject(make_addr(2, 90), 1, -1, 0);
+  inject(make_addr(2, 91), 9, -1, 0);
+  gen_protect[make_addr(2, 37)] = 1;
+  gen_protect[make_addr(2, 90)] = 1;
+  gen_protect[make_addr(2, 91)] = 1;
+
+  // host traffic near the copy front
+  gen_on = 1;
+  gen_read_pct = 60;
+  gen_rate_pct = 60;
+  gen_ranks = 8'h07;
+  gen_line_lo = 0;
+  gen_line_hi = lines - 1;
+  gen_near_pct = 50;
+  gen_near_rank = 2;
+  sch_ready_pct = 85;
+  sch_long_pct = 5;
+  while (ref_spare_state == 0 && errors == 0)
+    @(posedge clk_core);
+
+  // racing commands placed against copy reads and spare writes
+  step = 0;
+  while (ref_spare_state == 1 && errors == 0 && step < 400) begin
+    offset = step % 7;
+    case (step % 5)
+      0, 1: begin
+        seen = copy_reads_seen;
+        while (copy_reads_seen == seen && ref_spare_state == 1)
+          @(posedge clk_core);
+        line = copy_read_line + 1;
+        wait_cycles(offset);
+        if (line < lines && !gen_protect.exists(make_addr(2, line))) begin
+          if (step % 5 == 0)
+            host_write(make_addr(2, line), random_line());
+          else
+            host_read(make_addr(2, line));
+        end
+      end
+      2: begin
+        seen = spare_write_edge;
+        while (spare_write_edge == seen && ref_spare_state == 1)
+          @(posedge clk_core);
+        line = spare_write_line + 1;
+        wait_cycles(offset);
+        if (line < lines && !gen_protect.exists(make_addr(2, line)))
+          host_write(make_addr(2, line), random_line());
+      end
+      3: begin
+        copy_delay_armed = 1;
+        seen = copy_reads_seen;
+        while (copy_delay_armed && ref_spare_state == 1)
+          @(posedge clk_core);
+        copy_delay_armed = 0;
+        if (!gen_protect.exists(make_addr(2, copy_delayed_line)))
+          host_write(make_addr(2, copy_delayed_line), random_line());
+      end
+      4: begin
+        sch_hold = 1;
+        wait_cycles(1 + offset);
+        sch_hold = 0;
+      end
+    endcase
+    // a merge over one of the poisoned lines
+    if (copy_read_line >= 84 && gen_protect.exists(make_addr(2, 91))) begin
+      gen_protect.delete(make_addr(2, 91));
+      host_write(make_addr(2, 91), random_line());
+    end
+    step++;
+  end
+  gen_on = 0;
+  quiesce(60);
+  if (ref_spare_state != 2)
+    fail("migration of rank 2 did not finish");
+
+  // the finished rank reads from the spare, poisoned lines stay poisoned
+  axi_expect(REG_STATUS, 32'h0000_0022, "STATUS after the migration");
+  axi_expect(REG_BOUNDARY + 4 * 2, lines, "BOUNDARY[2] after the migration");
+  axi_read(REG_IRQ_STATUS, value);
+  if (value[0] !== 1'b1)
+    fail("IRQ_STATUS.migrate_done not set");
+  if (!ref_line_poison(make_addr(2, 37)) || !ref_line_poison(make_addr(2, 90)))
+    fail("bench set-up: poisoned copy lines were overwritten");
+  read_rank(2, lines);
+  for (int l = 0; l < lines; l++)
+    dram[make_addr(2, l)] = encode_line(random_line(), 1'b1);
+  fault_on[2] = 0;
+  read_rank(2, lines);
+
+  // host traffic on the remapped rank
+  gen_on = 1;
+  gen_near_pct = 0;
+  sch_long_pct = 0;
+  wait_cycles(1500);
+  quiesce(60);
+  audit();
+  $display("migrate: %0d copy reads seen, %0d spare writes", copy_reads_seen, spare_writes_seen);
+endtask
+
+// ----------------------------------------------------------------------------
+// spare: second crossings, last line of a small rank, scrub against spare writes
+// ----------------------------------------------------------------------------
+
+task automatic test_spare();
+  logic [31:0] value;
+  int lines;
+  lines = 32;
+
+  // spare rank 0 holds correctable errors that the patrol will write back
+  for (int line = 0; line < lines; line++)
+    inject(make_addr(0, line), $urandom % 10, -1, 0);
+  fault_dev[3] = 1;
+  fault_on[3] = 1;
+  fault_dev[5] = 6;
+  fault_on[5] = 1;
+  set_threshold(3, 20);
+  set_threshold(5, 20);
+  axi_write(REG_IRQ_ENABLE, 32'h3);
+  set_scrub(2, lines - 1);
+  spare_race_armed = 1;
+  set_ctrl(1, 1, 0, 5);
+  kick_migration(2);
+
+  // rank 3 crosses while rank 2 is copied
+  gen_on = 1;
+  gen_read_pct = 80;
+  gen_rate_pct = 40;
+  gen_ranks = 8'h0C;
+  gen_line_lo = 0;
+  gen_line_hi = lines - 1;
+  gen_near_pct = 40;
+  gen_near_rank = 2;
+  sch_ready_pct = 90;
+  quiesce(60);
+  spare_race_armed = 0;
+  if (ref_spare_state != 2)
+    fail("migration of rank 2 did not finish");
+  if (!ref_spare_pending[3])
+    fail("bench set-up: rank 3 did not cross its threshold during the migration");
+  axi_expect(REG_STATUS, 32'h0000_0802, "STATUS after the first migration");
+  axi_expect(REG_BOUNDARY + 4 * 2, lines, "BOUNDARY[2] after the last line");
+  axi_read(REG_IRQ_STATUS, value);
+  if (value[1:0] !== 2'b11)
+    fail($sformatf("IRQ_STATUS %08h, migrate_done and pending_set expected", value));
+  expect_irq(1, 10, "with migrate_done and pending_set");
+  axi_write(REG_IRQ_STATUS, 32'h3);
+  expect_irq(0, 20, "after clearing IRQ_STATUS");
+
+  // rank 5 crosses after it: pending again, no copy over the spare
+  gen_ranks = 8'h20;
+  gen_near_pct = 0;
+  gen_on = 1;
+  wait_cycles(600);
+  quiesce(60);
+  axi_expect(REG_STATUS, 32'h0000_2802, "STATUS after the second crossing");
+  axi_read(REG_IRQ_STATUS, value);
+  if (value[1] !== 1'b1)
+    fail("IRQ_STATUS.pending_set not set by the crossing after the migration");
+  expect_irq(1, 10, "after the crossing after the migration");
+
+  // rank 2 stays on the spare through its last line
+  for (int l = 0; l < lines; l++)
+    dram[make_addr(2, l)] = encode_line(random_line(), 1'b1);
+  read_rank(2, lines);
+  gen_ranks = 8'h04;
+  gen_read_pct = 50;
+  gen_on = 1;
+  wait_cycles(800);
+  quiesce(60);
+  read_rank(2, lines);
+  audit();
+  $display("spare: %0d scrub write-backs raced a spare write of their line", race_scrub_spare);
+endtask
+
+// ----------------------------------------------------------------------------
+// storm: a correctable error in every line at full rate
+// ----------------------------------------------------------------------------
+
+task automatic test_storm();
+  longint lines;
+  longint cycles;
+  logic [31:0] value;
+  fault_dev[3] = 2;
+  fault_on[3] = 1;
+  fault_dev[4] = 7;
+  fault_on[4] = 1;
+  full_rate_reads(8'h18, 4095);
+  fork
+    measure_window(300, 2000, lines, cycles);
+    begin
+      for (int i = 0; i < 12; i++) begin
+        axi_read(REG_COUNT + 4 * (96 + 5 * i), value);
+        if (value > ref_count[96 + 5 * i])
+          fail($sformatf("COUNT %0d reads %0d, more than the %0d corrected so far", 96 + 5 * i, value,
+                         ref_count[96 + 5 * i]));
+        wait_cycles(60);
+      end
+    end
+  join
+  if (lines < cycles)
+    fail($sformatf("throughput not held under the count storm: %0d lines in %0d cycles", lines, cycles));
+  $display("storm: %0d lines in %0d cycles", lines, cycles);
+
+  // writes into the storm
+  default_policy();
+  gen_on = 1;
+  gen_ranks = 8'h18;
+  gen_line_hi = 4095;
+  gen_rate_pct = 90;
+  wait_cycles(800);
+  quiesce(80);
+  check_counts(3, 4);
+  for (int bank = 0; bank < 32; bank += 7)
+    axi_expect(REG_COUNT + 4 * bank, 0, "COUNT of rank 0");
+  audit();
+endtask
+
+// ----------------------------------------------------------------------------
+// reset: rst_n in mid-traffic at several phases, phase_sync in reset
+// ----------------------------------------------------------------------------
+
+task automatic test_reset();
+  logic [31:0] value;
+  logic [31:0] first_line;
+  int length;
+  for (int round = 0; round < 4; round++) begin
+    default_policy();
+    gen_on = 1;
+    gen_ranks = 8'h0F;
+    gen_line_lo = 0;
+    gen_line_hi = 255;
+    gen_rate_pct = 85;
+    wait_cycles(300 + $urandom % 200);
+
+    // the phase at which rst_n falls
+    case (round)
+      0: begin
+        while (!lane_second[0])
+          #(0.05 * period_ns);
+        #(0.3 * period_ns);
+      end
+      1: #(($urandom % 1000) / 1000.0 * period_ns);
+      2: begin
+        while (!(mesh_busy && mesh_current.write))
+          @(posedge clk_core);
+        @(posedge clk_core);
+        #(0.6 * period_ns);
+      end
+      3: begin
+        while (!lane_second[1])
+          #(0.05 * period_ns);
+        #(0.7 * period_ns);
+      end
+    endcase
+    length = 3 + $urandom % 20;
+    first_line = make_addr(7, 4000 + round);
+    rst_n = 0;
+    reset_asserted();
+    wait_cycles(length / 2);
+    if (round == 1 || round == 3) begin
+      // phase_sync with the other parity, inside the reset
+      if (((edge_index() + 1 + CFG_SYNC_EDGES) % 2) == cfg_parity)
+        @(posedge clk_core);
+      pulse_phase_sync();
+    end
+    wait_cycles(length - length / 2);
+    host_read(first_line);
+    @(posedge clk_core);
+    #(0.3 * period_ns);
+    model_reset();
+    rst_n = 1;
+    reset_edge = edge_index() + 1;
+    axi_read(REG_ID, value);
+    if (value !== 32'h4C52_0001)
+      fail($sformatf("ID reads %08h in the first access after rst_n", value));
+    wait_ready_after_reset();
+    wait_responses();
+    if (mesh_reads.size() != 0)
+      fail("the first read after rst_n did not return");
+    axi_expect(REG_CTRL, 32'h0000_1D00, "CTRL after rst_n");
+  end
+  default_policy();
+  gen_on = 1;
+  gen_ranks = 8'h0F;
+  gen_line_hi = 255;
+  wait_cycles(600);
+  quiesce(60);
+  axi_expect(REG_CORRECTED, ref_corrected[31:0], "CORRECTED_COUNT after the resets");
+  audit();
+endtask
+
+// ----------------------------------------------------------------------------
+// regs: registers, irq, phase_sync after reset, AXI4-Lite reset alone
+// ----------------------------------------------------------------------------
+
+task automatic test_regs();
+  logic [31:0] value;
+  logic [31:0] addr;
+
+  // reset values
+  axi_expect(REG_ID, 32'h4C52_0001, "ID");
+  axi_expect(REG_CTRL, 32'h0000_1D00, "CTRL reset value");
+  axi_expect(REG_SCRUB_INTERVAL, 32'h0000_1000, "SCRUB_INTERVAL reset value");
+  axi_expect(REG_SCRUB_LIMIT, 32'h1FFF_FFFF, "SCRUB_LIMIT reset value");
+  axi_expect(REG_STATUS, 32'h0, "STATUS reset value");
+  axi_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
+  axi_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset value");
+  axi_expect(REG_CORRECTED, 32'h0, "CORRECTED_COUNT reset value");
+  axi_expect(REG_UNCORRECTABLE, 32'h0, "UNCORRECTABLE_COUNT reset value");
+  for (int r = 0; r < 8; r++) begin
+    axi_expect(REG_THRESHOLD + 4 * r, 32'h0000_FFFF, "THRESHOLD reset value");
+    axi_expect(REG_ERASE + 4 * r, 32'h0, "ERASE reset value");
+    axi_expect(REG_BOUNDARY + 4 * r, 32'h0, "BOUNDARY reset value");
+  end
+  axi_expect(REG_COUNT, 32'h0, "COUNT[0] reset value");
+  axi_expect(REG_COUNT + 4 * 255, 32'h0, "COUNT[255] reset value");
+  axi_expect(12'h0F0, 32'h0, "unmapped register");
+  axi_expect(12'h3FC, 32'h0, "unmapped register");
+
+  // writable fields
+  axi_write(REG_SCRUB_INTERVAL, 32'hFFFF_FFFF);
+  axi_expect(REG_SCRUB_INTERVAL, 32'h00FF_FFFF, "SCRUB_INTERVAL field");
+  axi_write(REG_SCRUB_INTERVAL, 32'h0000_1000);
+  axi_write(REG_SCRUB_LIMIT, 32'hFFFF_FFFF);
+  axi_expect(REG_SCRUB_LIMIT, 32'h1FFF_FFFF, "SCRUB_LIMIT field");
+  axi_write(REG_SCRUB_LIMIT, 32'h0000_1234);
+  axi_expect(REG_SCRUB_LIMIT, 32'h0000_1234, "SCRUB_LIMIT value");
+  axi_write(REG_SCRUB_LIMIT, 32'h1FFF_FFFF);
+  axi_write(REG_CTRL, 32'hFFFF_E0E0);
+  axi_expect(REG_CTRL, 32'h0000_0000, "CTRL reserved bits");
+  axi_write(REG_CTRL, 32'h0000_0A1C);
+  axi_expect(REG_CTRL, 32'h0000_0A1C, "CTRL fields");
+  axi_write(REG_CTRL, 32'h0000_1D00);
+  for (int r = 0; r < 8; r++) begin
+    axi_write(REG_THRESHOLD + 4 * r, 32'hABCD_0000 | (r * 257));
+    axi_write(REG_ERASE + 4 * r, 32'hFFFF_FFE0 | (r + 8 * (r % 2)) | (r % 2) << 4);
+  end
+  for (int r = 0; r < 8; r++) begin
+    axi_expect(REG_THRESHOLD + 4 * r, r * 257, "THRESHOLD field");
+    axi_expect(REG_ERASE + 4 * r, (r + 8 * (r % 2)) | (r % 2) << 4, "ERASE field");
+    axi_write(REG_THRESHOLD + 4 * r, 32'h0000_FFFF);
+    axi_write(REG_ERASE + 4 * r, 32'h0);
+  end
+  axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+  axi_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE field");
+  axi_write(REG_IRQ_ENABLE, 32'h0);
+
+  // read-only and unmapped writes are ignored
+  axi_write(REG_ID, 32'h0);
+  axi_write(REG_STATUS, 32'hFFFF_FFFF);
+  axi_write(REG_BOUNDARY + 8, 32'h1234);
+  axi_write(REG_CORRECTED, 32'h55);
+  axi_write(REG_COUNT + 40, 32'h77);
+  axi_write(12'h0F0, 32'h99);
+  axi_expect(REG_ID, 32'h4C52_0001, "ID after a write");
+  axi_expect(REG_STATUS, 32'h0, "STATUS after a write");
+  axi_expect(REG_BOUNDARY + 8, 32'h0, "BOUNDARY after a write");
+  axi_expect(REG_CORRECTED, 32'h0, "CORRECTED_COUNT after a write");
+  axi_expect(REG_COUNT + 40, 32'h0, "COUNT after a write");
+  axi_expect(12'h0F0, 32'h0, "unmapped register after a write");
+
+  // uncorrectable line raises irq when enabled
+  addr = make_addr(1, 200);
+  inject(addr, -1, -1, 1);
+  host_read(addr);
+  wait_responses();
+  wait_cycles(20);
+  axi_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after an uncorrectable read");
+  if (irq !== 1'b0)
+    fail("irq raised while IRQ_ENABLE is clear");
+  axi_write(REG_IRQ_ENABLE, 32'h4);
+  expect_irq(1, 20, "after enabling the uncorrectable event");
+  axi_write(REG_IRQ_STATUS, 32'h3);
+  axi_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after clearing other bits");
+  axi_write(REG_IRQ_STATUS, 32'h4);
+  expect_irq(0, 20, "after clearing the uncorrectable event");
+  axi_write(REG_IRQ_ENABLE, 32'h0);
+
+  // phase_sync after reset moves clk_cfg by one clk_core cycle
+  for (int i = 0; i < 2; i++) begin
+    if (((edge_index() + 1 + CFG_SYNC_EDGES) % 2) == cfg_parity)
+      @(posedge clk_core);
+    pulse_phase_sync();
+    wait_cycles(CFG_SYNC_EDGES + 2);
+    axi_expect(REG_ID, 32'h4C52_0001, "ID after phase_sync");
+    axi_write(REG_SCRUB_LIMIT, 32'h0000_0100 + i);
+    axi_expect(REG_SCRUB_LIMIT, 32'h0000_0100 + i, "SCRUB_LIMIT after phase_sync");
+  end
+  axi_write(REG_SCRUB_LIMIT, 32'h1FFF_FFFF);
+
+  // counts in two banks, then axi_aresetn with a count read outstanding
+  for (int i = 0; i < 3; i++) begin
+    addr = make_addr(1, 2 * 6 + 64 * i);
+    inject(addr, i + 2, -1, 0);
+    host_read(addr);
+  end
+  wait_responses();
+  quiesce(40);
+  axi_expect(REG_COUNT + 4 * (32 + 6), 32'h3, "COUNT of rank 1 bank 6");
+  set_threshold(6, 32'h0000_0123);
+  gen_on = 1;
+  gen_ranks = 8'h0C;
+  gen_rate_pct = 50;
+  for (int round = 0; round < 3; round++) begin
+    axi_read_request(REG_COUNT + 4 * (32 + 6));
+    if (round > 0)
+      cfg_edge();
+    #(drive_ns);
+    axi_aresetn = 0;
+    axi_reads_open = 0;
+    axi_writes_open = 0;
+    axi_rready = 0;
+    repeat (3)
+      cfg_edge();
+    #(0.4 * period_ns);
+    axi_aresetn = 1;
+    axi_reset_edge = edge_index() + 1;
+    axi_expect(REG_COUNT + 4 * (32 + 7), 32'h0, "first read after axi_aresetn");
+    axi_expect(REG_COUNT + 4 * (32 + 6), 32'h3, "count read after axi_aresetn");
+    axi_expect(REG_THRESHOLD + 4 * 6, 32'h0000_0123, "THRESHOLD kept through axi_aresetn");
+  end
+  gen_on = 0;
+  quiesce(40);
+  audit();
+endtask
