@@ -245,6 +245,10 @@ check_constraints $report_dir/2_check_setup.rpt
 
 write_stage 2_place
 
+# Netlist for the equivalence check, with the stitched chains and without
+# the taps, which have no logic
+write_verilog -remove_cells [list $tap_master] $build_dir/2_place.v
+
 # ==============================================================================
 # Reports
 # ==============================================================================
@@ -254,7 +258,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 with_output_to_variable timing {
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1
 }
 set handle [open $report_dir/2_place_timing.rpt w]
 puts $handle $timing
@@ -272,4 +276,4 @@ puts $summary
 
 # Congestion of a trial global route; the written database keeps no routes.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -allow_congestion -congestion_report_file $report_dir/2_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/2_place_congestion.rpt
