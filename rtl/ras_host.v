@@ -338,14 +338,36 @@ module ras_host (
   // Copy engine conflict checks
   // --------------------------------------------------------------------------
 
+  // Registered, so they reach the arbiter early. Each covers every command
+  // that can be in H2 (or, for the spare write, H1) in the next cycle. A
+  // read or write still waiting in H1 never blocks the copy read, since it
+  // already sees the window entry.
   wire h2_used0 = (h2_count_q == 2'd2) | ((h2_count_q == 2'd1) & ~h2_out_q);
   wire h2_used1 = (h2_count_q == 2'd2) | ((h2_count_q == 2'd1) & h2_out_q);
 
-  assign copy_read_conflict = (h2_used0 & (h2_addr_q[0] == copy_read_addr))
-                            | (h2_used1 & (h2_addr_q[1] == copy_read_addr));
+  wire read_match = (h2_push & (h1_addr_q == copy_read_addr))
+                  | (h2_used0 & (h2_addr_q[0] == copy_read_addr))
+                  | (h2_used1 & (h2_addr_q[1] == copy_read_addr));
 
-  assign copy_write_conflict = (h1_valid_q & h1_write_q & (h1_addr_q == copy_write_addr))
-                             | (h2_used0 & h2_write_q[0] & (h2_addr_q[0] == copy_write_addr))
-                             | (h2_used1 & h2_write_q[1] & (h2_addr_q[1] == copy_write_addr));
+  wire write_match = (h1_valid_q & h1_write_q & ~h1_merged & (h1_addr_q == copy_write_addr))
+                   | (h1_accept & h0_valid_q & h0_write & (h0_addr == copy_write_addr))
+                   | (h2_used0 & h2_write_q[0] & (h2_addr_q[0] == copy_write_addr))
+                   | (h2_used1 & h2_write_q[1] & (h2_addr_q[1] == copy_write_addr));
+
+  reg read_conflict_q;
+  reg write_conflict_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_conflict_q  <= 1'b0;
+      write_conflict_q <= 1'b0;
+    end else begin
+      read_conflict_q  <= read_match;
+      write_conflict_q <= write_match;
+    end
+  end
+
+  assign copy_read_conflict  = read_conflict_q;
+  assign copy_write_conflict = write_conflict_q;
 
 endmodule

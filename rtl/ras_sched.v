@@ -233,14 +233,36 @@ module ras_sched (
   reg [2:0]  context_rank_q [0:127];
   reg [4:0]  context_bank_q [0:127];
 
-  // The offered ID is free, so its entry is written in every cycle and
-  // holds the granted command's context once the ID is taken.
+  // The table is written a cycle after the grant, from registers, and
+  // still well before the command's order entry can come back.
+  reg        write_valid_q;
+  reg [6:0]  write_id_q;
+  reg [1:0]  write_kind_q;
+  reg [11:0] write_tag_q;
+  reg [2:0]  write_rank_q;
+  reg [4:0]  write_bank_q;
+
   always @(posedge clk) begin
-    if (id_valid) begin
-      context_kind_q[id] <= next_kind;
-      context_tag_q[id]  <= next_context;
-      context_rank_q[id] <= next_addr[31:29];
-      context_bank_q[id] <= next_addr[5:1];
+    if (!rst_n)
+      write_valid_q <= 1'b0;
+    else
+      write_valid_q <= read_grant;
+  end
+
+  always @(posedge clk) begin
+    write_id_q   <= id;
+    write_kind_q <= next_kind;
+    write_tag_q  <= next_context;
+    write_rank_q <= next_addr[31:29];
+    write_bank_q <= next_addr[5:1];
+  end
+
+  always @(posedge clk) begin
+    if (write_valid_q) begin
+      context_kind_q[write_id_q] <= write_kind_q;
+      context_tag_q[write_id_q]  <= write_tag_q;
+      context_rank_q[write_id_q] <= write_rank_q;
+      context_bank_q[write_id_q] <= write_bank_q;
     end
   end
 

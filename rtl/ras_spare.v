@@ -561,11 +561,10 @@ module ras_spare (
   // Copy reads
   // --------------------------------------------------------------------------
 
-  localparam READ_IDLE    = 2'd0;
-  localparam READ_ARM     = 2'd1;
-  localparam READ_REQUEST = 2'd2;
-
-  reg [1:0]  read_state_q;
+  reg        arm_valid_q;
+  reg [28:0] arm_line_q;
+  reg [5:0]  arm_entry_q;
+  reg        read_valid_q;
   reg [28:0] read_line_q;
   reg [5:0]  read_entry_q;
   reg [31:0] cbuf_a_busy_q;
@@ -575,19 +574,26 @@ module ras_spare (
   wire [4:0] next_slot = next_read_q[5:1];
   wire next_busy = next_lane ? cbuf_b_busy_q[next_slot] : cbuf_a_busy_q[next_slot];
 
-  // A line enters the window one cycle before its copy read can be granted,
-  // so every host command in H1 has compared against it first.
+  // A line enters the window and waits a cycle in the arm register before
+  // its copy read can be granted, so every host command in H1 has compared
+  // against it first. Neither step waits for a grant in the same cycle.
   assign window_insert_valid = (state_q == COPYING) & (next_read_q != limit_q) & ~window_full & ~next_busy
-                             & (read_state_q == READ_IDLE);
+                             & ~arm_valid_q;
   assign window_insert_line  = next_read_q[28:0];
 
-  assign copy_read_addr  = {owner_q, read_line_q};
-  assign copy_read_valid = (read_state_q == READ_REQUEST) & ~copy_read_conflict;
+  wire arm_move = arm_valid_q & ~read_valid_q;
+
+  // the line checked is the one requesting in the next cycle
+  assign copy_read_addr  = {owner_q, read_valid_q ? read_line_q : arm_line_q};
+  assign copy_read_valid = read_valid_q & ~copy_read_conflict;
   assign copy_read_entry = read_entry_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_state_q  <= READ_IDLE;
+      arm_valid_q   <= 1'b0;
+      arm_line_q    <= 29'd0;
+      arm_entry_q   <= 6'd0;
+      read_valid_q  <= 1'b0;
       read_line_q   <= 29'd0;
       read_entry_q  <= 6'd0;
       next_read_q   <= 30'd0;
@@ -600,13 +606,19 @@ module ras_spare (
         next_read_q <= next_read_q + 30'd1;
 
       if (window_insert_valid) begin
-        read_state_q <= READ_ARM;
-        read_line_q  <= next_read_q[28:0];
-        read_entry_q <= window_insert_index;
-      end else if (read_state_q == READ_ARM) begin
-        read_state_q <= READ_REQUEST;
+        arm_valid_q <= 1'b1;
+        arm_line_q  <= next_read_q[28:0];
+        arm_entry_q <= window_insert_index;
+      end else if (arm_move) begin
+        arm_valid_q <= 1'b0;
+      end
+
+      if (arm_move) begin
+        read_valid_q <= 1'b1;
+        read_line_q  <= arm_line_q;
+        read_entry_q <= arm_entry_q;
       end else if (copy_read_grant) begin
-        read_state_q <= READ_IDLE;
+        read_valid_q <= 1'b0;
       end
 
       if (cbuf_a_free_valid)
@@ -624,20 +636,29 @@ module ras_spare (
   // Spare writes in address order
   // --------------------------------------------------------------------------
 
-  // The oldest line in the window is always the boundary line.
+  // The oldest line in the window is always the boundary line. The
+  // conflict check is a cycle behind, so no spare write goes out in the
+  // cycle after the boundary moves.
+  reg spare_write_granted_q;
+
   assign copy_write_addr   = {owner_q, boundary_q[28:0]};
-  assign spare_write_valid = (state_q == COPYING) & window_head_valid & window_head_landed & ~copy_write_conflict;
+  assign spare_write_valid = (state_q == COPYING) & window_head_valid & window_head_landed & ~copy_write_conflict
+                           & ~spare_write_granted_q;
   assign spare_write_addr  = {spare_q, boundary_q[28:0]};
   assign spare_write_slot  = boundary_q[5:1];
   assign window_remove     = spare_write_grant;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      boundary_q <= 30'd0;
-    else if (start)
-      boundary_q <= 30'd0;
-    else if (spare_write_grant)
-      boundary_q <= boundary_q + 30'd1;
+    if (!rst_n) begin
+      boundary_q            <= 30'd0;
+      spare_write_granted_q <= 1'b0;
+    end else begin
+      spare_write_granted_q <= spare_write_grant;
+      if (start)
+        boundary_q <= 30'd0;
+      else if (spare_write_grant)
+        boundary_q <= boundary_q + 30'd1;
+    end
   end
 
 endmodule
