@@ -27,6 +27,14 @@ set db    [ord::get_db]
 # First global placement
 # ==============================================================================
 
+# Loads of scan_en as synthesized, to find its tree again after placement
+set enable_loads {}
+foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict set enable_loads [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # ==============================================================================
@@ -188,7 +196,44 @@ proc split_loads {iterms fanout} {
                  [split_loads [lrange $sorted $half end] $fanout]]
 }
 
+# Timing-driven placement buffers scan_en to its own fanout, and its leaves
+# missed the slew limit. Those buffers and inverters are taken out, and the
+# synthesized loads go back on the port net before the tree is built.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set placer_cells {}
+set queue [list $enable_net]
+while {[llength $queue] > 0} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $enable_loads [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      fail "scan_en reaches [$inst getName] ([[$inst getMaster] getName]) through a cell the placer added"
+    }
+    lappend placer_cells $inst
+    lappend queue [[$inst findITerm Y] getNet]
+  }
+}
+dict for {name pin} $enable_loads {
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {[$iterm getNet] ne $enable_net} {
+    $iterm disconnect
+    $iterm connect $enable_net
+  }
+}
+foreach inst $placer_cells {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan enable tree: [llength $placer_cells] placer buffers removed"
+
+set tree_buffers {}
 set level 0
 while {1} {
   set loads {}
@@ -218,6 +263,7 @@ while {1} {
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
+    lappend tree_buffers $name
     incr group_index
   }
   puts "scan enable tree: level $level, $group_index buffers"

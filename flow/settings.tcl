@@ -133,4 +133,4 @@ set scan_domains {
 }
 set scan_enable_port   scan_en
 set scan_buffer        BUFx4_ASAP7_75t_R
-set scan_enable_fanout 24
+set scan_enable_fanout 16
