@@ -210,7 +210,7 @@ while {[llength $queue] > 0} {
     if {![$iterm isInputSignal] || [dict exists $enable_loads [$inst getName]]} {
       continue
     }
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       fail "scan_en reaches [$inst getName] ([[$inst getMaster] getName]) through a cell the placer added"
     }
     lappend placer_cells $inst
