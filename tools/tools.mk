@@ -75,9 +75,16 @@ EQCHECK_SCAN    ?= 0
 EQCHECK_DIR     := build/eqcheck
 EQCHECK_WALL_S  := 3600
 
+# Every Vt, as layout repair and the clock tree may use any of them
+EQCHECK_LIBS    := $(foreach vt,L R SL,$(call vt_libs,$(vt))) \
+                   $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+
 eqcheck_remove   = $(if $(filter 1,$(EQCHECK_SCAN)),scan_out)
 eqcheck_consts   = $(if $(filter 1,$(EQCHECK_SCAN)),{scan_en: 0},{})
 
+# An x, undriven net or full_case of the RTL is a free value there, so the
+# netlist may take any value for it (golden_x: dont_care); otherwise the
+# netlist has to agree with every value (free).
 .PHONY: eqcheck
 eqcheck: $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)
@@ -87,7 +94,13 @@ eqcheck: $(EQCHECK_NETLIST)
 	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
 	python3 tools/remove_ports.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v $(eqcheck_remove)
 	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
-	sed -e 's|@LIBS@|$(foreach lib,$(SYNTH_LIBS),"$(lib)",)|; s|,]|]|' \
+	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings; then \
+	    echo dont_care > $(EQCHECK_DIR)/golden_x; \
+	else \
+	    echo free > $(EQCHECK_DIR)/golden_x; \
+	fi
+	sed -e 's|@GOLDEN_X@|'$$(cat $(EQCHECK_DIR)/golden_x)'|' \
+	    -e 's|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),"$(lib)",)|; s|,]|]|' \
 	    -e 's|@CONSTANTS@|$(eqcheck_consts)|' \
 	    -e 's|@WALL@|$(EQCHECK_WALL_S)|' \
 	    -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
