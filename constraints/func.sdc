@@ -35,6 +35,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # the clock mux and leaves the reset synchronizers in use.
 set_case_analysis 0 [get_ports test_mode]
 
+# The clk_core leg of the clock mux carries only the shift-mode clock. Its
+# select is held low here, yet the timer still takes div_q on the same cell
+# for a data pin beside a live clock, so that leg's arc is cut in this mode.
+set_disable_timing -from B1 -to Y [get_cells u_clk_rst/u_cfg_mux/u_mux]
+
 # ==============================================================================
 # Derates
 # ==============================================================================
@@ -94,10 +99,11 @@ set_input_delay -clock rclk_b -min 150 $phy_b_read
 set_input_delay -clock rclk_b -max 450 $phy_b_read
 
 # Only the Gray write pointers cross from a lane's rclk into clk_core, into
-# the first flops of their synchronizers. The bound keeps every pointer bit
+# the first flops of their synchronizers. The flops are named as cells, which
+# outlast the swap to scan flops in layout. The bound keeps every pointer bit
 # within one rclk period, so a sample is either the old or the new count.
-set write_ptr_sync_a [get_pins u_rd_lane_a/g_write_ptr_sync*/stage1_q*/D]
-set write_ptr_sync_b [get_pins u_rd_lane_b/g_write_ptr_sync*/stage1_q*/D]
+set write_ptr_sync_a [get_cells u_rd_lane_a/g_write_ptr_sync*/stage1_q*]
+set write_ptr_sync_b [get_cells u_rd_lane_b/g_write_ptr_sync*/stage1_q*]
 
 # Gray pointer crossing of lane a: bounded, no hold relation between the clocks
 set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_a] -to $write_ptr_sync_a
