@@ -400,6 +400,7 @@ int          ref_spare_writes;
 int          ref_migrations;
 bit          ref_event_pending;
 bit          ref_event_uncorrectable;
+bit [7:0]    ref_crossed;
 
 function automatic void ref_counts_reset();
   for (int i = 0; i < 256; i++)
@@ -415,25 +416,32 @@ function automatic void ref_counts_reset();
   ref_migrations = 0;
   ref_event_pending = 0;
   ref_event_uncorrectable = 0;
+  ref_crossed = 0;
 endfunction
 
+// a crossing or a kick: start when the spare is free and enabled, else pending
 function automatic void ref_start_migration(int rank);
-  if (ref_spare_state == 0) begin
+  if (rank == cfg_spare_rank)
+    return;
+  if (ref_spare_state == 0 && cfg_spare_enable) begin
     ref_spare_state = 1;
     ref_spare_owner = rank;
     ref_spare_writes = 0;
+    ref_spare_pending[rank] = 0;
     ref_migrations++;
-  end else if (!(ref_spare_owner == rank)) begin
+  end else if (!(ref_spare_state != 0 && ref_spare_owner == rank)) begin
     ref_spare_pending[rank] = 1;
     ref_event_pending = 1;
   end
 endfunction
 
 function automatic void ref_check_crossing(int rank);
-  if (!cfg_spare_enable || rank == cfg_spare_rank)
+  if (rank == cfg_spare_rank || ref_crossed[rank])
     return;
-  if (ref_rank_total[rank] > cfg_threshold[rank])
+  if (ref_rank_total[rank] > cfg_threshold[rank]) begin
+    ref_crossed[rank] = 1;
     ref_start_migration(rank);
+  end
 endfunction
 
 // one decoded line of any kind at physical address addr

@@ -420,6 +420,8 @@ function automatic void mesh_accept(longint now);
     entry.seq = line_issue_seq[addr];
     line_issue_seq[addr]++;
     entry.issued = now;
+    if (mesh_reads.size() == 0)
+      last_response_edge = now;
     mesh_reads[mesh_current_tag] = entry;
     if (host_reads_to.exists(addr))
       host_reads_to[addr]++;
@@ -445,8 +447,9 @@ function automatic void mesh_response(longint now, line_data_t data, int tag, bi
     last_beat = longint'($ceil((last_second_launch[addr_lane(entry.addr)] - FIRST_EDGE_NS) / period_ns - 0.001));
     if (now - last_beat > latency_max)
       latency_max = int'(now - last_beat);
-    $display("latency: line %08h, rclk phase %0.3f/%0.3f ns, %0d cycles", entry.addr,
-             rclk_phase_ns[0], rclk_phase_ns[1], now - last_beat);
+    $display("latency: line %08h, rclk %0d ps after clk_core, %0d cycles", entry.addr,
+             int'((last_second_launch[addr_lane(entry.addr)] - FIRST_EDGE_NS) * 1000) % int'(period_ns * 1000),
+             now - last_beat);
   end
   host_reads_to[entry.addr]--;
   if (entry.seq != line_done_seq[entry.addr])
@@ -661,7 +664,7 @@ endfunction
 
 function automatic bit bus_fits(int lane, bit write, longint now);
   if (write)
-    return now + WR_LAT + 1 >= bus_end[lane] + (bus_write[lane] ? 0 : TURNAROUND + 1);
+    return now + WR_LAT >= bus_end[lane] + (bus_write[lane] ? 0 : TURNAROUND + 1);
   return now + 1 >= bus_end[lane] + (bus_write[lane] ? TURNAROUND : 0);
 endfunction
 
@@ -741,7 +744,7 @@ function automatic void sch_issue(int lane, longint now);
     slot_queued[lane][entry.tag[5:0]] = 0;
     expect_entry.addr = entry.addr;
     expect_entry.tag = entry.tag;
-    expect_entry.first_edge = now + 1 + WR_LAT;
+    expect_entry.first_edge = now + WR_LAT;
     if (lane == 0)
       wexp_a.push_back(expect_entry);
     else
@@ -750,7 +753,7 @@ function automatic void sch_issue(int lane, longint now);
       writes_in_flight[entry.addr]++;
     else
       writes_in_flight[entry.addr] = 1;
-    bus_end[lane] = now + WR_LAT + 3;
+    bus_end[lane] = now + WR_LAT + 2;
     bus_write[lane] = 1;
   end else begin
     extra = sch_in_order ? 0 : ($urandom % 4 == 0 ? $urandom % 3 : 0);
@@ -911,7 +914,8 @@ function automatic void lane_capture(int lane, logic valid, logic [319:0] data);
     return;
   end
   if (valid && now > write_quiet_until)
-    fail($sformatf("lane %0d: write data valid with no write ordered", lane));
+    fail($sformatf("lane %0d: write data valid with no write ordered (next write %03h to %08h expected from edge %0d)",
+                   lane, have ? head.tag : 10'h0, have ? head.addr : 32'h0, have ? head.first_edge : 0));
 endfunction
 
 always @(posedge wclk_a) lane_capture(0, phy_a_wr_valid, phy_a_wr_data);
@@ -1007,6 +1011,7 @@ always @(posedge clk_core) begin
     mesh_current_tag = next_request.write ? ($urandom % 4096) : alloc_tag();
     next_busy = 1;
   end
+  mesh_busy = next_busy;
 
   // scheduler side
   if (started && rst_n && sch_cmd_valid && sch_cmd_ready)
@@ -1025,7 +1030,6 @@ always @(posedge clk_core) begin
   end
 
   #(drive_ns);
-  mesh_busy = next_busy;
   mesh_cmd_valid = next_busy;
   if (next_busy) begin
     mesh_cmd = {mesh_current.write, 3'b000, mesh_current_tag[11:0], mesh_current.addr};
@@ -1060,7 +1064,7 @@ task automatic cfg_edge();
   while (!is_cfg_edge(edge_index()));
 endtask
 
-task automatic axi_do_write(logic [11:0] addr, logic [31:0] data);
+task automatic axi_do_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
   bit address_done;
   bit data_done;
   int waited;
@@ -1070,7 +1074,7 @@ task automatic axi_do_write(logic [11:0] addr, logic [31:0] data);
   axi_awaddr = addr;
   axi_wvalid = 1;
   axi_wdata = data;
-  axi_wstrb = 4'hF;
+  axi_wstrb = strobe;
   axi_bready = ($urandom % 4) != 0;
   address_done = 0;
   data_done = 0;
@@ -1111,10 +1115,10 @@ task automatic axi_do_write(logic [11:0] addr, logic [31:0] data);
       return;
     end
   end
-  axi_writes_open--;
   if (axi_bresp != 2'b00)
     fail($sformatf("AXI4-Lite write to %03h answered %0d", addr, axi_bresp));
   #(drive_ns);
+  axi_writes_open--;
   axi_awvalid = 0;
   axi_wvalid = 0;
   axi_bready = 0;
@@ -1176,11 +1180,11 @@ task automatic axi_do_read(logic [11:0] addr, output logic [31:0] data);
     end
     axi_rready = ($urandom % 4) != 0;
   end
-  axi_reads_open--;
   data = axi_rdata;
   if (axi_rresp != 2'b00)
     fail($sformatf("AXI4-Lite read of %03h answered %0d", addr, axi_rresp));
   #(drive_ns);
+  axi_reads_open--;
   axi_arvalid = 0;
   axi_rready = 0;
 endtask
@@ -1190,6 +1194,7 @@ typedef struct {
   int          kind;
   logic [11:0] addr;
   logic [31:0] data;
+  logic [3:0]  strobe;
 } axi_job_t;
 
 axi_job_t    axi_jobs [$];
@@ -1208,7 +1213,7 @@ initial begin
     value = 0;
     case (job.kind)
       0: axi_do_read(job.addr, value);
-      1: axi_do_write(job.addr, job.data);
+      1: axi_do_write(job.addr, job.data, job.strobe);
       default: axi_do_request(job.addr);
     endcase
     axi_result = value;
@@ -1216,12 +1221,14 @@ initial begin
   end
 end
 
-task automatic axi_run(int kind, logic [11:0] addr, logic [31:0] data, output logic [31:0] result);
+task automatic axi_run(int kind, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe,
+                      output logic [31:0] result);
   axi_job_t job;
   longint ticket;
   job.kind = kind;
   job.addr = addr;
   job.data = data;
+  job.strobe = strobe;
   axi_jobs.push_back(job);
   axi_jobs_issued++;
   ticket = axi_jobs_issued;
@@ -1230,17 +1237,22 @@ task automatic axi_run(int kind, logic [11:0] addr, logic [31:0] data, output lo
 endtask
 
 task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
-  axi_run(0, addr, 0, data);
+  axi_run(0, addr, 0, 4'hF, data);
 endtask
 
 task automatic axi_write(logic [11:0] addr, logic [31:0] data);
   logic [31:0] unused;
-  axi_run(1, addr, data, unused);
+  axi_run(1, addr, data, 4'hF, unused);
+endtask
+
+task automatic axi_write_strobe(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+  logic [31:0] unused;
+  axi_run(1, addr, data, strobe, unused);
 endtask
 
 task automatic axi_read_request(logic [11:0] addr);
   logic [31:0] unused;
-  axi_run(2, addr, 0, unused);
+  axi_run(2, addr, 0, 4'hF, unused);
 endtask
 
 task automatic axi_expect(logic [11:0] addr, logic [31:0] expected, string what);
@@ -1592,16 +1604,18 @@ initial begin
   wait_ready_after_reset();
 
   case (test_name)
-    "workload": test_workload();
-    "latency":  test_latency();
-    "ecc":      test_ecc();
-    "scrub":    test_scrub();
-    "migrate":  test_migrate();
-    "spare":    test_spare();
-    "storm":    test_storm();
-    "reset":    test_reset();
-    "regs":     test_regs();
-    default:    fail($sformatf("unknown test %s", test_name));
+    "workload":     test_workload();
+    "latency":      test_latency();
+    "ecc":          test_ecc();
+    "scrub":        test_scrub();
+    "migrate":      test_migrate();
+    "migrate_race": test_migrate_race();
+    "count_storm":  test_count_storm();
+    "reset_core":   test_reset_core();
+    "reset_axi":    test_reset_axi();
+    "csr":          test_csr();
+    "phase_sync":   test_phase_sync();
+    default:        fail($sformatf("unknown test %s", test_name));
   endcase
 
   quiesce(50);

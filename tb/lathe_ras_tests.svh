@@ -316,10 +316,10 @@ task automatic test_scrub();
 endtask
 
 // ----------------------------------------------------------------------------
-// migrate: migration with merges, waiting reads and poisoned copy lines
+// migrate_race: merges, waiting reads and poisoned copy lines against the copy engine
 // ----------------------------------------------------------------------------
 
-task automatic test_migrate();
+task automatic test_migrate_race();
   logic [31:0] value;
   int step;
   int line;
@@ -435,10 +435,10 @@ task automatic test_migrate();
 endtask
 
 // ----------------------------------------------------------------------------
-// spare: second crossings, last line of a small rank, scrub against spare writes
+// migrate: kick and crossings, last line of a small rank, scrub against spare writes
 // ----------------------------------------------------------------------------
 
-task automatic test_spare();
+task automatic test_migrate();
   logic [31:0] value;
   int lines;
   lines = 32;
@@ -450,7 +450,7 @@ task automatic test_spare();
   fault_on[3] = 1;
   fault_dev[5] = 6;
   fault_on[5] = 1;
-  set_threshold(3, 20);
+  set_threshold(3, 2);
   set_threshold(5, 20);
   axi_write(REG_IRQ_ENABLE, 32'h3);
   set_scrub(2, lines - 1);
@@ -459,22 +459,27 @@ task automatic test_spare();
   kick_migration(2);
 
   // rank 3 crosses while rank 2 is copied
+  while (copy_reads_seen == 0 && errors == 0)
+    @(posedge clk_core);
   gen_on = 1;
   gen_read_pct = 80;
-  gen_rate_pct = 40;
-  gen_ranks = 8'h0C;
+  gen_rate_pct = 80;
+  gen_ranks = 8'h08;
   gen_line_lo = 0;
   gen_line_hi = lines - 1;
-  gen_near_pct = 40;
+  gen_near_pct = 30;
   gen_near_rank = 2;
   sch_ready_pct = 90;
+  while (ref_spare_state == 1 && errors == 0)
+    @(posedge clk_core);
+  wait_cycles(100);
   quiesce(60);
   spare_race_armed = 0;
   if (ref_spare_state != 2)
     fail("migration of rank 2 did not finish");
   if (!ref_spare_pending[3])
     fail("bench set-up: rank 3 did not cross its threshold during the migration");
-  axi_expect(REG_STATUS, 32'h0000_0802, "STATUS after the first migration");
+  axi_expect(REG_STATUS, 32'h0000_0822, "STATUS after the first migration");
   axi_expect(REG_BOUNDARY + 4 * 2, lines, "BOUNDARY[2] after the last line");
   axi_read(REG_IRQ_STATUS, value);
   if (value[1:0] !== 2'b11)
@@ -489,7 +494,7 @@ task automatic test_spare();
   gen_on = 1;
   wait_cycles(600);
   quiesce(60);
-  axi_expect(REG_STATUS, 32'h0000_2802, "STATUS after the second crossing");
+  axi_expect(REG_STATUS, 32'h0000_2822, "STATUS after the second crossing");
   axi_read(REG_IRQ_STATUS, value);
   if (value[1] !== 1'b1)
     fail("IRQ_STATUS.pending_set not set by the crossing after the migration");
@@ -510,10 +515,10 @@ task automatic test_spare();
 endtask
 
 // ----------------------------------------------------------------------------
-// storm: a correctable error in every line at full rate
+// count_storm: a correctable error in every line at full rate
 // ----------------------------------------------------------------------------
 
-task automatic test_storm();
+task automatic test_count_storm();
   longint lines;
   longint cycles;
   logic [31:0] value;
@@ -553,10 +558,10 @@ task automatic test_storm();
 endtask
 
 // ----------------------------------------------------------------------------
-// reset: rst_n in mid-traffic at several phases, phase_sync in reset
+// reset_core: rst_n in mid-traffic at several phases, phase_sync in reset
 // ----------------------------------------------------------------------------
 
-task automatic test_reset();
+task automatic test_reset_core();
   logic [31:0] value;
   logic [31:0] first_line;
   int length;
@@ -576,7 +581,7 @@ task automatic test_reset();
           #(0.05 * period_ns);
         #(0.3 * period_ns);
       end
-      1: #(($urandom % 1000) / 1000.0 * period_ns);
+      1: #((50 + $urandom % 900) / 1000.0 * period_ns);
       2: begin
         while (!(mesh_busy && mesh_current.write))
           @(posedge clk_core);
@@ -627,10 +632,10 @@ task automatic test_reset();
 endtask
 
 // ----------------------------------------------------------------------------
-// regs: registers, irq, phase_sync after reset, AXI4-Lite reset alone
+// csr: registers, access types and the interrupt
 // ----------------------------------------------------------------------------
 
-task automatic test_regs();
+task automatic test_csr();
   logic [31:0] value;
   logic [31:0] addr;
 
@@ -670,11 +675,11 @@ task automatic test_regs();
   axi_write(REG_CTRL, 32'h0000_1D00);
   for (int r = 0; r < 8; r++) begin
     axi_write(REG_THRESHOLD + 4 * r, 32'hABCD_0000 | (r * 257));
-    axi_write(REG_ERASE + 4 * r, 32'hFFFF_FFE0 | (r + 8 * (r % 2)) | (r % 2) << 4);
+    axi_write(REG_ERASE + 4 * r, 32'hFFFF_FFE0 | (9 - r) | (r % 2) << 4);
   end
   for (int r = 0; r < 8; r++) begin
     axi_expect(REG_THRESHOLD + 4 * r, r * 257, "THRESHOLD field");
-    axi_expect(REG_ERASE + 4 * r, (r + 8 * (r % 2)) | (r % 2) << 4, "ERASE field");
+    axi_expect(REG_ERASE + 4 * r, (9 - r) | (r % 2) << 4, "ERASE field");
     axi_write(REG_THRESHOLD + 4 * r, 32'h0000_FFFF);
     axi_write(REG_ERASE + 4 * r, 32'h0);
   end
@@ -702,6 +707,7 @@ task automatic test_regs();
   host_read(addr);
   wait_responses();
   wait_cycles(20);
+  axi_expect(REG_UNCORRECTABLE, ref_uncorrectable[31:0], "UNCORRECTABLE_COUNT after an uncorrectable read");
   axi_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after an uncorrectable read");
   if (irq !== 1'b0)
     fail("irq raised while IRQ_ENABLE is clear");
@@ -713,9 +719,27 @@ task automatic test_regs();
   expect_irq(0, 20, "after clearing the uncorrectable event");
   axi_write(REG_IRQ_ENABLE, 32'h0);
 
-  // phase_sync after reset moves clk_cfg by one clk_core cycle
-  for (int i = 0; i < 2; i++) begin
-    if (((edge_index() + 1 + CFG_SYNC_EDGES) % 2) == cfg_parity)
+  // byte strobes
+  axi_write_strobe(REG_SCRUB_LIMIT, 32'h0A0B_0C0D, 4'b0101);
+  axi_expect(REG_SCRUB_LIMIT, 32'h1F0B_FF0D, "SCRUB_LIMIT after a strobed write");
+  axi_write(REG_SCRUB_LIMIT, 32'h1FFF_FFFF);
+  quiesce(20);
+  audit();
+endtask
+
+// ----------------------------------------------------------------------------
+// phase_sync: clk_cfg phase during and after rst_n
+// ----------------------------------------------------------------------------
+
+task automatic test_phase_sync();
+  logic [31:0] value;
+  gen_on = 1;
+  gen_ranks = 8'h03;
+  gen_rate_pct = 40;
+
+  // pulses after reset: the other phase, then one matching the running phase
+  for (int i = 0; i < 4; i++) begin
+    if (((edge_index() + 1 + CFG_SYNC_EDGES) % 2) == cfg_parity ^ (i % 2))
       @(posedge clk_core);
     pulse_phase_sync();
     wait_cycles(CFG_SYNC_EDGES + 2);
@@ -723,8 +747,41 @@ task automatic test_regs();
     axi_write(REG_SCRUB_LIMIT, 32'h0000_0100 + i);
     axi_expect(REG_SCRUB_LIMIT, 32'h0000_0100 + i, "SCRUB_LIMIT after phase_sync");
   end
-  axi_write(REG_SCRUB_LIMIT, 32'h1FFF_FFFF);
 
+  // a pulse inside rst_n, of either phase
+  for (int i = 0; i < 2; i++) begin
+    wait_cycles(100);
+    gen_on = 0;
+    #(0.37 * period_ns);
+    rst_n = 0;
+    reset_asserted();
+    wait_cycles(5);
+    if (((edge_index() + 1 + CFG_SYNC_EDGES) % 2) == cfg_parity ^ i)
+      @(posedge clk_core);
+    pulse_phase_sync();
+    wait_cycles(4);
+    #(0.45 * period_ns);
+    model_reset();
+    rst_n = 1;
+    reset_edge = edge_index() + 1;
+    axi_expect(REG_ID, 32'h4C52_0001, "ID in the first access after rst_n");
+    axi_expect(REG_SCRUB_LIMIT, 32'h1FFF_FFFF, "SCRUB_LIMIT after rst_n");
+    wait_ready_after_reset();
+    gen_on = 1;
+    wait_cycles(200);
+  end
+  gen_on = 0;
+  quiesce(20);
+  axi_write(REG_IRQ_ENABLE, 32'h7);
+  axi_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE after the pulses");
+endtask
+
+// ----------------------------------------------------------------------------
+// reset_axi: axi_aresetn alone in mid-traffic with a count read outstanding
+// ----------------------------------------------------------------------------
+
+task automatic test_reset_axi();
+  logic [31:0] addr;
   // counts in two banks, then axi_aresetn with a count read outstanding
   for (int i = 0; i < 3; i++) begin
     addr = make_addr(1, 2 * 6 + 64 * i);
@@ -736,7 +793,8 @@ task automatic test_regs();
   axi_expect(REG_COUNT + 4 * (32 + 6), 32'h3, "COUNT of rank 1 bank 6");
   set_threshold(6, 32'h0000_0123);
   gen_on = 1;
-  gen_ranks = 8'h0C;
+  gen_ranks = 8'h0D;
+  gen_line_hi = 511;
   gen_rate_pct = 50;
   for (int round = 0; round < 3; round++) begin
     axi_read_request(REG_COUNT + 4 * (32 + 6));
