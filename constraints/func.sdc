@@ -99,11 +99,10 @@ set_input_delay -clock rclk_b -min 150 $phy_b_read
 set_input_delay -clock rclk_b -max 450 $phy_b_read
 
 # Only the Gray write pointers cross from a lane's rclk into clk_core, into
-# the first flops of their synchronizers. The flops are named as cells, which
-# outlast the swap to scan flops in layout. The bound keeps every pointer bit
+# the first flops of their synchronizers. The bound keeps every pointer bit
 # within one rclk period, so a sample is either the old or the new count.
-set write_ptr_sync_a [get_cells u_rd_lane_a/g_write_ptr_sync*/stage1_q*]
-set write_ptr_sync_b [get_cells u_rd_lane_b/g_write_ptr_sync*/stage1_q*]
+set write_ptr_sync_a [get_pins u_rd_lane_a/g_write_ptr_sync*/stage1_q*/D]
+set write_ptr_sync_b [get_pins u_rd_lane_b/g_write_ptr_sync*/stage1_q*/D]
 
 # Gray pointer crossing of lane a: bounded, no hold relation between the clocks
 set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_a] -to $write_ptr_sync_a
