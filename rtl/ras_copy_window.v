@@ -110,8 +110,10 @@ module ras_copy_window #(
     end
   end
 
+  // The free entry at the tail takes the next line in every cycle; only
+  // its valid bit waits for the insert.
   always @(posedge clk) begin
-    if (insert_valid)
+    if (~full)
       line_q[tail_q] <= insert_line;
   end
 

@@ -136,6 +136,7 @@ module ras_spare (
   integer    entry;
   wire       drain_take;
   wire [7:0] drain_index;
+  wire [3:0] drain_amount;
 
   // One flag for all entries, a cycle late. An entry below 11 when it is
   // sampled can take two increments in each of the next two cycles and
@@ -164,7 +165,8 @@ module ras_spare (
         pending_q[entry] <= 4'd0;
     end else begin
       for (entry = 0; entry < 256; entry = entry + 1) begin
-        pending_q[entry] <= ((drain_take & (drain_index == entry[7:0])) ? 4'd0 : pending_q[entry])
+        pending_q[entry] <= pending_q[entry]
+                          - ((drain_take & (drain_index == entry[7:0])) ? drain_amount : 4'd0)
                           + {3'd0, a_increment & (a_line_index == entry[7:0])}
                           + {3'd0, b_increment & (b_line_index == entry[7:0])};
       end
@@ -176,8 +178,10 @@ module ras_spare (
   // --------------------------------------------------------------------------
 
   // Each stage picks the largest of eight (four in the last) in a tree of
-  // pairs. The entry drained in the cycle before is still in the first two
-  // stages' results, so stages two and three pass over it once.
+  // pairs. The entry drained in the cycle before is still in the last
+  // stage's inputs, so that stage passes over it once. The candidate's value
+  // is then never above its entry's present count, and a drain subtracts
+  // it instead of reading the entry back.
   reg [3:0] first_value_q  [0:31];
   reg [2:0] first_index_q  [0:31];
   reg [3:0] second_value_q [0:3];
@@ -194,8 +198,8 @@ module ras_spare (
   reg [7:0] best_index;
   reg [3:0] candidate_value_q;
   reg [7:0] candidate_index_q;
-  reg [7:0] last_drain_q;
-  reg       last_drain_valid_q;
+  reg [7:0]  last_drain_q;
+  reg        last_drain_valid_q;
 
   integer group;
   integer node;
@@ -230,8 +234,7 @@ module ras_spare (
     for (group = 0; group < 4; group = group + 1) begin
       for (node = 0; node < 8; node = node + 1) begin
         stage_index[node] = {group[1:0], node[2:0], first_index_q[8*group + node]};
-        stage_value[node] = (last_drain_valid_q & (stage_index[node] == last_drain_q)) ? 4'd0
-                          : first_value_q[8*group + node];
+        stage_value[node] = first_value_q[8*group + node];
       end
       for (width = 4; width >= 1; width = width / 2) begin
         for (node = 0; node < width; node = node + 1) begin
@@ -296,11 +299,14 @@ module ras_spare (
   end
 
   // --------------------------------------------------------------------------
-  // Count memory: clear, then read-modify-write slots
+  // Count memory, read-modify-write slots
   // --------------------------------------------------------------------------
 
-  reg        clearing_q;
-  reg [7:0]  clear_index_q;
+  // A word counts as zero until its first write, instead of clearing the
+  // memory after reset. A clear would keep the drains off for 256 cycles,
+  // long enough under a stream of corrected lines to hold the lanes until
+  // their read FIFOs overflow.
+  reg [255:0] written_q;
   reg        phase_q;
   reg [2:0]  slot_q;
   reg        drain_q;
@@ -321,30 +327,31 @@ module ras_spare (
 
   wire [31:0] ram_rdata;
 
-  wire read_slot  = ~clearing_q & ~phase_q & (slot_q == 3'd7) & request_q;
-  wire drain_slot = ~clearing_q & ~phase_q & ~read_slot & (candidate_value_q != 4'd0);
+  wire read_slot  = ~phase_q & (slot_q == 3'd7) & request_q;
+  wire drain_slot = ~phase_q & ~read_slot & (candidate_value_q != 4'd0);
 
-  assign drain_take  = drain_slot;
-  assign drain_index = candidate_index_q;
+  assign drain_take   = drain_slot;
+  assign drain_index  = candidate_index_q;
+  assign drain_amount = candidate_value_q;
 
-  wire [16:0] drain_sum    = {1'b0, ram_rdata[15:0]} + {13'd0, drain_value_q};
+  wire [15:0] stored       = written_q[access_index_q] ? ram_rdata[15:0] : 16'd0;
+  wire [16:0] drain_sum    = {1'b0, stored} + {13'd0, drain_value_q};
   wire [15:0] drain_result = drain_sum[16] ? 16'hFFFF : drain_sum[15:0];
-  wire [16:0] read_sum     = {1'b0, ram_rdata[15:0]} + {13'd0, pending_q[access_index_q]};
+  wire [16:0] read_sum     = {1'b0, stored} + {13'd0, pending_q[access_index_q]};
   wire [15:0] read_result  = read_sum[16] ? 16'hFFFF : read_sum[15:0];
 
   wire new_request = count_req_valid & (~request_seen_q | (count_req_id != request_seen_id_q));
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      clearing_q        <= 1'b1;
-      clear_index_q     <= 8'd0;
+      written_q         <= 256'd0;
       phase_q           <= 1'b0;
       slot_q            <= 3'd0;
       drain_q           <= 1'b0;
       read_q            <= 1'b0;
       access_index_q    <= 8'd0;
       drain_value_q     <= 4'd0;
-      last_drain_q      <= 8'd0;
+      last_drain_q       <= 8'd0;
       last_drain_valid_q <= 1'b0;
       request_q         <= 1'b0;
       request_index_q   <= 8'd0;
@@ -356,15 +363,11 @@ module ras_spare (
       response_id_q     <= 2'd0;
       response_value_q  <= 16'd0;
     end else begin
-      if (clearing_q) begin
-        clear_index_q <= clear_index_q + 8'd1;
-        if (clear_index_q == 8'd255)
-          clearing_q <= 1'b0;
-      end else begin
-        phase_q <= ~phase_q;
-        if (phase_q)
-          slot_q <= slot_q + 3'd1;
-      end
+      phase_q <= ~phase_q;
+      if (phase_q)
+        slot_q <= slot_q + 3'd1;
+      if (drain_q)
+        written_q[access_index_q] <= 1'b1;
 
       drain_q            <= drain_slot;
       last_drain_valid_q <= drain_slot;
@@ -372,7 +375,7 @@ module ras_spare (
       if (drain_slot | read_slot)
         access_index_q <= read_slot ? request_index_q : candidate_index_q;
       if (drain_slot) begin
-        drain_value_q <= pending_q[candidate_index_q];
+        drain_value_q <= candidate_value_q;
         last_drain_q  <= candidate_index_q;
       end
 
@@ -404,13 +407,12 @@ module ras_spare (
 
   wire shift_mode = scan_en | test_mode;
 
-  wire       ram_ce    = ~shift_mode & (clearing_q | drain_slot | read_slot | drain_q);
-  wire       ram_we    = ~shift_mode & (clearing_q | drain_q);
-  wire [7:0] ram_addr  = clearing_q ? clear_index_q
-                       : drain_q ? access_index_q
+  wire       ram_ce    = ~shift_mode & (drain_slot | read_slot | drain_q);
+  wire       ram_we    = ~shift_mode & drain_q;
+  wire [7:0] ram_addr  = drain_q ? access_index_q
                        : read_slot ? request_index_q
                        : candidate_index_q;
-  wire [31:0] ram_wdata = clearing_q ? 32'd0 : {16'd0, drain_result};
+  wire [31:0] ram_wdata = {16'd0, drain_result};
 
   ras_sram_256x32 u_count_ram (
     .clk   (clk),
@@ -570,16 +572,53 @@ module ras_spare (
   reg [31:0] cbuf_a_busy_q;
   reg [31:0] cbuf_b_busy_q;
 
+  // The next line's slot and the rank end are looked up a cycle ahead, so
+  // the insert decision is made from flops.
+  reg         next_busy_q;
+  reg         next_last_q;
+  reg  [31:0] cbuf_a_busy_next;
+  reg  [31:0] cbuf_b_busy_next;
+  reg  [29:0] next_read_next;
+  reg  [29:0] limit_next;
+
   wire next_lane = next_read_q[0];
   wire [4:0] next_slot = next_read_q[5:1];
-  wire next_busy = next_lane ? cbuf_b_busy_q[next_slot] : cbuf_a_busy_q[next_slot];
 
   // A line enters the window and waits a cycle in the arm register before
   // its copy read can be granted, so every host command in H1 has compared
   // against it first. Neither step waits for a grant in the same cycle.
-  assign window_insert_valid = (state_q == COPYING) & (next_read_q != limit_q) & ~window_full & ~next_busy
-                             & ~arm_valid_q;
+  assign window_insert_valid = (state_q == COPYING) & ~next_last_q & ~window_full & ~next_busy_q & ~arm_valid_q;
   assign window_insert_line  = next_read_q[28:0];
+
+  always @(*) begin
+    cbuf_a_busy_next = cbuf_a_busy_q;
+    cbuf_b_busy_next = cbuf_b_busy_q;
+    if (cbuf_a_free_valid)
+      cbuf_a_busy_next[cbuf_a_free_slot] = 1'b0;
+    if (cbuf_b_free_valid)
+      cbuf_b_busy_next[cbuf_b_free_slot] = 1'b0;
+    if (window_insert_valid & ~next_lane)
+      cbuf_a_busy_next[next_slot] = 1'b1;
+    if (window_insert_valid & next_lane)
+      cbuf_b_busy_next[next_slot] = 1'b1;
+    if (start)
+      next_read_next = 30'd0;
+    else if (window_insert_valid)
+      next_read_next = next_read_q + 30'd1;
+    else
+      next_read_next = next_read_q;
+    limit_next = start ? (30'd1 << rank_lines_log2) : limit_q;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      next_busy_q <= 1'b0;
+      next_last_q <= 1'b0;
+    end else begin
+      next_busy_q <= next_read_next[0] ? cbuf_b_busy_next[next_read_next[5:1]] : cbuf_a_busy_next[next_read_next[5:1]];
+      next_last_q <= (next_read_next == limit_next);
+    end
+  end
 
   wire arm_move = arm_valid_q & ~read_valid_q;
 
@@ -600,10 +639,9 @@ module ras_spare (
       cbuf_a_busy_q <= 32'd0;
       cbuf_b_busy_q <= 32'd0;
     end else begin
-      if (start)
-        next_read_q <= 30'd0;
-      else if (window_insert_valid)
-        next_read_q <= next_read_q + 30'd1;
+      next_read_q   <= next_read_next;
+      cbuf_a_busy_q <= cbuf_a_busy_next;
+      cbuf_b_busy_q <= cbuf_b_busy_next;
 
       if (window_insert_valid) begin
         arm_valid_q <= 1'b1;
@@ -620,15 +658,6 @@ module ras_spare (
       end else if (copy_read_grant) begin
         read_valid_q <= 1'b0;
       end
-
-      if (cbuf_a_free_valid)
-        cbuf_a_busy_q[cbuf_a_free_slot] <= 1'b0;
-      if (cbuf_b_free_valid)
-        cbuf_b_busy_q[cbuf_b_free_slot] <= 1'b0;
-      if (window_insert_valid & ~next_lane)
-        cbuf_a_busy_q[next_slot] <= 1'b1;
-      if (window_insert_valid & next_lane)
-        cbuf_b_busy_q[next_slot] <= 1'b1;
     end
   end
 
