@@ -334,10 +334,13 @@ module ras_spare (
   assign drain_index  = candidate_index_q;
   assign drain_amount = candidate_value_q;
 
-  wire [15:0] stored       = written_q[access_index_q] ? ram_rdata[15:0] : 16'd0;
+  reg         access_written_q;
+  reg  [3:0]  access_pending_q;
+
+  wire [15:0] stored       = access_written_q ? ram_rdata[15:0] : 16'd0;
   wire [16:0] drain_sum    = {1'b0, stored} + {13'd0, drain_value_q};
   wire [15:0] drain_result = drain_sum[16] ? 16'hFFFF : drain_sum[15:0];
-  wire [16:0] read_sum     = {1'b0, stored} + {13'd0, pending_q[access_index_q]};
+  wire [16:0] read_sum     = {1'b0, stored} + {13'd0, access_pending_q};
   wire [15:0] read_result  = read_sum[16] ? 16'hFFFF : read_sum[15:0];
 
   wire new_request = count_req_valid & (~request_seen_q | (count_req_id != request_seen_id_q));
@@ -350,6 +353,8 @@ module ras_spare (
       drain_q           <= 1'b0;
       read_q            <= 1'b0;
       access_index_q    <= 8'd0;
+      access_written_q  <= 1'b0;
+      access_pending_q  <= 4'd0;
       drain_value_q     <= 4'd0;
       last_drain_q       <= 8'd0;
       last_drain_valid_q <= 1'b0;
@@ -372,8 +377,11 @@ module ras_spare (
       drain_q            <= drain_slot;
       last_drain_valid_q <= drain_slot;
       read_q  <= read_slot;
-      if (drain_slot | read_slot)
-        access_index_q <= read_slot ? request_index_q : candidate_index_q;
+      if (drain_slot | read_slot) begin
+        access_index_q   <= read_slot ? request_index_q : candidate_index_q;
+        access_written_q <= written_q[read_slot ? request_index_q : candidate_index_q];
+        access_pending_q <= pending_q[request_index_q];
+      end
       if (drain_slot) begin
         drain_value_q <= candidate_value_q;
         last_drain_q  <= candidate_index_q;
@@ -490,6 +498,9 @@ module ras_spare (
 
   wire [7:0] newly_pending = start ? 8'd0 : (wanted & ~pending_rank_q);
 
+  // a rank holds at most 2^29 lines
+  wire [29:0] rank_limit = (rank_lines_log2 > 5'd29) ? 30'h2000_0000 : (30'd1 << rank_lines_log2);
+
   reg pending_event_q;
   reg pending_event_hold_q;
   reg done_event_q;
@@ -514,7 +525,7 @@ module ras_spare (
         state_q <= COPYING;
         owner_q <= start_rank;
         spare_q <= spare_rank;
-        limit_q <= 30'd1 << rank_lines_log2;
+        limit_q <= rank_limit;
       end else if (finished) begin
         state_q <= HOLDING;
       end
@@ -607,7 +618,7 @@ module ras_spare (
       next_read_next = next_read_q + 30'd1;
     else
       next_read_next = next_read_q;
-    limit_next = start ? (30'd1 << rank_lines_log2) : limit_q;
+    limit_next = start ? rank_limit : limit_q;
   end
 
   always @(posedge clk) begin
