@@ -408,6 +408,8 @@ function automatic void mesh_accept(longint now);
   if (mesh_current.write) begin
     ref_host_write(addr, mesh_current.data);
     last_write_edge[addr] = now;
+    if (ref_spare_state == 1 && addr_rank(addr) == ref_spare_owner)
+      owner_writes[addr] = owner_writes.exists(addr) ? owner_writes[addr] + 1 : 1;
   end else begin
     entry.addr = addr;
     entry.data = ref_line(addr);
@@ -477,6 +479,7 @@ typedef struct {
   longint      accepted;
   longint      not_before;
   bit          scrub;
+  bit          delayed_copy;
 } sch_entry_t;
 
 typedef struct {
@@ -484,6 +487,7 @@ typedef struct {
   line_code_t  code;
   int          id;
   longint      accepted;
+  logic [31:0] addr;
 } launch_t;
 
 typedef struct {
@@ -503,6 +507,10 @@ int            writes_in_flight [logic [31:0]];
 longint        last_read_accept [logic [31:0]];
 longint        last_write_accept [logic [31:0]];
 bit            scrub_pending [logic [31:0]];
+bit            scrub_read_open [logic [31:0]];
+bit            copy_read_open [int];
+int            owner_writes [logic [31:0]];
+int            late_copy_data;
 int            scrub_corrected;
 int            scrub_uncorrectable;
 longint        copy_reads_seen;
@@ -570,15 +578,20 @@ function automatic void sch_accept(longint now, bit write, logic [31:0] addr, lo
   entry.tag = tag;
   entry.accepted = now;
   entry.scrub = !write && looks_like_scrub(addr);
+  entry.delayed_copy = 0;
+  if (entry.scrub)
+    scrub_read_open[addr] = 1;
   entry.not_before = now + sch_min_wait + (sch_extra_max > 0 ? $urandom % (sch_extra_max + 1) : 0);
   if (!write && looks_like_copy(addr)) begin
     copy_reads_seen++;
+    copy_read_open[int'(addr[28:0])] = 1;
     copy_read_line = int'(addr[28:0]);
     copy_read_edge = now;
     if (copy_delay_armed) begin
       copy_delay_armed = 0;
       copy_delayed_line = int'(addr[28:0]);
       entry.not_before = now + 60;
+      entry.delayed_copy = 1;
     end
   end
   if (entry.scrub && spare_race_armed && ref_spare_state == 1 && addr_rank(addr) == cfg_spare_rank)
@@ -607,8 +620,11 @@ function automatic void sch_accept(longint now, bit write, logic [31:0] addr, lo
       else if (int'(addr[28:0]) != ref_spare_writes)
         fail($sformatf("spare write to line %0d out of address order, expected line %0d",
                        addr[28:0], ref_spare_writes));
-      if (scrub_pending.exists(addr))
+      if (scrub_read_open.exists(addr))
         race_scrub_spare++;
+      if (copy_read_open.exists(int'(addr[28:0])))
+        fail($sformatf("spare write of line %0d granted before its copy read's data was delivered",
+                       addr[28:0]));
       spare_write_line = int'(addr[28:0]);
       spare_write_edge = now;
       ref_spare_write();
@@ -628,6 +644,17 @@ function automatic void sch_accept(longint now, bit write, logic [31:0] addr, lo
         scrub_pending.delete(addr);
       end
     end
+    if (!tag[5] && !is_scrub_write(tag))
+      for (int side = 0; side < 2; side++) begin
+        logic [31:0] host_line;
+        host_line = side == 0 ? addr : make_addr(ref_spare_owner, int'(addr[28:0]));
+        if ((side == 0 || addr_rank(addr) == cfg_spare_rank) && owner_writes.exists(host_line)
+            && owner_writes[host_line] > 0) begin
+          owner_writes[host_line]--;
+          break;
+        end
+      end
+    scrub_read_open.delete(addr);
     if (trigger_write_armed && addr == trigger_write_addr) begin
       trigger_write_armed = 0;
       trigger_write_edge = now;
@@ -737,6 +764,8 @@ function automatic void sch_issue(int lane, longint now);
     return;
   entry = queue_at(lane, index);
   queue_remove(lane, index);
+  if (entry.delayed_copy && ref_spare_writes > int'(entry.addr[28:0]))
+    late_copy_data++;
   next_ord_valid[lane] = 1;
   next_ord_write[lane] = entry.write;
   next_ord_tag[lane] = entry.tag;
@@ -760,6 +789,7 @@ function automatic void sch_issue(int lane, longint now);
     launch.code = dram_read(entry.addr);
     launch.id = entry.tag;
     launch.accepted = entry.accepted;
+    launch.addr = entry.addr;
     launch.earliest = edge_time(now + 1 + extra) - 0.0005;
     status = decode_line(launch.code, cfg_erase_valid[addr_rank(entry.addr)],
                          cfg_erase_dev[addr_rank(entry.addr)], decoded);
@@ -798,6 +828,8 @@ function automatic void lane_beat(int lane);
     lane_second[lane] = 0;
     last_second_launch[lane] = $realtime;
     id_busy[lane_line[lane].id] = 0;
+    if (ref_spare_state == 1 && addr_rank(lane_line[lane].addr) == ref_spare_owner)
+      copy_read_open.delete(int'(lane_line[lane].addr[28:0]));
     if (edge_index() - lane_line[lane].accepted > READ_RETURN_MAX && started)
       fail($sformatf("bench scheduler returned read ID %0d after %0d cycles", lane_line[lane].id,
                      edge_index() - lane_line[lane].accepted));
@@ -1494,6 +1526,7 @@ endtask
 
 initial begin
   longint limit_ns;
+  int merged;
   errors = 0;
   started = 0;
   cyc = 0;
@@ -1535,6 +1568,7 @@ initial begin
   next_ord_tag[0] = 0;
   next_ord_tag[1] = 0;
   scrub_reads = 0;
+  late_copy_data = 0;
   scrub_corrected = 0;
   scrub_uncorrectable = 0;
   copy_reads_seen = 0;
@@ -1625,6 +1659,11 @@ initial begin
            test_name, mesh_accepts, mesh_responses, sch_reads, sch_writes, spare_writes_seen);
   $display("scrub: %0d reads, %0d write-backs, %0d cancelled by writes, %0d raced with spare writes",
            scrub_reads, scrub_writebacks, scrub_cancels, race_scrub_spare);
+  merged = 0;
+  foreach (owner_writes[addr])
+    merged += owner_writes[addr];
+  $display("migration: %0d host writes merged, %0d copy reads returned after their spare write",
+           merged, late_copy_data);
   if (errors == 0)
     $display("BENCH PASS");
   else
