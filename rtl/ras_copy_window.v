@@ -30,12 +30,16 @@ module ras_copy_window #(
   input         land_b_done
 );
 
+  // Pointers are as wide as the depth needs, so a power-of-two depth has no
+  // index past the last entry.
+  localparam INDEX_BITS = $clog2(DEPTH);
+
   reg  [DEPTH-1:0] valid_q;
   reg  [DEPTH-1:0] landed_q;
   reg  [DEPTH-1:0] merged_q;
   reg  [28:0]      line_q [0:DEPTH-1];
-  reg  [5:0]       head_q;
-  reg  [5:0]       tail_q;
+  reg  [INDEX_BITS-1:0] head_q;
+  reg  [INDEX_BITS-1:0] tail_q;
   reg  [6:0]       count_q;
 
   // --------------------------------------------------------------------------
@@ -57,21 +61,24 @@ module ras_copy_window #(
   // Pointers
   // --------------------------------------------------------------------------
 
-  wire [5:0] head_next = (head_q == DEPTH - 1) ? 6'd0 : head_q + 6'd1;
-  wire [5:0] tail_next = (tail_q == DEPTH - 1) ? 6'd0 : tail_q + 6'd1;
+  wire [INDEX_BITS-1:0] head_next = (head_q == DEPTH - 1) ? {INDEX_BITS{1'b0}} : head_q + 1'b1;
+  wire [INDEX_BITS-1:0] tail_next = (tail_q == DEPTH - 1) ? {INDEX_BITS{1'b0}} : tail_q + 1'b1;
 
-  assign insert_index = tail_q;
+  wire [INDEX_BITS-1:0] land_a_entry = land_a_index[INDEX_BITS-1:0];
+  wire [INDEX_BITS-1:0] land_b_entry = land_b_index[INDEX_BITS-1:0];
+
+  assign insert_index = {{(6-INDEX_BITS){1'b0}}, tail_q};
   assign full         = (count_q == DEPTH);
   assign head_valid   = (count_q != 7'd0);
   assign head_landed  = landed_q[head_q];
 
-  assign land_a_merged = merged_q[land_a_index];
-  assign land_b_merged = merged_q[land_b_index];
+  assign land_a_merged = merged_q[land_a_entry];
+  assign land_b_merged = merged_q[land_b_entry];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      head_q  <= 6'd0;
-      tail_q  <= 6'd0;
+      head_q  <= {INDEX_BITS{1'b0}};
+      tail_q  <= {INDEX_BITS{1'b0}};
       count_q <= 7'd0;
     end else begin
       if (insert_valid)
@@ -97,7 +104,7 @@ module ras_copy_window #(
       for (index = 0; index < DEPTH; index = index + 1) begin
         if (merge_start & match[index])
           merged_q[index] <= 1'b1;
-        if ((land_a_done & (land_a_index == index)) | (land_b_done & (land_b_index == index)))
+        if ((land_a_done & (land_a_entry == index[INDEX_BITS-1:0])) | (land_b_done & (land_b_entry == index[INDEX_BITS-1:0])))
           landed_q[index] <= 1'b1;
       end
       if (remove)
