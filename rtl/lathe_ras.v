@@ -268,6 +268,7 @@ module lathe_ras #(
   wire         a_land_second;
   wire         a_land_poison;
   wire [5:0]   a_window_index;
+  wire [5:0]   a_window_next_index;
   wire         a_window_merged;
   wire         a_window_landed;
   wire         a_line_valid;
@@ -326,6 +327,7 @@ module lathe_ras #(
   wire         b_land_second;
   wire         b_land_poison;
   wire [5:0]   b_window_index;
+  wire [5:0]   b_window_next_index;
   wire         b_window_merged;
   wire         b_window_landed;
   wire         b_line_valid;
@@ -406,25 +408,29 @@ module lathe_ras #(
   ras_copy_window #(
     .DEPTH (COPY_WINDOW_DEPTH)
   ) u_copy_window (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .insert_valid  (window_insert_valid),
-    .insert_line   (window_insert_line),
-    .insert_index  (window_insert_index),
-    .full          (window_full),
-    .head_valid    (window_head_valid),
-    .head_landed   (window_head_landed),
-    .remove        (window_remove),
-    .compare_valid (window_check),
-    .compare_line  (window_line),
-    .hit           (window_hit),
-    .merge_start   (merge_start),
-    .land_a_index  (a_window_index),
-    .land_a_merged (a_window_merged),
-    .land_a_done   (a_window_landed),
-    .land_b_index  (b_window_index),
-    .land_b_merged (b_window_merged),
-    .land_b_done   (b_window_landed)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .insert_valid      (window_insert_valid),
+    .insert_line       (window_insert_line),
+    .insert_index      (window_insert_index),
+    .full              (window_full),
+    .head_valid        (window_head_valid),
+    .head_landed       (window_head_landed),
+    .remove            (window_remove),
+    .compare_valid     (window_check),
+    .compare_line      (window_line),
+    .hit               (window_hit),
+    .merge_start       (merge_start),
+    .land_a_index      (a_window_index),
+    .land_a_next_index (a_window_next_index),
+    .land_a_advance    (a_run),
+    .land_a_merged     (a_window_merged),
+    .land_a_done       (a_window_landed),
+    .land_b_index      (b_window_index),
+    .land_b_next_index (b_window_next_index),
+    .land_b_advance    (b_run),
+    .land_b_merged     (b_window_merged),
+    .land_b_done       (b_window_landed)
   );
 
   // --------------------------------------------------------------------------
@@ -647,6 +653,7 @@ module lathe_ras #(
     .land_second           (a_land_second),
     .land_poison           (a_land_poison),
     .window_index          (a_window_index),
+    .window_next_index     (a_window_next_index),
     .window_merged         (a_window_merged),
     .window_landed         (a_window_landed),
     .line_valid            (a_line_valid),
@@ -812,6 +819,7 @@ module lathe_ras #(
     .land_second           (b_land_second),
     .land_poison           (b_land_poison),
     .window_index          (b_window_index),
+    .window_next_index     (b_window_next_index),
     .window_merged         (b_window_merged),
     .window_landed         (b_window_landed),
     .line_valid            (b_line_valid),

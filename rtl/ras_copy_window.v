@@ -23,9 +23,13 @@ module ras_copy_window #(
   input         merge_start,
 
   input  [5:0]  land_a_index,
+  input  [5:0]  land_a_next_index,
+  input         land_a_advance,
   output        land_a_merged,
   input         land_a_done,
   input  [5:0]  land_b_index,
+  input  [5:0]  land_b_next_index,
+  input         land_b_advance,
   output        land_b_merged,
   input         land_b_done
 );
@@ -66,14 +70,33 @@ module ras_copy_window #(
 
   wire [INDEX_BITS-1:0] land_a_entry = land_a_index[INDEX_BITS-1:0];
   wire [INDEX_BITS-1:0] land_b_entry = land_b_index[INDEX_BITS-1:0];
+  wire [INDEX_BITS-1:0] land_a_next  = land_a_next_index[INDEX_BITS-1:0];
+  wire [INDEX_BITS-1:0] land_b_next  = land_b_next_index[INDEX_BITS-1:0];
 
   assign insert_index = {{(6-INDEX_BITS){1'b0}}, tail_q};
   assign full         = (count_q == DEPTH);
   assign head_valid   = (count_q != 7'd0);
   assign head_landed  = landed_q[head_q];
 
-  assign land_a_merged = merged_q[land_a_entry];
-  assign land_b_merged = merged_q[land_b_entry];
+  // The merge mark of the line at each decoder output is registered, for
+  // the line there in the next cycle. It lags a new mark by one cycle, which
+  // is safe: the merge's fill starts a cycle after its mark and yields the
+  // buffer port to a landing, so it always writes after the landing.
+  reg land_a_merged_q;
+  reg land_b_merged_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      land_a_merged_q <= 1'b0;
+      land_b_merged_q <= 1'b0;
+    end else begin
+      land_a_merged_q <= land_a_advance ? merged_q[land_a_next] : merged_q[land_a_entry];
+      land_b_merged_q <= land_b_advance ? merged_q[land_b_next] : merged_q[land_b_entry];
+    end
+  end
+
+  assign land_a_merged = land_a_merged_q;
+  assign land_b_merged = land_b_merged_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -46,6 +46,7 @@ module ras_lane_ctl (
   output         land_poison,
 
   output [5:0]   window_index,
+  output [5:0]   window_next_index,
   input          window_merged,
   output         window_landed,
 
@@ -298,7 +299,8 @@ module ras_lane_ctl (
   wire is_scrub = (out_kind == KIND_SCRUB);
   wire is_copy  = (out_kind == KIND_COPY);
 
-  assign window_index = out_tag[5:0];
+  assign window_index      = out_tag[5:0];
+  assign window_next_index = side_tag_q[1][5:0];
 
   assign wbuf_land_valid = out_valid & is_scrub;
   assign cbuf_land_valid = out_valid & is_copy & ~window_merged;
