@@ -75,8 +75,20 @@ module ras_copy_window #(
 
   assign insert_index = {{(6-INDEX_BITS){1'b0}}, tail_q};
   assign full         = (count_q == DEPTH);
+  // The head's landed bit is registered and so a cycle late. After a
+  // removal it still names the old head for one cycle, in which the copy
+  // engine sends no spare write.
+  reg head_landed_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      head_landed_q <= 1'b0;
+    else
+      head_landed_q <= valid_q[head_q] & landed_q[head_q];
+  end
+
   assign head_valid   = (count_q != 7'd0);
-  assign head_landed  = landed_q[head_q];
+  assign head_landed  = head_landed_q;
 
   // The merge mark of the line at each decoder output is registered, for
   // the line there in the next cycle. It lags a new mark by one cycle, which
