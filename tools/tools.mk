@@ -53,7 +53,7 @@ SYNTH_SDC       := constraints/func.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) constraints/ports.tcl tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
