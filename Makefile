@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------
+# Makefile : Lathe-RAS build, checks and hand-off views
+# ------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+CONFIG      := signoff/lathe_ras.toml
+STAMPS      := build/stamps
+PNR_DIR     := build/pnr
+FLOW_FILES  := flow/settings.tcl $(wildcard flow/lib/*.tcl)
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODEL_FILES := $(sort $(wildcard rtl/models/*.v))
+BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh model/*.svh))
+
+include tools/tools.mk
+
+.PHONY: help
+help:
+	@echo "make ci          checks of every landing (README, Testing)"
+	@echo "make synth       synthesized netlist, $(SYNTH_NETLIST)"
+	@echo "make floorplan   floorplan, grid, pins, macros and scan flops, $(PNR_DIR)/1_floorplan.odb"
+	@echo "make place       placement with stitched chains, $(PNR_DIR)/2_place.odb"
+	@echo "make fpcheck     floorplan and scan targets on the placed design, and the check's bad inputs"
+	@echo "make bench       design, bench and mutant checks of the sign-off command"
+	@echo "make early       constraints and taps on the placed design"
+	@echo "make eqcheck     equivalence of the synthesized netlist with the RTL"
+	@echo "make eqcheck-place  equivalence of the placed netlist with the RTL"
+	@echo "make image       layout picture of the placed design"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make signoff     every check of the sign-off command on the latest layout"
+
+# ==================================================================
+# Content stamps
+# ==================================================================
+# A stage is redone when the content of its inputs changes.
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sha: FORCE
+	@scripts/content_stamp $@ $(RTL_FILES) constraints/func.sdc constraints/ports.tcl tools/synth.tcl tools/tools.mk
+
+$(STAMPS)/floorplan.sha: FORCE
+	@scripts/content_stamp $@ flow/1_floorplan.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
+
+$(STAMPS)/place.sha: FORCE
+	@scripts/content_stamp $@ flow/2_place.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
+
+# ==================================================================
+# Layout stages
+# ==================================================================
+
+.PHONY: floorplan place
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/2_place.odb
+
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/floorplan.sha
+	mkdir -p $(PNR_DIR)
+	$(PNR) flow/1_floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
+	    || { tail -40 $(PNR_DIR)/1_floorplan.log; exit 1; }
+
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(STAMPS)/place.sha
+	$(PNR) flow/2_place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
+	    || { tail -40 $(PNR_DIR)/2_place.log; exit 1; }
+
+$(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.odb
+
+# ==================================================================
+# Own checks
+# ==================================================================
+
+FPCHECK_CASES := $(sort $(wildcard tests/cases/fpcheck_*.tcl))
+
+.PHONY: fpcheck
+fpcheck: $(PNR_DIR)/2_place.odb
+	openroad -no_init -exit scripts/fpcheck.tcl > $(PNR_DIR)/fpcheck.log 2>&1 \
+	    || { tail -40 $(PNR_DIR)/fpcheck.log; exit 1; }
+	tail -5 $(PNR_DIR)/fpcheck.log
+	@for case in $(FPCHECK_CASES); do \
+	    log=$(PNR_DIR)/fpcheck_$$(basename $$case .tcl).log; \
+	    if FPCHECK_CASE=$$case openroad -no_init -exit scripts/fpcheck.tcl > $$log 2>&1; then \
+	        echo "fpcheck: bad input $$case was not caught"; exit 1; \
+	    else \
+	        echo "fpcheck: bad input $$case caught"; \
+	    fi; \
+	done
+
+.PHONY: image
+image: $(PNR_DIR)/2_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/image.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/image.log; exit 1; }
+
+.PHONY: eqcheck-place
+eqcheck-place: $(PNR_DIR)/2_place.odb
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/2_place.v EQCHECK_SCAN=1
+
+.PHONY: model
+model:
+	$(MAKE) -C model all
+
+# ==================================================================
+# Sign-off command
+# ==================================================================
+
+.PHONY: bench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/bench
+
+.PHONY: early
+early: $(PNR_DIR)/2_place.def
+	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff/early
+
+.PHONY: signoff
+signoff:
+	signoff run $(CONFIG) --out build/signoff/full
+
+# ==================================================================
+# Continuous integration
+# ==================================================================
+
+.PHONY: ci
+ci:
+	$(MAKE) bench
+	$(MAKE) place
+	$(MAKE) fpcheck
+	$(MAKE) early
+	$(MAKE) eqcheck-place
