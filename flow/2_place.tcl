@@ -84,6 +84,29 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Ports a flop drives through buffers and inverters
+proc driven_ports {inst} {
+  set ports {}
+  set queue [list [[$inst findITerm QN] getNet]]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $ports
+}
+
 set flops_by_domain {}
 foreach domain [dict keys $scan_domains] {
   dict set flops_by_domain $domain {}
@@ -111,17 +134,20 @@ foreach {domain range} $scan_domains {
     set to    [expr {($chain + 1) * $count / $chains - 1}]
     set strip [lrange $flops $from $to]
     set strip [sort_by_axis $strip [expr {1 - [spread_axis $strip]}]]
+    set port  [expr {$first + $chain}]
 
-    # A synchronizer's first stage must not drive the scan output, so such
-    # a flop at the end changes place with the nearest earlier flop.
+    # The chain ends on a flop that is no synchronizer first stage and
+    # drives no port, so the scan output never shares a functional output's
+    # net. The nearest earlier such flop changes place with the last one.
     set end [expr {[llength $strip] - 1}]
     for {set index $end} {$index >= 0} {incr index -1} {
-      if {![string match *stage1_q* [[lindex $strip $index] getName]]} {
+      set flop [lindex $strip $index]
+      if {![string match *stage1_q* [$flop getName]] && [llength [driven_ports $flop]] == 0} {
         break
       }
     }
     if {$index < 0} {
-      fail "chain of $domain holds only synchronizer first stages"
+      fail "chain $port of $domain has no flop that may end it"
     }
     if {$index != $end} {
       set swap  [lindex $strip $index]
@@ -129,7 +155,6 @@ foreach {domain range} $scan_domains {
       set strip [lreplace $strip $end $end $swap]
     }
 
-    set port   [expr {$first + $chain}]
     set input  [$block findBTerm "scan_in\[$port\]"]
     set output [$block findBTerm "scan_out\[$port\]"]
     if {$input eq "NULL" || $output eq "NULL"} {
@@ -288,6 +313,23 @@ if {[catch {check_placement -verbose -report_file_name $report_dir/2_check_place
 check_macros $macro_halo
 check_supplies [list $power_net $ground_net]
 check_constraints $report_dir/2_check_setup.rpt
+
+# Output ports on nets of their own
+set shared {}
+foreach net [$block getNets] {
+  set outputs {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend outputs [$bterm getName]
+    }
+  }
+  if {[llength $outputs] > 1} {
+    lappend shared "[$net getName] ([join $outputs {, }])"
+  }
+}
+if {[llength $shared] > 0} {
+  fail "nets driving more than one output port: [join [lrange $shared 0 4] {; }]"
+}
 
 write_stage 2_place
 

@@ -375,6 +375,28 @@ foreach lane {a b} {
   }
 }
 
+# Output ports on nets of their own
+set shared_nets 0
+foreach net [$block getNets] {
+  set outputs {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend outputs [$bterm getName]
+    }
+  }
+  if {[llength $outputs] > 1} {
+    if {$shared_nets < 5} {
+      puts "  net [$net getName] drives [join $outputs {, }]"
+    }
+    incr shared_nets
+  }
+}
+if {$shared_nets > 0} {
+  miss "$shared_nets nets drive more than one output port"
+} else {
+  pass "every output port on a net of its own"
+}
+
 # ==============================================================================
 # Scan chains
 # ==============================================================================
@@ -394,7 +416,7 @@ proc reached_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       } else {
         lappend loads $iterm
@@ -418,20 +440,20 @@ foreach {domain range} $chain_domains {
     }
     set net [$input getNet]
     set length 0
-    set end ""
+    set end {}
     set previous ""
     while {1} {
       set next ""
-      set reached_port ""
+      set reached_ports {}
       foreach load [reached_loads $net] {
         if {[string match *dbBTerm* $load]} {
-          set reached_port [$load getName]
+          lappend reached_ports [$load getName]
         } elseif {[[$load getMTerm] getName] eq "SI"} {
           set next [$load getInst]
         }
       }
       if {$next eq ""} {
-        set end $reached_port
+        set end [lsort $reached_ports]
         break
       }
       if {[dict exists $chained [$next getName]]} {
@@ -446,8 +468,9 @@ foreach {domain range} $chain_domains {
       set net [[$next findITerm QN] getNet]
       incr length
     }
-    if {$end ne "scan_out\[$port\]"} {
-      miss "chain $port does not end at scan_out\[$port\] (ends at '$end' after $length flops)"
+    # The last flop reaches its scan output and no other port.
+    if {[llength $end] != 1 || [lindex $end 0] ne "scan_out\[$port\]"} {
+      miss "chain $port does not end at scan_out\[$port\] alone (ends at {[join $end {, }]} after $length flops)"
     } elseif {$previous ne "" && [string match *stage1_q* [$previous getName]]} {
       miss "chain $port ends on the synchronizer stage [$previous getName]"
     } elseif {$length == 0} {
