@@ -298,12 +298,13 @@ while {1} {
 global_connect
 
 # ==============================================================================
-# Placement again, electrical repair and legalization
+# Placement again, repair and legalization
 # ==============================================================================
 
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 
