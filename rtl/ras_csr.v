@@ -162,7 +162,6 @@ module ras_csr (
   reg  [23:0] interval_q;
   reg  [28:0] limit_q;
   reg  [2:0]  irq_enable_q;
-  reg  [39:0] erase_q;
   reg         kick_q;
   reg  [2:0]  kick_rank_q;
 
@@ -170,7 +169,6 @@ module ras_csr (
   wire [31:0] interval_next   = merge({8'd0, interval_q}, write_data, strobe_mask);
   wire [31:0] limit_next      = merge({3'd0, limit_q}, write_data, strobe_mask);
   wire [31:0] irq_enable_next = merge({29'd0, irq_enable_q}, write_data, strobe_mask);
-  wire [31:0] erase_next      = merge({27'd0, erase_q[5*write_rank +: 5]}, write_data, strobe_mask);
 
   always @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
@@ -178,7 +176,6 @@ module ras_csr (
       interval_q   <= 24'h00_1000;
       limit_q      <= {29{1'b1}};
       irq_enable_q <= 3'b000;
-      erase_q      <= 40'd0;
       kick_q       <= 1'b0;
       kick_rank_q  <= 3'd0;
     end else begin
@@ -190,8 +187,6 @@ module ras_csr (
         limit_q <= limit_next[28:0];
       if (write_irq_mask)
         irq_enable_q <= irq_enable_next[2:0];
-      if (write_erase)
-        erase_q[5*write_rank +: 5] <= erase_next[4:0];
 
       kick_q <= write_migrate && write_strobe[0] && write_data[3];
       if (write_migrate && write_strobe[0])
@@ -199,7 +194,11 @@ module ras_csr (
     end
   end
 
-  // Thresholds
+  // Per-rank registers
+  //
+  // Every rank has its own register with a constant select, because an
+  // indexed part-select as a write target is read by some tools as a shift
+  // past the vector's end.
   wire threshold_gclk;
 
   ras_clock_gate u_cg_threshold (
@@ -209,16 +208,54 @@ module ras_csr (
     .gclk    (threshold_gclk)
   );
 
-  reg  [127:0] threshold_q;
+  wire [127:0] threshold_q;
+  wire [39:0]  erase_q;
+  reg  [15:0]  threshold_write_old;
+  reg  [4:0]   erase_write_old;
 
-  wire [31:0]  threshold_next = merge({16'd0, threshold_q[16*write_rank +: 16]}, write_data, strobe_mask);
+  integer rank_index;
 
-  always @(posedge threshold_gclk) begin
-    if (!cfg_rst_n)
-      threshold_q <= {8{16'hFFFF}};
-    else
-      threshold_q[16*write_rank +: 16] <= threshold_next[15:0];
+  always @(*) begin
+    threshold_write_old = 16'd0;
+    erase_write_old     = 5'd0;
+    for (rank_index = 0; rank_index < 8; rank_index = rank_index + 1) begin
+      if (write_rank == rank_index) begin
+        threshold_write_old = threshold_q[16*rank_index +: 16];
+        erase_write_old     = erase_q[5*rank_index +: 5];
+      end
+    end
   end
+
+  wire [31:0] threshold_next = merge({16'd0, threshold_write_old}, write_data, strobe_mask);
+  wire [31:0] erase_next     = merge({27'd0, erase_write_old}, write_data, strobe_mask);
+
+  genvar r;
+
+  generate
+    for (r = 0; r < 8; r = r + 1) begin : g_rank
+      reg [15:0] threshold_value_q;
+      reg [4:0]  erase_value_q;
+
+      always @(posedge threshold_gclk) begin
+        if (!cfg_rst_n)
+          threshold_value_q <= 16'hFFFF;
+        else if (write_rank == r)
+          threshold_value_q <= threshold_next[15:0];
+      end
+
+      always @(posedge clk_cfg) begin
+        if (!cfg_rst_n)
+          erase_value_q <= 5'd0;
+        else if (write_erase && write_rank == r)
+          erase_value_q <= erase_next[4:0];
+      end
+
+      assign threshold_q[16*r +: 16] = threshold_value_q;
+      assign erase_q[5*r +: 5]       = erase_value_q;
+      assign erase_valid[r]          = erase_value_q[4];
+      assign erase_dev[4*r +: 4]     = erase_value_q[3:0];
+    end
+  endgenerate
 
   assign scrub_enable       = ctrl_q[0];
   assign spare_enable       = ctrl_q[1];
@@ -229,15 +266,6 @@ module ras_csr (
   assign threshold          = threshold_q;
   assign migrate_kick_valid = kick_q;
   assign migrate_kick_rank  = kick_rank_q;
-
-  genvar r;
-
-  generate
-    for (r = 0; r < 8; r = r + 1) begin : g_erase
-      assign erase_valid[r]       = erase_q[5*r + 4];
-      assign erase_dev[4*r +: 4] = erase_q[5*r +: 4];
-    end
-  endgenerate
 
   // ==========================================================================
   // Interrupt
