@@ -84,23 +84,44 @@ module ras_sched (
   // Read IDs
   // --------------------------------------------------------------------------
 
-  wire       id_valid;
-  wire [6:0] id;
-  wire       id_alloc;
+  // Each lane has its own 64 IDs (bit 6 of the ID is the lane), since a
+  // read's data and its ID always come back on the lane it was sent to.
+  // A lane has at most 50 reads in flight within the longest return.
+  wire       a_id_valid;
+  wire [5:0] a_id;
+  wire       b_id_valid;
+  wire [5:0] b_id;
+  wire       a_id_alloc;
+  wire       b_id_alloc;
 
   ras_slot_pool #(
-    .SLOTS (128),
-    .WIDTH (7)
-  ) u_ids (
+    .SLOTS (64),
+    .WIDTH (6)
+  ) u_ids_a (
     .clk         (clk),
     .rst_n       (rst_n),
-    .alloc       (id_alloc),
+    .alloc       (a_id_alloc),
     .free0_valid (a_release_valid),
-    .free0_slot  (a_release_id),
-    .free1_valid (b_release_valid),
-    .free1_slot  (b_release_id),
-    .slot_valid  (id_valid),
-    .slot        (id)
+    .free0_slot  (a_release_id[5:0]),
+    .free1_valid (1'b0),
+    .free1_slot  (6'd0),
+    .slot_valid  (a_id_valid),
+    .slot        (a_id)
+  );
+
+  ras_slot_pool #(
+    .SLOTS (64),
+    .WIDTH (6)
+  ) u_ids_b (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .alloc       (b_id_alloc),
+    .free0_valid (b_release_valid),
+    .free0_slot  (b_release_id[5:0]),
+    .free1_valid (1'b0),
+    .free1_slot  (6'd0),
+    .slot_valid  (b_id_valid),
+    .slot        (b_id)
   );
 
   // --------------------------------------------------------------------------
@@ -122,8 +143,12 @@ module ras_sched (
   reg        granted_write_q;
   reg [31:0] granted_addr_q;
 
-  wire host_ready  = host_valid & (host_write | id_valid);
-  wire copy_ready  = copy_read_valid & id_valid;
+  wire host_id_valid  = host_addr[0] ? b_id_valid : a_id_valid;
+  wire copy_id_valid  = copy_read_addr[0] ? b_id_valid : a_id_valid;
+  wire scrub_id_valid = scrub_addr[0] ? b_id_valid : a_id_valid;
+
+  wire host_ready  = host_valid & (host_write | host_id_valid);
+  wire copy_ready  = copy_read_valid & copy_id_valid;
   wire spare_ready = spare_write_valid;
   wire copy_side   = copy_ready | spare_ready;
   wire busy        = host_valid | copy_read_valid | spare_write_valid;
@@ -133,7 +158,7 @@ module ras_sched (
   wire pick_copy_read = pick_copy & ~spare_ready;
   wire pick_host      = host_ready & ~pick_copy;
   wire pick_writeback = ~busy & scrub_writeback_valid;
-  wire pick_scrub     = ~busy & ~scrub_writeback_valid & scrub_read_valid & id_valid;
+  wire pick_scrub     = ~busy & ~scrub_writeback_valid & scrub_read_valid & scrub_id_valid;
 
   wire grant_enable = ~skid_valid_q & ~quiet;
 
@@ -147,7 +172,8 @@ module ras_sched (
 
   wire read_grant = (host_grant & ~host_write) | copy_read_grant | scrub_read_grant;
 
-  assign id_alloc = read_grant;
+  assign a_id_alloc = read_grant & ~next_addr[0];
+  assign b_id_alloc = read_grant & next_addr[0];
 
   reg        next_write;
   reg [31:0] next_addr;
@@ -158,7 +184,7 @@ module ras_sched (
   always @(*) begin
     next_write   = 1'b0;
     next_addr    = scrub_addr;
-    next_tag     = {3'd0, id};
+    next_tag     = {3'd0, scrub_addr[0], scrub_addr[0] ? b_id : a_id};
     next_kind    = KIND_SCRUB;
     next_context = 12'd0;
     if (pick_spare) begin
@@ -167,6 +193,7 @@ module ras_sched (
       next_tag   = {5'd1, spare_write_slot};
     end else if (pick_copy_read) begin
       next_addr    = copy_read_addr;
+      next_tag     = {3'd0, copy_read_addr[0], copy_read_addr[0] ? b_id : a_id};
       next_kind    = KIND_COPY;
       next_context = {6'd0, copy_read_entry};
     end else if (pick_host) begin
@@ -176,6 +203,8 @@ module ras_sched (
       next_context = host_tag;
       if (host_write)
         next_tag = {5'd0, host_slot};
+      else
+        next_tag = {3'd0, host_addr[0], host_addr[0] ? b_id : a_id};
     end else if (pick_writeback) begin
       next_write = 1'b1;
       next_tag   = {5'd0, 5'd31};
@@ -228,15 +257,20 @@ module ras_sched (
   // Read context table
   // --------------------------------------------------------------------------
 
-  reg [1:0]  context_kind_q [0:127];
-  reg [11:0] context_tag_q  [0:127];
-  reg [2:0]  context_rank_q [0:127];
-  reg [4:0]  context_bank_q [0:127];
+  reg [1:0]  a_context_kind_q [0:63];
+  reg [11:0] a_context_tag_q  [0:63];
+  reg [2:0]  a_context_rank_q [0:63];
+  reg [4:0]  a_context_bank_q [0:63];
+  reg [1:0]  b_context_kind_q [0:63];
+  reg [11:0] b_context_tag_q  [0:63];
+  reg [2:0]  b_context_rank_q [0:63];
+  reg [4:0]  b_context_bank_q [0:63];
 
-  // The table is written a cycle after the grant, from registers, and
+  // The tables are written a cycle after the grant, from registers, and
   // still well before the command's order entry can come back.
   reg        write_valid_q;
-  reg [6:0]  write_id_q;
+  reg        write_lane_q;
+  reg [5:0]  write_id_q;
   reg [1:0]  write_kind_q;
   reg [11:0] write_tag_q;
   reg [2:0]  write_rank_q;
@@ -250,7 +284,8 @@ module ras_sched (
   end
 
   always @(posedge clk) begin
-    write_id_q   <= id;
+    write_lane_q <= next_addr[0];
+    write_id_q   <= next_addr[0] ? b_id : a_id;
     write_kind_q <= next_kind;
     write_tag_q  <= next_context;
     write_rank_q <= next_addr[31:29];
@@ -258,21 +293,27 @@ module ras_sched (
   end
 
   always @(posedge clk) begin
-    if (write_valid_q) begin
-      context_kind_q[write_id_q] <= write_kind_q;
-      context_tag_q[write_id_q]  <= write_tag_q;
-      context_rank_q[write_id_q] <= write_rank_q;
-      context_bank_q[write_id_q] <= write_bank_q;
+    if (write_valid_q & ~write_lane_q) begin
+      a_context_kind_q[write_id_q] <= write_kind_q;
+      a_context_tag_q[write_id_q]  <= write_tag_q;
+      a_context_rank_q[write_id_q] <= write_rank_q;
+      a_context_bank_q[write_id_q] <= write_bank_q;
+    end
+    if (write_valid_q & write_lane_q) begin
+      b_context_kind_q[write_id_q] <= write_kind_q;
+      b_context_tag_q[write_id_q]  <= write_tag_q;
+      b_context_rank_q[write_id_q] <= write_rank_q;
+      b_context_bank_q[write_id_q] <= write_bank_q;
     end
   end
 
-  assign a_push_rank = context_rank_q[a_push_id];
-  assign a_head_kind = context_kind_q[a_head_id];
-  assign a_head_tag  = context_tag_q[a_head_id];
-  assign a_head_bank = context_bank_q[a_head_id];
-  assign b_push_rank = context_rank_q[b_push_id];
-  assign b_head_kind = context_kind_q[b_head_id];
-  assign b_head_tag  = context_tag_q[b_head_id];
-  assign b_head_bank = context_bank_q[b_head_id];
+  assign a_push_rank = a_context_rank_q[a_push_id[5:0]];
+  assign a_head_kind = a_context_kind_q[a_head_id[5:0]];
+  assign a_head_tag  = a_context_tag_q[a_head_id[5:0]];
+  assign a_head_bank = a_context_bank_q[a_head_id[5:0]];
+  assign b_push_rank = b_context_rank_q[b_push_id[5:0]];
+  assign b_head_kind = b_context_kind_q[b_head_id[5:0]];
+  assign b_head_tag  = b_context_tag_q[b_head_id[5:0]];
+  assign b_head_bank = b_context_bank_q[b_head_id[5:0]];
 
 endmodule

@@ -136,7 +136,6 @@ module ras_spare (
   integer    entry;
   wire       drain_take;
   wire [7:0] drain_index;
-  wire [3:0] drain_amount;
 
   // One flag for all entries, a cycle late. An entry below 11 when it is
   // sampled can take two increments in each of the next two cycles and
@@ -165,10 +164,9 @@ module ras_spare (
         pending_q[entry] <= 4'd0;
     end else begin
       for (entry = 0; entry < 256; entry = entry + 1) begin
-        pending_q[entry] <= pending_q[entry]
-                          - ((drain_take & (drain_index == entry[7:0])) ? drain_amount : 4'd0)
-                          + {3'd0, a_increment & (a_line_index == entry[7:0])}
-                          + {3'd0, b_increment & (b_line_index == entry[7:0])};
+        pending_q[entry] <= ((drain_take & (drain_index == entry[7:0])) ? 4'd0 : pending_q[entry])
+                          + {2'd0, a_increment & (a_line_index == entry[7:0])}
+                          + {2'd0, b_increment & (b_line_index == entry[7:0])};
       end
     end
   end
@@ -179,9 +177,7 @@ module ras_spare (
 
   // Each stage picks the largest of eight (four in the last) in a tree of
   // pairs. The entry drained in the cycle before is still in the last
-  // stage's inputs, so that stage passes over it once. The candidate's value
-  // is then never above its entry's present count, and a drain subtracts
-  // it instead of reading the entry back.
+  // stage's inputs, so that stage passes over it once.
   reg [3:0] first_value_q  [0:31];
   reg [2:0] first_index_q  [0:31];
   reg [3:0] second_value_q [0:3];
@@ -330,9 +326,8 @@ module ras_spare (
   wire read_slot  = ~phase_q & (slot_q == 3'd7) & request_q;
   wire drain_slot = ~phase_q & ~read_slot & (candidate_value_q != 4'd0);
 
-  assign drain_take   = drain_slot;
-  assign drain_index  = candidate_index_q;
-  assign drain_amount = candidate_value_q;
+  assign drain_take  = drain_slot;
+  assign drain_index = candidate_index_q;
 
   reg         access_written_q;
   reg  [3:0]  access_pending_q;
@@ -383,7 +378,7 @@ module ras_spare (
         access_pending_q <= pending_q[request_index_q];
       end
       if (drain_slot) begin
-        drain_value_q <= candidate_value_q;
+        drain_value_q <= pending_q[candidate_index_q];
         last_drain_q  <= candidate_index_q;
       end
 
