@@ -69,14 +69,17 @@ set_input_delay  {*}$core      -max 2000 $shift_inputs
 set_output_delay {*}$core      -min 0    $shift_outputs
 set_output_delay {*}$core      -max 2000 $shift_outputs
 
-set_input_delay  -clock rclk_a -min 0    $scan_a_in
-set_input_delay  -clock rclk_a -max 2000 $scan_a_in
-set_output_delay -clock rclk_a -min 0    $scan_a_out
-set_output_delay -clock rclk_a -max 2000 $scan_a_out
-set_input_delay  -clock rclk_b -min 0    $scan_b_in
-set_input_delay  -clock rclk_b -max 2000 $scan_b_in
-set_output_delay -clock rclk_b -min 0    $scan_b_out
-set_output_delay -clock rclk_b -max 2000 $scan_b_out
+set lane_a [at_mean_arrival rclk_a]
+set lane_b [at_mean_arrival rclk_b]
+
+set_input_delay  {*}$lane_a -min 0    $scan_a_in
+set_input_delay  {*}$lane_a -max 2000 $scan_a_in
+set_output_delay {*}$lane_a -min 0    $scan_a_out
+set_output_delay {*}$lane_a -max 2000 $scan_a_out
+set_input_delay  {*}$lane_b -min 0    $scan_b_in
+set_input_delay  {*}$lane_b -max 2000 $scan_b_in
+set_output_delay {*}$lane_b -min 0    $scan_b_out
+set_output_delay {*}$lane_b -max 2000 $scan_b_out
 
 set_input_delay  -clock rclk_a -min 150  $phy_a_read
 set_input_delay  -clock rclk_a -max 450  $phy_a_read

@@ -40,6 +40,50 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 # ---------------------------------------------------------------
+# Port budgets the specification adds
+# ---------------------------------------------------------------
+
+# functional mode: scan ports on clk_core, irq on clk_cfg
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+# shift mode: the PHY lanes keep their windows, the tester takes 2 ns
+[[timing.port]]
+name     = ["phy_a_rd_*", "phy_b_rd_*"]
+modes    = ["shift"]
+input_ns = [0.15, 0.45]
+against  = "pin"
+
+[[timing.port]]
+name      = ["phy_a_wr_*", "phy_b_wr_*"]
+modes     = ["shift"]
+output_ns = [-0.15, 0.20]
+against   = "pin"
+
+[[timing.port]]
+name      = ["wclk_a", "wclk_b"]
+modes     = ["shift"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ---------------------------------------------------------------
 # Drivers and loads, every port
 # ---------------------------------------------------------------
 
