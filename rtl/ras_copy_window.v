@@ -37,6 +37,7 @@ module ras_copy_window #(
   // Pointers are as wide as the depth needs, so a power-of-two depth has no
   // index past the last entry.
   localparam INDEX_BITS = $clog2(DEPTH);
+  localparam [INDEX_BITS-1:0] LAST = DEPTH - 1;
 
   reg  [DEPTH-1:0] valid_q;
   reg  [DEPTH-1:0] landed_q;
@@ -65,8 +66,8 @@ module ras_copy_window #(
   // Pointers
   // --------------------------------------------------------------------------
 
-  wire [INDEX_BITS-1:0] head_next = (head_q == DEPTH - 1) ? {INDEX_BITS{1'b0}} : head_q + 1'b1;
-  wire [INDEX_BITS-1:0] tail_next = (tail_q == DEPTH - 1) ? {INDEX_BITS{1'b0}} : tail_q + 1'b1;
+  wire [INDEX_BITS-1:0] head_next = (head_q == LAST) ? {INDEX_BITS{1'b0}} : head_q + 1'b1;
+  wire [INDEX_BITS-1:0] tail_next = (tail_q == LAST) ? {INDEX_BITS{1'b0}} : tail_q + 1'b1;
 
   wire [INDEX_BITS-1:0] land_a_entry = land_a_index[INDEX_BITS-1:0];
   wire [INDEX_BITS-1:0] land_b_entry = land_b_index[INDEX_BITS-1:0];
