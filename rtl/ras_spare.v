@@ -431,14 +431,17 @@ module ras_spare (
   // --------------------------------------------------------------------------
 
   reg  [15:0] rank_total_q [0:7];
-  reg  [7:0]  crossed;
+  reg  [7:0]  crossed_q;
   integer     rank;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       for (rank = 0; rank < 8; rank = rank + 1)
         rank_total_q[rank] <= 16'd0;
+      crossed_q <= 8'd0;
     end else begin
+      for (rank = 0; rank < 8; rank = rank + 1)
+        crossed_q[rank] <= (rank_total_q[rank] > threshold[16*rank +: 16]);
       for (rank = 0; rank < 8; rank = rank + 1) begin
         if ((a_increment_q & (a_rank_q == rank[2:0])) & (b_increment_q & (b_rank_q == rank[2:0])))
           rank_total_q[rank] <= (rank_total_q[rank] >= 16'hFFFE) ? 16'hFFFF : rank_total_q[rank] + 16'd2;
@@ -446,11 +449,6 @@ module ras_spare (
           rank_total_q[rank] <= (rank_total_q[rank] == 16'hFFFF) ? 16'hFFFF : rank_total_q[rank] + 16'd1;
       end
     end
-  end
-
-  always @(*) begin
-    for (rank = 0; rank < 8; rank = rank + 1)
-      crossed[rank] = (rank_total_q[rank] > threshold[16*rank +: 16]);
   end
 
   // --------------------------------------------------------------------------
@@ -478,7 +476,7 @@ module ras_spare (
 
   always @(*) begin
     for (rank = 0; rank < 8; rank = rank + 1) begin
-      wanted[rank] = (crossed[rank] | (kick & (migrate_kick_rank == rank[2:0])))
+      wanted[rank] = (crossed_q[rank] | (kick & (migrate_kick_rank == rank[2:0])))
                    & (spare_rank != rank[2:0])
                    & ~((state_q != FREE) & (owner_q == rank[2:0]));
     end
