@@ -92,9 +92,9 @@ module ras_copy_window #(
   assign head_landed  = head_landed_q;
 
   // The merge mark of the line at each decoder output is registered, for
-  // the line there in the next cycle. It lags a new mark by one cycle, which
-  // is safe: the merge's fill starts a cycle after its mark and yields the
-  // buffer port to a landing, so it always writes after the landing.
+  // the line there in the next cycle. It lags a new mark by one cycle. That
+  // is safe because the merge's fill starts a cycle after its mark and
+  // yields the buffer port to a landing, so it always writes last.
   reg land_a_merged_q;
   reg land_b_merged_q;
 
@@ -153,8 +153,8 @@ module ras_copy_window #(
     end
   end
 
-  // The free entry at the tail takes the next line in every cycle; only
-  // its valid bit waits for the insert.
+  // The free entry at the tail takes the next line in every cycle, and
+  // only its valid bit waits for the insert.
   always @(posedge clk) begin
     if (~full)
       line_q[tail_q] <= insert_line;

@@ -294,8 +294,8 @@ module ras_host (
   // H2 queue, two entries
   // --------------------------------------------------------------------------
 
-  // The free entry takes H1 in every cycle; only the push moves the write
-  // pointer, so the window hit steers no data enables.
+  // The free entry takes H1 in every cycle and only the push moves the
+  // write pointer, so the window hit steers no data enables.
   reg        h2_write_q [0:1];
   reg [31:0] h2_addr_q  [0:1];
   reg [11:0] h2_tag_q   [0:1];

@@ -128,7 +128,7 @@ module ras_sched (
   // Arbitration
   // --------------------------------------------------------------------------
 
-  // Grants depend on registered state alone: a command granted while the
+  // Grants depend on registered state alone. A command granted while the
   // output register is held waits in the skid register, so sch_cmd_ready
   // only steers data and never reaches the grant fan-out.
   reg        out_valid_q;
