@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lathe_ras #(
-  parameter COPY_WINDOW_DEPTH = 32
+  parameter COPY_WINDOW_DEPTH = 16
 ) (
   input          clk_core,
   input          rst_n,
