@@ -12,10 +12,11 @@ Reed-Solomon (10,8) code over GF(2^8), memory is patrolled with scrub reads,
 correctable errors are counted per rank and bank, and a failing rank is
 migrated to the spare rank while host traffic continues.
 
-The block is one flat level, ``lathe_ras``, in ASAP7 at 1.0 GHz. It holds
-about 50,000 placed standard cells and 15 SRAM macros. A flat level was chosen
-because one sign-off run of this size fits the machine, and because a
-partition boundary would cross the two lanes, which carry the tightest timing.
+The block is one flat level, ``lathe_ras``, in ASAP7 at 1.0 GHz, with 15 SRAM
+macros. A flat level was chosen because one sign-off run of this size fits
+the machine, and because a partition boundary would cross the two lanes,
+which carry the tightest timing. The plan estimated about 50,000 standard
+cells. The synthesized size is given in section 9.
 
 There are two lanes, one per subchannel of ten x4 devices. The lowest bit of
 the line address selects the lane, so consecutive lines alternate lanes. A
@@ -25,8 +26,8 @@ cycle. Each lane returns one corrected 64-byte line every two cycles, both
 lanes at once, which is one line per cycle at the mesh.
 
 The ports, registers and the outcome of every request that can meet another
-on one address or resource are specified in "Lathe-RAS interface". The review of
-this plan is kept in "Lathe-RAS design review".
+on one address or resource are specified in "Lathe-RAS interface". The review
+of this plan is kept in "Lathe-RAS design review".
 
 2 Data flow
 ===========
@@ -60,25 +61,32 @@ just before a clk_core edge. E0 then follows it closely, and the pointer
 change at R2 arrives at the first synchronizer flop just after E0 + 2 (a late
 metastable resolution gives the same edge). At any other phase C1 is E0 + 2.
 The read latency is therefore 11 core cycles at the worst phase and 10 at the
-best, within the limit of 14 with 3 cycles to spare. The latency run measures
-it over a sweep of rclk phases as defined in "Lathe-RAS interface",
-section 6.
+best, within the limit of 14. The latency run measures it as defined in
+"Lathe-RAS interface", section 6, and section 10.3 gives the result.
 
-The figure holds without contention. A landing stall (section 2.5) or a
-count hold (section 2.6) holds C1 to C7 of its lane for a cycle, and a line that completes in the same cycle as
-one of the other lane waits one cycle in C8.
+The figure holds without contention. A landing stall (section 2.6) or a
+count hold (section 2.7) holds C1 to C7 of its lane for a cycle, and a line
+that completes in the same cycle as one of the other lane waits one cycle in
+C8.
 
 2.2 Read IDs
 ------------
 
 Every outstanding read holds a read ID, which is sent as the scheduler tag.
-The ID is taken at the H2 grant and freed when the line leaves C7. Its life is
-at most 1 cycle to the ``sch_cmd`` handshake, 100 cycles of the scheduler's
-longest read return and 10 cycles from E0 to the end of C7, so 111 cycles.
-The command port issues at most one read per cycle, which is also the full
-read rate of both lanes together, so at most 111 IDs are in use. The pool
-holds 128 (7 bits of the 10-bit tag), and a read that finds it empty waits in
-H2.
+A read's data and its order entry always come back on the lane it was sent
+to, so each lane has its own pool of 64 IDs and its own context table. Bit 6
+of the ID is the lane, equal to ``sch_cmd_addr[0]``, and IDs on
+``sch_cmd_tag`` run from 0 to 127. The ID is taken at the H2 grant and freed
+when the line leaves C7.
+
+The pool is sized from the round trip of one lane at full read rate. A lane
+carries one line every two cycles, and every read must have its last beat at
+the pins within 100 cycles of its ``sch_cmd`` handshake, so at most 50 of a
+lane's reads lie between the handshake and the pins. At most 2 more wait in
+the ``sch_cmd`` output and skid registers (section 2.5), and at most 6 lie
+between the pins and the end of C7 (4 lines of FIFO occupancy, section 2.3,
+and 2 in C4 to C7). That makes 58 of the 64. A read that finds the pool of
+its lane empty waits in H2 and takes no grant.
 
 2.3 Read FIFO depth
 -------------------
@@ -96,14 +104,13 @@ costs nothing. The occupancy it must absorb is small:
   reads or writes and never both. Only the writes launched but not yet on the
   bus (at most 2 in the 4 cycles of WR_LAT) add to the occupancy, at most 4
   halves.
-
-* A count hold (section 2.6) stops the read side for single cycles, and only
-  in rare patterns once the count memory has been cleared.
+* A count hold (section 2.7) stops the read side for single cycles while a
+  pending count is nearly full.
 
 rclk and clk_core come from the same memory clock, so no rate difference
-accumulates. The worst occupancy is 8 halves (4 lines), which leaves 56
-halves for count holds. The
-block has no flow control toward the PHY and needs none.
+accumulates. The worst occupancy without count holds is 8 halves (4 lines),
+which leaves 56 halves for them. The block has no flow control toward the
+PHY and needs none.
 
 2.4 Host commands and the copy window
 -------------------------------------
@@ -114,52 +121,87 @@ its write data at the north pins, with a skid register, so that
 register of its rank and with every copy-window entry, and decides to forward
 it (remapped to the spare rank below the boundary), to merge a write into the
 copy buffer, or to hold a read. A host write first takes a write-buffer slot
-and fills it. H2 arbitrates among host, copy-engine and scrub commands and
-drives the registered ``sch_cmd_*`` outputs. H1 is the longest
-register-to-register path.
+and fills it, two halves on free port cycles. H2 is a two-entry queue of host
+commands in front of the arbiter (section 2.5), which drives the registered
+``sch_cmd_*`` outputs. The write data is registered three times, in H0, in
+the skid register and in H1. H1 is the longest register-to-register path.
 
 The copy engine migrates a rank in address order. A line is in the copy
 window from one cycle before its copy read can be granted until its spare
 write is granted. The rules below keep every host command's view of the
 window and the boundary valid until its command is granted.
 
-1. A line enters the window one cycle before its copy read can be granted.
-2. A copy read waits while a host command for its line is in H2, and while a
-   host write for its line is in H1. It never waits for a host read in H1,
-   which itself waits for the window, to avoid a deadlock. The write case is
-   needed because a write's H1 decision is taken once, when its slot is
-   chosen, and the line can enter the window while the write is still filling
-   its slot.
+1. A line enters the window one cycle before its copy read can be granted,
+   and only when a window entry and the line's copy-buffer slot are both
+   free.
+2. A copy read waits while a host command for its line is in H2 or moves
+   from H1 into H2 in that cycle. It never waits for a command that is still
+   in H1. A host read there is compared with the window again in every cycle
+   it waits, and waiting for it would deadlock the block. A host write there
+   is compared again in every cycle from the end of its fill, and if its line
+   has entered the window meanwhile it merges under rule 3 and frees its
+   write-buffer slot. A write decided before its line entered the window is
+   therefore never forwarded behind the line's copy read.
 3. A host read to a line in the window waits in H1 until the line leaves the
    window. A host write to a line in the window fills the line's copy-buffer
-   slot and sets its merge mark, and copy-read data that lands later for a
-   marked slot is discarded.
+   slot and sets its merge mark in the decision cycle, and copy-read data
+   that lands later for a marked slot is discarded. A landing in the
+   decision cycle is overwritten by the merge, because a landing takes the
+   port ahead of a fill.
 4. A spare write waits until its copy read's data has landed or been
    discarded, while a merge is pending for its line, and while a host write
-   for its line is in H1 or H2.
+   for its line is in H1 or H2 or moves from H0 into H1 in that cycle.
 5. The boundary register of the rank advances when each spare write is
-   granted, and the line leaves the window at that grant. The register has 30
-   bits, one more than a line address within the rank, so a finished rank
-   stays remapped.
-6. A scrub write-back goes to the physical line that was read. It is cancelled
-   by any write granted at H2 to that physical line (host or spare write)
-   between the grant of the scrub read and the grant of the write-back.
+   granted, and the line leaves the window at that grant. Its copy-buffer
+   slot is freed when the spare write launches. The register has 30 bits,
+   one more than a line address within the rank, so a finished rank stays
+   remapped.
+6. A scrub write-back goes to the physical line that was read. It is
+   cancelled by any write granted at H2 to that physical line (host or spare
+   write) from the grant of the scrub read on, including a grant in the cycle
+   in which the write-back loses arbitration.
 7. A copy line that decodes as uncorrectable sets the poison bit of its slot,
    which a host merge clears. Such a line is written to the spare with both
    check symbols of every codeword inverted (S0 zero, S1 not), so it reads
    back as uncorrectable.
 
-The copy engine has its own path into the H2 arbiter, so a waiting host read
+The copy engine has its own path into the arbiter, so a waiting host read
 never blocks the copy that releases it. Rules 2 and 4 compare with the copy
-engine's next read and next write addresses, which are single registers.
+engine's next read and next write addresses, which are single registers. The
+comparisons are registered, so each also covers the command that moves into
+the compared stage in the cycle of the comparison.
 
-2.5 Buffers and the write path
+2.5 Command arbitration
+-----------------------
+
+The arbiter grants at most one command per cycle from the host queue, the
+copy engine (copy reads and spare writes) and the scrubber, by the rules
+below.
+
+1. Grants depend on registered state only and never on ``sch_cmd_ready``. A
+   grant made while the output register is held waits in a skid register,
+   and no grant is made while the skid register is full.
+2. When the host queue and the copy engine both have a command, they take
+   turns.
+3. Within the copy engine a spare write goes before a copy read.
+4. A scrub write-back, then a scrub read, is granted only in a cycle in which
+   neither the host queue nor the copy engine has a command.
+5. A read is granted only when the pool of its lane holds a free ID.
+6. No command is granted in the quiet window after reset (section 3.2).
+
+Copy reads and spare writes each go at most every second cycle, so the copy
+engine moves at most 0.5 lines per cycle. The window bounds it further, as
+section 9 derives.
+
+2.6 Buffers and the write path
 ------------------------------
 
 Each lane has a write buffer and a copy buffer, each one ``fakeram7_64x256``
 of 32 lines with the two halves of a line at adjacent words. Slot 31 of each
 write buffer is reserved for scrub write-backs, and slots 0 to 30 take host
-writes. Each macro has one port, claimed in this order:
+writes from a free list. A copy line uses the copy-buffer slot given by its
+bank bits (line address bits [5:1]). Each macro has one port, claimed in this
+order:
 
 1. a launch read-out, whose bus slot is fixed,
 2. a landing from the decoder (copy line or corrected scrub line), which
@@ -178,36 +220,56 @@ read, the encoder register and the launch flop. The launch flops run on the
 free-running clk_core and hold their data through enable muxes, so wclk never
 stops. A buffer slot is freed when its order entry is taken.
 
-2.6 Error counts and sparing
-----------------------------
+2.7 Error counts
+----------------
 
-Correctable errors are counted per rank and bank in the ``fakeram7_256x32``
-(8 ranks by 32 banks, 16-bit counts saturating at 0xFFFF) and per rank in
-flops. A failed device gives one corrected line per cycle over both lanes,
-while the single-port macro does one read-modify-write every two cycles. The
-increments therefore collect first in a pending array in flops, four bits per
-rank and bank, to which both lanes add in the same cycle. One
-read-modify-write every two cycles drains the fullest pending entry, and every
-eighth slot is kept for AXI4-Lite count reads, which return the stored count
-plus the pending one. A lane whose pending entry for the line's rank and bank
-holds 14 or more holds its read pipeline for a cycle instead of losing the
-increment. After core reset the macro is cleared word by word (256 cycles)
-before the first drain, and no command is taken until the clear has ended.
-In shift mode its enables are held off.
+Correctable errors are counted per physical rank and bank in the
+``fakeram7_256x32`` (8 ranks by 32 banks, 16-bit counts saturating at 0xFFFF)
+and per rank in flops. Every read line is counted, whether a host, scrub or
+copy read. A failed device gives one corrected line per cycle over both
+lanes, while the single-port macro does one read-modify-write every two
+cycles. The increments therefore collect first in a pending array in flops,
+four bits per rank and bank, to which both lanes add in the same cycle. One
+read-modify-write every two cycles drains the fullest pending entry, and
+every eighth slot (one in 16 cycles) is kept for AXI4-Lite count reads, which
+return the stored count plus the pending one.
 
-A rank whose total passes its threshold starts a migration when the spare is
-free. The spare is free, copying rank r or holding rank r. A crossing while
-the spare is taken sets the rank's pending bit and raises the interrupt, and
-the spare rank's own counts never start a migration.
+The macro is not cleared after reset. Each word has a valid bit in flops (256
+in all), cleared by reset and set by the word's first write, and a word whose
+bit is clear reads as zero. A clear of 256 cycles after reset would keep the
+drains off long enough for a stream of corrected lines to hold the lanes
+until their FIFOs overflow. In shift mode the macro's enables are held off.
 
-2.7 Scrub
+A registered flag is set while any pending entry holds 11 or more. While it
+is set, a corrected line is held at its lane's decoder output, which stops
+the lane, so no increment is lost. The flag is one cycle late, so an entry
+below 11 when sampled can take two increments in each of the next two cycles
+and reach at most 14, within four bits.
+
+2.8 Migration
+-------------
+
+The spare is free, copying rank r or holding rank r. Each rank's total is
+compared with its threshold in a register, so a crossing takes effect a
+cycle after the total passes the threshold. A rank is started when its
+registered total exceeds its threshold or it is kicked through MIGRATE, the
+spare is free and ``spare_enable`` is set. The lowest such rank starts first.
+Otherwise the rank's pending bit is set and the interrupt is raised, and a
+pending rank starts once the spare is free and ``spare_enable`` is set. The
+spare rank never starts a migration, so its own counts and a kick naming it
+are ignored, and the rank being copied or held is not made pending again. A
+holding spare stays holding until ``rst_n``. A ``rank_lines_log2`` above 29
+is taken as 29.
+
+2.9 Scrub
 ---------
 
-The scrubber issues a read when the H2 arbiter has no host or copy command and
+The scrubber issues a read when the arbiter has no host or copy command and
 the programmed interval has elapsed. It walks line addresses 0 to the
 programmed limit in every rank in turn, with one scrub in flight. A line
-returned with a corrected error is written back through the reserved slot
-under rule 6. An uncorrectable scrub line is counted and never written back.
+returned with a corrected error is written back through slot 31 under rule 6
+of section 2.4. An uncorrectable scrub line is counted and never written
+back.
 
 3 Clocks, resets and modes
 ==========================
@@ -232,32 +294,42 @@ The divider flop ``u_clk_rst.div_q`` toggles on every clk_core edge and has
 no reset. The clk_cfg phase follows the fabric's half-rate clock through
 ``phase_sync``, in place of a divider reset, as in "New Method of SOC Clock
 Design Based on Hierarchical Mode", section 4. ``phase_sync`` is timed on
-clk_core and passes a two-flop synchronizer without reset. Its rising edge
-loads the divider, so that clk_cfg rises two clk_core edges after the
-synchronized pulse. If n is the first clk_core edge that samples
-``phase_sync`` high, the synchronized pulse rises at n + 1 and clk_cfg rises
-at n + 3, n + 5 and so on. A pulse that matches the running phase changes
-nothing. Paths between clk_core and clk_cfg are timed, not excepted.
+clk_core and passes a two-flop synchronizer without reset, and the rising
+edge of its output loads the divider.
+
+Let n be the first clk_core rising edge that samples ``phase_sync`` high
+after a low. The synchronizer output rises at n + 1, ``div_q`` is loaded low
+at n + 2, and clk_cfg rises at n + 3, n + 5 and so on. A pulse that changes
+the phase stretches one clk_cfg period to three clk_core cycles without a
+glitch, and a pulse that matches the running phase changes nothing. Paths
+between clk_core and clk_cfg are timed, not excepted.
+
+The kit has no clock mux cell, so ``ras_clock_mux`` is an AO22x2 with an
+inverter for the select.
 
 3.2 Resets
 ----------
 
 ``rst_n`` is asserted asynchronously and released through one synchronizer
-per clock domain (clk_core, clk_cfg, and the rclk side of each lane).
-clk_core logic leaves reset at the second clk_core edge after ``rst_n``
-rises, clk_cfg logic at the second clk_cfg edge. ``axi_aresetn`` resets the
-AXI4-Lite interface alone. Functional flops use synchronous resets, because
-no ASAP7 scan flop has an asynchronous reset, and every handshake output is
-gated by its domain's asynchronously asserted reset. After core reset a quiet
-window of 128 cycles, longer than the scheduler's longest read return,
-discards lane data and order entries, and commands are taken only after both
-the quiet window and the count clear have ended. The rclk side of a lane is
-released only while ``phy_x_rd_valid`` is low, and the FIFO read pointer
-starts at the synchronized write pointer, so a line is never framed from the
-halves of two lines. The divider and the ``phase_sync`` synchronizer are
-outside every reset. What each reset does
-alone, and what every port does during and after it, is specified in
-"Lathe-RAS interface", section 7.
+per clock domain, each cleared by ``rst_n`` directly. clk_core logic leaves
+reset at the second clk_core edge after ``rst_n`` rises, clk_cfg logic at the
+second clk_cfg edge, and the rclk side of a lane at the second edge of its
+rclk. ``axi_aresetn`` resets the AXI4-Lite interface alone. Functional flops
+use synchronous resets, because no ASAP7 scan flop has an asynchronous reset,
+and every handshake output is gated by its domain's asynchronously asserted
+reset.
+
+After core reset a quiet window of 128 cycles, longer than the scheduler's
+longest read return, discards lane data and order entries, and no command is
+taken or granted until it has ended. The rclk side of a lane writes into its
+FIFO again only from a beat with ``phy_x_rd_valid`` low, which is a line
+boundary. The FIFO read pointer keeps loading the synchronized write pointer,
+with bit 0 cleared, during reset and for 7 cycles after it, and lines that
+land meanwhile are skipped inside the quiet window. A line is therefore never
+framed from the halves of two lines. The divider and the ``phase_sync``
+synchronizer are outside every reset. What each reset does alone, and what
+every port does during and after it, is specified in "Lathe-RAS interface",
+section 7.
 
 3.3 Modes
 ---------
@@ -271,27 +343,29 @@ func     all clocks as in section 3.1, ``test_mode`` and ``scan_en`` low
 shift    clk_core, rclk_a and rclk_b at 10 ns (100 MHz), ``test_mode`` and ``scan_en`` high, the divider bypassed so clk_cfg flops run on clk_core, every reset held inactive
 =======  ====================================================================
 
-In shift mode ``scan_in`` and ``scan_out`` have input and output delays of 0
-to 4.0 ns against the clock of their chain. Every other port keeps its
-functional budget in nanoseconds.
+In shift mode every mesh, scheduler, AXI4-Lite, ``phase_sync``, ``rst_n`` and
+scan port has input and output delays of 0 to 2.0 ns of the 10 ns period,
+against clk_core or, for the lane chains, against the chain's rclk. The PHY
+lanes keep their functional windows, and ``wclk_a`` and ``wclk_b`` have
+output delays of 0 against clk_core.
 
 3.4 Scan
 --------
 
-Every flop but the reset synchronizers is an SDFH scan flop, swapped in and
-stitched by location after the first global placement. The reset
-synchronizers need an asynchronous clear, which no scan flop has, and stay
-off the chains. Clock gates are ICGx1 cells behind ``ras_clock_gate``, with
-their test enable on ``scan_en``, so every register is clocked in shift. Each
-chain stays in one clock domain, so no chain needs a lockup latch. The chain
-lengths below rest on the first estimate of 12,000 flops.
+Every flop but the reset synchronizers is an SDFH scan flop, swapped in
+before the outline is sized and stitched by location after the first global
+placement. The reset synchronizers need an asynchronous clear, which no scan
+flop has, and stay off the chains. Clock gates are ICGx1 cells behind
+``ras_clock_gate``, with their test enable on ``scan_en``, so every register
+is clocked in shift. Each chain stays in one clock domain, so no chain needs
+a lockup latch. The chain lengths below are those of the first placed run.
 
 =========  ========  ================================  ===========
 Chains     Clock     Flops                             Length
 =========  ========  ================================  ===========
-0 to 15    clk_core  clk_core and clk_cfg flops        about 710
-16, 17     rclk_a    capture flops and write pointer   about 165
-18, 19     rclk_b    capture flops and write pointer   about 165
+0 to 15    clk_core  clk_core and clk_cfg flops        about 900
+16, 17     rclk_a    capture flops and write pointer   168
+18, 19     rclk_b    capture flops and write pointer   168
 =========  ========  ================================  ===========
 
 SDFHx1 has only an inverted output, so each chain inverts at every stage. The
@@ -322,59 +396,60 @@ vertical edge on M4 and their obstructions cover M1 to M4.
 5.1 Outline
 -----------
 
-Starting utilization is the area of the synthesized, scan-replaced cells plus
-the macros over the core area, and is 56%. The core is 1.5 to 1. The table
-holds the first estimate, which the first synthesis replaces.
+The floorplan stage derives the outline from the synthesized netlist after
+scan replacement. The core area is the cell area plus the macro area over the
+starting utilization of 56%. The core height is the larger of the height that
+gives 1.5 to 1 and the least core height of section 5.2, rounded up to whole
+rows, and the width follows from the area. The die adds a margin of 1.62 um
+on each side. The table gives the figures of the first placed run, made at
+depth 32 from an earlier RTL.
 
 ==========================================================  =====================
-Item (first estimate)                                       Figure
+Item (first placed run)                                     Figure
 ==========================================================  =====================
-standard cells, 12,000 flops and 30,000 logic cells         7,300 um2
+synthesized cells, of which flops                           66,743, 15,006
+standard cell area after scan replacement                   10,701 um2
 4 x fakeram7_64x256 at 33.25 x 46.80 um                     6,224.4 um2
 10 x fakeregfile_64x64 at 8.36 x 28.00 um                   2,340.8 um2
 1 x fakeram7_256x32 at 8.36 x 42.00 um                      351.1 um2
-cells and macros                                            16,216.3 um2
-core at 56%                                                 28,958 um2
-core on the row grid, 3,860 sites by 515 rows               208.44 x 139.05 um
-utilization on that core                                    55.95%
-die, 2.16 um margin on each side                            212.76 x 143.37 um
+core area at 56%                                            35,028 um2
+core height for 1.5 to 1                                    about 153 um
+core, 581 rows                                              223.29 x 156.87 um
+starting utilization on that core                           56.0%
+die                                                         226.53 x 160.11 um
 ==========================================================  =====================
 
-5.2 Lane edge stack and minimum core height
--------------------------------------------
+The die comes out at 1.41 to 1 rather than 1.5 to 1, because the core height
+is set by the lane's edge stack and not by the aspect. The floorplan check
+accepts aspects within 0.20 of 1.5.
+
+5.2 Lane edge stack and least core height
+-----------------------------------------
 
 Each lane owns one half of the die, lane a the west half and lane b the east
 half. At the lane's outer edge the following stand on top of each other, from
-the south edge up.
+the south edge up, and set the least core height.
 
 =========================================  ===========
 Part                                       Height (um)
 =========================================  ===========
-flop band (24 rows)                        6.48
+flop band (16 rows)                        4.32
 outer FIFO macro                           28.00
-channel above the FIFO macro (4 rows)      1.08
 copy buffer                                46.80
-pin gap (40 rows)                          10.80
+pin gap                                    15.55
 write buffer                               46.80
-total                                      139.96
+north band (12 rows)                       3.24
+keep-outs, 6 x 2.0 um                      12.00
+total, the least core height               156.71
 =========================================  ===========
 
 The flop band holds the lane's 642 capture and launch flops with their enable
-muxes and clock buffers, about 400 um2 of cells, at 60% over the lane's width
-of 104 um.
-
-The pin gap takes the 107 AXI4-Lite pins (east) or the 69 scheduler pins
-(west). At three-track spacing on M4 (0.144 um) and M6 (0.192 um) the edge
-holds 12.15 pins per um, so 107 pins need 8.8 um, and 1.0 um of clearance to
-each macro gives 10.8 um.
-
-The buffers are stacked when the core is at least 140.0 um high. At the 56%
-outline that needs at least 7,540 um2 of cells. Below that height the copy
-and write buffers of a lane stand side by side in the lane's upper half, with
-the pin gap between the FIFO macro and the buffers, which needs 93.2 um. The
-first estimate gives 139.05 um, so the buffers stand side by side until the
-first synthesis shows more cell area. The floorplan check holds the core to
-the height of the arrangement in use.
+muxes and clock buffers. The pin gap takes the larger pin set of the two
+edges, the 108 AXI4-Lite and ``irq`` pins on the east (the west carries the
+69 scheduler pins), at three M4 tracks (0.144 um) each. Every macro has a
+keep-out of 2.0 um, and the FIFO macro's keep-out and the copy buffer's count
+twice between them. The floorplan stage stops when the write buffer reaches
+into the north band.
 
 5.3 Macro placement
 -------------------
@@ -382,13 +457,14 @@ the height of the arrangement in use.
 Every macro is placed R0, MX, MY or R180, which keep its pins on one vertical
 edge, and never turned by a quarter.
 
-* The five FIFO macros of a lane stand above the flop band, each over the pins
-  of its two devices. They are placed MX or R180, which puts their read data
-  at the top toward the decoder and their clock pins at the bottom next to
-  the rclk tree. Macros 0 and 1, and 2 and 3, face each other on a shared pin
-  channel (R180 on the west, MX on the east).
-* The copy and write buffers of a lane stand on the lane's outer edge with
-  their pins toward the die centre: MY or R180 in lane a, R0 or MX in lane b.
+* The five FIFO macros of a lane stand above the flop band, each centred over
+  the pins of its two devices. They are placed MX or R180, which puts their
+  read data at the top toward the decoder and their clock pins at the bottom
+  next to the rclk tree. Neighbours face each other on a shared pin channel,
+  and lane a's last macro faces lane b's first across the middle.
+* The copy buffer and above it the write buffer of a lane stand on the lane's
+  outer edge with their pins toward the die centre, MY in lane a and R0 in
+  lane b.
 * The count macro stands at the centre above the FIFO band, between the two
   decoders.
 * The lane's decoder and encoder lie above its FIFO macros. The north band
@@ -399,16 +475,16 @@ edge, and never turned by a quarter.
 5.4 Pins
 --------
 
-Pins are placed by interface as below. Signals use M1 to M7, and M8 and M9
-carry power only.
+Pins are placed by interface as below, on every third track of their layer.
+Signals use M1 to M7, and M8 and M9 carry power only.
 
 ========  ===================================================================================
 Edge      Pins
 ========  ===================================================================================
-south     ``phy_a_*`` in the west half and ``phy_b_*`` in the east half, grouped by device (device 0 at the west end of each lane), with the 32 read and 32 write bits of a device side by side, and ``rclk_x``, ``wclk_x``, ``phy_x_rd_valid`` and ``phy_x_wr_valid`` at the middle of the lane, on M5
-north     ``mesh_*`` and ``clk_core`` at the middle, on M5 with M7 where the pitch needs it
-west      ``sch_*`` in the pin gap of lane a, on M4 and M6
-east      ``axi_*`` in the pin gap of lane b, ``irq``, ``phase_sync``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` beside the flop band, on M4 and M6
+south     ``phy_a_*`` in the west half and ``phy_b_*`` in the east half, grouped by device (device 0 at the west end of each lane), with the 32 read and 32 write bits of a device side by side, and ``rclk_x``, ``phy_x_rd_valid``, ``phy_x_wr_valid`` and ``wclk_x`` between devices 4 and 5, on M5
+north     ``mesh_*`` with write and read data interleaved bit by bit, the command at the west end and ``clk_core`` at the middle, on M5
+west      ``sch_*`` in the pin gap of lane a, on M4
+east      ``axi_*`` and ``irq`` in the pin gap of lane b, and ``phase_sync``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` between the flop band and the copy buffer, on M4
 ========  ===================================================================================
 
 6 Clock trees
@@ -501,7 +577,8 @@ total                                          4.3 mV        14 mV
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
 hold, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. The port budgets
-are the following.
+of the functional mode are the following. Section 3.3 gives those of the
+shift mode.
 
 ==============  ============================  ==================  =====================================
 Ports           Reference                     Input delay         Output delay
@@ -514,12 +591,12 @@ phy_x_rd_*      rclk_x at the pin             150 to 450 ps
 phy_x_wr_*      wclk_x at the pin                                 valid 200 ps before to 150 ps after the edge
 ==============  ============================  ==================  =====================================
 
-Every input and clock input is driven by a BUFx2_ASAP7_75t_R, and every
-output carries 10 fF. The neighbouring mesh stop, scheduler and PHY drive
-their signals from their own edge registers through short wires, and BUFx2
-is the weakest buffer such an edge would use, so input slews are pessimistic
-rather than ideal. 10 fF covers about 45 um of M5 or M6 wire (0.17 fF per um)
-and the receiving pin.
+In both modes every input and clock input is driven by a BUFx2_ASAP7_75t_R,
+and every output carries 10 fF. The neighbouring mesh stop, scheduler and PHY
+drive their signals from their own edge registers through short wires, and
+BUFx2 is the weakest buffer such an edge would use, so input slews are
+pessimistic rather than ideal. 10 fF covers about 45 um of M5 or M6 wire
+(0.17 fF per um) and the receiving pin.
 
 ``rst_n`` and ``axi_aresetn`` are asynchronous and enter through their
 synchronizers. ``test_mode`` and ``scan_en`` are constant in each mode. Static
@@ -530,24 +607,39 @@ cells.
 ==================
 
 ``COPY_WINDOW_DEPTH`` is the number of copy lines in flight that every host
-command is compared against in H1. It is planned at 32 and may be set from 16
-to 64. It is set once, after the first synthesis, to the value whose placed
-cell count lies nearest 50,000. Each entry holds about 40 flops and a 32-bit
-compare of about 45 cells. A line stays in the window for about 115 cycles
-(the read-ID life and the landing), so the copy rate is at most depth / 115
-lines per cycle, and never more than the copy buffers' 0.5. The table is
-completed from the first synthesis.
+command is compared against in H1. It may be set from 16 to 64. A line stays
+in the window for about 115 cycles (the read-ID life and the landing), so the
+copy rate is at most depth / 115 lines per cycle, and never more than the 0.5
+of section 2.5. The table gives each depth's synthesis at SS, with LVT flops,
+RVT and LVT logic and no SLVT.
 
-=====  ====================  ===============  ===================  ==================
-Depth  Window cells (est.)   Copy rate bound  Placed cells         Flops
-=====  ====================  ===============  ===================  ==================
-16     1,360                 0.14 per cycle   first synthesis      first synthesis
-32     2,720                 0.28 per cycle   first synthesis      first synthesis
-64     5,440                 0.50 per cycle   first synthesis      first synthesis
-=====  ====================  ===============  ===================  ==================
+=====  ===============  ==============  ===============
+Depth  Cells            Flops           Copy rate bound
+=====  ===============  ==============  ===============
+16     63,004           14,829          0.14 per cycle
+32     65,296           15,341          0.28 per cycle
+64     69,841           16,365          0.50 per cycle
+=====  ===============  ==============  ===============
 
-At depth 32 a rank of 2^29 lines is migrated in about 1.9 s of an otherwise
-idle channel.
+Each window entry costs about 142 cells, of which 32 are flops. The depth is
+set to 16. The plan was to take the depth whose size lies nearest the
+estimate of 50,000 cells, and every depth lies above it, so the smallest
+is nearest. At depth 16 a rank of 2^29 lines is migrated in about 3.9 s of
+an otherwise idle channel.
+
+The design is larger than the estimate at every depth because of its control
+logic, about 42,000 of the 65,000 cells at depth 32. The units that
+contribute most at that depth are listed below, with rounded counts.
+
+=========================================  ===========  ==========  =================================================================
+Unit                                       Cells        Flops       Main content
+=========================================  ===========  ==========  =================================================================
+``ras_spare`` (u_spare)                    15,600       2,075       256 pending counts of 4 bits, the fullest-entry search, 256 valid bits, totals, copy engine
+``ras_sched`` (u_sched)                    10,800       2,961       two context tables of 64 IDs in flops, two ID free lists, arbiter
+``ras_copy_window`` (u_copy_window)        4,900        1,044       32 window entries and their compare
+``ras_host`` (u_host)                      4,800        1,790       three 512-bit write data registers, H1, two write-slot free lists, H2 queue
+``ras_lane_ctl`` (u_lane_ctl_a, _b)        2 x 2,000    2 x 439     order queue, pairing, decoder sideband and erase inputs, landing and stalls, write launch
+=========================================  ===========  ==========  =================================================================
 
 10 Verification
 ===============
@@ -564,13 +656,13 @@ selected with ``+test=NAME``.
 Run               Coverage
 ================  ============================================================================================
 workload          both lanes streaming reads at full rate with writes mixed in, prints read_lines and read_cycles (ratio at most 1.0), gives the activity for power, checks that wclk runs in every cycle
-latency           one line at a time over a sweep of rclk phases, prints read_latency_cycles (at most 14, expected 11)
+latency           one line at a time, clean and with a corrected error, on both lanes over 20 rclk phase steps of 50 ps, prints read_latency_cycles (at most 14)
 ecc               every single-device error, erasure with and without one more error, the poison signature, status and counts
 scrub             interval and walk, write-back of corrected lines, uncorrectable lines never written back, cancel by a host write and by a spare write to the same physical line, a scrub landing against a launch
 migrate           threshold crossing and kick, a whole rank with a reduced rank size through its last line, boundary remap, poisoned copy lines and merges over them, a second crossing during and after a migration, read-to-write turnaround during a migration, copy-buffer slot reuse
-migrate_race      a host write to the next copy line in the cycle of its copy read grant, a host write filling in H1 as its line enters the window, a merge in the cycle of the spare write, a host read to a window line before its copy read, the model checkers' counterexamples
+migrate_race      host commands placed at a swept distance and delay from each copy read: a host write whose first H1 cycle comes just before its line enters the window, a host read to a window line before its copy read, a merge followed by a read, a merge ahead of late copy data, and a merge in the cycle of the spare write
 count_storm       a correctable error in every line on both lanes at full rate, counts equal to the model's and throughput held, count reads interleaved, saturation
-reset_core        rst_n at several phases in mid-traffic, between the halves of a line, with queued writes, and an access in the first cycle after release
+reset_core        rst_n at several phases in mid-traffic, between the halves of a line, with queued writes, ``phase_sync`` inside the reset, and an access in the first cycle after release
 reset_axi         axi_aresetn alone in mid-traffic, with a count read outstanding, and an access in the first cycle after release
 csr               reset values and access types of every register, write-one-to-clear, the interrupt, unmapped addresses
 phase_sync        phase_sync during and after rst_n, the clk_cfg phase against the pulse, a pulse that matches the running phase
@@ -585,8 +677,8 @@ The project's own scripts cover what the sign-off command does not measure:
 * a short four-state simulation in which no control output is unknown after
   reset,
 * the floorplan check, which holds the placed design and the flow's settings
-  to utilization, keep-outs, pin sides, macro orientations, the core height
-  of section 5.2, the chains and the routing layers,
+  to utilization, keep-outs, pin sides, macro orientations, the least core
+  height of section 5.2, the aspect, the chains and the routing layers,
 * the per-lane report, which gives the rclk insertion delay, the capture skew
   and the write-bit spread against wclk per lane and corner from the extracted
   database.
@@ -596,13 +688,43 @@ The block is one level, so no flat timing across a hierarchy is needed.
 The copy-window protocol is model-checked with two Murphi models, run by
 ``make model``. One works at the level of messages, at the smallest size at
 which requests collide, and treats a message that a state does not expect as
-an error. The other follows H1, H2 and the copy engine cycle by cycle with
+an error. The other follows H0, H1, H2 and the copy engine cycle by cycle with
 all their tables and only the stalls and bypasses stated in section 2.4. Both
-check ownership, data, order and deadlock. Rule 2 of section 2.4 comes from
-them, because without its write case the message model loses a write. Each
-counterexample is a case of the ``migrate_race`` run.
+check ownership, data, order and deadlock. What the models leave out is
+listed with them.
+
+Both models found that a copy read that waits only for a same-line host
+command in H2 loses a write. A host write decided in its first H1 cycle that
+its line was outside the window, and while it filled for two cycles the line
+entered the window and its copy read was granted. The write then reached the
+old rank behind the copy read. The models close this by making the copy read
+also wait while a same-line host write is in H1, never for a host read there,
+which deadlocks. The RTL closes it by comparing the write again from the end
+of its fill, as rule 2 of section 2.4 states. The models do not contain this
+second comparison, so the ``migrate_race`` run places writes at that timing.
+
+The models also fixed these decisions, which section 2.4 states: a waiting
+host read is compared again in every cycle, the merge mark is set in the
+decision cycle, a window entry is freed at the spare write grant and its
+copy-buffer slot at the spare write launch, a line enters the window only
+when both are free, the scrub cancel counts every write granted from the
+scrub read's grant on, and a merge clears the slot's poison bit.
 
 Sign-off runs the testbench on the RTL and the netlists, coverage and mutants,
 equivalence, clock-domain crossings, timing in both modes at the slow and fast
 corners, the electrical limits, placement, routing, the power grid, static IR
 drop, DRC and LVS.
+
+10.3 Measured results
+---------------------
+
+The figures below were measured so far. The testbench figures are from the
+RTL, with all eleven runs passing.
+
+==================================  ==========================  ====================================================
+Figure                              Result                      Run
+==================================  ==========================  ====================================================
+read latency                        11 cycles (limit 14)        RTL testbench, ``+test=latency``, largest over 20 rclk phase steps on both lanes
+read throughput                     2000 lines in 2000 cycles   RTL testbench, ``+test=workload``
+decoder register-to-register        894 ps of 1000 ps           synthesis of the decoder alone at SS
+==================================  ==========================  ====================================================
