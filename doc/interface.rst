@@ -26,7 +26,7 @@ Port            Dir  Width  Clock         Function
 ==============  ===  =====  ============  =======================================================
 clk_core        in   1                    1.0 GHz reference, the memory clock divided by 4
 rst_n           in   1      asynchronous  block reset, active low, asserted asynchronously
-phase_sync      in   1      clk_core      a rising edge sets the phase of clk_cfg
+phase_sync      in   1      clk_core      a rising edge sets the phase of clk_cfg (section 7.3)
 test_mode       in   1      static        1 in shift mode: divider bypassed, resets held inactive
 scan_en         in   1      static        scan shift enable, also the clock gates' test enable
 scan_in         in   20     chain         chains 0 to 15 on clk_core, 16 and 17 on rclk_a, 18 and 19 on rclk_b
@@ -67,7 +67,7 @@ sch_cmd_valid      out  1      a command is offered
 sch_cmd_ready      in   1      the scheduler takes the command
 sch_cmd_write      out  1      1 for a write
 sch_cmd_addr       out  32     physical line address, after the remap to the spare rank
-sch_cmd_tag        out  10     the read ID (0 to 127) of a read, {4'b0, buffer, slot[4:0]} of a write
+sch_cmd_tag        out  10     the read ID {3'b0, lane, id[5:0]} of a read, {4'b0, buffer, slot[4:0]} of a write
 sch_ord_a_valid    in   1      an order entry for lane a
 sch_ord_a_write    in   1      1 for a write entry
 sch_ord_a_tag      in   10     the read ID, or the write's tag as sent
@@ -76,8 +76,11 @@ sch_ord_b_write    in   1      as for lane a
 sch_ord_b_tag      in   10     as for lane a
 =================  ===  =====  =====================================================================
 
-In a write tag, buffer 0 is the write buffer and 1 the copy buffer of the
-lane that ``sch_cmd_addr[0]`` selects.
+A read ID runs from 0 to 127. Bit 6 is the lane and equals
+``sch_cmd_addr[0]``, and each lane has its own 64 IDs, so the scheduler sees
+a lane's reads only with that lane's IDs. In a write tag, buffer 0 is the
+write buffer and 1 the copy buffer of the lane that ``sch_cmd_addr[0]``
+selects.
 
 1.4 PHY lanes
 -------------
@@ -191,8 +194,8 @@ Address        Name                    Access  Reset         Fields
 0x014          IRQ_STATUS              W1C     0             [0] migrate_done, [1] pending_set, [2] uncorrectable
 0x018          IRQ_ENABLE              RW      0             the bits of IRQ_STATUS
 0x01C          MIGRATE                 WO      0             [3] kick, [2:0] rank
-0x020          CORRECTED_COUNT         RO      0             corrected lines, saturating at 0xFFFF_FFFF
-0x024          UNCORRECTABLE_COUNT     RO      0             uncorrectable lines, saturating at 0xFFFF_FFFF
+0x020          CORRECTED_COUNT         RO      0             corrected lines of host, scrub and copy reads, saturating at 0xFFFF_FFFF
+0x024          UNCORRECTABLE_COUNT     RO      0             uncorrectable lines of host, scrub and copy reads, saturating
 0x040 + 4r     THRESHOLD[r]            RW      0x0000_FFFF   [15:0] threshold of rank r
 0x060 + 4r     ERASE[r]                RW      0             [4] valid, [3:0] failed device of rank r
 0x080 + 4r     BOUNDARY[r]             RO      0             [29:0] lines of rank r migrated to the spare
@@ -206,19 +209,25 @@ The fields act as follows.
   SCRUB_INTERVAL cycles after the last and only in a cycle in which no host or
   copy command waits at H2.
 * ``spare_enable`` allows migrations to ``spare_rank``. ``rank_lines_log2``
-  gives the rank size as 2^n lines (29 for the full rank, less for tests). Both
-  ``spare_rank`` and ``rank_lines_log2`` must only be changed while
-  spare_state is free.
-* The total correctable count of rank r crosses when it exceeds
-  THRESHOLD[r]. At the reset threshold of 0xFFFF no rank crosses, because
-  totals saturate at 0xFFFF. Writing MIGRATE with kick set starts the named
-  rank as if it had crossed. A crossing or kick while ``spare_enable`` is 1
-  and the spare is free starts a migration of that rank (spare_state copying,
-  spare_owner the rank). Otherwise it sets the rank's bit in spare_pending and
-  the pending_set interrupt, and a pending rank starts once the spare is free
-  and ``spare_enable`` is 1. The spare rank itself is never started. When the
-  last spare write has been granted, spare_state becomes holding, which lasts until
-  ``rst_n``, and migrate_done is set.
+  gives the rank size as 2^n lines (29 for the full rank, less for tests), and
+  a value above 29 is taken as 29. Both ``spare_rank`` and
+  ``rank_lines_log2`` must only be changed while spare_state is free.
+* The total correctable count of physical rank r, over host, scrub and copy
+  reads, crosses when it exceeds THRESHOLD[r]. The compare is registered, so
+  a crossing acts a cycle after the total passes. At the reset threshold of
+  0xFFFF no rank crosses, because totals saturate at 0xFFFF.
+* A write to MIGRATE with byte 0 strobed and kick set kicks the named rank,
+  which then acts as if it had crossed. A write without kick does nothing,
+  and MIGRATE reads 0.
+* A crossing or kick while ``spare_enable`` is 1 and the spare is free starts
+  a migration of that rank (spare_state copying, spare_owner the rank).
+  Otherwise it sets the rank's bit in spare_pending and the pending_set
+  interrupt, and a pending rank starts once the spare is free and
+  ``spare_enable`` is 1. The spare rank never starts, so its crossings and a
+  kick naming it are ignored, and neither sets a pending bit. A crossing or
+  kick of the rank that the spare is copying or holding is ignored too. When
+  the last spare write has been granted, spare_state becomes holding, which
+  lasts until ``rst_n``, and migrate_done is set.
 * ERASE[r] with valid set marks device [3:0] (0 to 9) of physical rank r as
   failed, and every read of that rank is then decoded with that erasure.
 * BOUNDARY[r] counts the lines of rank r whose spare writes have been granted.
@@ -226,9 +235,12 @@ The fields act as follows.
   2^rank_lines_log2 when the migration ends, and has one bit more than a line
   address so that it never wraps.
 * COUNT[i] returns the stored count plus the pending increments, saturating at
-  0xFFFF. It is read through the count port of the error counter, so its
-  response takes longer than other registers', at most 24 clk_cfg cycles once
-  the count memory has been cleared after ``rst_n``.
+  0xFFFF, over host, scrub and copy reads. The count memory is not cleared
+  after ``rst_n``, and a count reads 0 until its first write. A COUNT read is
+  served in a count-port slot that comes once in 16 clk_core cycles, so its
+  response takes longer than other registers', at most 16 clk_cfg cycles from
+  the read address handshake to ``axi_rvalid``, from the first cycle after
+  reset on.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. uncorrectable
   is set by any uncorrectable line, host, scrub or copy.
 
@@ -250,16 +262,22 @@ host command at or above the boundary, line not in the window             sent t
 host write to a line in the window                                        merged into the line's copy-buffer slot, no scheduler command, poison cleared, later copy data for the slot discarded, the spare write carries the host data
 host read to a line in the window                                         waits in H1 until the spare write is granted, then goes to the spare rank behind it and returns the copied or merged data
 host read to a window line whose copy read is not yet granted             waits as above, and the copy read is granted, so the block never deadlocks
-host write in H1, decided before its line entered the window              the copy read waits until the write has been granted, so the write reaches the old line first and is copied
-host command in H2 for the copy engine's next read line                   the copy read waits until the host command is granted
+host write filling in H1 as its line enters the window                    compared again from the end of its fill, then merged as above, its write-buffer slot freed and no scheduler command sent
+host command in H2 for the copy engine's next read line                   the copy read waits until the host command is granted, so the command goes first
 host write in H1 or H2, or a merge pending, for the next spare write      the spare write waits until the write is granted or merged
 host command reaching H1 in the cycle after a spare write grant           sees the new boundary and goes to the spare rank behind the spare write
 two host commands to one line                                             kept in order through H1, H2 and the scheduler, so a read returns the data of every earlier write
 ========================================================================  ==========================================================================================================
 
 A host read that waits in H1 holds every later mesh command behind it, and
-``mesh_cmd_ready`` falls once the skid register is full. The copy engine has
-its own path to H2, so the line the read waits for always leaves the window.
+``mesh_cmd_ready`` falls once the skid register is full. A command waiting in
+H1 never holds a copy read, and the copy engine has its own path to the
+arbiter, so the line the read waits for always leaves the window.
+
+Host commands and copy-engine commands that both wait at the arbiter are
+granted in turns, spare writes ahead of copy reads. Scrub commands are
+granted only when neither has a command. Copy reads and spare writes are
+each granted at most every second cycle.
 
 4.2 Scrub write-back
 --------------------
@@ -301,14 +319,15 @@ scrub write-backs.
 ------------------------------------
 
 The two lanes can add to the same rank and bank in the same cycle, and both
-increments are counted. A lane whose pending increment for the line's rank and
-bank is full holds its read pipeline for a cycle instead of losing the
-increment. A COUNT read and an increment in the same cycle may be ordered
-either way, and the next read includes the increment. COUNT reads wait until
-the count memory has been cleared after ``rst_n``. A THRESHOLD write and a
-crossing in the same cycle may use either threshold. Two crossings or kicks
-in the same cycle while the spare is free start one migration, the lowest
-rank first, and set the pending bits of the others.
+increments are counted. While any pending increment holds 11 or more, a lane
+holds each corrected line at its decoder output instead of losing the
+increment, which delays the line's return and never drops it. A COUNT read
+and an increment in the same cycle may be ordered either way, and the next
+read includes the increment. A THRESHOLD write and a crossing in the same
+cycle may use either threshold. Two crossings in the same cycle while the
+spare is free start one migration, the lowest rank first, and the other rank
+sets its pending bit in the next cycle. A kick that arrives in the cycle in
+which another rank starts is dropped, and must be written again.
 
 4.6 Order entries and lane data
 -------------------------------
@@ -317,7 +336,8 @@ Each lane pairs every line that reaches its decoder with the oldest read
 entry not yet paired. Write entries do not take part in the pairing. A line
 whose first half finds no read entry waiting breaks the scheduler's
 obligations in section 5 and is discarded. Entries and lane data that arrive
-in the quiet window after ``rst_n`` are discarded.
+in the quiet window after ``rst_n`` are discarded. Each lane looks up the
+context of a read ID in its own table, using bits [5:0] of the entry's tag.
 
 4.7 AXI4-Lite
 -------------
@@ -372,7 +392,7 @@ The figures below are measured by the testbench at the ports.
 ===============  ===================  ==============================================================================
 Figure           Limit                Definition
 ===============  ===================  ==============================================================================
-read latency     14 (design: 11)      from the first clk_core edge at or after the rclk edge that launches a line's second half at the PHY pins, to the clk_core edge at which ``mesh_rsp_valid`` is sampled high for that line, without contention, over rclk phases of 0 to 1000 ps
+read latency     14                   from the first clk_core edge at or after the rclk edge that launches a line's second half at the PHY pins, to the clk_core edge at which ``mesh_rsp_valid`` is sampled high for that line, without contention, over rclk phases of 0 to 1000 ps
 read throughput  1.0                  read_cycles / read_lines over a window with both lanes streaming reads at full rate
 write launch     exactly 4 (WR_LAT)   an order entry on the pins in cycle t gives the first half at ``phy_x_wr_*`` from clk_core edge t + 4 and the second from t + 5
 ===============  ===================  ==============================================================================
@@ -391,21 +411,22 @@ faster write stream holds ``mesh_cmd_ready`` low.
 included. Its assertion takes effect at once on every handshake output, and on
 other flops at their next clock edge. clk_core logic leaves reset at the
 second clk_core edge after ``rst_n`` rises, clk_cfg logic at the second
-clk_cfg edge, and each lane's rclk side at an rclk edge at which
-``phy_x_rd_valid`` is low. The lane's FIFO read pointer starts at the
-synchronized write pointer, so no line is framed from the halves of two lines.
-After clk_core logic leaves reset, a quiet window of 128 cycles discards lane
-data and order entries, which is longer than the scheduler's longest read
-return. The count memory is cleared in 256 cycles. Commands are taken only
-once both have ended, so that no count hold can stop a lane before the first
-drain. The ports behave as below.
+clk_cfg edge, and each lane's rclk side at the second edge of its rclk. A
+lane writes read data into its FIFO again only from a beat with
+``phy_x_rd_valid`` low, and its FIFO read pointer follows the synchronized
+write pointer, bit 0 cleared, for 7 cycles after the release, so no line is
+framed from the halves of two lines. After clk_core logic leaves reset, a
+quiet window of 128 cycles discards lane data and order entries, which is
+longer than the scheduler's longest read return. Commands are taken and
+issued only once it has ended. The count memory is not cleared, so counts
+are taken from the first cycle. The ports behave as below.
 
 =====================================  =====================================  ==========================================================
 Port                                   While rst_n is low                     After release
 =====================================  =====================================  ==========================================================
-mesh_cmd_ready                         low at once                            low until the quiet window and the count clear have ended
+mesh_cmd_ready                         low at once                            low until the quiet window has ended
 mesh_rsp_valid                         low at once                            low until a host read completes
-sch_cmd_valid                          low at once                            low until the quiet window and the count clear have ended
+sch_cmd_valid                          low at once                            low until the quiet window has ended
 sch_ord_*                              ignored                                ignored in the quiet window
 phy_x_rd_*                             ignored                                discarded in the quiet window
 phy_x_wr_valid                         low from the next clk_core edge        low until the first write entry
@@ -418,9 +439,9 @@ other outputs                          not qualified                          qu
 =====================================  =====================================  ==========================================================
 
 A write cut by ``rst_n`` during its launch is abandoned, with the scheduler's
-queues, and the buffer slots are all free after release. Every register
-returns to its reset value, the spare returns to free, and every boundary
-returns to 0.
+queues, and the buffer slots and read IDs are all free after release. Every
+register returns to its reset value, every count and total reads 0, the spare
+returns to free, and every boundary returns to 0.
 
 7.2 axi_aresetn
 ---------------
@@ -435,3 +456,14 @@ it is recognized by its request tag and discarded, so it never answers a later
 read. The interface leaves reset at the second clk_cfg edge after the later of
 ``axi_aresetn`` and ``rst_n`` rising. A request offered in the first clk_cfg
 cycle after that is taken and answered normally.
+
+7.3 phase_sync
+--------------
+
+``phase_sync`` is outside every reset and acts the same during ``rst_n`` and
+after it. Let n be the first clk_core rising edge that samples ``phase_sync``
+high after a low. clk_cfg then rises at clk_core edges n + 3, n + 5 and so
+on. A pulse that changes the phase stretches one clk_cfg period to three
+clk_core cycles without a glitch, and a pulse that matches the running phase
+changes nothing. The AXI4-Lite ports follow clk_cfg, so the master must give
+its pulse in the phase of its own half-rate clock.
