@@ -8,9 +8,12 @@ Lathe-RAS design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported the faults they could show. A second review of the
-plan, by reading alone, found DR-13 to DR-17. Every finding is listed below
-with its failing case, severity, fix and the test or run that covers it.
-Testbench runs are named by their ``+test`` argument.
+plan, by reading alone, found DR-13 to DR-17. The model check of the
+copy-window protocol found DR-18, and DR-19 came up in the work on the
+RTL. Every finding is listed below with its failing case, severity,
+fix and the check that covers it: a testbench run named by its ``+test``
+argument, the model check (``make model``) or a layout check (the floorplan
+check or the per-lane report).
 
 2 Findings
 ==========
@@ -34,7 +37,8 @@ The findings and their fixes are these.
      - Increments collect in a pending array of four bits per rank and bank,
        to which both lanes add, drained fullest first every two cycles. Every
        eighth slot serves AXI4-Lite reads, which add the pending value. Counts
-       saturate.
+       saturate. While any pending count is nearly full, a lane holds its
+       corrected line instead of losing the increment.
      - ``+test=count_storm``
    * - DR-2
      - A host write is in H1 while its line is not yet in the copy window, and
@@ -45,7 +49,7 @@ The findings and their fixes are these.
      - A line enters the window one cycle before its copy read can be granted.
        Copy reads and spare writes wait for same-line host commands ahead of
        them. The scrub cancel is checked at the H2 grant.
-     - both Murphi models, ``+test=migrate_race``, ``+test=scrub``
+     - ``make model``, ``+test=migrate_race``, ``+test=scrub``
    * - DR-3
      - During a migration a copy line lands in the copy buffer in the cycles in
        which a spare write's launch must read the same macro, and neither can
@@ -78,21 +82,23 @@ The findings and their fixes are these.
      - serious
      - Handshake outputs are gated by the asynchronously asserted reset. A
        quiet window after release discards lane data and order entries. The
-       rclk side is released only while ``phy_x_rd_valid`` is low, and the
-       FIFO read pointer starts at the synchronized write pointer.
+       rclk side writes its FIFO again only from a beat with
+       ``phy_x_rd_valid`` low, and the FIFO read pointer follows the
+       synchronized write pointer, bit 0 cleared, until the release has
+       crossed.
      - ``+test=reset_core``
    * - DR-7
      - The boundary register wraps after the last line of a rank of 2^29
        lines and returns the finished rank to the failing one.
      - minor
      - The boundary has one more bit, so a finished rank stays remapped.
-     - ``+test=migrate`` with a reduced rank size
+     - ``+test=migrate``
    * - DR-8
      - A ``phase_sync`` pulse during ``rst_n`` is lost if its synchronizer is
        reset, and the divider keeps its power-up phase.
      - minor
      - The synchronizer and the divider are outside every reset.
-     - ``+test=phase_sync``, four-state reset simulation
+     - ``+test=phase_sync``, ``+test=reset_core``
    * - DR-9
      - ``axi_aresetn`` with a count read outstanding lets the old response
        answer the next read.
@@ -105,14 +111,15 @@ The findings and their fixes are these.
        SS.
      - minor
      - wclk is driven from the launch flops' own leaf clock.
-     - per-lane report at every corner, write-port slack
+     - per-lane report
    * - DR-11
      - The lane's edge stack (flop band, one FIFO macro, copy and write
        buffers) is about 130 um tall in a core of about 139 um, which leaves
        little for the scheduler and AXI4-Lite pin gap.
      - minor
-     - A minimum core height of 140.0 um for stacked buffers, derived in the
-       specification, below which the buffers stand side by side.
+     - The floorplan stage derives the least core height from the edge stack
+       and its keep-outs, and makes the core taller and narrower where the
+       1.5 to 1 outline is lower. The buffers always stand stacked.
      - floorplan check
    * - DR-12
      - The rule "R0 or MY only" was wrong. MX and R180 also keep the pins on
@@ -120,16 +127,16 @@ The findings and their fixes are these.
      - minor
      - R0, MX, MY and R180 are allowed, and the FIFO macros are placed MX or
        R180.
-     - floorplan check, orientation rule
+     - floorplan check
    * - DR-13
      - A host read to a line that has entered the window waits in H1, while
        the line's copy read waits for the host command in H1, so neither moves
        and the block deadlocks.
      - serious
-     - The copy read no longer waits for a host read in H1. It waits for a
-       same-line host command in H2, and for a same-line host write in H1,
-       whose decision is taken before its slot fill ends.
-     - message model deadlock check, ``+test=migrate_race``
+     - The copy read never waits for a command in H1. A host read there is
+       compared with the window again in every cycle. Host writes in H1 are
+       covered by DR-18.
+     - ``make model``, ``+test=migrate_race``
    * - DR-14
      - A scrub reads a spare-rank line before the copy engine writes it, and
        its write-back lands after the spare write, so the freshly migrated
@@ -138,7 +145,7 @@ The findings and their fixes are these.
      - The write-back is cancelled by any write granted at H2 to the same
        physical line, spare writes included, and always goes to the physical
        rank that was read.
-     - ``+test=scrub``, message model
+     - ``+test=scrub``, ``make model``
    * - DR-15
      - A merge frees a copy-buffer slot by letting its spare write go, the
        slot is reused, and the late copy-read data for the old line lands in
@@ -153,7 +160,7 @@ The findings and their fixes are these.
      - serious
      - The launch flops and wclk run free, and the data is held by enable
        muxes.
-     - ``+test=workload`` (wclk in every cycle), per-lane report
+     - ``+test=workload``, per-lane report
    * - DR-17
      - After ``rst_n`` an old write still queued in the scheduler sends its
        order entry and launches a buffer slot that the block has reused.
@@ -162,3 +169,26 @@ The findings and their fixes are these.
        command queues as well, as an obligation of the system stated in the
        interface.
      - ``+test=reset_core``
+   * - DR-18
+     - Both models lose a write when a copy read waits only for a same-line
+       host command in H2. A host write decides in its first H1 cycle that
+       its line is outside the window and fills for two cycles. Meanwhile
+       the line enters the window and its copy read is granted, because H2
+       is empty. The write then goes to the old rank behind the copy read,
+       and is lost once the boundary passes the line.
+     - serious
+     - In the models the copy read also waits while a same-line host write
+       is in H1, and never for a host read there. In the RTL a host write in
+       H1 is compared with the window again from the end of its fill, and
+       merges into the copy buffer if its line has entered. The copy-read
+       check also covers a command moving from H1 into H2 in that cycle.
+     - ``make model``, ``+test=migrate_race``
+   * - DR-19
+     - After ``rst_n`` the count memory was cleared word by word for 256
+       cycles, with the drains held off. A stream of corrected lines then
+       filled the pending counts, and the count hold kept the lanes stopped
+       until their read FIFOs overflowed.
+     - serious
+     - No clear. Each count word has a valid bit in flops, cleared by reset,
+       and reads as zero until its first write.
+     - ``+test=reset_core``, ``+test=count_storm``
