@@ -35,7 +35,8 @@ foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
   }
 }
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $route_target \
+  -density $place_density -random_seed $place_seed
 
 # ==============================================================================
 # Scan chains
@@ -301,7 +302,8 @@ global_connect
 # Placement again, repair and legalization
 # ==============================================================================
 
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric $route_target \
+  -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -125,6 +125,11 @@ set route_adjustment  0.25
 set place_density     0.66
 set place_seed        1
 
+# Placement swells cells where the estimated routes pass this share of the
+# capacity, below the default of 1.0, because the read multiplexers of the
+# context table overflow the vertical layers at the default.
+set route_target      0.85
+
 # scan chains by clock domain: chains given to each domain's flops
 set scan_domains {
   clk_core {0 15}
