@@ -11,11 +11,14 @@ module reset_x_tb;
 // ----------------------------------------------------------------------------
 
 // clk_core rising edges are numbered from 0. phase_sync is sampled high at
-// edge PHASE_SYNC_EDGE, so clk_cfg runs from three edges later.
+// edge PHASE_SYNC_EDGE, so clk_cfg rises from three edges later on, and its
+// logic is in reset two clk_cfg edges after that. clk_core logic is in reset
+// from the first edge.
 localparam real PERIOD_NS       = 1.0;
 localparam real FIRST_EDGE_NS   = 1.0;
 localparam int  PHASE_SYNC_EDGE = 3;
-localparam int  QUIET_FROM_EDGE = 10;
+localparam int  CORE_QUIET_EDGE = 1;
+localparam int  CFG_QUIET_EDGE  = PHASE_SYNC_EDGE + 3 + 4;
 localparam int  RELEASE_EDGE    = 20;
 localparam int  CHECK_EDGES     = 300;
 localparam int  REPORT_LIMIT    = 3;
@@ -158,9 +161,11 @@ lathe_ras dut (
 // Control outputs
 // ----------------------------------------------------------------------------
 
-// the first HANDSHAKES entries are handshakes, held at 0 in reset
+// the first HANDSHAKES entries are handshakes, held at 0 in reset, and
+// those from AXI_FIRST on are on clk_cfg
 localparam int CONTROLS   = 13;
 localparam int HANDSHAKES = 10;
+localparam int AXI_FIRST  = 5;
 
 wire   control [CONTROLS];
 string control_name [CONTROLS] = '{
@@ -329,8 +334,10 @@ initial begin
 end
 
 always @(negedge clk_core) begin
-  if (edge_count >= QUIET_FROM_EDGE && edge_count < RELEASE_EDGE) begin
+  if (edge_count >= CORE_QUIET_EDGE && edge_count < RELEASE_EDGE) begin
     for (int i = 0; i < HANDSHAKES; i++) begin
+      if (i >= AXI_FIRST && edge_count < CFG_QUIET_EDGE)
+        continue;
       if (control[i] !== 1'b0) begin
         active_in_reset[i]++;
         fault(i, $sformatf("is %b in reset, not 0", control[i]));
@@ -354,8 +361,8 @@ end
 
 initial begin
   #(after_edge(LAST_EDGE, 0.9));
-  $display("reset window: phase_sync at edge %0d, handshakes checked at 0 from edge %0d to %0d",
-           PHASE_SYNC_EDGE, QUIET_FROM_EDGE, RELEASE_EDGE - 1);
+  $display("reset window: phase_sync at edge %0d, handshakes checked at 0 from edge %0d (clk_cfg from %0d) to %0d",
+           PHASE_SYNC_EDGE, CORE_QUIET_EDGE, CFG_QUIET_EDGE, RELEASE_EDGE - 1);
   $display("release window: resets high from edge %0d, outputs checked known from edge %0d to %0d",
            RELEASE_EDGE, CHECK_FROM_EDGE, LAST_EDGE - 1);
   $display("%16s %16s %16s", "output", "active in reset", "unknown cycles");
