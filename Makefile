@@ -28,6 +28,8 @@ help:
 	@echo "make early       constraints and taps on the placed design"
 	@echo "make eqcheck     equivalence of the synthesized netlist with the RTL"
 	@echo "make eqcheck-place  equivalence of the placed netlist with the RTL"
+	@echo "make reset-x     four-state reset simulation, and the inputs it must reject"
+	@echo "make targets     utilization, SLVT share, read latency and throughput against their targets"
 	@echo "make image       layout picture of the placed design"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every check of the sign-off command on the latest layout"
@@ -88,6 +90,16 @@ fpcheck: $(PNR_DIR)/2_place.odb
 	    fi; \
 	done
 
+.PHONY: reset-x
+reset-x:
+	scripts/reset_x.sh
+	scripts/reset_x.sh --bad-inputs
+
+.PHONY: targets
+targets: $(PNR_DIR)/2_place.odb
+	scripts/targets.py
+	scripts/targets.py --bad-inputs
+
 .PHONY: image
 image: $(PNR_DIR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/image.log 2>&1 \
@@ -124,7 +136,9 @@ signoff:
 .PHONY: ci
 ci:
 	$(MAKE) bench
+	$(MAKE) reset-x
 	$(MAKE) place
 	$(MAKE) fpcheck
+	$(MAKE) targets
 	$(MAKE) early
 	$(MAKE) eqcheck-place
