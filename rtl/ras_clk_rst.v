@@ -45,15 +45,16 @@ module ras_clk_rst (
     phase_prev_q <= phase_sync_q;
   end
 
-  // Blocking assignment on purpose: clk_cfg then rises in simulation before
-  // any clk_core flop updates, so clk_cfg flops sample clk_core data as the
-  // balanced clock tree does.
+  // In zero-delay simulation clk_cfg flops see clk_core data from after the
+  // shared edge, where the balanced clock tree gives them the data from
+  // before it. Every clk_core to clk_cfg transfer is a pulse held for two
+  // cycles, which clk_cfg takes exactly once either way, or a status word
+  // sampled by a register read, which moves by at most one clk_core cycle.
   always @(posedge clk_core) begin
-    if (phase_load) begin
-      div_q = 1'b0;
-    end else begin
-      div_q = ~div_q;
-    end
+    if (phase_load)
+      div_q <= 1'b0;
+    else
+      div_q <= ~div_q;
   end
 
   // Shift mode runs the clk_cfg flops on clk_core
