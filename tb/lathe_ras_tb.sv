@@ -259,6 +259,7 @@ int     gen_line_lo;
 int     gen_line_hi;
 int     gen_near_pct;
 int     gen_near_rank;
+int     gen_bank;
 int     gen_next_lane;
 bit     gen_protect [logic [31:0]];
 
@@ -269,6 +270,8 @@ bit     sch_in_order;
 int     sch_long_pct;
 int     sch_extra_max;
 int     sch_min_wait;
+int     sch_queue_max;
+int     sch_write_wait;
 
 // measurement
 longint window_start;
@@ -375,6 +378,8 @@ function automatic logic [31:0] gen_addr();
     end while (!gen_ranks[rank] && tries < 64);
     line = gen_line_lo + ($urandom % (gen_line_hi - gen_line_lo + 1));
   end
+  if (gen_bank >= 0)
+    line[5:1] = gen_bank[4:0];
   if (gen_alternate) begin
     line[0] = gen_next_lane[0];
     gen_next_lane = 1 - gen_next_lane;
@@ -517,6 +522,7 @@ longint        copy_reads_seen;
 int            copy_read_line;
 longint        copy_read_edge;
 bit            copy_delay_armed;
+int            copy_delay_cycles;
 int            copy_delayed_line;
 bit            spare_race_armed;
 int            spare_write_line;
@@ -527,6 +533,10 @@ bit            slot_queued [2][64];
 longint        sch_reads;
 longint        sch_writes;
 longint        spare_writes_seen;
+int            ids_in_use;
+int            ids_peak;
+int            slots_in_use [2];
+int            slots_peak [2];
 
 function automatic int queue_size(int lane);
   return lane == 0 ? sch_queue_a.size() : sch_queue_b.size();
@@ -582,6 +592,8 @@ function automatic void sch_accept(longint now, bit write, logic [31:0] addr, lo
   if (entry.scrub)
     scrub_read_open[addr] = 1;
   entry.not_before = now + sch_min_wait + (sch_extra_max > 0 ? $urandom % (sch_extra_max + 1) : 0);
+  if (write)
+    entry.not_before += sch_write_wait;
   if (!write && looks_like_copy(addr)) begin
     copy_reads_seen++;
     copy_read_open[int'(addr[28:0])] = 1;
@@ -590,7 +602,7 @@ function automatic void sch_accept(longint now, bit write, logic [31:0] addr, lo
     if (copy_delay_armed) begin
       copy_delay_armed = 0;
       copy_delayed_line = int'(addr[28:0]);
-      entry.not_before = now + 60;
+      entry.not_before = now + copy_delay_cycles;
       entry.delayed_copy = 1;
     end
   end
@@ -611,6 +623,9 @@ function automatic void sch_accept(longint now, bit write, logic [31:0] addr, lo
     if (slot_queued[lane][tag[5:0]])
       fail($sformatf("write tag %03h on lane %0d reused before its order entry", tag, lane));
     slot_queued[lane][tag[5:0]] = 1;
+    slots_in_use[lane]++;
+    if (slots_in_use[lane] > slots_peak[lane])
+      slots_peak[lane] = slots_in_use[lane];
     if (tag[5]) begin
       spare_writes_seen++;
       if (ref_spare_state != 1)
@@ -665,8 +680,12 @@ function automatic void sch_accept(longint now, bit write, logic [31:0] addr, lo
       fail($sformatf("read ID %0d out of the pool of 128", tag));
     else if (id_busy[tag])
       fail($sformatf("read ID %0d reused before its line was delivered", tag));
-    else
+    else begin
       id_busy[tag] = 1;
+      ids_in_use++;
+      if (ids_in_use > ids_peak)
+        ids_peak = ids_in_use;
+    end
     last_read_accept[addr] = now;
     if (entry.scrub && expect_scrub_only) begin
       if (scrub_seen) begin
@@ -771,6 +790,7 @@ function automatic void sch_issue(int lane, longint now);
   next_ord_tag[lane] = entry.tag;
   if (entry.write) begin
     slot_queued[lane][entry.tag[5:0]] = 0;
+    slots_in_use[lane]--;
     expect_entry.addr = entry.addr;
     expect_entry.tag = entry.tag;
     expect_entry.first_edge = now + WR_LAT;
@@ -828,6 +848,7 @@ function automatic void lane_beat(int lane);
     lane_second[lane] = 0;
     last_second_launch[lane] = $realtime;
     id_busy[lane_line[lane].id] = 0;
+    ids_in_use--;
     if (ref_spare_state == 1 && addr_rank(lane_line[lane].addr) == ref_spare_owner)
       copy_read_open.delete(int'(lane_line[lane].addr[28:0]));
     if (edge_index() - lane_line[lane].accepted > READ_RETURN_MAX && started)
@@ -879,6 +900,7 @@ end
 // ----------------------------------------------------------------------------
 
 logic [319:0] first_half [2];
+logic [319:0] held_half [2];
 longint       write_quiet_until;
 int           wclk_edges [2];
 
@@ -893,6 +915,8 @@ function automatic void lane_capture(int lane, logic valid, logic [319:0] data);
   line_data_t stored;
   now = edge_index();
   wclk_edges[lane]++;
+  if (valid && now > write_quiet_until)
+    held_half[lane] = data;
   have = 0;
   if (lane == 0 && wexp_a.size() > 0) begin
     head = wexp_a[0];
@@ -948,6 +972,8 @@ function automatic void lane_capture(int lane, logic valid, logic [319:0] data);
   if (valid && now > write_quiet_until)
     fail($sformatf("lane %0d: write data valid with no write ordered (next write %03h to %08h expected from edge %0d)",
                    lane, have ? head.tag : 10'h0, have ? head.addr : 32'h0, have ? head.first_edge : 0));
+  if (!valid && started && now > write_quiet_until && data !== held_half[lane])
+    fail($sformatf("lane %0d: write data changed while no write is launched", lane));
 endfunction
 
 always @(posedge wclk_a) lane_capture(0, phy_a_wr_valid, phy_a_wr_data);
@@ -1053,7 +1079,7 @@ always @(posedge clk_core) begin
   sch_issue(0, now);
   sch_issue(1, now);
   next_sch_ready = !sch_hold && (($urandom % 100) < sch_ready_pct)
-                   && sch_queue_a.size() < 16 && sch_queue_b.size() < 16;
+                   && sch_queue_a.size() < sch_queue_max && sch_queue_b.size() < sch_queue_max;
 
   // hung-run watchdog
   if (started && mesh_reads.size() > 0 && now - last_response_edge > 4000) begin
@@ -1347,12 +1373,15 @@ function automatic void default_policy();
   gen_line_hi = 1023;
   gen_near_pct = 0;
   gen_near_rank = 0;
+  gen_bank = -1;
   sch_ready_pct = 85;
   sch_hold = 0;
   sch_in_order = 0;
   sch_long_pct = 0;
   sch_extra_max = 6;
   sch_min_wait = 2;
+  sch_queue_max = 16;
+  sch_write_wait = 0;
   expect_scrub_only = 0;
 endfunction
 
@@ -1375,6 +1404,9 @@ function automatic void model_reset();
   ref_counts_reset();
   for (int i = 0; i < 128; i++)
     id_busy[i] = 0;
+  ids_in_use = 0;
+  slots_in_use[0] = 0;
+  slots_in_use[1] = 0;
   for (int i = 0; i < 64; i++) begin
     slot_queued[0][i] = 0;
     slot_queued[1][i] = 0;
@@ -1395,6 +1427,8 @@ function automatic void reset_asserted();
   wexp_b.delete();
   writes_in_flight.delete();
   write_quiet_until = now + 3;
+  held_half[0] = 0;
+  held_half[1] = 0;
   foreach (last_write_edge[addr])
     if (now - last_write_edge[addr] < 2000)
       ref_unknown[addr] = 1;
@@ -1553,6 +1587,8 @@ initial begin
   next_tag = 0;
   mesh_busy = 0;
   write_quiet_until = 0;
+  held_half[0] = 0;
+  held_half[1] = 0;
   bus_end[0] = 0;
   bus_end[1] = 0;
   bus_write[0] = 0;
@@ -1573,11 +1609,18 @@ initial begin
   scrub_uncorrectable = 0;
   copy_reads_seen = 0;
   copy_delay_armed = 0;
+  copy_delay_cycles = 60;
   spare_race_armed = 0;
   axi_reads_open = 0;
   axi_writes_open = 0;
   scrub_writebacks = 0;
   scrub_cancels = 0;
+  ids_in_use = 0;
+  ids_peak = 0;
+  slots_in_use[0] = 0;
+  slots_in_use[1] = 0;
+  slots_peak[0] = 0;
+  slots_peak[1] = 0;
   race_scrub_spare = 0;
 
   rst_n = 0;

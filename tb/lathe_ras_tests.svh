@@ -108,6 +108,31 @@ task automatic test_workload();
   gen_rate_pct = 70;
   wait_cycles(1000);
   quiesce(100);
+
+  // every write slot and most read IDs of both lanes taken, because the
+  // scheduler keeps each command for a long time
+  default_policy();
+  gen_on = 1;
+  gen_read_pct = 0;
+  gen_rate_pct = 100;
+  gen_alternate = 1;
+  gen_line_hi = 4095;
+  sch_ready_pct = 100;
+  sch_extra_max = 0;
+  sch_write_wait = 200;
+  sch_queue_max = 64;
+  wait_cycles(500);
+  quiesce(20);
+  gen_on = 1;
+  gen_read_pct = 100;
+  gen_rate_pct = 90;
+  sch_in_order = 1;
+  sch_min_wait = 75;
+  wait_cycles(400);
+  default_policy();
+  quiesce(100);
+  $display("pressure: at most %0d read IDs, %0d and %0d write slots held by the scheduler", ids_peak,
+           slots_peak[0], slots_peak[1]);
   audit();
   axi_expect(REG_CORRECTED, ref_corrected[31:0], "CORRECTED_COUNT");
   axi_expect(REG_UNCORRECTABLE, ref_uncorrectable[31:0], "UNCORRECTABLE_COUNT");
@@ -290,6 +315,8 @@ task automatic test_scrub();
   set_ctrl(0, 0, 0, 29);
   quiesce(60);
   $display("scrub race: %0d write-backs cancelled", scrub_cancels);
+  if (scrub_cancels == 0)
+    fail("no scrub write-back was cancelled by a host write");
 
   // read and write turnaround on lanes busy with write-backs
   expect_scrub_only = 0;
@@ -326,9 +353,11 @@ task automatic test_migrate_race();
   int offset;
   longint seen;
   int lines;
+  int merged;
+  int placed [4];
 
-  lines = 128;
-  set_ctrl(0, 1, 7, 7);
+  lines = 1024;
+  set_ctrl(0, 1, 7, 10);
   set_erase(2, 1, 4);
   fault_dev[2] = 4;
   fault_on[2] = 1;
@@ -356,9 +385,26 @@ task automatic test_migrate_race();
   while (ref_spare_state == 0 && errors == 0)
     @(posedge clk_core);
 
+  // two reads ahead of the copy front, then no host traffic until the copy
+  // engine has passed their lines
+  gen_on = 0;
+  wait_responses();
+  wait_cycles(10);
+  host_read(make_addr(2, 300));
+  host_read(make_addr(2, 301));
+  wait_responses();
+  seen = 0;
+  while (copy_read_line < 310 && seen < 2000 && errors == 0) begin
+    @(posedge clk_core);
+    seen++;
+  end
+  if (copy_read_line < 310)
+    fail($sformatf("copy engine stopped at line %0d with no host traffic", copy_read_line));
+  gen_on = 1;
+
   // racing commands placed against copy reads and spare writes
   step = 0;
-  while (ref_spare_state == 1 && errors == 0 && step < 400) begin
+  while (ref_spare_state == 1 && errors == 0 && step < 400 && copy_read_line < 200) begin
     offset = step % 7;
     case (step % 5)
       0, 1: begin
@@ -405,10 +451,70 @@ task automatic test_migrate_race();
     end
     step++;
   end
+
+  // Commands placed one at a time at a swept distance and delay from a
+  // copy read, so that each meets the next lines' window entry, copy read
+  // grant and landing in every order: a write whose first H1 cycle comes
+  // just before its line enters the window, a read to a window line whose
+  // copy read is not yet granted, a merge followed by a read, and a merge
+  // ahead of copy data that lands late.
+  gen_on = 0;
+  sch_ready_pct = 100;
+  sch_long_pct = 0;
+  sch_extra_max = 0;
+  sch_min_wait = 1;
+  for (int kind = 0; kind < 4; kind++)
+    placed[kind] = 0;
+  for (int round = 0; round < 100 && ref_spare_state == 1 && errors == 0; round++) begin
+    int kind;
+    int distance;
+    logic [31:0] target;
+    kind = round % 4;
+    distance = 1 + (round / 4) % 4;
+    offset = (round / 16) % 6;
+    if (kind == 3) begin
+      copy_delay_cycles = 2 + 3 * ((round / 4) % 8);
+      copy_delay_armed = 1;
+      while (copy_delay_armed && ref_spare_state == 1)
+        @(posedge clk_core);
+      copy_delay_armed = 0;
+      line = copy_delayed_line;
+    end else begin
+      seen = copy_reads_seen;
+      while (copy_reads_seen == seen && ref_spare_state == 1)
+        @(posedge clk_core);
+      line = copy_read_line + distance;
+      wait_cycles(offset);
+    end
+    if (line >= lines - 1)
+      break;
+    target = make_addr(2, line);
+    if (kind == 1) begin
+      host_read(target);
+    end else begin
+      host_write(target, random_line());
+      if (kind == 2)
+        host_read(target);
+    end
+    placed[kind]++;
+    while ((mesh_queue.size() > 0 || mesh_busy) && errors == 0)
+      @(posedge clk_core);
+  end
+  copy_delay_cycles = 60;
   gen_on = 0;
   quiesce(60);
   if (ref_spare_state != 2)
     fail("migration of rank 2 did not finish");
+  merged = 0;
+  foreach (owner_writes[addr])
+    merged += owner_writes[addr];
+  $display("placed against the copy front: %0d writes, %0d reads, %0d merges then reads, %0d merges ahead of late copy data",
+           placed[0], placed[1], placed[2], placed[3]);
+  for (int kind = 0; kind < 4; kind++)
+    if (placed[kind] < 10)
+      fail($sformatf("only %0d commands of kind %0d placed against the copy front", placed[kind], kind));
+  if (merged == 0)
+    fail("no host write was merged into the copy buffer");
 
   // the finished rank reads from the spare, poisoned lines stay poisoned
   axi_expect(REG_STATUS, 32'h0000_0022, "STATUS after the migration");
@@ -542,6 +648,15 @@ task automatic test_count_storm();
   if (lines < cycles)
     fail($sformatf("throughput not held under the count storm: %0d lines in %0d cycles", lines, cycles));
   $display("storm: %0d lines in %0d cycles", lines, cycles);
+
+  // both lanes on one rank and bank, so that its pending increments fill
+  // and the lanes hold
+  full_rate_reads(8'h08, 4095);
+  gen_bank = 9;
+  wait_cycles(400);
+  gen_on = 0;
+  quiesce(40);
+  check_counts(3, 3);
 
   // writes into the storm
   default_policy();
