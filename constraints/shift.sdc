@@ -58,8 +58,8 @@ set core [at_mean_arrival clk_core]
 # Port budgets
 # ==============================================================================
 
-# The tester drives and samples every port within 2 ns of the 10 ns period.
-# The PHY lanes keep their functional windows against rclk and wclk.
+# The tester drives and samples every port within 2 ns of the 10 ns period,
+# the PHY lanes included, against the mean arrival of the port's clock.
 set shift_inputs  [concat $mesh_inputs $sch_inputs $axi_inputs \
                        [get_ports {phase_sync rst_n}] $scan_core_in]
 set shift_outputs [concat $mesh_outputs $sch_outputs $axi_outputs $scan_core_out]
@@ -81,15 +81,13 @@ set_input_delay  {*}$lane_b -max 2000 $scan_b_in
 set_output_delay {*}$lane_b -min 0    $scan_b_out
 set_output_delay {*}$lane_b -max 2000 $scan_b_out
 
-set_input_delay  -clock rclk_a -min 150  $phy_a_read
-set_input_delay  -clock rclk_a -max 450  $phy_a_read
-set_input_delay  -clock rclk_b -min 150  $phy_b_read
-set_input_delay  -clock rclk_b -max 450  $phy_b_read
+set_input_delay  {*}$lane_a -min 0    $phy_a_read
+set_input_delay  {*}$lane_a -max 2000 $phy_a_read
+set_input_delay  {*}$lane_b -min 0    $phy_b_read
+set_input_delay  {*}$lane_b -max 2000 $phy_b_read
 
-set_output_delay -clock wclk_a -min -150 $phy_a_write
-set_output_delay -clock wclk_a -max 200  $phy_a_write
-set_output_delay -clock wclk_b -min -150 $phy_b_write
-set_output_delay -clock wclk_b -max 200  $phy_b_write
+set_output_delay {*}$core   -min 0    [concat $phy_a_write $phy_b_write]
+set_output_delay {*}$core   -max 2000 [concat $phy_a_write $phy_b_write]
 
 # The forwarded clock ports carry clk_core itself, bounded within one cycle.
 set_output_delay {*}$core      -min 0    [get_ports {wclk_a wclk_b}]

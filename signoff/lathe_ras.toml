@@ -59,19 +59,7 @@ name      = "irq"
 modes     = ["func"]
 output_ns = [0.0, 1.0]
 
-# shift mode: the PHY lanes keep their windows, the tester takes 2 ns
-[[timing.port]]
-name     = ["phy_a_rd_*", "phy_b_rd_*"]
-modes    = ["shift"]
-input_ns = [0.15, 0.45]
-against  = "pin"
-
-[[timing.port]]
-name      = ["phy_a_wr_*", "phy_b_wr_*"]
-modes     = ["shift"]
-output_ns = [-0.15, 0.20]
-against   = "pin"
-
+# shift mode: the tester takes 2 ns on every port
 [[timing.port]]
 name      = ["wclk_a", "wclk_b"]
 modes     = ["shift"]
