@@ -1,0 +1,293 @@
+# ------------------------------------------------------------------------------
+# 3_cts.tcl  Clock trees, forwarded clocks and repair
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/lib/common.tcl
+source flow/lib/clock.tcl
+
+set_thread_count $thread_count
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+# Setup is repaired at SS, hold at SS and FF, in one session.
+set repair_corners {SS FF}
+
+read_kit 0
+read_corners $repair_corners
+read_db $build_dir/2_place.odb
+read_constraints $func_sdc
+source $rc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [current_block]
+
+# The platform's clock wire estimate is 51 ohm/um; the trees are routed on
+# M4 to M7, and M5 (19 ohm/um) stands for them.
+set_wire_rc -clock -layer M5
+
+# ==============================================================================
+# Pins taken off the tree
+# ==============================================================================
+
+# Macro clock pins are hung on the register leaves after the tree is built.
+# Left on the tree, they get a macro branch of their own that arrives well
+# before the registers, which costs hold buffers on every macro input.
+set clock_ports {clk_core rclk_a rclk_b}
+set macro_clock_pins {}
+foreach inst [macro_insts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $clock_ports} {
+        lappend macro_clock_pins [list $iterm [$bterm getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off"
+
+# Each forwarded clock inverter is moved onto its lane's launch leaf after
+# the tree is built.
+set wclk_inverters {}
+foreach lane {a b} {
+  set inverter [find_inst u_wr_lane_$lane/u_wclk_inv/u_inv]
+  [$inverter findITerm A] disconnect
+  dict set wclk_inverters $lane $inverter
+}
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The skew limit holds for every tree; the rclk capture band needs the
+# tightest. Trees are not delayed to match one another: rclk must stay
+# short, and clk_cfg is aligned by its tap below.
+set tree_buffers   {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer    BUFx16f_ASAP7_75t_L
+set tree_max_skew  30
+set tree_max_slew  70
+set sink_cluster   32
+
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
+  -max_skew $tree_max_skew -max_slew $tree_max_slew \
+  -sink_clustering_size $sink_cluster -apply_ndr half -no_tree_balance
+report_cts -out_file $report_dir/3_cts.rpt
+
+# ==============================================================================
+# Macros and forwarded clocks on the leaves
+# ==============================================================================
+
+# Each macro clock pin gets a copy of the nearest leaf buffer, fed from the
+# same parent net, so the macro is clocked with the registers and the
+# leaf's own registers carry no extra load.
+set macro_index 0
+foreach item $macro_clock_pins {
+  lassign $item iterm port
+  lassign [inst_centre [$iterm getInst]] x y
+  set leaf   [nearest_leaf $port $x $y]
+  set driver [[$leaf getFirstOutput] getInst]
+  set parent [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$driver getMaster] macro_clock_buffer_$macro_index]
+  set net    [odb::dbNet_create $block macro_clock_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set pin [$iterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] beside [$leaf getName]"
+  incr macro_index
+}
+
+# The launch flop nearest the wclk pin gives the inverter its leaf, so the
+# data and wclk share the whole tree but that last net.
+dict for {lane inverter} $wclk_inverters {
+  set pin [[$block findBTerm wclk_$lane] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set leaf [nearest_leaf clk_core $x $y "u_wr_lane_$lane/launch_*"]
+  [$inverter findITerm A] connect $leaf
+  puts "clock tree: wclk_$lane inverter on [$leaf getName]"
+}
+
+# ==============================================================================
+# Constraints after the tree
+# ==============================================================================
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ==============================================================================
+# clk_cfg divider tap
+# ==============================================================================
+
+# The divider flop and the shift-mode leg of the clock mux move to the tree
+# net whose arrival brings clk_cfg to its flops at the mean clk_core
+# arrival. Candidates are tried by measurement, since the wire to the
+# divider adds to the net's own arrival.
+set divider    [find_inst u_clk_rst/div_q\$_DFF_P_]
+set cfg_mux    [find_inst u_clk_rst/u_cfg_mux/u_mux]
+
+# The placer left the divider by the phase_sync pin, 70 um from its mux,
+# and the inverter between them drove that wire as a clock. Both move next
+# to the mux and the inverter is made stronger.
+set divider_inverter [[[$cfg_mux findITerm A1] getNet] getFirstOutput]
+if {$divider_inverter eq "NULL" || ![is_repeater [$divider_inverter getInst]]} {
+  fail "the clk_cfg mux is not driven from the divider through an inverter"
+}
+set divider_inverter [$divider_inverter getInst]
+set mux_x [[$cfg_mux getBBox] xMin]
+set mux_y [[$cfg_mux getBBox] yMin]
+$divider setLocation [expr {$mux_x - [[$divider getMaster] getWidth]}] $mux_y
+$divider_inverter setLocation [expr {$mux_x - [[$divider getMaster] getWidth]}] [expr {$mux_y + [dbu $row_height]}]
+$divider_inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+
+# Other loads of the divider output stay where they are, behind a buffer
+# of their own, so the divider drives only the short clock branch.
+set far_loads {}
+foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $divider && $inst ne $divider_inverter} {
+    lappend far_loads [sta_pin "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+  }
+}
+if {[llength $far_loads] > 0} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $far_loads \
+    -buffer_name divider_load_buffer -net_name divider_load
+}
+$divider swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_L]
+estimate_parasitics -placement
+set tap_pins   [list [$divider findITerm CLK] [$cfg_mux findITerm B1]]
+set core_mean  [mean_clock_arrival clk_core ss]
+
+proc divider_error {} {
+  global core_mean
+  return [expr {[mean_clock_arrival clk_cfg ss] - $core_mean}]
+}
+
+set divider_clock [sta_pin [plain_name $divider]/CLK]
+set best_net   [[lindex $tap_pins 0] getNet]
+set best_error [divider_error]
+set target [expr {[lindex [edge_arrival $divider_clock clk_core ^ ss] 1] - $best_error}]
+puts [format "clk_cfg tap: clk_core mean %.1f ps, clk_cfg %+.1f ps from it, divider clock wanted at %.1f ps" \
+  $core_mean $best_error $target]
+
+set candidates {}
+dict for {name depth} [tree_nets clk_core] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set arrival [edge_arrival [sta_pin "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]"] clk_core ^ ss]
+  if {$arrival ne ""} {
+    lappend candidates [list [expr {abs([lindex $arrival 1] - $target)}] $name]
+  }
+}
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+  set net [$block findNet [lindex $candidate 1]]
+  foreach iterm $tap_pins {
+    move_pin $iterm $net
+  }
+  estimate_parasitics -placement
+  set error [divider_error]
+  puts [format "clk_cfg tap: %-40s clk_cfg %+.1f ps" [$net getName] $error]
+  if {abs($error) < abs($best_error)} {
+    set best_net   $net
+    set best_error $error
+  }
+}
+foreach iterm $tap_pins {
+  move_pin $iterm $best_net
+}
+estimate_parasitics -placement
+puts [format "clk_cfg tap: %s, clk_cfg %+.1f ps from the clk_core mean" [$best_net getName] [divider_error]]
+
+# ==============================================================================
+# Repair and legalization
+# ==============================================================================
+
+set hold_margin 5
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+if {[catch {check_placement -verbose -report_file_name $report_dir/3_check_placement.rpt} message]} {
+  fail "check_placement: $message"
+}
+check_macros $macro_halo
+check_supplies [list $power_net $ground_net]
+
+write_stage 3_cts
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+proc worst_slack {corner side} {
+  set paths [find_timing_paths -scenes $corner -path_delay $side -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    fail "no $side paths at $corner"
+  }
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+with_output_to_variable summary {
+  foreach corner [string tolower $repair_corners] {
+    puts [format "%s  setup %7.1f ps  hold %7.1f ps" [string toupper $corner] \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+  report_tns -digits 1
+  report_tns -min -digits 1
+  report_design_area
+  foreach corner [string tolower $repair_corners] {
+    puts "clock latency at [string toupper $corner]"
+    report_clock_latency -scenes $corner -digits 1
+    report_clock_skew -scenes $corner -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set handle [open $report_dir/3_cts_summary.rpt w]
+puts $handle $summary
+close $handle
+puts $summary
+
+foreach corner [string tolower $repair_corners] {
+  foreach side {max min} {
+    with_output_to_variable timing {
+      report_checks -scenes $corner -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack -fields {slew cap fanout} -digits 1
+    }
+    set handle [open $report_dir/3_cts_timing_${corner}_$side.rpt w]
+    puts $handle $timing
+    close $handle
+  }
+}
+
+# The stage fails here, after its results and reports are written, so a
+# constraint fault can be read from them.
+check_constraints $report_dir/3_check_setup.rpt
