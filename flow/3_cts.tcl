@@ -72,8 +72,8 @@ foreach lane {a b} {
 # The skew limit holds for every tree; the rclk capture band needs the
 # tightest. Trees are not delayed to match one another: rclk must stay
 # short, and clk_cfg is aligned by its tap below.
-set tree_buffers   {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set root_buffer    BUFx16f_ASAP7_75t_L
+set tree_buffers   {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_buffer    BUFx16f_ASAP7_75t_SL
 set tree_max_skew  30
 set tree_max_slew  70
 set sink_cluster   32
