@@ -6,6 +6,7 @@ module ras_csr (
   input          clk_cfg,
   input          cfg_rst_n,
   input          axi_aresetn,
+  input          test_mode,
   input          scan_en,
   input          axi_awvalid,
   output         axi_awready,
@@ -59,20 +60,22 @@ module ras_csr (
   // AXI4-Lite reset
   // ==========================================================================
 
+  // Shift mode holds the reset off, as it does every other reset
+  wire axi_clear_n = axi_aresetn | test_mode;
   wire axi_sync_q;
 
   ras_sync #(
     .RESET (1)
   ) u_axi_rst_sync (
     .clk     (clk_cfg),
-    .clear_n (axi_aresetn),
+    .clear_n (axi_clear_n),
     .d       (1'b1),
     .q       (axi_sync_q)
   );
 
   // Both synchronizer outputs assert asynchronously, so the handshake
   // outputs drop in the same instant as either reset.
-  wire axi_live = axi_sync_q && cfg_rst_n;
+  wire axi_live = (axi_sync_q | test_mode) && cfg_rst_n;
 
   // ==========================================================================
   // Write channel
