@@ -129,6 +129,7 @@ module lathe_ras #(
     .clk_cfg             (clk_cfg),
     .cfg_rst_n           (cfg_rst_n),
     .axi_aresetn         (axi_aresetn),
+    .test_mode           (test_mode),
     .scan_en             (scan_en),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
