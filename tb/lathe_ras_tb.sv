@@ -1698,6 +1698,8 @@ initial begin
   quiesce(50);
   if (mesh_reads.size() != 0)
     fail($sformatf("%0d host reads never returned", mesh_reads.size()));
+  foreach (scrub_pending[addr])
+    fail($sformatf("corrected scrub line %08h neither written back nor cancelled by a write", addr));
   $display("run %s: %0d mesh commands, %0d responses, %0d scheduler reads, %0d writes, %0d spare writes",
            test_name, mesh_accepts, mesh_responses, sch_reads, sch_writes, spare_writes_seen);
   $display("scrub: %0d reads, %0d write-backs, %0d cancelled by writes, %0d raced with spare writes",

@@ -119,7 +119,7 @@ task automatic test_workload();
   gen_line_hi = 4095;
   sch_ready_pct = 100;
   sch_extra_max = 0;
-  sch_write_wait = 200;
+  sch_write_wait = 320;
   sch_queue_max = 64;
   wait_cycles(500);
   quiesce(20);
