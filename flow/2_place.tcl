@@ -27,11 +27,24 @@ set db    [ord::get_db]
 # First global placement
 # ==============================================================================
 
-# Loads of scan_en as synthesized, to find its tree again after placement
+# Loads of scan_en as synthesized, to find its tree again after placement.
+# Synthesis may already have buffered scan_en, and the placer may take such
+# buffers out, so the loads are the cells behind any buffers.
 set enable_loads {}
-foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    dict set enable_loads [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+set queue [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $queue] > 0} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      dict set enable_loads [$inst getName] [[$iterm getMTerm] getName]
+    }
   }
 }
 
@@ -223,8 +236,10 @@ proc split_loads {iterms fanout} {
 }
 
 # Timing-driven placement buffers scan_en to its own fanout, and its leaves
-# missed the slew limit. Those buffers and inverters are taken out, and the
-# synthesized loads go back on the port net before the tree is built.
+# missed the slew limit. Those buffers are taken out, and the loads behind
+# them go back on the port net before the tree is built. An inverter is kept
+# as a load, since the placer may have rebuilt the synthesized inverter that
+# feeds the shift-mode gating of the count macro.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set placer_cells {}
 set queue [list $enable_net]
@@ -236,8 +251,9 @@ while {[llength $queue] > 0} {
     if {![$iterm isInputSignal] || [dict exists $enable_loads [$inst getName]]} {
       continue
     }
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-      fail "scan_en reaches [$inst getName] ([[$inst getMaster] getName]) through a cell the placer added"
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      dict set enable_loads [$inst getName] [[$iterm getMTerm] getName]
+      continue
     }
     lappend placer_cells $inst
     lappend queue [[$inst findITerm Y] getNet]
