@@ -100,10 +100,12 @@ targets: $(PNR_DIR)/2_place.odb
 	scripts/targets.py
 	scripts/targets.py --bad-inputs
 
+# The README's picture is this image scaled down to 760 pixels.
 .PHONY: image
 image: $(PNR_DIR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/image.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/image.log; exit 1; }
+	convert $(PNR_DIR)/2_place.png -resize 760x -colors 128 PNG8:doc/images/layout_place.png
 
 .PHONY: eqcheck-place
 eqcheck-place: $(PNR_DIR)/2_place.odb
