@@ -16,13 +16,13 @@ column.
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 Run     Commit   Stage        WNS ps   TNS ps    Hold ps  Overflow  DRC    Cell area    Record
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
-S1      9e8b376  synthesis    n/a       n/a        n/a       n/a        n/a     17,681 um2   sizing.rst
-P1      b08b484  placement    -104.5   -828.6    n/a       13,678    n/a     n/a           place_p1.rst
-P2-v5   7de028c  placement    -89.7    -20,118   n/a       9,043     n/a     n/a           place_p2.rst
-P3-r2   945e950  placement    +44.6    0.0       n/a       4,336     n/a     n/a           place_p3.rst
-P3-r12  174c6e9  placement    +34.9    0.0       n/a       4,365     n/a     n/a           place_p3.rst
-P4      f7e9743  placement    +43.7    0.0       n/a       972       n/a     11,049 um2   place_p4.rst
-C1      5d2d4a0  clock tree   +16.9    0.0       -16.3    n/a        n/a     n/a           cts_c1.rst
+S1      9e8b376  synthesis    n/a      n/a       n/a      n/a       n/a    17,681 um2   sizing.rst
+P1      b08b484  placement    -104.5   -828.6    n/a      13,678    n/a    n/a          place_p1.rst
+P2-v5   7de028c  placement    -89.7    -20,118   n/a      9,043     n/a    n/a          place_p2.rst
+P3-r2   945e950  placement    +44.6    0.0       n/a      4,336     n/a    n/a          place_p3.rst
+P3-r12  174c6e9  placement    +34.9    0.0       n/a      4,365     n/a    n/a          place_p3.rst
+P4      f7e9743  placement    +43.7    0.0       n/a      972       n/a    11,049 um2   place_p4.rst
+C1      5d2d4a0  clock tree   +16.9    0.0       -16.3    n/a       n/a    n/a          cts_c1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
