@@ -125,11 +125,13 @@ set_output_delay -clock wclk_a -max 200  $phy_a_write
 set_output_delay -clock wclk_b -min -150 $phy_b_write
 set_output_delay -clock wclk_b -max 200  $phy_b_write
 
-# The forwarded clock ports carry clk_core itself. Their delay bounds the
-# arrival of wclk at the pins within one clk_core cycle, so that every
-# output is constrained.
-set_output_delay {*}$core -min 0 [get_ports {wclk_a wclk_b}]
-set_output_delay {*}$core -max 0 [get_ports {wclk_a wclk_b}]
+# Each forwarded clock port is the source of its own generated clock, and
+# the PHY sees it only through the write bits, which are timed against it
+# at the pin. The port itself is bounded to one period after the clk_core
+# edge at the clk_core pin, not to the register mean, which the PHY never
+# sees: the wclk inverter hangs on a launch leaf that may arrive before it.
+set_output_delay -clock clk_core -min 0 [get_ports {wclk_a wclk_b}]
+set_output_delay -clock clk_core -max 0 [get_ports {wclk_a wclk_b}]
 
 # ==============================================================================
 # Resets and test inputs
