@@ -32,6 +32,143 @@ set block [current_block]
 set_wire_rc -clock -layer M5
 
 # ==============================================================================
+# Write launch paths
+# ==============================================================================
+
+# Every write pin gets the same path, so the bits leave together: one flop
+# master in the band right above the pin and a driver of its own at the
+# pin, both kept out of repair. As placed, the flops stood up to 35 um off
+# in three Vt flavors, some behind a port buffer, and spread the bits by
+# 110 ps at SS.
+set launch_flop_cell   SDFHx1_ASAP7_75t_SL
+set write_driver_cells {QN INVx3_ASAP7_75t_SL Q BUFx3_ASAP7_75t_SL}
+set launch_rows        8
+
+set core_box  [$block getCoreArea]
+set row_pitch [dbu $row_height]
+set site_step [dbu $site_width]
+set launch_flop_master [[ord::get_db] findMaster $launch_flop_cell]
+set write_count 0
+set launch_flops {}
+
+foreach lane {a b} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[string match phy_${lane}_wr_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      set pin [$bterm getBBox]
+      lappend ports [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $bterm]
+    }
+  }
+  set ports [lsort -integer -index 0 $ports]
+
+  set slot 0
+  foreach item $ports {
+    lassign $item pin_x bterm
+    set port [$bterm getName]
+    set net  [$bterm getNet]
+
+    # Back from the pin through buffers and inverters to the launch flop
+    set chain     {}
+    set inversions 0
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+      set inst [$driver getInst]
+      lappend chain $inst
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        incr inversions
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![is_register [$driver getInst]] ||
+        ![string match u_wr_lane_$lane/launch_* [plain_name [$driver getInst]]]} {
+      fail "$port is not driven from a launch flop through buffers and inverters"
+    }
+    set flop   [$driver getInst]
+    set output [[$driver getMTerm] getName]
+    if {($output eq "QN") != ($inversions % 2 == 1)} {
+      fail "$port has the wrong polarity from [plain_name $flop]/$output"
+    }
+
+    # Pin onto a driver of its own, and the cells left without a load removed
+    $bterm disconnect
+    set dead_net $net
+    while {[llength [$dead_net getITerms]] == 1 && [llength [$dead_net getBTerms]] == 0} {
+      set dead_driver [[$dead_net getFirstOutput] getInst]
+      if {[lsearch -exact $chain $dead_driver] < 0} {
+        break
+      }
+      set next_net [[$dead_driver findITerm A] getNet]
+      odb::dbInst_destroy $dead_driver
+      odb::dbNet_destroy $dead_net
+      set dead_net $next_net
+    }
+    set master [[ord::get_db] findMaster [dict get $write_driver_cells $output]]
+    set write_driver [odb::dbInst_create $block $master write_driver_${lane}_$write_count]
+    set write_net    [odb::dbNet_create $block write_out_${lane}_$write_count]
+    [$write_driver findITerm A] connect [[$flop findITerm $output] getNet]
+    [$write_driver findITerm Y] connect $write_net
+    $bterm connect $write_net
+
+    # Driver in the first row at the pin, flop in one of the rows above
+    $flop swapMaster $launch_flop_master
+    set driver_x [expr {($pin_x - [$master getWidth] / 2) / $site_step * $site_step}]
+    set flop_x   [expr {($pin_x - [$launch_flop_master getWidth] / 2) / $site_step * $site_step}]
+    set flop_row [expr {1 + $slot % $launch_rows}]
+    $write_driver setLocation $driver_x [$core_box yMin]
+    $write_driver setPlacementStatus PLACED
+    set flop_y   [expr {[$core_box yMin] + $flop_row * $row_pitch}]
+    $flop setLocation $flop_x $flop_y
+    $flop setPlacementStatus PLACED
+
+    # The enable mux ahead of the flop and the feedback inverter behind it
+    # follow, so the flop output carries no long wire beside the driver.
+    set neighbour_x [expr {$flop_x + [$launch_flop_master getWidth]}]
+    set neighbours [list [[[$flop findITerm D] getNet] getFirstOutput]]
+    set scan_loads {}
+    foreach iterm [[[$flop findITerm $output] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $write_driver} {
+        continue
+      }
+      if {[is_register [$iterm getInst]]} {
+        lappend scan_loads $iterm
+      } else {
+        lappend neighbours $iterm
+      }
+    }
+
+    # The next flop of the scan chain may lie far off, so it is reached
+    # through a buffer beside the flop.
+    if {[llength $scan_loads] > 0} {
+      set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] launch_scan_buffer_${lane}_$write_count]
+      set scan_net    [odb::dbNet_create $block launch_scan_${lane}_$write_count]
+      [$scan_buffer findITerm A] connect [[$flop findITerm $output] getNet]
+      [$scan_buffer findITerm Y] connect $scan_net
+      foreach iterm $scan_loads {
+        move_pin $iterm $scan_net
+      }
+      lappend neighbours [$scan_buffer findITerm A]
+    }
+    foreach iterm $neighbours {
+      if {$iterm eq "NULL" || [[$iterm getInst] isFixed] || [is_register [$iterm getInst]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      $inst setLocation $neighbour_x $flop_y
+      $inst setPlacementStatus PLACED
+      incr neighbour_x [[$inst getMaster] getWidth]
+    }
+
+    set_dont_touch [get_cells [plain_name $write_driver]]
+    set_dont_touch [get_nets [$write_net getName]]
+    lappend launch_flops $flop
+    incr slot
+    incr write_count
+  }
+}
+detailed_placement
+puts "write paths: $write_count pins on their own driver, launch flops above them"
+
+# ==============================================================================
 # Pins taken off the tree
 # ==============================================================================
 
@@ -134,10 +271,10 @@ estimate_parasitics -placement
 # clk_cfg divider tap
 # ==============================================================================
 
-# The divider flop and the shift-mode leg of the clock mux move to the tree
-# net whose arrival brings clk_cfg to its flops at the mean clk_core
-# arrival. Candidates are tried by measurement, since the wire to the
-# divider adds to the net's own arrival.
+# The buffer that clocks the divider flop and the shift-mode leg of the
+# clock mux moves to the tree net whose arrival brings clk_cfg to its flops
+# at the mean clk_core arrival. Candidates are tried by measurement, since
+# the wire to the divider adds to the net's own arrival.
 set divider    [find_inst u_clk_rst/div_q\$_DFF_P_]
 set cfg_mux    [find_inst u_clk_rst/u_cfg_mux/u_mux]
 
@@ -153,10 +290,11 @@ set mux_x [[$cfg_mux getBBox] xMin]
 set mux_y [[$cfg_mux getBBox] yMin]
 $divider setLocation [expr {$mux_x - [[$divider getMaster] getWidth]}] $mux_y
 $divider_inverter setLocation [expr {$mux_x - [[$divider getMaster] getWidth]}] [expr {$mux_y + [dbu $row_height]}]
-$divider_inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_L]
+$divider_inverter swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_SL]
 
 # Other loads of the divider output stay where they are, behind a buffer
-# of their own, so the divider drives only the short clock branch.
+# of their own beside the divider, so the divider drives only the short
+# clock branch.
 set far_loads {}
 foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
   set inst [$iterm getInst]
@@ -167,10 +305,31 @@ foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
 if {[llength $far_loads] > 0} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $far_loads \
     -buffer_name divider_load_buffer -net_name divider_load
+  foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set load_buffer [$iterm getInst]
+    }
+  }
+  $load_buffer setLocation [expr {$mux_x - [[$divider getMaster] getWidth]}] [expr {$mux_y - [dbu $row_height]}]
+  $load_buffer setPlacementStatus PLACED
 }
-$divider swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_L]
+$divider swapMaster [[ord::get_db] findMaster SDFHx2_ASAP7_75t_SL]
+
+# The divider and the shift-mode leg take their clock from a buffer of
+# their own beside them, so the tap net drives one pin and the divider's
+# clock pin gets a sharp edge after the long wire from the tap.
+set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] divider_clock_buffer]
+set tap_net    [odb::dbNet_create $block divider_clock]
+$tap_net setSigType CLOCK
+[$tap_buffer findITerm A] connect [[$divider findITerm CLK] getNet]
+[$tap_buffer findITerm Y] connect $tap_net
+move_pin [$divider findITerm CLK] $tap_net
+move_pin [$cfg_mux findITerm B1] $tap_net
+$tap_buffer setLocation $mux_x [expr {$mux_y - [dbu $row_height]}]
+$tap_buffer setPlacementStatus PLACED
+
 estimate_parasitics -placement
-set tap_pins   [list [$divider findITerm CLK] [$cfg_mux findITerm B1]]
+set tap_pins   [list [$tap_buffer findITerm A]]
 set core_mean  [mean_clock_arrival clk_core ss]
 
 proc divider_error {} {
@@ -178,7 +337,7 @@ proc divider_error {} {
   return [expr {[mean_clock_arrival clk_cfg ss] - $core_mean}]
 }
 
-set divider_clock [sta_pin [plain_name $divider]/CLK]
+set divider_clock [sta_pin divider_clock_buffer/A]
 set best_net   [[lindex $tap_pins 0] getNet]
 set best_error [divider_error]
 set target [expr {[lindex [edge_arrival $divider_clock clk_core ^ ss] 1] - $best_error}]
@@ -189,7 +348,7 @@ set candidates {}
 dict for {name depth} [tree_nets clk_core] {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || $net eq $tap_net} {
     continue
   }
   set arrival [edge_arrival [sta_pin "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]"] clk_core ^ ss]
@@ -219,6 +378,12 @@ puts [format "clk_cfg tap: %s, clk_cfg %+.1f ps from the clk_core mean" [$best_n
 # ==============================================================================
 # Repair and legalization
 # ==============================================================================
+
+# The launch flops join their drivers outside repair only now, since the
+# tree builder stops on a register it may not touch.
+foreach flop $launch_flops {
+  set_dont_touch [get_cells [string map {[ \\[ ] \\]} [plain_name $flop]]]
+}
 
 set hold_margin 5
 
@@ -290,4 +455,4 @@ foreach corner [string tolower $repair_corners] {
 
 # The stage fails here, after its results and reports are written, so a
 # constraint fault can be read from them.
-check_constraints $report_dir/3_check_setup.rpt
+check_tree_constraints $report_dir/3_check_setup.rpt

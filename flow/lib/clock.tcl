@@ -167,3 +167,52 @@ proc edge_arrival {object clock edge corner {transition r}} {
   }
   return {}
 }
+
+# ==============================================================================
+# Constraints after the tree
+# ==============================================================================
+
+# check_setup with port budgets on reference pins. The layout timer then
+# takes an input port that drives nothing as an endpoint reached from its
+# reference pin, and reports it unconstrained though no path leaves it.
+# Such ports are listed in the report and pass. Every other warning, and
+# every other unconstrained endpoint, fails the stage.
+proc check_tree_constraints {report} {
+  with_output_to_variable messages { check_setup -verbose }
+  set faults {}
+  set unread {}
+  set endpoints 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
+      set endpoints 1
+      continue
+    }
+    if {[regexp {^Warning} $line]} {
+      set endpoints 0
+      lappend faults $line
+      continue
+    }
+    if {!$endpoints || ![regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set endpoints 0
+      continue
+    }
+    set bterm [[current_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+        ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      lappend unread $name
+    } else {
+      lappend faults "unconstrained endpoint $name"
+    }
+  }
+  set handle [open $report w]
+  puts $handle $messages
+  puts $handle "unread inputs, budgets without a path: [llength $unread]"
+  foreach name $unread {
+    puts $handle "  $name"
+  }
+  close $handle
+  if {[llength $faults] > 0} {
+    fail "check_setup: [join $faults {; }] (see $report)"
+  }
+  puts "check_setup: clean but for [llength $unread] unread inputs ([join $unread { }])"
+}
