@@ -36,6 +36,11 @@ set rclk_insertion_target     120
 set rclk_skew_target           50
 set write_spread_target       100
 
+# Clock-pin slew is held to 60 ps at TT by sign-off, and only reported at
+# the other corners.
+set clock_slew_target          60
+set clock_slew_corner          TT
+
 if {$case_file ne ""} {
   if {![file readable $case_file]} {
     fail "lane report cannot run: case $case_file not found"
@@ -196,6 +201,26 @@ if {[clock_exists $core_clock]} {
   lassign [pin_latencies $pins $core_clock] insertion skew
   figure $core_clock insertion $insertion $core_insertion_target
   figure $core_clock skew $skew $core_skew_target
+}
+
+# Worst slew at any register or macro clock pin
+set slew_pins [all_registers -clock_pins]
+if {[llength $slew_pins] == 0} {
+  miss "no register clock pin found"
+} else {
+  set worst_slew ""
+  foreach pin $slew_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && ($worst_slew eq "" || $slew > $worst_slew)} {
+      set worst_slew $slew
+      set worst_pin  [get_full_name $pin]
+    }
+  }
+  if {$worst_slew ne ""} {
+    puts [format "%s clock pin slew: worst %.1f ps at %s" $corners $worst_slew $worst_pin]
+  }
+  set target [expr {[string toupper $corner] eq $clock_slew_corner ? $clock_slew_target : "-"}]
+  figure clocks "pin slew, [llength $slew_pins] pins" $worst_slew $target
 }
 
 foreach lane $lanes {
