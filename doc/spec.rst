@@ -135,13 +135,15 @@ window and the boundary valid until its command is granted.
    and only when a window entry and the line's copy-buffer slot are both
    free.
 2. A copy read waits while a host command for its line is in H2 or moves
-   from H1 into H2 in that cycle. It never waits for a command that is still
-   in H1. A host read there is compared with the window again in every cycle
-   it waits, and waiting for it would deadlock the block. A host write there
-   is compared again in every cycle from the end of its fill, and if its line
-   has entered the window meanwhile it merges under rule 3 and frees its
-   write-buffer slot. A write decided before its line entered the window is
-   therefore never forwarded behind the line's copy read.
+   from H1 into H2 in that cycle, and never for a command still in H1. A host
+   read in H1 is compared with the window again in every cycle it waits. A
+   host write decides in its first H1 cycle and then fills its write-buffer
+   slot for at least two cycles, during which its line can enter the window
+   and its copy read can be granted. The write is therefore compared with the
+   window again in every cycle from the end of its fill until it moves to H2.
+   If its line has entered the window, it gives up its write-buffer slot and
+   merges under rule 3, so it never reaches the old rank behind the line's
+   copy read.
 3. A host read to a line in the window waits in H1 until the line leaves the
    window. A host write to a line in the window fills the line's copy-buffer
    slot and sets its merge mark in the decision cycle, and copy-read data
@@ -240,11 +242,12 @@ bit is clear reads as zero. A clear of 256 cycles after reset would keep the
 drains off long enough for a stream of corrected lines to hold the lanes
 until their FIFOs overflow. In shift mode the macro's enables are held off.
 
-A registered flag is set while any pending entry holds 11 or more. While it
-is set, a corrected line is held at its lane's decoder output, which stops
-the lane, so no increment is lost. The flag is one cycle late, so an entry
-below 11 when sampled can take two increments in each of the next two cycles
-and reach at most 14, within four bits.
+A flag is set while any pending entry holds 11 or more. While it is set, a
+corrected line is held at its lane's decoder output, which stops the lane, so
+no increment is lost. The flag is registered, so it acts one cycle late, and
+the increments of two consecutive cycles can reach an entry that was 10 when
+the flag last saw it. A lane completes at most one line every two cycles, so
+these are at most two, and an entry reaches at most 12, within four bits.
 
 2.8 Migration
 -------------
@@ -290,12 +293,12 @@ wclk_a        port ``wclk_a``                              1.0 ns      clk_core 
 wclk_b        port ``wclk_b``                              1.0 ns      clk_core inverted, generated
 ============  ===========================================  ==========  ===========================================
 
-The divider flop ``u_clk_rst.div_q`` toggles on every clk_core edge and has
-no reset. The clk_cfg phase follows the fabric's half-rate clock through
-``phase_sync``, in place of a divider reset, as in "New Method of SOC Clock
-Design Based on Hierarchical Mode", section 4. ``phase_sync`` is timed on
-clk_core and passes a two-flop synchronizer without reset, and the rising
-edge of its output loads the divider.
+The divider ``u_clk_rst.div_q`` is an ordinary flop on clk_core, which toggles
+on every edge and has no reset. The clk_cfg phase follows the fabric's
+half-rate clock through ``phase_sync``, in place of a divider reset, as in
+"New Method of SOC Clock Design Based on Hierarchical Mode", section 4.
+``phase_sync`` is timed on clk_core and passes a two-flop synchronizer without
+reset, and the rising edge of its output loads the divider.
 
 Let n be the first clk_core rising edge that samples ``phase_sync`` high
 after a low. The synchronizer output rises at n + 1, ``div_q`` is loaded low
@@ -303,6 +306,14 @@ at n + 2, and clk_cfg rises at n + 3, n + 5 and so on. A pulse that changes
 the phase stretches one clk_cfg period to three clk_core cycles without a
 glitch, and a pulse that matches the running phase changes nothing. Paths
 between clk_core and clk_cfg are timed, not excepted.
+
+Because clk_cfg is taken from a flop on clk_core, each clk_cfg rising edge
+coincides with a clk_core edge. Every transfer from clk_core to clk_cfg is
+either a pulse held for two clk_core cycles (an interrupt event or a count
+response), which clk_cfg takes exactly once, or a status value (STATUS, the
+totals, BOUNDARY) sampled by a register read. A status read may or may not see
+a clk_core update made at the edge at which clk_cfg samples it, so its value
+can be one clk_core cycle old. Verification must accept either value.
 
 The kit has no clock mux cell, so ``ras_clock_mux`` is an AO22x2 with an
 inverter for the select.
@@ -314,10 +325,11 @@ inverter for the select.
 per clock domain, each cleared by ``rst_n`` directly. clk_core logic leaves
 reset at the second clk_core edge after ``rst_n`` rises, clk_cfg logic at the
 second clk_cfg edge, and the rclk side of a lane at the second edge of its
-rclk. ``axi_aresetn`` resets the AXI4-Lite interface alone. Functional flops
-use synchronous resets, because no ASAP7 scan flop has an asynchronous reset,
-and every handshake output is gated by its domain's asynchronously asserted
-reset.
+rclk. ``axi_aresetn`` resets the AXI4-Lite interface alone, through its own
+synchronizer on clk_cfg in ``ras_csr``, which ``test_mode`` holds inactive
+like the others. Functional flops use synchronous resets, because no ASAP7
+scan flop has an asynchronous reset, and every handshake output is gated by
+its domain's asynchronously asserted reset.
 
 After core reset a quiet window of 128 cycles, longer than the scheduler's
 longest read return, discards lane data and order entries, and no command is
@@ -697,11 +709,13 @@ Both models found that a copy read that waits only for a same-line host
 command in H2 loses a write. A host write decided in its first H1 cycle that
 its line was outside the window, and while it filled for two cycles the line
 entered the window and its copy read was granted. The write then reached the
-old rank behind the copy read. The models close this by making the copy read
-also wait while a same-line host write is in H1, never for a host read there,
-which deadlocks. The RTL closes it by comparing the write again from the end
-of its fill, as rule 2 of section 2.4 states. The models do not contain this
-second comparison, so the ``migrate_race`` run places writes at that timing.
+old rank behind the copy read. The models close this with another remedy, in
+which the copy read also waits while a same-line host write is in H1 (never
+for a host read there, which would deadlock). The design closes it instead by
+comparing the write with the window again from the end of its fill, under rule
+2 of section 2.4. The models do not contain this re-decision, so the
+``migrate_race`` run covers it with host writes placed one at a time at a
+swept distance and delay from a copy read.
 
 The models also fixed these decisions, which section 2.4 states: a waiting
 host read is compared again in every cycle, the merge mark is set in the
