@@ -94,13 +94,15 @@ rclk_x           in   1               read clock forwarded by the PHY, 1.0 GHz
 phy_x_rd_data    in   320    rclk_x   one half of a read line
 phy_x_rd_valid   in   1      rclk_x   high for exactly the two halves of each line
 wclk_x           out  1               clk_core inverted, free-running
-phy_x_wr_data    out  320    wclk_x   one half of a write line, 0 when idle
+phy_x_wr_data    out  320    wclk_x   one half of a write line
 phy_x_wr_valid   out  1      wclk_x   high for the two halves of a launched line
 ===============  ===  =====  =======  ==============================================================
 
 Read data bits change 150 to 450 ps after their rclk rising edge at the pins
 and are captured on the next rising edge. Write data is valid from 200 ps
-before to 150 ps after each wclk rising edge at the pins.
+before to 150 ps after each wclk rising edge at the pins. While no write
+launches, ``phy_x_wr_data`` holds the last half launched, or 0 if no write has
+launched since ``rst_n``, so it is qualified by ``phy_x_wr_valid``.
 
 1.5 AXI4-Lite and interrupt
 ---------------------------
@@ -131,7 +133,7 @@ axi_rvalid     out  1      read data channel
 axi_rready     in   1
 axi_rdata      out  32
 axi_rresp      out  2      always OKAY
-irq            out  1      level, high while an enabled interrupt bit is set
+irq            out  1      level, the enabled IRQ_STATUS bits ORed (section 3)
 =============  ===  =====  ===================================================
 
 2 Data formats
@@ -180,8 +182,9 @@ reads back uncorrectable.
 ===========
 
 The registers are 32 bits wide at byte addresses of the AXI4-Lite space.
-Unmapped addresses read 0 with OKAY and ignore writes. A write changes only
-the bytes whose strobe is set. Fields not listed read 0.
+Address bits [1:0] are ignored. Unmapped addresses read 0 with OKAY and
+ignore writes. A write changes only the bytes whose strobe is set. Fields not
+listed read 0.
 
 =============  ======================  ======  ============  ===================================================================
 Address        Name                    Access  Reset         Fields
@@ -242,7 +245,9 @@ The fields act as follows.
   the read address handshake to ``axi_rvalid``, from the first cycle after
   reset on.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. uncorrectable
-  is set by any uncorrectable line, host, scrub or copy.
+  is set by any uncorrectable line, host, scrub or copy. ``irq`` is a flop
+  that takes the OR of the IRQ_STATUS bits whose IRQ_ENABLE bit is set, so it
+  follows them one clk_cfg cycle later.
 
 4 Requests that meet
 ====================
@@ -429,8 +434,8 @@ mesh_rsp_valid                         low at once                            lo
 sch_cmd_valid                          low at once                            low until the quiet window has ended
 sch_ord_*                              ignored                                ignored in the quiet window
 phy_x_rd_*                             ignored                                discarded in the quiet window
-phy_x_wr_valid                         low from the next clk_core edge        low until the first write entry
-phy_x_wr_data                          0 from the next clk_core edge          0 while idle
+phy_x_wr_valid                         low from the next clk_core edge        low until the first write launches
+phy_x_wr_data                          0 from the next clk_core edge          as in section 1.4
 wclk_x                                 runs                                   runs
 AXI4-Lite ready and valid outputs      low at once                            as after ``axi_aresetn`` (section 7.2)
 irq                                    low from the next clk_cfg edge         low until an enabled bit is set
