@@ -250,6 +250,9 @@ task automatic test_scrub();
   int first_count;
   int corrected_lines [$];
   int status;
+  int writebacks_before;
+  int corrected_before;
+  int reads_before;
 
   // errors on the patrol's lines: correctable, and uncorrectable in ranks 5 and 6
   set_erase(5, 1, 3);
@@ -338,6 +341,46 @@ task automatic test_scrub();
   gen_on = 0;
   set_ctrl(0, 0, 0, 29);
   quiesce(80);
+
+  // write-backs waiting next to host reads of other lines, which have no
+  // writes to cancel them, so every corrected line must be written back
+  for (int rank = 0; rank < 8; rank++)
+    for (int line = 0; line < 16; line++)
+      if (rank != 5 && !ref_line_poison(make_addr(rank, line)))
+        inject(make_addr(rank, line), $urandom % 10, -1, 0);
+  writebacks_before = scrub_writebacks;
+  corrected_before = scrub_corrected;
+  expect_scrub_only = 1;
+  scrub_seen = 0;
+  set_scrub(8, 15);
+  set_ctrl(1, 0, 0, 29);
+  gen_on = 1;
+  gen_read_pct = 100;
+  gen_rate_pct = 35;
+  gen_line_lo = 64;
+  gen_line_hi = 1023;
+  sch_ready_pct = 100;
+  sch_extra_max = 3;
+  wait_cycles(1200);
+  gen_on = 0;
+  wait_responses();
+  if (scrub_writebacks - writebacks_before < 4)
+    fail($sformatf("%0d scrub write-backs in 1200 cycles of host reads at 35%%",
+                   scrub_writebacks - writebacks_before));
+
+  // the patrol goes on once the host is idle
+  reads_before = scrub_reads;
+  wait_cycles(600);
+  if (scrub_reads - reads_before < 6)
+    fail($sformatf("patrol stopped: %0d scrub reads in 600 idle cycles at an interval of 8",
+                   scrub_reads - reads_before));
+  set_ctrl(0, 0, 0, 29);
+  quiesce(80);
+  expect_scrub_only = 0;
+  if (scrub_writebacks - writebacks_before != scrub_corrected - corrected_before)
+    fail($sformatf("%0d corrected scrub lines but %0d write-backs next to host reads",
+                   scrub_corrected - corrected_before, scrub_writebacks - writebacks_before));
+  $display("scrub under host reads: %0d write-backs", scrub_writebacks - writebacks_before);
   check_counts(0, 7);
   audit();
 endtask
