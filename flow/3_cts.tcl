@@ -50,6 +50,7 @@ set site_step [dbu $site_width]
 set launch_flop_master [[ord::get_db] findMaster $launch_flop_cell]
 set write_count 0
 set launch_flops {}
+set write_cells  {}
 
 foreach lane {a b} {
   set ports {}
@@ -155,12 +156,14 @@ foreach lane {a b} {
       set inst [$iterm getInst]
       $inst setLocation $neighbour_x $flop_y
       $inst setPlacementStatus PLACED
+      lappend write_cells $inst
       incr neighbour_x [[$inst getMaster] getWidth]
     }
 
     set_dont_touch [get_cells [plain_name $write_driver]]
     set_dont_touch [get_nets [$write_net getName]]
     lappend launch_flops $flop
+    lappend write_cells $flop $write_driver
     incr slot
     incr write_count
   }
@@ -380,9 +383,13 @@ puts [format "clk_cfg tap: %s, clk_cfg %+.1f ps from the clk_core mean" [$best_n
 # ==============================================================================
 
 # The launch flops join their drivers outside repair only now, since the
-# tree builder stops on a register it may not touch.
+# tree builder stops on a register it may not touch. Repair also moves
+# cells, so the write paths are locked in place until the stage is written.
 foreach flop $launch_flops {
   set_dont_touch [get_cells [string map {[ \\[ ] \\]} [plain_name $flop]]]
+}
+foreach inst $write_cells {
+  $inst setPlacementStatus LOCKED
 }
 
 set hold_margin 5
@@ -400,6 +407,9 @@ if {[catch {check_placement -verbose -report_file_name $report_dir/3_check_place
 check_macros $macro_halo
 check_supplies [list $power_net $ground_net]
 
+foreach inst $write_cells {
+  $inst setPlacementStatus PLACED
+}
 write_stage 3_cts
 
 # ==============================================================================
