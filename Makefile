@@ -23,6 +23,8 @@ help:
 	@echo "make synth       synthesized netlist, $(SYNTH_NETLIST)"
 	@echo "make floorplan   floorplan, grid, pins, macros and scan flops, $(PNR_DIR)/1_floorplan.odb"
 	@echo "make place       placement with stitched chains, $(PNR_DIR)/2_place.odb"
+	@echo "make cts         clock trees and repair, $(PNR_DIR)/3_cts.odb"
+	@echo "make lane-report per-lane clock and write-bit report on the clock-tree database"
 	@echo "make fpcheck     floorplan and scan targets on the placed design, and the check's bad inputs"
 	@echo "make bench       design, bench and mutant checks of the sign-off command"
 	@echo "make early       constraints and taps on the placed design"
@@ -48,6 +50,9 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/floorplan.sha: FORCE
 	@scripts/content_stamp $@ flow/1_floorplan.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
 
+$(STAMPS)/cts.sha: FORCE
+	@scripts/content_stamp $@ flow/3_cts.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
+
 $(STAMPS)/place.sha: FORCE
 	@scripts/content_stamp $@ flow/2_place.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
 
@@ -70,6 +75,13 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(STAMPS)/place.sha
 
 $(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.odb
 
+.PHONY: cts
+cts: $(PNR_DIR)/3_cts.odb
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(STAMPS)/cts.sha
+	$(PNR) flow/3_cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
+	    || { tail -40 $(PNR_DIR)/3_cts.log; exit 1; }
+
 # ==================================================================
 # Own checks
 # ==================================================================
@@ -87,6 +99,23 @@ fpcheck: $(PNR_DIR)/2_place.odb
 	        echo "fpcheck: bad input $$case was not caught"; exit 1; \
 	    else \
 	        echo "fpcheck: bad input $$case caught"; \
+	    fi; \
+	done
+
+LANE_REPORT_CASES := $(sort $(wildcard tests/cases/lane_report_*.tcl))
+
+.PHONY: lane-report
+lane-report: $(PNR_DIR)/3_cts.odb
+	$(PNR) scripts/lane_report.tcl > $(PNR_DIR)/lane_report.log 2>&1 \
+	    || { tail -30 $(PNR_DIR)/lane_report.log; exit 1; }
+	cat $(PNR_DIR)/reports/lane_report.rpt
+	@for case in $(LANE_REPORT_CASES); do \
+	    log=$(PNR_DIR)/lane_report_$$(basename $$case .tcl).log; \
+	    if LANE_REPORT_CASE=$$case LANE_REPORT_CORNERS=FF LANE_REPORT_FILE=$(PNR_DIR)/reports/lane_report_case.rpt \
+	        $(PNR) scripts/lane_report.tcl > $$log 2>&1; then \
+	        echo "lane-report: bad input $$case was not caught"; exit 1; \
+	    else \
+	        echo "lane-report: bad input $$case caught"; \
 	    fi; \
 	done
 
