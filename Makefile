@@ -111,7 +111,7 @@ lane-report: $(PNR_DIR)/3_cts.odb
 	cat $(PNR_DIR)/reports/lane_report.rpt
 	@for case in $(LANE_REPORT_CASES); do \
 	    log=$(PNR_DIR)/lane_report_$$(basename $$case .tcl).log; \
-	    if LANE_REPORT_CASE=$$case LANE_REPORT_CORNERS=FF LANE_REPORT_FILE=$(PNR_DIR)/reports/lane_report_case.rpt \
+	    if LANE_REPORT_CASE=$$case LANE_REPORT_FILE=$(PNR_DIR)/reports/lane_report_case.rpt \
 	        $(PNR) scripts/lane_report.tcl > $$log 2>&1; then \
 	        echo "lane-report: bad input $$case was not caught"; exit 1; \
 	    else \
