@@ -23,7 +23,8 @@ P3-r2   945e950  placement    +44.6    0.0       n/a      4,336     n/a    n/a  
 P3-r12  174c6e9  placement    +34.9    0.0       n/a      4,365     n/a    n/a          place_p3.rst
 P4      f7e9743  placement    +43.7    0.0       n/a      972       n/a    11,049 um2   place_p4.rst
 C1      5d2d4a0  clock tree   +16.9    0.0       -16.3    n/a       n/a    n/a          cts_c1.rst
+C2      4b7a454  clock tree   +37.6    0.0       +5.0     n/a       n/a    11,714 um2   cts_c2.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
-for S1, macros included).
+for S1, macros included). Hold is the worst of SS and FF.

@@ -11,7 +11,8 @@ SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 
 The design is **not signed off**. The RTL, testbench, constraints and the
 flow through placement are complete at full size; a trial clock tree has
-been built; routing, GDS and the whole sign-off run are still open.
+been built and meets its targets on placement parasitics; routing, GDS and
+the whole sign-off run are still open.
 
 ![Placed layout](doc/images/layout_place.png)
 
@@ -30,11 +31,11 @@ parasitics and on the macros' typical views, so they are estimates.
 |---|---|---|---|
 | Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, RTL |
 | Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, RTL |
-| Setup at SS, func mode | >= 0 | +43.7 ps placed (ideal clocks); +16.9 ps after the trial tree | runs P4, C1 |
-| Hold at SS and FF | >= 0 | -16.3 ps (SS), -22.2 ps (FF), wclk ports only, trial tree | run C1 |
-| clk_core insertion / skew | <= 350 / 80 ps | 283.7 / 46.6 ps at SS | run C1, per-lane report |
-| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 96.7 / 3.8, b 108.4 / 3.4 ps at SS | run C1, per-lane report |
-| Write-bit spread against wclk | <= 100 ps, every corner | SS 109.5 (a), 113.4 (b) **miss**; TT 66.7, 75.4; FF 43.4, 61.4 ps | run C1, per-lane report |
+| Setup at SS, func mode | >= 0 | +43.7 ps placed (ideal clocks); +37.6 ps after the clock tree | runs P4, C2 |
+| Hold at SS and FF | >= 0 | +23.2 ps (SS), +5.0 ps (FF) after the clock tree | run C2 |
+| clk_core insertion / skew | <= 350 / 80 ps | 280.3 / 26.2 ps at SS | run C2, per-lane report |
+| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 103.3 / 5.4, b 105.8 / 5.7 ps at SS | run C2, per-lane report |
+| Write-bit spread against wclk | <= 100 ps, every corner | SS 39.8 (a), 58.1 (b); TT 29.5, 42.6; FF 23.7, 34.4 ps | run C2, per-lane report |
 | Starting utilization | 56% | 56.0% | run P4, `make targets` |
 | SLVT share of cells | <= 32% | 4.1% | run P4, `make targets` |
 | Static IR drop per rail | <= 2% | not analysed yet | |
@@ -60,13 +61,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - Routing, GDS and the whole sign-off run in both modes at every corner.
-- The write-bit spread at SS and the hold misses on the wclk ports after the
-  trial clock tree; clk_cfg arrives 152 ps after the clk_core mean.
+- Every clock and write-bit figure above rests on placement parasitics; the
+  per-lane report has still to be run on the extracted database.
+- The trial global route after placement still overflows by 972 tracks.
 - Static IR drop, power, coverage, crossings listing and the hand-off views
   (abstract, Liberty, SPEF).
 
-Figures are from commit f7e9743 (placement) and 5d2d4a0 (clock tree); the
-bench figures are from the CI run of the same tree.
+Figures are from commit f7e9743 (placement) and 4b7a454 (clock tree), run
+on the RTL of commit d1e88b8; the bench figures are from the CI run of
+commit d1e88b8.
 
 ## Testing
 
@@ -95,9 +98,9 @@ minutes on 15 cores.
 | `make image` | layout picture |
 | `make model` | protocol models (needs the Debian package rumur) |
 
-A stage is redone when the content of its inputs changes. The clock tree
-stage (`flow/3_cts.tcl`) and the per-lane report (`scripts/lane_report.tcl`)
-run by hand until they join the Makefile.
+A stage is redone when the content of its inputs changes. `make cts` builds
+the clock trees and `make lane-report` gives the per-lane report with its
+bad inputs; neither is in CI yet.
 
 ## Tools
 
