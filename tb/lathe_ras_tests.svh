@@ -17,6 +17,23 @@ task automatic wait_until_scrub_read(int count_before, int limit);
     fail($sformatf("no scrub read within %0d cycles", limit));
 endtask
 
+// the patrol reads on with the host idle
+task automatic expect_patrol(string after);
+  int reads_before;
+  expect_scrub_only = 1;
+  scrub_seen = 0;
+  set_scrub(8, 15);
+  set_ctrl(1, 0, 0, 29);
+  reads_before = scrub_reads;
+  wait_cycles(600);
+  if (scrub_reads - reads_before < 6)
+    fail($sformatf("patrol stopped after %s: %0d scrub reads in 600 idle cycles at an interval of 8",
+                   after, scrub_reads - reads_before));
+  set_ctrl(0, 0, 0, 29);
+  quiesce(80);
+  expect_scrub_only = 0;
+endtask
+
 // host lines of a rank, all lines of the configured size
 task automatic read_rank(int rank, int lines);
   for (int line = 0; line < lines; line++)
@@ -252,7 +269,6 @@ task automatic test_scrub();
   int status;
   int writebacks_before;
   int corrected_before;
-  int reads_before;
 
   // errors on the patrol's lines: correctable, and uncorrectable in ranks 5 and 6
   set_erase(5, 1, 3);
@@ -341,6 +357,7 @@ task automatic test_scrub();
   gen_on = 0;
   set_ctrl(0, 0, 0, 29);
   quiesce(80);
+  expect_patrol("mixed host traffic");
 
   // write-backs waiting next to host reads of other lines, which have no
   // writes to cancel them, so every corrected line must be written back
@@ -367,16 +384,9 @@ task automatic test_scrub();
   if (scrub_writebacks - writebacks_before < 4)
     fail($sformatf("%0d scrub write-backs in 1200 cycles of host reads at 35%%",
                    scrub_writebacks - writebacks_before));
-
-  // the patrol goes on once the host is idle
-  reads_before = scrub_reads;
-  wait_cycles(600);
-  if (scrub_reads - reads_before < 6)
-    fail($sformatf("patrol stopped: %0d scrub reads in 600 idle cycles at an interval of 8",
-                   scrub_reads - reads_before));
   set_ctrl(0, 0, 0, 29);
   quiesce(80);
-  expect_scrub_only = 0;
+  expect_patrol("host reads");
   if (scrub_writebacks - writebacks_before != scrub_corrected - corrected_before)
     fail($sformatf("%0d corrected scrub lines but %0d write-backs next to host reads",
                    scrub_corrected - corrected_before, scrub_writebacks - writebacks_before));
