@@ -494,8 +494,8 @@ module lathe_ras #(
   wire scrub_line_valid         = a_line_scrub | b_line_scrub;
   wire scrub_line_corrected     = a_line_scrub ? a_line_corrected : b_line_corrected;
   wire scrub_line_uncorrectable = a_line_scrub ? a_line_uncorrectable : b_line_uncorrectable;
-  wire scrub_slot_free          = (a_wbuf_free_valid | b_wbuf_free_valid)
-                                & ((a_wbuf_free_valid ? a_free_slot : b_free_slot) == 5'd31);
+  wire scrub_slot_free          = (a_wbuf_free_valid & (a_free_slot == 5'd31))
+                                | (b_wbuf_free_valid & (b_free_slot == 5'd31));
 
   ras_scrub u_scrub (
     .clk                 (clk),
