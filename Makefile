@@ -25,6 +25,8 @@ help:
 	@echo "make place       placement with stitched chains, $(PNR_DIR)/2_place.odb"
 	@echo "make cts         clock trees and repair, $(PNR_DIR)/3_cts.odb"
 	@echo "make lane-report per-lane clock and write-bit report on the clock-tree database"
+	@echo "make route       global and detailed routing, $(PNR_DIR)/4_route.odb"
+	@echo "make finish      fill, final database, netlist and GDS, $(PNR_DIR)/6_final.*"
 	@echo "make fpcheck     floorplan and scan targets on the placed design, and the check's bad inputs"
 	@echo "make bench       design, bench and mutant checks of the sign-off command"
 	@echo "make early       constraints and taps on the placed design"
@@ -52,6 +54,12 @@ $(STAMPS)/floorplan.sha: FORCE
 
 $(STAMPS)/cts.sha: FORCE
 	@scripts/content_stamp $@ flow/3_cts.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
+
+$(STAMPS)/route.sha: FORCE
+	@scripts/content_stamp $@ flow/4_route.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
+
+$(STAMPS)/finish.sha: FORCE
+	@scripts/content_stamp $@ flow/5_finish.tcl scripts/gds_merge.py $(FLOW_FILES)
 
 $(STAMPS)/place.sha: FORCE
 	@scripts/content_stamp $@ flow/2_place.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
@@ -81,6 +89,20 @@ cts: $(PNR_DIR)/3_cts.odb
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(STAMPS)/cts.sha
 	$(PNR) flow/3_cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/3_cts.log; exit 1; }
+
+.PHONY: route finish
+route: $(PNR_DIR)/4_route.odb
+finish: $(PNR_DIR)/6_final.odb
+
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(STAMPS)/route.sha
+	$(PNR) flow/4_route.tcl > $(PNR_DIR)/4_route.log 2>&1 \
+	    || { tail -40 $(PNR_DIR)/4_route.log; exit 1; }
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/4_route.odb $(STAMPS)/finish.sha
+	$(PNR) flow/5_finish.tcl > $(PNR_DIR)/5_finish.log 2>&1 \
+	    || { tail -40 $(PNR_DIR)/5_finish.log; exit 1; }
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 
 # ==================================================================
 # Own checks
@@ -157,8 +179,8 @@ early: $(PNR_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff/early
 
 .PHONY: signoff
-signoff:
-	signoff run $(CONFIG) --out build/signoff/full
+signoff: $(PNR_DIR)/6_final.gds
+	signoff run $(CONFIG) -j 6 --out build/signoff/full
 
 # ==================================================================
 # Continuous integration
