@@ -27,26 +27,9 @@ set db    [ord::get_db]
 # First global placement
 # ==============================================================================
 
-# Loads of scan_en as synthesized, to find its tree again after placement.
-# Synthesis may already have buffered scan_en, and the placer may take such
-# buffers out, so the loads are the cells behind any buffers.
-set enable_loads {}
-set queue [list [[$block findBTerm $scan_enable_port] getNet]]
-while {[llength $queue] > 0} {
-  set net   [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend queue [[$inst findITerm Y] getNet]
-    } else {
-      dict set enable_loads [$inst getName] [[$iterm getMTerm] getName]
-    }
-  }
-}
+# scan_en gets a tree of its own after this placement, so the timing-driven
+# placer is kept from buffering it.
+set_dont_touch [get_nets $scan_enable_port]
 
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $route_target \
   -density $place_density -random_seed $place_seed
@@ -236,31 +219,32 @@ proc split_loads {iterms fanout} {
 }
 
 # Timing-driven placement buffers scan_en to its own fanout, and its leaves
-# missed the slew limit. Those buffers are taken out, and the loads behind
-# them go back on the port net before the tree is built. An inverter is kept
-# as a load, since the placer may have rebuilt the synthesized inverter that
-# feeds the shift-mode gating of the count macro.
+# missed the slew limit. Every buffer on the scan_en net, the synthesized
+# ones and the placer's, is taken out, and the loads behind them go back on
+# the port net before the tree is built. An inverter stays as a load, since
+# it carries the inverted enable to the count macro's shift-mode gating.
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
+unset_dont_touch [get_nets $scan_enable_port]
 set placer_cells {}
+set enable_loads {}
 set queue [list $enable_net]
 while {[llength $queue] > 0} {
   set net   [lindex $queue 0]
   set queue [lrange $queue 1 end]
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [dict exists $enable_loads [$inst getName]]} {
-      continue
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend placer_cells $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      lappend enable_loads $iterm
     }
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      dict set enable_loads [$inst getName] [[$iterm getMTerm] getName]
-      continue
-    }
-    lappend placer_cells $inst
-    lappend queue [[$inst findITerm Y] getNet]
   }
 }
-dict for {name pin} $enable_loads {
-  set iterm [[$block findInst $name] findITerm $pin]
+foreach iterm $enable_loads {
   if {[$iterm getNet] ne $enable_net} {
     $iterm disconnect
     $iterm connect $enable_net
