@@ -22,6 +22,7 @@ P2-v5   7de028c  placement    -89.7    -20,118   n/a      9,043     n/a    n/a  
 P3-r2   945e950  placement    +44.6    0.0       n/a      4,336     n/a    n/a          place_p3.rst
 P3-r12  174c6e9  placement    +34.9    0.0       n/a      4,365     n/a    n/a          place_p3.rst
 P4      f7e9743  placement    +43.7    0.0       n/a      972       n/a    11,049 um2   place_p4.rst
+P5      2e2d9eb  placement    +69.4    0.0       n/a      984       n/a    n/a          place_p5.rst
 C1      5d2d4a0  clock tree   +16.9    0.0       -16.3    n/a       n/a    n/a          cts_c1.rst
 C2      4b7a454  clock tree   +37.6    0.0       +5.0     n/a       n/a    11,714 um2   cts_c2.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============

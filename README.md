@@ -31,7 +31,7 @@ parasitics and on the macros' typical views, so they are estimates.
 |---|---|---|---|
 | Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, RTL |
 | Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, RTL |
-| Setup at SS, func mode | >= 0 | +43.7 ps placed (ideal clocks); +37.6 ps after the clock tree | runs P4, C2 |
+| Setup at SS, func mode | >= 0 | +69.4 ps placed (ideal clocks); +37.6 ps after the clock tree | runs P5, C2 |
 | Hold at SS and FF | >= 0 | +23.2 ps (SS), +5.0 ps (FF) after the clock tree | run C2 |
 | clk_core insertion / skew | <= 350 / 80 ps | 280.3 / 26.2 ps at SS | run C2, per-lane report |
 | rclk insertion / skew to capture flops | <= 120 / 50 ps | a 103.3 / 5.4, b 105.8 / 5.7 ps at SS | run C2, per-lane report |
@@ -40,7 +40,7 @@ parasitics and on the macros' typical views, so they are estimates.
 | SLVT share of cells | <= 32% | 4.1% | run P4, `make targets` |
 | Static IR drop per rail | <= 2% | not analysed yet | |
 | Size | about 50,000 placed cells | 60,950 synthesized, 76,387 placed with taps and buffers | run P4 |
-| Routing overflow | 0 | 972 tracks in the trial global route | run P4 |
+| Routing overflow | 0 | 984 tracks in the trial global route after placement | run P5 |
 
 Size is above the estimate at every copy-window depth, and the depth is set
 to 16, the accepted value nearest it (runs/sizing.rst).
@@ -63,12 +63,12 @@ Open (each with its figure in `signoff/pending`):
 - Routing, GDS and the whole sign-off run in both modes at every corner.
 - Every clock and write-bit figure above rests on placement parasitics; the
   per-lane report has still to be run on the extracted database.
-- The trial global route after placement still overflows by 972 tracks.
+- The trial global route after placement still overflows by 984 tracks.
 - Static IR drop, power, coverage, crossings listing and the hand-off views
   (abstract, Liberty, SPEF).
 
-Figures are from commit f7e9743 (placement) and 4b7a454 (clock tree), run
-on the RTL of commit d1e88b8; the bench figures are from the CI run of
+Figures are from commit 2e2d9eb (placement) and 4b7a454 (clock tree, run
+on the RTL of commit d1e88b8); the bench figures are from the CI run of
 commit d1e88b8.
 
 ## Testing
