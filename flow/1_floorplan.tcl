@@ -293,9 +293,50 @@ proc set_keep_out {inst halo} {
   odb::dbBox_create $inst $margin $margin $margin $margin
 }
 
+# The router reaches a macro pin only along a track of the pin's layer. Row
+# snapping leaves the pins up to half a pitch off, so the macro is moved by
+# the offset of its first signal pin from the nearest track.
+proc align_pins_to_tracks {inst} {
+  set block [current_block]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set mpin  [lindex [$mterm getMPins] 0]
+    set shape [lindex [$mpin getGeometry] 0]
+    set layer [$shape getTechLayer]
+    set box   [$iterm getBBox]
+    set grid  [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set tracks [$grid getGridY]
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set tracks [$grid getGridX]
+    }
+    set best ""
+    foreach track $tracks {
+      if {$best eq "" || abs($track - $centre) < abs($best - $centre)} {
+        set best $track
+      }
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      $inst setLocation $x [expr {$y + $best - $centre}]
+    } else {
+      $inst setLocation [expr {$x + $best - $centre}] $y
+    }
+    puts "macro [$inst getName]: moved [expr {$best - $centre}] units onto the [$layer getName] tracks"
+    return
+  }
+}
+
 proc put_macro {inst x y orient} {
   global macro_halo
   place_macro -macro_name [$inst getName] -location [snap_to_rows $x $y] -orientation $orient -exact
+  align_pins_to_tracks $inst
   $inst setPlacementStatus FIRM
   set_keep_out $inst $macro_halo
 }

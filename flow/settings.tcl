@@ -96,14 +96,14 @@ set grid_straps {
   M5  0.120  0.072   5.400  0.300
   M6  0.288  0.096   5.400  0.513
   M7  0.544  0.096  21.600  2.000
-  M8  1.600  0.400  21.600  4.000
-  M9  1.600  0.400  21.600  4.000
+  M8  1.600  1.000  21.600  4.000
+  M9  1.600  1.000  21.600  4.000
 }
 
 # The kit's via rules need wider cut pitches above M6 than pdngen picks.
 set grid_cut_pitch {
-  M6 M7  {0.078 0.078}
-  M8 M9  {0.114 0.114}
+  {M6 M7}  {0.078 0.078}
+  {M8 M9}  {0.114 0.114}
 }
 
 # M8 and M9 carry no resistance in the kit's defaults; values from the
