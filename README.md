@@ -10,37 +10,40 @@ continues. It is one flat level, `lathe_ras`, in ASAP7 at 1.0 GHz, with 15
 SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 
 The design is **not signed off**. The RTL, testbench, constraints and the
-flow through placement are complete at full size; a trial clock tree has
-been built and meets its targets on placement parasitics; routing, GDS and
-the whole sign-off run are still open.
+whole flow to GDS run at full size, and a first whole sign-off run on the
+routed layout (run F1) gives SIGNOFF FAIL, with its misses listed in
+`signoff/pending`.
 
-![Placed layout](doc/images/layout_place.png)
+![Routed layout](doc/images/layout_final.png)
 
-The picture shows run P4 (commit f7e9743): write and copy buffers on the
-lanes' outer edges, the ten read FIFO macros over their devices' pins along
-the south edge, and the count macro at the centre. It is made by
-`make image`.
+The picture shows the routed layout of run F1 (flow commit 22d23dd): write
+and copy buffers on the lanes' outer edges, the ten read FIFO macros over
+their devices' pins along the south edge, and the count macro at the
+centre. It is drawn by `scripts/layout_image.tcl` from the final DEF
+(`IMAGE_DEF`) and scaled as `make image` does.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest figure,
-with the run that produced it. Figures before routing rest on placement
-parasitics and on the macros' typical views, so they are estimates.
+with the run that produced it. Clock and write-bit figures rest on placement
+parasitics (the per-lane report has not yet run on the extracted layout),
+and every figure rests on the macros' typical views, so they are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, RTL |
 | Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, RTL |
-| Setup at SS, func mode | >= 0 | +69.4 ps placed (ideal clocks); +37.6 ps after the clock tree | runs P5, C2 |
-| Hold at SS and FF | >= 0 | +23.2 ps (SS), +5.0 ps (FF) after the clock tree | run C2 |
+| Setup, every mode and corner | >= 0 | +45.9 ps, routed and extracted | run F1 |
+| Hold, every mode and corner | >= 0 | -32.8 ps in shift mode (PHY read inputs); -0.24 ps func at FF, **miss** | run F1 |
 | clk_core insertion / skew | <= 350 / 80 ps | 280.3 / 26.2 ps at SS | run C2, per-lane report |
 | rclk insertion / skew to capture flops | <= 120 / 50 ps | a 103.3 / 5.4, b 105.8 / 5.7 ps at SS | run C2, per-lane report |
 | Write-bit spread against wclk | <= 100 ps, every corner | SS 39.8 (a), 58.1 (b); TT 29.5, 42.6; FF 23.7, 34.4 ps | run C2, per-lane report |
 | Starting utilization | 56% | 56.0% | run P4, `make targets` |
 | SLVT share of cells | <= 32% | 4.1% | run P4, `make targets` |
-| Static IR drop per rail | <= 2% | not analysed yet | |
-| Size | about 50,000 placed cells | 60,950 synthesized, 76,387 placed with taps and buffers | run P4 |
-| Routing overflow | 0 | 984 tracks in the trial global route after placement | run P5 |
+| Static IR drop per rail | <= 2% | 5.54% VDD, 5.22% VSS at 142.7 mW, **miss** | run F1 |
+| Size | about 50,000 placed cells | 60,901 synthesized; cell area 11,832 um2 in a 35,111 um2 die | run F1 |
+| Routing | no violation | 0 overflow, 0 router violations, 0 antennas; LVS pass; 5,944 V6 DRC markers, **miss** | run F1 |
 
 Size is above the estimate at every copy-window depth, and the depth is set
 to 16, the accepted value nearest it (runs/sizing.rst).
@@ -54,22 +57,27 @@ Closed:
 - Full RTL at full size, one module per file, and a self-checking testbench
   whose eleven runs pass; mutants are caught above the bars.
 - Constraints for the functional and shift modes, synthesis at SS, floorplan,
-  power grid, pins, macros, scan replacement and stitching (20 chains), and
-  placement within the period at SS.
+  power grid, pins, macros, scan replacement and stitching (20 chains),
+  placement, clock trees, routing and GDS, with setup met after extraction.
 - Equivalence of the placed netlist with the RTL, the floorplan and scan
   check, the four-state reset check and the target checks, all in CI.
 
 Open (each with its figure in `signoff/pending`):
-- Routing, GDS and the whole sign-off run in both modes at every corner.
-- Every clock and write-bit figure above rests on placement parasitics; the
-  per-lane report has still to be run on the extracted database.
-- The trial global route after placement still overflows by 984 tracks.
-- Static IR drop, power, coverage, crossings listing and the hand-off views
+- From run F1: hold in shift mode on the PHY read inputs, static IR drop
+  over the south-east FIFO band, V6 spacing in the grid's via arrays, port
+  buffers, the write pins' extra drivers, three clock pins over the slew
+  limit at TT, and the budgets of the rclk-domain scan ports.
+- Coverage and netlist simulation on the fixed RTL (run F1 predates the
+  scrub slot fix), the per-lane report on the extracted layout, the
+  recorded figures in runs/signoff.csv, RTL freeze, and the hand-off views
   (abstract, Liberty, SPEF).
+- Known weakness: the scrub slot fault (two lanes freeing slots in one
+  cycle) is caught only by a random phase of `+test=scrub`; no directed
+  test aims at it.
 
-Figures are from commit 2e2d9eb (placement) and 4b7a454 (clock tree, run
-on the RTL of commit d1e88b8); the bench figures are from the CI run of
-commit d1e88b8.
+Figures are from run F1 (flow commit 22d23dd, RTL of 08:38 before the
+scrub slot fix) for the routed layout, run C2 (commit 4b7a454) for the
+clocks and write bits, and the CI run of commit 2e2d9eb for the bench.
 
 ## Testing
 
