@@ -538,51 +538,108 @@ and wire) and the wclk path delay W, data is valid from 200 ps before to
 7 Power grid
 ============
 
-The grid has the layers below. The block's supply pins are its M9 straps.
+7.1 Grid
+--------
 
-=====  ==========  =========  ============================  ====================================
-Layer  Direction   Width      Pitch (VDD and VSS pair)      Role
-=====  ==========  =========  ============================  ====================================
-M1     rows        0.018 um   0.54 um                       cell rails
-M2     rows        0.018 um   0.54 um                       cell rails
-M5     vertical    0.12 um    5.4 um, 2.16 um over FIFOs    to the rails and the macros' M4 pins
-M6     horizontal  0.288 um   5.4 um                        mesh
-M7     vertical    0.544 um   10.8 um                       mesh
-M8     horizontal  1.6 um     10.8 um                       mesh
-M9     vertical    1.6 um     10.8 um                       supply pins
-=====  ==========  =========  ============================  ====================================
+The floorplan stage builds the grid from the strap table of the flow
+settings. The standard cell rows carry VDD and VSS rails on M1 and M2, and
+straps on M5 to M9 cover the whole core, the macros included, because the
+macros' obstructions end at M4. M3 and M4 carry no straps, so the rails reach
+M5 through stacked vias. The rails and straps are listed below. Spacing is the
+gap between the VDD and the VSS strap of a pair, and pitch runs from one VDD
+strap to the next.
 
-The power used for static IR drop is estimated below at the typical supply of
-0.7 V. The cell figure is an estimate, which the power check's workload
-figure replaces.
+=====  ==========  ========  ========  ========  ==========================
+Layer  Direction   Width     Spacing   Pitch     Role
+=====  ==========  ========  ========  ========  ==========================
+M1     horizontal  0.018 um            0.54 um   cell rails along the rows
+M2     horizontal  0.018 um            0.54 um   cell rails along the rows
+M5     vertical    0.120 um  0.072 um  5.4 um    rails and macro bars below
+M6     horizontal  0.288 um  0.096 um  5.4 um    distribution
+M7     vertical    0.544 um  0.096 um  21.6 um   distribution
+M8     horizontal  1.600 um  1.000 um  21.6 um   distribution
+M9     vertical    1.600 um  1.000 um  21.6 um   supply pins
+=====  ==========  ========  ========  ========  ==========================
 
-=========================================  ========
-Load                                       Power
-=========================================  ========
-4 x 64x256 at 4 mW                         16 mW
-10 x 64x64 at 2 mW                         20 mW
-1 x 256x32 at 1 mW                         1 mW
-standard cells (estimate)                  50 mW
-total, 124 mA on each rail                 87 mW
-=========================================  ========
+Vias join M1 to M2, M2 to M5 and each strap layer to the next wherever they
+cross. The via arrays from M6 to M7 and from M8 to M9 use a cut pitch of
+0.078 um and 0.114 um in both directions, wider than the grid generator's default,
+because the default breaks the kit's via spacing rules.
 
-The limit is 2% per rail, 14 mV. The block is one level, so the whole limit
-is its own. The FIFO macros are the densest load (2 mW on 234 um2, 12 uA per
-um2 against 3.6 for the cells), which is why M5 is denser over them. The
-estimate below is for the worst point, a FIFO macro in the south band, with
-the upper layers at twice the die's mean density.
+Every macro has its supplies on horizontal M4 bars across its width. A macro
+grid, applied in all four orientations, places an M4 to M5 via array wherever
+an M5 strap crosses a bar, and the M1 and M2 rails stop at the 2.0 um keep-out
+around the macro. A FIFO macro is narrower than two M5 pitches, so one or two
+M5 straps of each net cross it.
 
-=============================================  ============  ===========
-Part of the path                               Estimate      Budget
-=============================================  ============  ===========
-M9 pins, M8 straps and their vias              0.8 mV        3 mV
-M7 straps and their vias                       1.5 mV        3 mV
-M6 and M5 straps                               1.3 mV        3 mV
-vias from M5 to the rails or macro pins        0.5 mV        2 mV
-M1 and M2 rails                                0.2 mV        1 mV
-reserve                                                      2 mV
-total                                          4.3 mV        14 mV
-=============================================  ============  ===========
+The block's supply pins are its M9 straps, which run the full height of the
+core, ten of each net on the core of run F1. The static drop check feeds each
+net over these pins alone. It takes every layer's resistance from the kit,
+whatever the flow sets for M8 and M9.
+
+7.2 Static drop
+---------------
+
+The limit is 2% of the 0.7 V typical supply on each rail, 14 mV. The block is
+one level, so the whole limit is its own.
+
+Run F1, the first whole sign-off run, measured the drop on its routed layout
+at the power of the workload run on the final netlist. It was built with the
+strap table of section 7.1, but before the cut pitches took effect, so its
+upper via arrays had more cuts than those of the committed grid. Both rails
+miss the limit, at more than twice its value, as below. The miss is open and
+is listed among the open items with its figure.
+
+====  ================  =========  ================================
+Rail  Worst drop        Mean drop  Worst point
+====  ================  =========  ================================
+VDD   38.8 mV (5.54%)   6.0 mV     ``u_rd_lane_b/u_fifo_ram_4``
+VSS   36.5 mV (5.22%)   5.0 mV     ``u_rd_lane_b/u_fifo_ram_4``
+====  ================  =========  ================================
+
+The drop above the limit lies in the south band. Every FIFO macro exceeds it,
+at 29 to 31 mV on VDD, and the one at the east end of the band most. Cells
+in the band reach 30.7 mV. The other five macros stay at 8 to 11 mV, and
+outside the band only a patch of the top rows in the north-east corner passes
+the limit, at 14.8 mV on VDD.
+
+The power of run F1 is compared below with the estimate the grid was planned
+with. The power check adds the specification's figures for the macros (4 mW
+for each 64x256, 2 mW for each 64x64 and 1 mW for the 256x32) to each
+macro's own power on the workload. That own power comes from the kit's
+typical-only macro views, so the run's macro figures are estimates, and so is
+the part of the drop that they cause.
+
+==================  ========  =========
+Load                Estimate  Run F1
+==================  ========  =========
+4 x 64x256          16 mW     27.36 mW
+10 x 64x64          20 mW     75.87 mW
+1 x 256x32          1 mW      3.82 mW
+standard cells      50 mW     35.62 mW
+total               87 mW     142.67 mW
+==================  ========  =========
+
+The estimate put the drop at the worst point at 4.3 mV. The figures of run F1
+show three reasons for the difference.
+
+1. Each FIFO macro draws 7.6 mW, its own 5.6 mW plus the specification's
+   figure, nearly four times the estimate. The ten of them take more than
+   half the block's power in the band along the south edge, at about 46 uA
+   per um2 against a mean of 2 uA per um2 over the cell area.
+2. The estimate assumed M5 at a 2.16 um pitch over the FIFO macros and M7 to
+   M9 at 10.8 um. As built, M5 keeps its pitch over the macros, and M7 to M9
+   have twice the pitch the estimate assumed.
+3. The worst macro stood at x = 202.8 to 211.1 um in die coordinates, east
+   of the last VDD M7 strap (x = 198.4 to 198.9 um), and the last VDD M9
+   strap (x = 201.8 to 203.4 um) overlaps only its west edge. One VDD M5
+   strap crosses it. Its current comes from the west over M6, and the largest
+   strap currents of the check (6.1 mA) run on the M8 straps over the FIFO
+   band, between that M9 strap and that M7 strap.
+
+Two directions are considered for the fix: denser straps over the south FIFO
+band and more feed points. Neither is in the flow yet, and the committed grid
+has not been through the check.
 
 8 Budgets
 =========
@@ -611,9 +668,9 @@ pessimistic rather than ideal. 10 fF covers about 45 um of M5 or M6 wire
 (0.17 fF per um) and the receiving pin.
 
 ``rst_n`` and ``axi_aresetn`` are asynchronous and enter through their
-synchronizers. ``test_mode`` and ``scan_en`` are constant in each mode. Static
-IR drop is at most 2% on each rail, and SLVT cells are at most 32% of all
-cells.
+synchronizers. ``test_mode`` and ``scan_en`` are constant in each mode. SLVT
+cells are at most 32% of all cells, and section 7.2 gives the static drop
+limit.
 
 9 Sizing parameter
 ==================
@@ -742,3 +799,5 @@ read latency                        11 cycles (limit 14)        RTL testbench, `
 read throughput                     2000 lines in 2000 cycles   RTL testbench, ``+test=workload``
 decoder register-to-register        894 ps of 1000 ps           synthesis of the decoder alone at SS
 ==================================  ==========================  ====================================================
+
+The static drop of run F1 is given in section 7.2.
