@@ -26,8 +26,10 @@ P5      2e2d9eb  placement    +69.4    0.0       n/a      984       n/a    n/a  
 C1      5d2d4a0  clock tree   +16.9    0.0       -16.3    n/a       n/a    n/a          cts_c1.rst
 C2      4b7a454  clock tree   +37.6    0.0       +5.0     n/a       n/a    11,714 um2   cts_c2.rst
 F1      22d23dd  sign-off     +45.9    0.0       -32.8    0         5,944  11,832 um2   signoff_f1.rst
+R1      b88ff9d  routing      +26.7    0.0       -1.7     0         0      n/a          route_r1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
 for S1, macros included). Hold is the worst of SS and FF. For F1 the figures are the sign-off
-command's, on the extracted layout, and DRC counts the deck's markers.
+command's, on the extracted layout, and DRC counts the deck's markers. For R1 the
+figures are the routing stage's own and DRC counts router markers.
