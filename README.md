@@ -59,6 +59,8 @@ Closed:
 - Constraints for the functional and shift modes, synthesis at SS, floorplan,
   power grid, pins, macros, scan replacement and stitching (20 chains),
   placement, clock trees, routing and GDS, with setup met after extraction.
+  `make finish` rebuilds the routed layout and its GDS from the committed
+  files with no router violation (run R1).
 - Equivalence of the placed netlist with the RTL, the floorplan and scan
   check, the four-state reset check and the target checks, all in CI.
 
