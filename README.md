@@ -73,6 +73,9 @@ Open (each with its figure in `signoff/pending`):
   scrub slot fix), the per-lane report on the extracted layout, the
   recorded figures in runs/signoff.csv, RTL freeze, and the hand-off views
   (abstract, Liberty, SPEF).
+- Three mutants survive within the bars (28 of 30 and 19 of 20 caught):
+  the write buffer's fill-half flop stuck at 0, the clk_cfg mux select stuck
+  at 1, and the pending-count hold never raised. Each needs a better test.
 - Known weakness: the scrub slot fault (two lanes freeing slots in one
   cycle) is caught only by a random phase of `+test=scrub`; no directed
   test aims at it.
