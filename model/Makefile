@@ -16,16 +16,16 @@ copy_window_msgs_DEADLOCK := stuck
 copy_window_pipe_DEADLOCK := stuttering
 
 # Variants that must fail, each with the message its trace ends on
-VARIANTS := contract_rule_msgs contract_rule_pipe h1_read_blocks_copy \
+VARIANTS := h2_only_rule_msgs h2_only_rule_pipe h1_read_blocks_copy \
             spare_write_skips_landing no_scrub_cancel
 
-contract_rule_msgs_BASE        := copy_window_msgs
-contract_rule_msgs_EDIT        := s/COPY_READ_WAITS_FOR_H1_WRITE : true;/COPY_READ_WAITS_FOR_H1_WRITE : false;/
-contract_rule_msgs_EXPECT      := host write to the old rank after its copy read
+h2_only_rule_msgs_BASE        := copy_window_msgs
+h2_only_rule_msgs_EDIT        := s/COPY_READ_WAITS_FOR_H1_WRITE : true;/COPY_READ_WAITS_FOR_H1_WRITE : false;/
+h2_only_rule_msgs_EXPECT      := host write to the old rank after its copy read
 
-contract_rule_pipe_BASE        := copy_window_pipe
-contract_rule_pipe_EDIT        := s/COPY_READ_WAITS_FOR_H1_WRITE : true;/COPY_READ_WAITS_FOR_H1_WRITE : false;/
-contract_rule_pipe_EXPECT      := host write to the old rank after its copy read
+h2_only_rule_pipe_BASE        := copy_window_pipe
+h2_only_rule_pipe_EDIT        := s/COPY_READ_WAITS_FOR_H1_WRITE : true;/COPY_READ_WAITS_FOR_H1_WRITE : false;/
+h2_only_rule_pipe_EXPECT      := host write to the old rank after its copy read
 
 h1_read_blocks_copy_BASE       := copy_window_pipe
 h1_read_blocks_copy_EDIT       := s/if COPY_READ_WAITS_FOR_H1_WRITE & host_write_in_h1(l) then/if h1.valid \& h1.line = l then/
