@@ -96,8 +96,8 @@ four-state reset simulation and its bad inputs; synthesis, floorplan and
 placement; the floorplan and scan check and its bad inputs; the target
 checks (utilization, SLVT share, read latency, throughput) and their bad
 inputs; the sign-off command's early run on the placed DEF; and the
-equivalence check of the placed netlist with the RTL. It takes about 30
-minutes on 15 cores.
+equivalence check of the placed netlist with the RTL. It took 16 minutes
+in a clean clone on 15 cores.
 
 ## Building
 
