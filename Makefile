@@ -27,12 +27,15 @@ help:
 	@echo "make lane-report per-lane clock and write-bit report on the clock-tree database"
 	@echo "make route       global and detailed routing, $(PNR_DIR)/4_route.odb"
 	@echo "make finish      fill, final database, netlist and GDS, $(PNR_DIR)/6_final.*"
+	@echo "make views       hand-off views of the final layout in build/views: LEF, Liberty, SPEF, SDC, netlist, GDS, pins"
+	@echo "make lane-report-final  per-lane report on the extracted final layout, build/views/lane_report.rpt"
 	@echo "make fpcheck     floorplan and scan targets on the placed design, and the check's bad inputs"
 	@echo "make bench       design, bench and mutant checks of the sign-off command"
 	@echo "make early       constraints and taps on the placed design"
 	@echo "make eqcheck     equivalence of the synthesized netlist with the RTL"
 	@echo "make eqcheck-place  equivalence of the placed netlist with the RTL"
 	@echo "make reset-x     four-state reset simulation, and the inputs it must reject"
+	@echo "make scan-flush  scan shift flush of every chain of the final netlist, and the inputs it must reject"
 	@echo "make targets     utilization, SLVT share, read latency and throughput against their targets"
 	@echo "make image       layout picture of the placed design"
 	@echo "make model       protocol models (outside CI)"
@@ -53,10 +56,10 @@ $(STAMPS)/floorplan.sha: FORCE
 	@scripts/content_stamp $@ flow/1_floorplan.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
 
 $(STAMPS)/cts.sha: FORCE
-	@scripts/content_stamp $@ flow/3_cts.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
+	@scripts/content_stamp $@ flow/3_cts.tcl $(FLOW_FILES) constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 
 $(STAMPS)/route.sha: FORCE
-	@scripts/content_stamp $@ flow/4_route.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
+	@scripts/content_stamp $@ flow/4_route.tcl $(FLOW_FILES) constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 
 $(STAMPS)/finish.sha: FORCE
 	@scripts/content_stamp $@ flow/5_finish.tcl scripts/gds_merge.py $(FLOW_FILES)
@@ -105,6 +108,68 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/4_route.odb $(STAMPS)/finish.sha
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 
 # ==================================================================
+# Hand-off views
+# ==================================================================
+
+VIEWS_DIR     := build/views
+VIEWS_THREADS := 4
+VIEW_CORNERS  := ss tt ff
+VIEW_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lathe_ras_$(corner).spef)
+VIEW_MODELS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lathe_ras_$(corner).lib)
+VIEW_FILES    := $(VIEWS_DIR)/lathe_ras.lef $(VIEWS_DIR)/lathe_ras.v $(VIEWS_DIR)/lathe_ras.gds \
+                 $(VIEWS_DIR)/lathe_ras.sdc $(VIEWS_DIR)/lathe_ras_shift.sdc $(VIEWS_DIR)/lathe_ras_pins.csv \
+                 $(VIEW_SPEFS) $(VIEW_MODELS)
+VIEWS_PNR     := PNR_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) $(PNR)
+VIEWS_LOGS    := $(VIEWS_DIR)/logs
+VIEW_CASES    := $(sort $(wildcard tests/cases/views_check_*.tcl))
+
+.PHONY: views
+views: $(VIEW_FILES)
+	$(VIEWS_PNR) scripts/views_check.tcl > $(VIEWS_LOGS)/views_check.log 2>&1 \
+	    || { tail -40 $(VIEWS_LOGS)/views_check.log; exit 1; }
+	cat $(VIEWS_DIR)/views_check.rpt
+	@for case in $(VIEW_CASES); do \
+	    log=$(VIEWS_LOGS)/$$(basename $$case .tcl).log; \
+	    if VIEWS_CASE=$$case $(VIEWS_PNR) scripts/views_check.tcl > $$log 2>&1; then \
+	        echo "views: bad input $$case was not caught"; exit 1; \
+	    else \
+	        echo "views: bad input $$case caught"; \
+	    fi; \
+	done
+	@for file in $(VIEW_FILES); do \
+	    if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
+	done
+	ls -l $(VIEW_FILES)
+
+$(VIEW_SPEFS) $(VIEWS_DIR)/lathe_ras.lef $(VIEWS_DIR)/lathe_ras.v &: $(PNR_DIR)/6_final.odb flow/6_views.tcl \
+        scripts/views_parasitics.tcl $(FLOW_FILES)
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_PNR) flow/6_views.tcl > $(VIEWS_LOGS)/6_views.log 2>&1 \
+	    || { tail -30 $(VIEWS_LOGS)/6_views.log; exit 1; }
+
+# One session a corner
+$(VIEWS_DIR)/lathe_ras_%.lib: $(VIEWS_DIR)/lathe_ras_%.spef scripts/views_model.tcl constraints/func.sdc constraints/ports.tcl
+	VIEWS_CORNER=$* $(VIEWS_PNR) scripts/views_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 \
+	    || { tail -30 $(VIEWS_LOGS)/model_$*.log; exit 1; }
+
+$(VIEWS_DIR)/lathe_ras.sdc: $(VIEWS_DIR)/lathe_ras_ss.spef scripts/views_sdc.tcl constraints/func.sdc constraints/ports.tcl
+	VIEWS_MODE=func $(VIEWS_PNR) scripts/views_sdc.tcl > $(VIEWS_LOGS)/sdc_func.log 2>&1 \
+	    || { tail -30 $(VIEWS_LOGS)/sdc_func.log; exit 1; }
+
+$(VIEWS_DIR)/lathe_ras_shift.sdc: $(VIEWS_DIR)/lathe_ras_ss.spef scripts/views_sdc.tcl constraints/shift.sdc constraints/ports.tcl
+	VIEWS_MODE=shift $(VIEWS_PNR) scripts/views_sdc.tcl > $(VIEWS_LOGS)/sdc_shift.log 2>&1 \
+	    || { tail -30 $(VIEWS_LOGS)/sdc_shift.log; exit 1; }
+
+$(VIEWS_DIR)/lathe_ras_pins.csv: $(PNR_DIR)/6_final.odb scripts/pin_order.tcl
+	mkdir -p $(VIEWS_LOGS)
+	PIN_ORDER_FILE=$@ $(VIEWS_PNR) scripts/pin_order.tcl > $(VIEWS_LOGS)/pin_order.log 2>&1 \
+	    || { tail -30 $(VIEWS_LOGS)/pin_order.log; exit 1; }
+
+$(VIEWS_DIR)/lathe_ras.gds: $(PNR_DIR)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ==================================================================
 # Own checks
 # ==================================================================
 
@@ -141,10 +206,37 @@ lane-report: $(PNR_DIR)/3_cts.odb
 	    fi; \
 	done
 
+# The same report on the final layout with its extracted parasitics, one
+# session a corner. The report is a hand-off view.
+LANE_FINAL_DIR := build/lane_report
+LANE_FINAL_RUN := LANE_REPORT_DB=$(PNR_DIR)/6_final.odb LANE_REPORT_SPEF=$(VIEWS_DIR)/lathe_ras_%s.spef $(PNR)
+
+.PHONY: lane-report-final
+lane-report-final: $(PNR_DIR)/6_final.odb $(VIEW_SPEFS)
+	mkdir -p $(LANE_FINAL_DIR)
+	LANE_REPORT_FILE=$(VIEWS_DIR)/lane_report.rpt $(LANE_FINAL_RUN) scripts/lane_report.tcl \
+	    > $(LANE_FINAL_DIR)/lane_report.log 2>&1 \
+	    || { tail -30 $(LANE_FINAL_DIR)/lane_report.log; exit 1; }
+	cat $(VIEWS_DIR)/lane_report.rpt
+	@for case in $(LANE_REPORT_CASES); do \
+	    log=$(LANE_FINAL_DIR)/$$(basename $$case .tcl).log; \
+	    if LANE_REPORT_CASE=$$case LANE_REPORT_FILE=$(LANE_FINAL_DIR)/$$(basename $$case .tcl).rpt \
+	        $(LANE_FINAL_RUN) scripts/lane_report.tcl > $$log 2>&1; then \
+	        echo "lane-report-final: bad input $$case was not caught"; exit 1; \
+	    else \
+	        echo "lane-report-final: bad input $$case caught"; \
+	    fi; \
+	done
+
 .PHONY: reset-x
 reset-x:
 	scripts/reset_x.sh
 	scripts/reset_x.sh --bad-inputs
+
+.PHONY: scan-flush
+scan-flush: $(PNR_DIR)/6_final.odb
+	scripts/scan_flush.sh $(PNR_DIR)/6_final.v
+	scripts/scan_flush.sh --bad-inputs $(PNR_DIR)/6_final.v
 
 .PHONY: targets
 targets: $(PNR_DIR)/2_place.odb

@@ -801,3 +801,63 @@ decoder register-to-register        894 ps of 1000 ps           synthesis of the
 ==================================  ==========================  ====================================================
 
 The static drop of run F1 is given in section 7.2.
+
+11 Hand-off views
+=================
+
+``make views`` writes the views of the final layout into ``build/views``,
+each in a layout tool session of its own on the routed database, and then
+checks them. The files are listed below.
+
+==============================  =============================================================================
+File                            Content
+==============================  =============================================================================
+``lathe_ras.gds``               final layout stream of the finishing stage
+``lathe_ras.v``                 routed netlist without tap, filler and decap cells
+``lathe_ras.lef``               abstract with every pin on its layer and each used layer blocked over the die
+``lathe_ras_ss.lib`` (tt, ff)   timing model of one corner
+``lathe_ras_ss.spef`` (tt, ff)  extracted parasitics
+``lathe_ras.sdc``               functional constraints as the timer applies them to the final layout
+``lathe_ras_shift.sdc``         scan shift constraints, written in the same way
+``lathe_ras_pins.csv``          pin order: port, direction, edge, layer and pin centre in um
+``lane_report.rpt``             per-lane report on the extracted layout, from ``make lane-report-final``
+==============================  =============================================================================
+
+The pin order lists the south edge first, then east, north and west. South
+and north pins run from west to east, east and west pins from south to north.
+
+The parasitics are extracted with the kit's extraction rules. These hold one
+set of values, so one extraction serves every corner and the three SPEF files
+are equal.
+
+Synthesis leaves 327 inner nets of the write lanes under the name of a write
+port bit (``phy_b_wr_data[40]``), while the port itself is driven through
+another net. A Verilog reader would take such a net for the port, so every
+session that writes or reads the views renames it to ``net_`` followed by the
+port bit with its brackets replaced (``net_phy_b_wr_data_40_``). The netlist,
+the SPEF files and the constraints then use the same names.
+
+The hand-off constraints are written by the timer, not copied. Each mode's
+committed constraints are read on the final layout after the SS parasitics,
+and the result is written out with every object named. The port budgets
+therefore refer to the register nearest the mean clock arrival at SS, and the
+files need neither the committed port groups nor the sign-off command's
+helper.
+
+Each timing model is written in a session that has only its corner's
+libraries and parasitics loaded, because a generated clock's latency mixes
+the corners loaded together, and the FF model would then carry the SS
+clock-to-output. The models are written from the functional constraints
+without the ``set_driving_cell`` line, because the model would otherwise count
+the input driver into every arc and the top adds its own. They contain the
+derates of those constraints. The model writer leaves out exceptions given
+with ``-to``. Here these are only those of the Gray pointer crossings, which
+run between registers inside the block, so no arc of the model changes.
+
+The check reads the abstract back and compares it with the pin order, pin by
+pin. It then times each model in a bench that holds the block alone, under
+the clocks, the lane budgets of section 8 and the loads taken line by line
+from the functional constraints, one corner a session. It fails where a view
+is missing or empty, where a lane budget is missed, or where the FF
+clock-to-output of a lane's write bits or of its wclk is not below the SS
+one.

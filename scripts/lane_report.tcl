@@ -5,11 +5,13 @@
 source flow/settings.tcl
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source scripts/views_parasitics.tcl
 
 proc setting {name default} {
   return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
 
+# A %s in the parasitics file stands for the corner, in lower case.
 set database    [setting LANE_REPORT_DB      $build_dir/3_cts.odb]
 set spef_file   [setting LANE_REPORT_SPEF    ""]
 set corners     [setting LANE_REPORT_CORNERS "SS TT FF"]
@@ -110,6 +112,7 @@ if {[string match *.def $database]} {
 } else {
   read_db $database
 }
+rename_port_shadows
 
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -117,10 +120,12 @@ source $rc_file
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 if {$spef_file ne ""} {
+  set spef_file [string map [list %s $corner] $spef_file]
   if {![file readable $spef_file]} {
     fail "lane report cannot run: parasitics $spef_file not found"
   }
   read_spef $spef_file
+  check_annotation
 } else {
   estimate_parasitics -placement
 }
