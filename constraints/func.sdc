@@ -162,11 +162,14 @@ set_input_delay  {*}$core           -min 0   $scan_core_in
 set_input_delay  {*}$core           -max 500 $scan_core_in
 set_output_delay {*}$core           -min 0   $scan_core_out
 set_output_delay {*}$core           -max 500 $scan_core_out
-set_input_delay  -clock rclk_a      -min 0   $scan_a_in
-set_input_delay  -clock rclk_a      -max 500 $scan_a_in
-set_output_delay -clock rclk_a      -min 0   $scan_a_out
-set_output_delay -clock rclk_a      -max 500 $scan_a_out
-set_input_delay  -clock rclk_b      -min 0   $scan_b_in
-set_input_delay  -clock rclk_b      -max 500 $scan_b_in
-set_output_delay -clock rclk_b      -min 0   $scan_b_out
-set_output_delay -clock rclk_b      -max 500 $scan_b_out
+set lane_a [at_mean_arrival rclk_a]
+set lane_b [at_mean_arrival rclk_b]
+
+set_input_delay  {*}$lane_a         -min 0   $scan_a_in
+set_input_delay  {*}$lane_a         -max 500 $scan_a_in
+set_output_delay {*}$lane_a         -min 0   $scan_a_out
+set_output_delay {*}$lane_a         -max 500 $scan_a_out
+set_input_delay  {*}$lane_b         -min 0   $scan_b_in
+set_input_delay  {*}$lane_b         -max 500 $scan_b_in
+set_output_delay {*}$lane_b         -min 0   $scan_b_out
+set_output_delay {*}$lane_b         -max 500 $scan_b_out

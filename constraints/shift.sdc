@@ -97,9 +97,9 @@ set_output_delay {*}$core      -max 0    [get_ports {wclk_a wclk_b}]
 # Resets
 # ==============================================================================
 
-# test_mode does not reach the AXI4-Lite reset synchronizer, so axi_aresetn
-# still clears it in this mode. Its release is bounded to one period and has
-# no hold relation, as an asynchronous input.
+# test_mode holds the AXI4-Lite reset synchronizer out of reset, so
+# axi_aresetn reaches no register in this mode. It keeps the bound of an
+# asynchronous input all the same: one period, and no hold relation.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports axi_aresetn]
 set_false_path -hold                      -from [get_ports axi_aresetn] ;# asynchronous reset
 
