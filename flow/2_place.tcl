@@ -299,6 +299,17 @@ while {1} {
 global_connect
 
 # ==============================================================================
+# Port buffers
+# ==============================================================================
+
+# Every port that switches meets one buffer, so its outside load and drive
+# stay apart from the logic. Clock inputs and the constant test ports are
+# left out, and the write pins get their own drivers at the clock tree stage.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell -max_utilization 0
+global_connect
+
+# ==============================================================================
 # Placement again, repair and legalization
 # ==============================================================================
 

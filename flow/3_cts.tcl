@@ -20,7 +20,7 @@ set repair_corners {SS FF}
 read_kit 0
 read_corners $repair_corners
 read_db $build_dir/2_place.odb
-read_constraints $func_sdc
+read_constraints $func_sdc func
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -103,6 +103,13 @@ foreach lane {a b} {
       odb::dbNet_destroy $dead_net
       set dead_net $next_net
     }
+    # A net left with the port's name reads as a second driver of the port
+    # in the written netlist, so the flop's own net is renamed.
+    set flop_net [[$flop findITerm $output] getNet]
+    if {[$flop_net getName] eq $port} {
+      $flop_net rename launch_q_${lane}_$write_count
+    }
+
     set master [[ord::get_db] findMaster [dict get $write_driver_cells $output]]
     set write_driver [odb::dbInst_create $block $master write_driver_${lane}_$write_count]
     set write_net    [odb::dbNet_create $block write_out_${lane}_$write_count]
@@ -215,7 +222,7 @@ foreach lane {a b} {
 set tree_buffers   {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set root_buffer    BUFx16f_ASAP7_75t_SL
 set tree_max_skew  30
-set tree_max_slew  70
+set tree_max_slew  60
 set sink_cluster   32
 
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
@@ -266,7 +273,7 @@ dict for {lane inverter} $wclk_inverters {
 # ==============================================================================
 
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints $func_sdc func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -392,6 +399,9 @@ foreach inst $write_cells {
   $inst setPlacementStatus LOCKED
 }
 
+read_shift_mode $repair_corners
+estimate_parasitics -placement
+
 set hold_margin 5
 
 repair_design
@@ -435,6 +445,9 @@ with_output_to_variable summary {
   foreach corner [string tolower $repair_corners] {
     puts [format "%s  setup %7.1f ps  hold %7.1f ps" [string toupper $corner] \
       [worst_slack $corner max] [worst_slack $corner min]]
+  }
+  foreach corner [string tolower $repair_corners] {
+    puts [format "shift %s  hold %7.1f ps" [string toupper $corner] [worst_slack shift_$corner min]]
   }
   report_tns -digits 1
   report_tns -min -digits 1

@@ -21,8 +21,9 @@ read_kit 0
 read_corners $route_corners
 read_db $build_dir/3_cts.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints $func_sdc func
 set_propagated_clock [all_clocks]
+read_shift_mode $route_corners
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells

@@ -31,6 +31,21 @@ proc read_corners {corners} {
   }
 }
 
+# Shift mode beside the functional one, after the tree, so that hold repair
+# also sees the shift paths: the tester's PHY read inputs, whose budget
+# starts at the clock's mean arrival, and the scan hops between clk_cfg and
+# clk_core flops, which the clock mux clocks apart in this mode.
+proc read_shift_mode {corners} {
+  global shift_sdc
+  read_constraints $shift_sdc shift
+  foreach corner $corners {
+    define_scene shift_[string tolower $corner] -mode shift -liberty [corner_libs $corner]
+  }
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # ==============================================================================
 # Netlist lookups
 # ==============================================================================

@@ -38,11 +38,15 @@ proc read_kit {{with_liberty 1}} {
 
 # The SDC reader only warns about an object that matches nothing, so the
 # messages are collected and any such warning stops the stage.
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
   if {![file exists $file]} {
     fail "constraints $file not found"
   }
-  with_output_to_variable messages { read_sdc $file }
+  if {$mode eq ""} {
+    with_output_to_variable messages { read_sdc $file }
+  } else {
+    with_output_to_variable messages { read_sdc -mode $mode $file }
+  }
   puts $messages
   foreach line [split $messages "\n"] {
     if {[regexp {not found|does nothing|matches nothing|ERROR|Error} $line]} {

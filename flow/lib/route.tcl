@@ -80,6 +80,9 @@ proc timing_summary {corners} {
       puts [format "%s  setup %7.1f ps  hold %7.1f ps" [string toupper $corner] \
         [worst_slack $corner max] [worst_slack $corner min]]
     }
+    foreach corner [string tolower $corners] {
+      puts [format "shift %s  hold %7.1f ps" [string toupper $corner] [worst_slack shift_$corner min]]
+    }
     report_tns -digits 1
     report_tns -min -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
