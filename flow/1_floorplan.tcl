@@ -413,7 +413,22 @@ foreach {layer width spacing pitch offset} $grid_straps {
   set below $layer
 }
 
-# Macro supplies are M4 bars; the M5 straps above them take vias.
+# The FIFO macros get their own straps up to M8.
+define_pdn_grid -name fifo_macros -voltage_domains CORE -macro -cells $fifo_grid_cells \
+  -orient {R0 MX MY R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+set below M4
+foreach {layer width spacing pitch offset} $fifo_grid_straps {
+  add_pdn_stripe -grid fifo_macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  set connect [list -grid fifo_macros -layers [list $below $layer]]
+  if {[dict exists $grid_cut_pitch "$below $layer"]} {
+    lappend connect -cut_pitch [dict get $grid_cut_pitch "$below $layer"]
+  }
+  add_pdn_connect {*}$connect
+  set below $layer
+}
+add_pdn_connect -grid fifo_macros -layers [list $below M8]
+
+# Other macro supplies are M4 bars; the M5 straps above them take vias.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MX MY R180} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -10,6 +10,7 @@ set design_name   lathe_ras
 set build_dir     [expr {[info exists ::env(PNR_BUILD_DIR)] ? $::env(PNR_BUILD_DIR) : "build/pnr"}]
 set netlist_file  [expr {[info exists ::env(PNR_NETLIST)]   ? $::env(PNR_NETLIST)   : "build/synth/lathe_ras.v"}]
 set func_sdc      [expr {[info exists ::env(PNR_FUNC_SDC)]  ? $::env(PNR_FUNC_SDC)  : "constraints/func.sdc"}]
+set shift_sdc     [expr {[info exists ::env(PNR_SHIFT_SDC)] ? $::env(PNR_SHIFT_SDC) : "constraints/shift.sdc"}]
 set thread_count  [expr {[info exists ::env(PNR_THREADS)]   ? $::env(PNR_THREADS)   : 4}]
 
 # ==============================================================================
@@ -96,8 +97,18 @@ set grid_straps {
   M5  0.120  0.072   5.400  0.300
   M6  0.288  0.096   5.400  0.513
   M7  0.544  0.096  21.600  2.000
-  M8  1.600  1.000  21.600  4.000
+  M8  1.600  1.000  10.800  4.000
   M9  1.600  1.000  21.600  4.000
+}
+
+# Straps over each FIFO macro and its halo. A FIFO macro draws about 11 mA
+# through its M4 bars, and the core straps alone left it 39 mV below the
+# supply, most of it along the M6 straps to the next M7 strap.
+set fifo_grid_cells  fakeregfile_64x64
+set fifo_grid_straps {
+  M5  0.120  0.072   2.160  0.300
+  M6  0.288  0.096   2.700  0.500
+  M7  0.544  0.096   5.400  1.000
 }
 
 # The kit's via rules need wider cut pitches above M6 than pdngen picks.
