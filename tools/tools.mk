@@ -7,7 +7,7 @@
 # ==============================================================================
 
 SYNTH_THREADS   := 4
-PNR_THREADS     := 2
+PNR_THREADS     := 4
 EQCHECK_THREADS := 2
 
 SYNTH           := gatesyn
