@@ -27,9 +27,16 @@ C1      5d2d4a0  clock tree   +16.9    0.0       -16.3    n/a       n/a    n/a  
 C2      4b7a454  clock tree   +37.6    0.0       +5.0     n/a       n/a    11,714 um2   cts_c2.rst
 F1      22d23dd  sign-off     +45.9    0.0       -32.8    0         5,944  11,832 um2   signoff_f1.rst
 R1      b88ff9d  routing      +26.7    0.0       -1.7     0         0      n/a          route_r1.rst
+G1      5bfcdd3  power grid   n/a      n/a       n/a      n/a       n/a    n/a          grid_g1.rst
+P6      28ca267  placement    +67.4    0.0       n/a      763       n/a    n/a          signoff_f2.rst
+C3      28ca267  clock tree   +32.3    0.0       +5.0     n/a       n/a    n/a          signoff_f2.rst
+R2      28ca267  routing      +34.0    0.0       +9.3     0         0      n/a          signoff_f2.rst
+F2      f64fe61  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f2.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
-for S1, macros included). Hold is the worst of SS and FF. For F1 the figures are the sign-off
-command's, on the extracted layout, and DRC counts the deck's markers. For R1 the
-figures are the routing stage's own and DRC counts router markers.
+for S1, macros included). Hold is the worst of SS and FF. For F1 and F2 the figures are the
+sign-off command's, on the extracted layout, and DRC counts the deck's
+markers outside the rules that stock blocks break too. For R1 and R2 the
+figures are the routing stage's own and DRC counts router markers. G1
+compares power grids on one routed layout and has no timing figures.
