@@ -465,8 +465,9 @@ function automatic void ref_count_line(logic [31:0] addr, int status);
   end
 endfunction
 
+// a rank holds at most 2^29 lines, whatever rank_lines_log2 asks for
 function automatic int ref_rank_lines();
-  return 1 << cfg_rank_lines_log2;
+  return 1 << (cfg_rank_lines_log2 > 29 ? 29 : cfg_rank_lines_log2);
 endfunction
 
 // a spare write was sent; the boundary follows it

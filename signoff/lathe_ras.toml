@@ -144,3 +144,12 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "block reset from outside, asserted asynchronously, released through one synchronizer per clock"
+
+# ---------------------------------------------------------------
+# Coverage exclusions
+# ---------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ras_scrub"
+text   = ["default: state_q <= IDLE;"]
+reason = "state_q is loaded only with the five named states, from reset on, so no input reaches the codes 5 to 7"

@@ -272,6 +272,13 @@ int     sch_extra_max;
 int     sch_min_wait;
 int     sch_queue_max;
 int     sch_write_wait;
+bit     sch_write_hold;
+int     sch_write_spacing;
+
+// a scrub write-back held until a host write of the other lane can go with it
+bit     pair_armed;
+int     pair_pick [2];
+int     pairs_released [2];
 
 // measurement
 longint window_start;
@@ -323,6 +330,7 @@ longint      line_issue_seq [logic [31:0]];
 longint      line_done_seq  [logic [31:0]];
 longint      last_write_edge [logic [31:0]];
 int          host_reads_to  [logic [31:0]];
+int          owner_writes   [logic [31:0]];
 bit          mesh_busy;
 mesh_req_t   mesh_current;
 int          mesh_current_tag;
@@ -514,7 +522,6 @@ longint        last_write_accept [logic [31:0]];
 bit            scrub_pending [logic [31:0]];
 bit            scrub_read_open [logic [31:0]];
 bit            copy_read_open [int];
-int            owner_writes [logic [31:0]];
 int            late_copy_data;
 int            scrub_corrected;
 int            scrub_uncorrectable;
@@ -528,6 +535,7 @@ bit            spare_race_armed;
 int            spare_write_line;
 longint        spare_write_edge;
 longint        bus_end [2];
+longint        last_write_entry [2];
 bit            bus_write [2];
 bit            slot_queued [2][64];
 longint        sch_reads;
@@ -710,7 +718,8 @@ endfunction
 
 function automatic bit bus_fits(int lane, bit write, longint now);
   if (write)
-    return now + WR_LAT >= bus_end[lane] + (bus_write[lane] ? 0 : TURNAROUND + 1);
+    return now + WR_LAT >= bus_end[lane] + (bus_write[lane] ? 0 : TURNAROUND + 1)
+           && now >= last_write_entry[lane] + sch_write_spacing;
   return now + 1 >= bus_end[lane] + (bus_write[lane] ? TURNAROUND : 0);
 endfunction
 
@@ -718,6 +727,8 @@ function automatic bit eligible(int lane, int index, longint now);
   sch_entry_t entry;
   entry = queue_at(lane, index);
   if (now < entry.not_before)
+    return 0;
+  if (entry.write && (pair_armed || sch_write_hold))
     return 0;
   for (int j = 0; j < index; j++)
     if (queue_at(lane, j).addr == entry.addr)
@@ -763,6 +774,35 @@ function automatic line_code_t dram_read(logic [31:0] addr);
   return code;
 endfunction
 
+// Writes are held while a pair is armed. The order entries of a scrub
+// write-back and of a host write on the other lane then go out in the same
+// cycle, so both lanes free a write-buffer slot together.
+function automatic void pair_release(longint now);
+  int found [2][2];
+  sch_entry_t entry;
+  for (int lane = 0; lane < 2; lane++) begin
+    found[lane][0] = -1;
+    found[lane][1] = -1;
+  end
+  pair_armed = 0;
+  for (int lane = 0; lane < 2; lane++)
+    for (int i = 0; i < queue_size(lane); i++) begin
+      entry = queue_at(lane, i);
+      if (!entry.write || entry.tag[5] || !eligible(lane, i, now) || !bus_fits(lane, 1'b1, now))
+        continue;
+      if (found[lane][is_scrub_write(entry.tag)] < 0)
+        found[lane][is_scrub_write(entry.tag)] = i;
+    end
+  for (int lane = 0; lane < 2; lane++)
+    if (found[lane][1] >= 0 && found[1 - lane][0] >= 0) begin
+      pair_pick[lane] = found[lane][1];
+      pair_pick[1 - lane] = found[1 - lane][0];
+      pairs_released[lane]++;
+      return;
+    end
+  pair_armed = 1;
+endfunction
+
 logic       next_ord_valid [2];
 logic       next_ord_write [2];
 logic [9:0] next_ord_tag   [2];
@@ -778,7 +818,8 @@ function automatic void sch_issue(int lane, longint now);
   next_ord_valid[lane] = 0;
   next_ord_write[lane] = 0;
   next_ord_tag[lane] = $urandom;
-  index = sch_choose(lane, now);
+  index = pair_pick[lane] >= 0 ? pair_pick[lane] : sch_choose(lane, now);
+  pair_pick[lane] = -1;
   if (index < 0)
     return;
   entry = queue_at(lane, index);
@@ -804,6 +845,7 @@ function automatic void sch_issue(int lane, longint now);
       writes_in_flight[entry.addr] = 1;
     bus_end[lane] = now + WR_LAT + 2;
     bus_write[lane] = 1;
+    last_write_entry[lane] = now;
   end else begin
     extra = sch_in_order ? 0 : ($urandom % 4 == 0 ? $urandom % 3 : 0);
     launch.code = dram_read(entry.addr);
@@ -1076,6 +1118,8 @@ always @(posedge clk_core) begin
     sch_accept(now, sch_cmd_write, sch_cmd_addr, sch_cmd_tag);
   if (sch_cmd_valid === 1'bx && started && rst_n)
     fail("sch_cmd_valid unknown");
+  if (pair_armed)
+    pair_release(now);
   sch_issue(0, now);
   sch_issue(1, now);
   next_sch_ready = !sch_hold && (($urandom % 100) < sch_ready_pct)
@@ -1382,6 +1426,9 @@ function automatic void default_policy();
   sch_min_wait = 2;
   sch_queue_max = 16;
   sch_write_wait = 0;
+  sch_write_hold = 0;
+  sch_write_spacing = 0;
+  pair_armed = 0;
   expect_scrub_only = 0;
 endfunction
 
@@ -1426,6 +1473,7 @@ function automatic void reset_asserted();
   wexp_a.delete();
   wexp_b.delete();
   writes_in_flight.delete();
+  copy_read_open.delete();
   write_quiet_until = now + 3;
   held_half[0] = 0;
   held_half[1] = 0;
@@ -1591,6 +1639,8 @@ initial begin
   held_half[1] = 0;
   bus_end[0] = 0;
   bus_end[1] = 0;
+  last_write_entry[0] = 0;
+  last_write_entry[1] = 0;
   bus_write[0] = 0;
   bus_write[1] = 0;
   lane_second[0] = 0;
@@ -1622,6 +1672,11 @@ initial begin
   slots_peak[0] = 0;
   slots_peak[1] = 0;
   race_scrub_spare = 0;
+  pair_armed = 0;
+  pair_pick[0] = -1;
+  pair_pick[1] = -1;
+  pairs_released[0] = 0;
+  pairs_released[1] = 0;
 
   rst_n = 0;
   axi_aresetn = 0;

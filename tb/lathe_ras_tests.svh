@@ -150,9 +150,53 @@ task automatic test_workload();
   quiesce(100);
   $display("pressure: at most %0d read IDs, %0d and %0d write slots held by the scheduler", ids_peak,
            slots_peak[0], slots_peak[1]);
+  fill_between_launches(1);
+  fill_between_launches(0);
   audit();
   axi_expect(REG_CORRECTED, ref_corrected[31:0], "CORRECTED_COUNT");
   axi_expect(REG_UNCORRECTABLE, ref_uncorrectable[31:0], "UNCORRECTABLE_COUNT");
+endtask
+
+// A host write fills its slot in the first two cycles that launches leave
+// its buffer port free, also when only one cycle in three is free. Write
+// entries held in the scheduler are let go one every three cycles as the
+// write arrives, and it must reach the scheduler long before they end.
+task automatic fill_between_launches(int lane);
+  int waited;
+  logic [31:0] target;
+  default_policy();
+  sch_ready_pct = 100;
+  sch_extra_max = 0;
+  sch_queue_max = 64;
+  sch_write_hold = 1;
+  for (int i = 0; i < 28; i++)
+    host_write(make_addr(6, 2 * (700 + 40 * lane + i) + lane), random_line());
+  waited = 0;
+  while (slots_in_use[lane] < 28 && waited < 2000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (slots_in_use[lane] < 28)
+    fail($sformatf("only %0d of 28 writes of lane %0d reached the scheduler", slots_in_use[lane], lane));
+  target = make_addr(6, 2 * (800 + lane) + lane);
+  trigger_write_addr = target;
+  trigger_write_armed = 1;
+  sch_write_spacing = 3;
+  host_write(target, random_line());
+  sch_write_hold = 0;
+  waited = 0;
+  while (trigger_write_armed && waited < 200) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (waited > 40)
+    fail($sformatf("host write to %08h took %0d cycles to reach the scheduler while launches left its buffer port free one cycle in three",
+                   target, waited));
+  else
+    $display("fill between launches on lane %0d: write at the scheduler after %0d cycles", lane, waited);
+  trigger_write_armed = 0;
+  quiesce(40);
+  default_policy();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -336,6 +380,7 @@ task automatic test_scrub();
   $display("scrub race: %0d write-backs cancelled", scrub_cancels);
   if (scrub_cancels == 0)
     fail("no scrub write-back was cancelled by a host write");
+  scrub_slot_pairs();
 
   // read and write turnaround on lanes busy with write-backs
   expect_scrub_only = 0;
@@ -393,6 +438,58 @@ task automatic test_scrub();
   $display("scrub under host reads: %0d write-backs", scrub_writebacks - writebacks_before);
   check_counts(0, 7);
   audit();
+endtask
+
+// Each scrub write-back's order entry goes out in the same cycle as a host
+// write's on the other lane, so both lanes free a write-buffer slot at once
+// and the scrubber must still see slot 31 freed.
+task automatic scrub_slot_pairs();
+  int waited;
+  int reads_before;
+  int released [2];
+  for (int rank = 0; rank < 8; rank++)
+    for (int line = 0; line < 16; line++)
+      if (rank != 5 && !ref_line_poison(make_addr(rank, line)))
+        inject(make_addr(rank, line), $urandom % 10, -1, 0);
+  expect_scrub_only = 1;
+  scrub_seen = 0;
+  sch_ready_pct = 100;
+  sch_extra_max = 0;
+  set_scrub(8, 15);
+  set_ctrl(1, 0, 0, 29);
+  for (int round = 0; round < 8 && errors == 0; round++) begin
+    released = pairs_released;
+    pair_armed = 1;
+    host_write(make_addr(4, 600 + 4 * round), random_line());
+    host_write(make_addr(4, 601 + 4 * round), random_line());
+    waited = 0;
+    while (pair_armed && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pair_armed) begin
+      fail("no scrub write-back met a host write of the other lane");
+      pair_armed = 0;
+      break;
+    end
+    reads_before = scrub_reads;
+    waited = 0;
+    while (scrub_reads == reads_before && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (scrub_reads == reads_before)
+      fail($sformatf("patrol stopped after lane %s freed slot 31 as lane %s freed a host slot",
+                     pairs_released[1] != released[1] ? "b" : "a",
+                     pairs_released[1] != released[1] ? "a" : "b"));
+  end
+  set_ctrl(0, 0, 0, 29);
+  quiesce(80);
+  expect_scrub_only = 0;
+  $display("scrub slot pairs: %0d with slot 31 on lane a, %0d on lane b", pairs_released[0],
+           pairs_released[1]);
+  if (errors == 0 && (pairs_released[0] < 2 || pairs_released[1] < 2))
+    fail("both lanes did not each free slot 31 beside a host slot of the other lane");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -711,6 +808,15 @@ task automatic test_count_storm();
   quiesce(40);
   check_counts(3, 3);
 
+  // one pending count driven to the hold, at several phases against the
+  // drain slots
+  fault_dev[5] = 4;
+  fault_on[5] = 1;
+  for (int gap = 0; gap < 4; gap++)
+    pending_pile(gap);
+  quiesce(40);
+  check_counts(4, 5);
+
   // writes into the storm
   default_policy();
   gen_on = 1;
@@ -723,6 +829,58 @@ task automatic test_count_storm();
   for (int bank = 0; bank < 32; bank += 7)
     axi_expect(REG_COUNT + 4 * bank, 0, "COUNT of rank 0");
   audit();
+endtask
+
+// Corrected reads at full rate over the 64 banks of ranks 4 and 5, which
+// share one group of the fullest-count search, so that a drain is followed
+// by an empty slot and one count is drained every four cycles. Each read
+// goes to the bank in play with the fewest reads, and after every fourth
+// read the bank with the most leaves play, as a drain would take it. The
+// last bank in play then holds more than 15 increments unless the lanes
+// hold, and a lost increment shows in the count check.
+task automatic pending_pile(int gap);
+  int reads [64];
+  bit in_play [64];
+  int left;
+  int pick;
+  int serial;
+  gen_on = 0;
+  sch_ready_pct = 100;
+  sch_in_order = 1;
+  sch_extra_max = 0;
+  sch_min_wait = 1;
+  for (int bank = 0; bank < 64; bank++) begin
+    reads[bank] = 0;
+    in_play[bank] = 1;
+  end
+  left = 64;
+  serial = 0;
+  wait_cycles(gap);
+  while (left > 1) begin
+    pick = -1;
+    for (int bank = 0; bank < 64; bank++)
+      if (in_play[bank] && (pick < 0 || reads[bank] < reads[pick]))
+        pick = bank;
+    reads[pick]++;
+    host_read(make_addr(4 + pick / 32, 64 * (serial / 2) + 2 * (pick % 32) + serial % 2));
+    serial++;
+    if (serial % 4 == 0) begin
+      pick = -1;
+      for (int bank = 0; bank < 64; bank++)
+        if (in_play[bank] && (pick < 0 || reads[bank] > reads[pick]))
+          pick = bank;
+      in_play[pick] = 0;
+      left--;
+    end
+  end
+  for (int bank = 0; bank < 64; bank++)
+    if (in_play[bank])
+      pick = bank;
+  for (int i = 0; i < 12; i++) begin
+    host_read(make_addr(4 + pick / 32, 64 * (serial / 2) + 2 * (pick % 32) + serial % 2));
+    serial++;
+  end
+  wait_responses();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -789,6 +947,7 @@ task automatic test_reset_core();
       fail("the first read after rst_n did not return");
     axi_expect(REG_CTRL, 32'h0000_1D00, "CTRL after rst_n");
   end
+  reset_in_migration();
   default_policy();
   gen_on = 1;
   gen_ranks = 8'h0F;
@@ -797,6 +956,58 @@ task automatic test_reset_core();
   quiesce(60);
   axi_expect(REG_CORRECTED, ref_corrected[31:0], "CORRECTED_COUNT after the resets");
   audit();
+endtask
+
+// rst_n while rank 1 is copied to the spare under host traffic, with a
+// rank size above 29 that is taken as 29. The spare, the boundary and the
+// registers return to their reset values, and host reads of rank 1 return
+// its own lines again.
+task automatic reset_in_migration();
+  logic [31:0] value;
+  int written_before;
+  int waited;
+  set_ctrl(0, 1, 7, 31);
+  kick_migration(1);
+  default_policy();
+  gen_on = 1;
+  gen_ranks = 8'h0F;
+  gen_line_hi = 255;
+  gen_near_pct = 30;
+  gen_near_rank = 1;
+  waited = 0;
+  while (ref_spare_writes < 100 && waited < 1500) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (ref_spare_writes < 100)
+    fail($sformatf("%0d spare writes in %0d cycles of the migration of rank 1", ref_spare_writes, waited));
+  axi_expect(REG_STATUS, 32'h0000_0011, "STATUS while rank 1 is copied");
+
+  // the boundary counts grants, which lead the scheduler's handshakes by
+  // the output and skid registers at most
+  written_before = ref_spare_writes;
+  axi_read(REG_BOUNDARY + 4, value);
+  if (value < written_before || value > ref_spare_writes + 2)
+    fail($sformatf("BOUNDARY[1] reads %0d with %0d to %0d spare writes taken by the scheduler", value,
+                   written_before, ref_spare_writes));
+
+  // the reset, with host reads of copied lines queued behind it
+  #(0.45 * period_ns);
+  rst_n = 0;
+  reset_asserted();
+  wait_cycles(6);
+  for (int line = 0; line < 4; line++)
+    host_read(make_addr(1, line));
+  @(posedge clk_core);
+  #(0.3 * period_ns);
+  model_reset();
+  rst_n = 1;
+  reset_edge = edge_index() + 1;
+  axi_expect(REG_STATUS, 32'h0, "STATUS in the first access after rst_n in a migration");
+  wait_ready_after_reset();
+  wait_responses();
+  axi_expect(REG_BOUNDARY + 4, 32'h0, "BOUNDARY[1] after rst_n in a migration");
+  axi_expect(REG_CTRL, 32'h0000_1D00, "CTRL after rst_n in a migration");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -854,6 +1065,41 @@ task automatic test_csr();
   axi_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
   axi_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE field");
   axi_write(REG_IRQ_ENABLE, 32'h0);
+  axi_write(REG_CTRL, 32'h0000_1F1F);
+  axi_expect(REG_CTRL, 32'h0000_1F1F, "CTRL with every field set");
+  axi_write(REG_CTRL, 32'h0000_1D00);
+
+  // MIGRATE and the unmapped words read 0
+  axi_expect(REG_MIGRATE, 32'h0, "MIGRATE");
+  for (int word = 10; word < 16; word++)
+    axi_expect(4 * word, 32'h0, "unmapped register");
+  axi_expect(12'h0A0, 32'h0, "unmapped register");
+  axi_expect(12'h800, 32'h0, "unmapped register");
+  axi_expect(12'hFFC, 32'h0, "unmapped register");
+
+  // address bits [1:0] are ignored
+  axi_expect(REG_ID | 12'h3, 32'h4C52_0001, "ID at a byte offset");
+  axi_write(REG_SCRUB_INTERVAL | 12'h2, 32'h0000_0123);
+  axi_expect(REG_SCRUB_INTERVAL | 12'h1, 32'h0000_0123, "SCRUB_INTERVAL written at a byte offset");
+  axi_write(REG_SCRUB_INTERVAL, 32'h0000_1000);
+
+  // byte strobes on the other writable registers
+  axi_write_strobe(REG_CTRL, 32'h0000_0A1C, 4'b0001);
+  axi_expect(REG_CTRL, 32'h0000_1D1C, "CTRL after a write of byte 0");
+  axi_write_strobe(REG_CTRL, 32'h0000_0A00, 4'b0010);
+  axi_expect(REG_CTRL, 32'h0000_0A1C, "CTRL after a write of byte 1");
+  axi_write(REG_CTRL, 32'h0000_1D00);
+  axi_write_strobe(REG_THRESHOLD + 4 * 3, 32'h0000_1200, 4'b0010);
+  axi_write_strobe(REG_THRESHOLD + 4 * 3, 32'h5555_0034, 4'b1101);
+  axi_expect(REG_THRESHOLD + 4 * 3, 32'h0000_1234, "THRESHOLD after byte writes");
+  axi_write(REG_THRESHOLD + 4 * 3, 32'h0000_FFFF);
+  axi_write_strobe(REG_ERASE + 4 * 5, 32'h0000_0017, 4'b1110);
+  axi_expect(REG_ERASE + 4 * 5, 32'h0, "ERASE after a write without byte 0");
+  axi_write_strobe(REG_ERASE + 4 * 5, 32'h0000_0017, 4'b0001);
+  axi_expect(REG_ERASE + 4 * 5, 32'h0000_0017, "ERASE after a write of byte 0");
+  axi_write(REG_ERASE + 4 * 5, 32'h0);
+  axi_write_strobe(REG_IRQ_ENABLE, 32'h0000_0007, 4'b1110);
+  axi_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write without byte 0");
 
   // read-only and unmapped writes are ignored
   axi_write(REG_ID, 32'h0);
@@ -883,6 +1129,8 @@ task automatic test_csr();
   expect_irq(1, 20, "after enabling the uncorrectable event");
   axi_write(REG_IRQ_STATUS, 32'h3);
   axi_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after clearing other bits");
+  axi_write_strobe(REG_IRQ_STATUS, 32'h4, 4'b1110);
+  axi_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after a clear without byte 0");
   axi_write(REG_IRQ_STATUS, 32'h4);
   expect_irq(0, 20, "after clearing the uncorrectable event");
   axi_write(REG_IRQ_ENABLE, 32'h0);
@@ -891,6 +1139,20 @@ task automatic test_csr();
   axi_write_strobe(REG_SCRUB_LIMIT, 32'h0A0B_0C0D, 4'b0101);
   axi_expect(REG_SCRUB_LIMIT, 32'h1F0B_FF0D, "SCRUB_LIMIT after a strobed write");
   axi_write(REG_SCRUB_LIMIT, 32'h1FFF_FFFF);
+
+  // a MIGRATE write kicks only with byte 0 strobed and kick set, and a
+  // kick with the spare disabled leaves the rank pending
+  axi_write_strobe(REG_MIGRATE, 32'h0000_000A, 4'b1110);
+  axi_write(REG_MIGRATE, 32'h0000_0002);
+  wait_cycles(10);
+  axi_expect(REG_STATUS, 32'h0, "STATUS after MIGRATE writes without a kick");
+  axi_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after MIGRATE writes without a kick");
+  kick_migration(2);
+  wait_cycles(10);
+  axi_expect(REG_STATUS, 32'h0000_0400, "STATUS after a kick with the spare disabled");
+  axi_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after a kick with the spare disabled");
+  axi_write(REG_IRQ_STATUS, 32'h2);
+  axi_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing pending_set");
   quiesce(20);
   audit();
 endtask
@@ -915,6 +1177,9 @@ task automatic test_phase_sync();
     axi_write(REG_SCRUB_LIMIT, 32'h0000_0100 + i);
     axi_expect(REG_SCRUB_LIMIT, 32'h0000_0100 + i, "SCRUB_LIMIT after phase_sync");
   end
+
+  read_across_phase_change();
+  read_across_phase_change();
 
   // a pulse inside rst_n, of either phase
   for (int i = 0; i < 2; i++) begin
@@ -942,6 +1207,59 @@ task automatic test_phase_sync();
   quiesce(20);
   axi_write(REG_IRQ_ENABLE, 32'h7);
   axi_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE after the pulses");
+endtask
+
+// A read response waits with rready low, and phase_sync then moves the
+// clk_cfg phase. The stretched period holds no clk_cfg edge, so rready
+// raised just after its first edge is taken at the new phase's first edge,
+// three clk_core cycles later, and not at the old phase's next edge.
+task automatic read_across_phase_change();
+  int waited;
+  longint first_edge;
+  cfg_edge();
+  #(drive_ns);
+  axi_arvalid = 1;
+  axi_araddr = REG_ID;
+  axi_rready = 0;
+  waited = 0;
+  do begin
+    cfg_edge();
+    waited++;
+  end while (!axi_arready && waited < 20);
+  axi_reads_open++;
+  #(drive_ns);
+  axi_arvalid = 0;
+  waited = 0;
+  while (!axi_rvalid && waited < 20) begin
+    cfg_edge();
+    waited++;
+  end
+  if (!axi_rvalid)
+    fail("no read response to hold over the phase change");
+
+  // the pulse's first sampling edge is the old phase's next edge
+  pulse_phase_sync();
+  first_edge = edge_index();
+  axi_rready = 1;
+  for (int step = 1; step <= 3; step++) begin
+    @(posedge clk_core);
+    if (!axi_rvalid) begin
+      fail($sformatf("axi_rvalid fell %0d clk_core cycles after the phase_sync pulse was sampled, a clk_cfg edge inside the stretched period",
+                     step - 1));
+      break;
+    end
+  end
+  if (axi_rvalid && axi_rdata !== 32'h4C52_0001)
+    fail($sformatf("ID reads %08h across the phase change", axi_rdata));
+  @(posedge clk_core);
+  if (axi_rvalid)
+    fail($sformatf("axi_rvalid still high after the new phase's first clk_cfg edge, %0d cycles after the pulse",
+                   edge_index() - first_edge));
+  #(drive_ns);
+  axi_rready = 0;
+  axi_reads_open--;
+  wait_cycles(CFG_SYNC_EDGES + 2);
+  axi_expect(REG_ID, 32'h4C52_0001, "ID after a read held over the phase change");
 endtask
 
 // ----------------------------------------------------------------------------
