@@ -172,14 +172,14 @@ module ras_sched (
 
   wire read_grant = (host_grant & ~host_write) | copy_read_grant | scrub_read_grant;
 
-  assign a_id_alloc = read_grant & ~next_addr[0];
-  assign b_id_alloc = read_grant & next_addr[0];
-
   reg        next_write;
   reg [31:0] next_addr;
   reg [9:0]  next_tag;
   reg [1:0]  next_kind;
   reg [11:0] next_context;
+
+  assign a_id_alloc = read_grant & ~next_addr[0];
+  assign b_id_alloc = read_grant & next_addr[0];
 
   always @(*) begin
     next_write   = 1'b0;
