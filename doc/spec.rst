@@ -410,28 +410,32 @@ vertical edge on M4 and their obstructions cover M1 to M4.
 
 The floorplan stage derives the outline from the synthesized netlist after
 scan replacement. The core area is the cell area plus the macro area over the
-starting utilization of 56%. The core height is the larger of the height that
-gives 1.5 to 1 and the least core height of section 5.2, rounded up to whole
-rows, and the width follows from the area. The die adds a margin of 1.62 um
-on each side. The table gives the figures of the first placed run, made at
-depth 32 from an earlier RTL.
+starting utilization of 56%. At 1.5 to 1 that area would give a core of
+225.4 x 150.3 um, which is lower than the least core height of section 5.2.
+The core height is therefore that least height, rounded up to whole rows,
+and the width follows from the area. The die adds a margin of 1.62 um on
+each side.
+
+The outline is frozen with the RTL (section 12). The table gives its
+derivation from the frozen netlist.
 
 ==========================================================  =====================
-Item (first placed run)                                     Figure
+Item (frozen RTL, depth 16)                                 Figure
 ==========================================================  =====================
-synthesized cells, of which flops                           66,743, 15,006
-standard cell area after scan replacement                   10,701 um2
+synthesized cells, of which flops                           60,820, 15,018
+standard cell area after scan replacement                   10,054 um2
 4 x fakeram7_64x256 at 33.25 x 46.80 um                     6,224.4 um2
 10 x fakeregfile_64x64 at 8.36 x 28.00 um                   2,340.8 um2
 1 x fakeram7_256x32 at 8.36 x 42.00 um                      351.1 um2
-core area at 56%                                            35,028 um2
-core height for 1.5 to 1                                    about 153 um
-core, 581 rows                                              223.29 x 156.87 um
-starting utilization on that core                           56.0%
-die                                                         226.53 x 160.11 um
+core area at 56%                                            33,875 um2
+core at 1.5 to 1                                            225.4 x 150.3 um
+least core height (section 5.2)                             156.71 um
+core, 581 rows                                              215.95 x 156.87 um
+die                                                         219.19 x 160.11 um
+die area                                                    35,094 um2
 ==========================================================  =====================
 
-The die comes out at 1.41 to 1 rather than 1.5 to 1, because the core height
+The die comes out at 1.37 to 1 rather than 1.5 to 1, because the core height
 is set by the lane's edge stack and not by the aspect. The floorplan check
 accepts aspects within 0.20 of 1.5.
 
@@ -541,13 +545,13 @@ and wire) and the wclk path delay W, data is valid from 200 ps before to
 7.1 Grid
 --------
 
-The floorplan stage builds the grid from the strap table of the flow
+The floorplan stage builds the grid from the strap tables of the flow
 settings. The standard cell rows carry VDD and VSS rails on M1 and M2, and
 straps on M5 to M9 cover the whole core, the macros included, because the
 macros' obstructions end at M4. M3 and M4 carry no straps, so the rails reach
-M5 through stacked vias. The rails and straps are listed below. Spacing is the
-gap between the VDD and the VSS strap of a pair, and pitch runs from one VDD
-strap to the next.
+M5 through stacked vias. The core's rails and straps are listed below.
+Spacing is the gap between the VDD and the VSS strap of a pair, and pitch
+runs from one VDD strap to the next.
 
 =====  ==========  ========  ========  ========  ==========================
 Layer  Direction   Width     Spacing   Pitch     Role
@@ -557,25 +561,38 @@ M2     horizontal  0.018 um            0.54 um   cell rails along the rows
 M5     vertical    0.120 um  0.072 um  5.4 um    rails and macro bars below
 M6     horizontal  0.288 um  0.096 um  5.4 um    distribution
 M7     vertical    0.544 um  0.096 um  21.6 um   distribution
-M8     horizontal  1.600 um  1.000 um  21.6 um   distribution
+M8     horizontal  1.600 um  1.000 um  10.8 um   distribution
 M9     vertical    1.600 um  1.000 um  21.6 um   supply pins
 =====  ==========  ========  ========  ========  ==========================
 
-Vias join M1 to M2, M2 to M5 and each strap layer to the next wherever they
-cross. The via arrays from M6 to M7 and from M8 to M9 use a cut pitch of
-0.078 um and 0.114 um in both directions, wider than the grid generator's default,
-because the default breaks the kit's via spacing rules.
+Every macro has its supplies on horizontal M4 bars across its width. The ten
+FIFO macros draw most of the block's current (section 7.2), so each of them
+and its 2.0 um keep-out gets straps of its own, which replace the core's
+straps of the same layers there.
 
-Every macro has its supplies on horizontal M4 bars across its width. A macro
-grid, applied in all four orientations, places an M4 to M5 via array wherever
-an M5 strap crosses a bar, and the M1 and M2 rails stop at the 2.0 um keep-out
-around the macro. A FIFO macro is narrower than two M5 pitches, so one or two
-M5 straps of each net cross it.
+=====  ==========  ========  ========  ========
+Layer  Direction   Width     Spacing   Pitch
+=====  ==========  ========  ========  ========
+M5     vertical    0.120 um  0.072 um  2.16 um
+M6     horizontal  0.288 um  0.096 um  2.7 um
+M7     vertical    0.544 um  0.096 um  5.4 um
+=====  ==========  ========  ========  ========
+
+Vias join M1 to M2, M2 to M5 and each strap layer to the next wherever they
+cross, and the FIFO macros' M7 straps reach the core's M8 straps. The via
+arrays from M6 to M7 and from M8 to M9 use a cut pitch of 0.078 um and
+0.114 um in both directions, wider than the grid generator's default, because
+the default breaks the kit's via spacing rules. The other macros get an M4
+to M5 via array wherever a core M5 strap crosses a bar. The grids apply in
+all four orientations, and the M1 and M2 rails stop at each macro's keep-out.
+
+M8 carries no signal, so its pitch costs no routing track. M7 keeps its
+signal tracks outside the FIFO band, where the lanes' signals run north.
 
 The block's supply pins are its M9 straps, which run the full height of the
-core, ten of each net on the core of run F1. The static drop check feeds each
-net over these pins alone. It takes every layer's resistance from the kit,
-whatever the flow sets for M8 and M9.
+core, ten of each net. The static drop check feeds each net over these pins
+alone. It takes every layer's resistance from the kit, whatever the flow sets
+for M8 and M9.
 
 7.2 Static drop
 ---------------
@@ -583,63 +600,36 @@ whatever the flow sets for M8 and M9.
 The limit is 2% of the 0.7 V typical supply on each rail, 14 mV. The block is
 one level, so the whole limit is its own.
 
-Run F1, the first whole sign-off run, measured the drop on its routed layout
-at the power of the workload run on the final netlist. It was built with the
-strap table of section 7.1, but before the cut pitches took effect, so its
-upper via arrays had more cuts than those of the committed grid. Both rails
-miss the limit, at more than twice its value, as below. The miss is open and
-is listed among the open items with its figure.
+The power check adds the specification's figures for the macros (4 mW for
+each 64x256, 2 mW for each 64x64 and 1 mW for the 256x32) to each macro's own
+power on the workload. That own power comes from the kit's typical-only
+macro views, so the macro figures are estimates, and so is the part of the
+drop that they cause. Each FIFO macro draws 7.65 mW, its own 5.65 mW and
+the specification's 2 mW, about 11 mA into M4 bars 8.2 um long. The ten of
+them take more than half the block's power in the band along the south
+edge.
 
-====  ================  =========  ================================
-Rail  Worst drop        Mean drop  Worst point
-====  ================  =========  ================================
-VDD   38.8 mV (5.54%)   6.0 mV     ``u_rd_lane_b/u_fifo_ram_4``
-VSS   36.5 mV (5.22%)   5.0 mV     ``u_rd_lane_b/u_fifo_ram_4``
-====  ================  =========  ================================
+=======================  ========  =========
+Load                     Estimate  Run F2
+=======================  ========  =========
+macros                   37 mW     107.24 mW
+standard cells           50 mW     36.12 mW
+total                    87 mW     143.36 mW
+=======================  ========  =========
 
-The drop above the limit lies in the south band. Every FIFO macro exceeds it,
-at 29 to 31 mV on VDD, and the one at the east end of the band most. Cells
-in the band reach 30.7 mV. The other five macros stay at 8 to 11 mV, and
-outside the band only a patch of the top rows in the north-east corner passes
-the limit, at 14.8 mV on VDD.
+With the core grid alone, as in run F1, the drop reached 5.54% at the FIFO
+macro at the east end of the band, most of it along the M6 straps to the next
+M7 strap, 10.8 um away at a 21.6 um pitch. Run G1 compared grids by their
+drop on that layout, and the grid of section 7.1 was taken from it. Run F2
+measured the drop on its routed layout at the power of the workload run on
+the final netlist.
 
-The power of run F1 is compared below with the estimate the grid was planned
-with. The power check adds the specification's figures for the macros (4 mW
-for each 64x256, 2 mW for each 64x64 and 1 mW for the 256x32) to each
-macro's own power on the workload. That own power comes from the kit's
-typical-only macro views, so the run's macro figures are estimates, and so is
-the part of the drop that they cause.
-
-==================  ========  =========
-Load                Estimate  Run F1
-==================  ========  =========
-4 x 64x256          16 mW     27.36 mW
-10 x 64x64          20 mW     75.87 mW
-1 x 256x32          1 mW      3.82 mW
-standard cells      50 mW     35.62 mW
-total               87 mW     142.67 mW
-==================  ========  =========
-
-The estimate put the drop at the worst point at 4.3 mV. The figures of run F1
-show three reasons for the difference.
-
-1. Each FIFO macro draws 7.6 mW, its own 5.6 mW plus the specification's
-   figure, nearly four times the estimate. The ten of them take more than
-   half the block's power in the band along the south edge, at about 46 uA
-   per um2 against a mean of 2 uA per um2 over the cell area.
-2. The estimate assumed M5 at a 2.16 um pitch over the FIFO macros and M7 to
-   M9 at 10.8 um. As built, M5 keeps its pitch over the macros, and M7 to M9
-   have twice the pitch the estimate assumed.
-3. The worst macro stood at x = 202.8 to 211.1 um in die coordinates, east
-   of the last VDD M7 strap (x = 198.4 to 198.9 um), and the last VDD M9
-   strap (x = 201.8 to 203.4 um) overlaps only its west edge. One VDD M5
-   strap crosses it. Its current comes from the west over M6, and the largest
-   strap currents of the check (6.1 mA) run on the M8 straps over the FIFO
-   band, between that M9 strap and that M7 strap.
-
-Two directions are considered for the fix: denser straps over the south FIFO
-band and more feed points. Neither is in the flow yet, and the committed grid
-has not been through the check.
+====  ================  ==================================================
+Rail  Worst drop        Worst point
+====  ================  ==================================================
+VDD   9.02 mV (1.29%)   top rows of the north-east corner (217.3, 156.9 um)
+VSS   11.1 mV (1.58%)   ``u_rd_lane_b/u_fifo_ram_4`` (206.8, 21.9 um)
+====  ================  ==================================================
 
 8 Budgets
 =========
@@ -730,7 +720,7 @@ ecc               every single-device error, erasure with and without one more e
 scrub             interval and walk, write-back of corrected lines, uncorrectable lines never written back, cancel by a host write and by a spare write to the same physical line, a scrub landing against a launch
 migrate           threshold crossing and kick, a whole rank with a reduced rank size through its last line, boundary remap, poisoned copy lines and merges over them, a second crossing during and after a migration, read-to-write turnaround during a migration, copy-buffer slot reuse
 migrate_race      host commands placed at a swept distance and delay from each copy read: a host write whose first H1 cycle comes just before its line enters the window, a host read to a window line before its copy read, a merge followed by a read, a merge ahead of late copy data, and a merge in the cycle of the spare write
-count_storm       a correctable error in every line on both lanes at full rate, counts equal to the model's and throughput held, count reads interleaved, saturation
+count_storm       a correctable error in every line on both lanes at full rate, counts equal to the model's and throughput held, count reads interleaved, a pile-up of pending counts on one rank pair
 reset_core        rst_n at several phases in mid-traffic, between the halves of a line, with queued writes, ``phase_sync`` inside the reset, and an access in the first cycle after release
 reset_axi         axi_aresetn alone in mid-traffic, with a count read outstanding, and an access in the first cycle after release
 csr               reset values and access types of every register, write-one-to-clear, the interrupt, unmapped addresses
@@ -800,7 +790,8 @@ read throughput                     2000 lines in 2000 cycles   RTL testbench, `
 decoder register-to-register        894 ps of 1000 ps           synthesis of the decoder alone at SS
 ==================================  ==========================  ====================================================
 
-The static drop of run F1 is given in section 7.2.
+The static drop of run F2 is given in section 7.2, and the per-lane figures
+of its extracted layout in the per-lane report (section 11).
 
 11 Hand-off views
 =================
@@ -830,12 +821,12 @@ The parasitics are extracted with the kit's extraction rules. These hold one
 set of values, so one extraction serves every corner and the three SPEF files
 are equal.
 
-Synthesis leaves 327 inner nets of the write lanes under the name of a write
-port bit (``phy_b_wr_data[40]``), while the port itself is driven through
-another net. A Verilog reader would take such a net for the port, so every
-session that writes or reads the views renames it to ``net_`` followed by the
-port bit with its brackets replaced (``net_phy_b_wr_data_40_``). The netlist,
-the SPEF files and the constraints then use the same names.
+The clock tree stage moves each write port onto a driver of its own and
+renames the launch flop's net, which kept the port's name, so no inner net
+carries a port's name. A Verilog reader would take such a net for the port.
+Every session that writes or reads the views still renames any it finds to
+``net_`` followed by the port bit with its brackets replaced, so that the
+netlist, the SPEF files and the constraints always use the same names.
 
 The hand-off constraints are written by the timer, not copied. Each mode's
 committed constraints are read on the final layout after the SS parasitics,
@@ -861,3 +852,17 @@ from the functional constraints, one corner a session. It fails where a view
 is missing or empty, where a lane budget is missed, or where the FF
 clock-to-output of a lane's write bits or of its wclk is not below the SS
 one.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at ``COPY_WINDOW_DEPTH`` 16 together with the outline of
+section 5.1, a die of 219.19 x 160.11 um (35,094 um2). The bench's runs then
+reach 100% of the RTL's lines and 98.7% of its branches (limit 90%), which is
+checked on every landing. The branches left are saturation arms of the error
+counts, which need 65,535 or 2^32 corrected lines.
+
+After the freeze an RTL change needs a reason from a sign-off report, a
+review finding or a failing test. The reason is written in the change's
+commit and in a record under runs/. A change that moves the outline is
+derived again in section 5.1.
