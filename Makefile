@@ -30,7 +30,7 @@ help:
 	@echo "make views       hand-off views of the final layout in build/views: LEF, Liberty, SPEF, SDC, netlist, GDS, pins"
 	@echo "make lane-report-final  per-lane report on the extracted final layout, build/views/lane_report.rpt"
 	@echo "make fpcheck     floorplan and scan targets on the placed design, and the check's bad inputs"
-	@echo "make bench       design, bench and mutant checks of the sign-off command"
+	@echo "make bench       design, bench, coverage and mutant checks of the sign-off command"
 	@echo "make early       constraints and taps on the placed design"
 	@echo "make eqcheck     equivalence of the synthesized netlist with the RTL"
 	@echo "make eqcheck-place  equivalence of the placed netlist with the RTL"
@@ -39,7 +39,7 @@ help:
 	@echo "make targets     utilization, SLVT share, read latency and throughput against their targets"
 	@echo "make image       layout picture of the placed design"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every check of the sign-off command on the latest layout"
+	@echo "make signoff     every check of the sign-off command on the final layout, then the own checks"
 
 # ==================================================================
 # Content stamps
@@ -264,15 +264,29 @@ model:
 
 .PHONY: bench
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
 
 .PHONY: early
 early: $(PNR_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff/early
 
-.PHONY: signoff
+# The project's own scripts run after the command, and either one's
+# failure fails the target.
+OWN_CHECKS := fpcheck targets reset-x scan-flush lane-report-final views
+
+.PHONY: signoff own-checks
 signoff: $(PNR_DIR)/6_final.gds
-	signoff run $(CONFIG) -j 6 --out build/signoff/full
+	status=0; \
+	signoff run $(CONFIG) -j 6 --out build/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ==================================================================
 # Continuous integration
