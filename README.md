@@ -9,80 +9,96 @@ and bank, and migrates a failing rank to the spare rank while host traffic
 continues. It is one flat level, `lathe_ras`, in ASAP7 at 1.0 GHz, with 15
 SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-whole flow to GDS run at full size, and a first whole sign-off run on the
-routed layout (run F1) gives SIGNOFF FAIL, with its misses listed in
-`signoff/pending`.
+The design is **not signed off**: no whole sign-off run has passed yet.
+On the layout of the fixed flow (run F2) every layout and timing check of
+the sign-off command passes; the checks of the testbench on that layout's
+netlists and the recorded figures are still open (see Status). The RTL is
+frozen.
 
 ![Routed layout](doc/images/layout_final.png)
 
-The picture shows the routed layout of run F1 (flow commit 22d23dd): write
-and copy buffers on the lanes' outer edges, the ten read FIFO macros over
-their devices' pins along the south edge, and the count macro at the
-centre. It is drawn by `scripts/layout_image.tcl` from the final DEF
-(`IMAGE_DEF`) and scaled as `make image` does.
+The picture shows the routed layout of run F2 (flow commit 28ca267): write
+and copy buffers on the lanes' outer edges, the ten read FIFO macros with
+their own denser straps over their devices' pins along the south edge, and
+the count macro at the centre. It is drawn by `scripts/layout_image.tcl`
+from the final DEF (`IMAGE_DEF`) and scaled as `make image` does.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest figure,
-with the run that produced it. Clock and write-bit figures rest on placement
-parasitics (the per-lane report has not yet run on the extracted layout),
-and every figure rests on the macros' typical views, so they are
-estimates.
+with the run that produced it. Every figure rests on the macros' typical
+views, so the figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, RTL |
-| Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, RTL |
-| Setup, every mode and corner | >= 0 | +45.9 ps, routed and extracted | run F1 |
-| Hold, every mode and corner | >= 0 | -32.8 ps in shift mode (PHY read inputs); -0.24 ps func at FF, **miss** | run F1 |
-| clk_core insertion / skew | <= 350 / 80 ps | 280.3 / 26.2 ps at SS | run C2, per-lane report |
-| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 103.3 / 5.4, b 105.8 / 5.7 ps at SS | run C2, per-lane report |
-| Write-bit spread against wclk | <= 100 ps, every corner | SS 39.8 (a), 58.1 (b); TT 29.5, 42.6; FF 23.7, 34.4 ps | run C2, per-lane report |
-| Starting utilization | 56% | 56.0% | run P4, `make targets` |
-| SLVT share of cells | <= 32% | 4.1% | run P4, `make targets` |
-| Static IR drop per rail | <= 2% | 5.54% VDD, 5.22% VSS at 142.7 mW, **miss** | run F1 |
-| Size | about 50,000 placed cells | 60,901 synthesized; cell area 11,832 um2 in a 35,111 um2 die | run F1 |
-| Routing | no violation | 0 overflow, 0 router violations, 0 antennas; LVS pass; 5,944 V6 DRC markers, **miss** | run F1 |
+| Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, RTL, `make targets` |
+| Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, RTL, `make targets` |
+| Setup, every mode and corner | >= 0 | +41.3 ps (func, SS), routed and extracted | run F2 |
+| Hold, every mode and corner | >= 0 | +8.4 ps (func and shift, FF) | run F2 |
+| clk_core insertion / skew | <= 350 / 80 ps | 286.8 / 28.5 ps at SS | run F2, per-lane report on the extracted layout |
+| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 99.9 / 5.2, b 102.0 / 7.1 ps at SS | run F2, per-lane report |
+| Write-bit spread against wclk | <= 100 ps, every corner | SS 49.6 (a), 65.8 (b); TT 33.7, 41.8; FF 26.8, 29.8 ps | run F2, per-lane report |
+| Starting utilization | 56% | 56.0% | run P6, `make targets` |
+| SLVT share of cells | <= 32% | 3.9% | run P6, `make targets` |
+| Static IR drop per rail | <= 2% | 1.29% VDD, 1.58% VSS at 143.4 mW | run F2 |
+| Size | about 50,000 placed cells | 60,805 synthesized, 83,450 placed; cell area 11,925 um2 in a 35,094 um2 die | run F2 |
+| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | run F2 |
 
 Size is above the estimate at every copy-window depth, and the depth is set
-to 16, the accepted value nearest it (runs/sizing.rst).
+to 16, the accepted value nearest it (runs/sizing.rst). The placed count
+adds the port buffers, the clock trees and the repairs.
 
 ## Status
+
+RTL freeze: the RTL is frozen at `COPY_WINDOW_DEPTH` 16, with the outline
+of a 219.19 x 160.11 um die (35,094 um2) derived in the specification
+(section 5.1). A later RTL change needs a reason from a report, a review or
+a failing test, written in its commit and in `runs/`.
 
 Closed:
 - Specification, interface and design review table in `doc/`, with every
   review finding tied to its covering test or run.
 - Protocol models of the copy window (`make model`, outside CI).
 - Full RTL at full size, one module per file, and a self-checking testbench
-  whose eleven runs pass; mutants are caught above the bars.
+  of eleven runs covering 100% of the lines and 98.7% of the branches, with
+  directed tests for the scrub slot fault of commit 8157b46 and for two
+  former mutant survivors; mutants are caught above the bars.
 - Constraints for the functional and shift modes, synthesis at SS, floorplan,
-  power grid, pins, macros, scan replacement and stitching (20 chains),
-  placement, clock trees, routing and GDS, with setup met after extraction.
-  `make finish` rebuilds the routed layout and its GDS from the committed
-  files with no router violation (run R1).
-- Equivalence of the placed netlist with the RTL, the floorplan and scan
-  check, the four-state reset check and the target checks, all in CI.
+  power grid, pins, macros, scan replacement and stitching (20 chains), port
+  buffers, placement, clock trees, repair of both modes, routing and GDS.
+  `make finish` rebuilds the routed layout of run F2 from the committed
+  files, byte for byte.
+- Every layout and timing check of the sign-off command on that layout (run
+  F2): setup, hold in both modes, clocks, electrical limits, constraints,
+  structure, crossings, equivalence, RTL comparison, placement, macros, grid,
+  routing, power, static drop, DRC and LVS.
+- The project's own scripts on that layout: the scan shift flush of all 20
+  chains (`make scan-flush`), the per-lane report on the extracted layout
+  (`make lane-report-final`), the four-state reset check, the floorplan and
+  scan check, and the target checks, each with bad inputs that it catches.
+- Hand-off views (`make views`): abstract, one timing model per corner, SPEF,
+  constraints of both modes, netlist, GDS and pin order.
 
 Open (each with its figure in `signoff/pending`):
-- From run F1: hold in shift mode on the PHY read inputs, static IR drop
-  over the south-east FIFO band, V6 spacing in the grid's via arrays, port
-  buffers, the write pins' extra drivers, three clock pins over the slew
-  limit at TT, and the budgets of the rclk-domain scan ports.
-- Coverage and netlist simulation on the fixed RTL (run F1 predates the
-  scrub slot fix), the per-lane report on the extracted layout, the
-  recorded figures in runs/signoff.csv, RTL freeze, and the hand-off views
-  (abstract, Liberty, SPEF).
-- Three mutants survive within the bars (28 of 30 and 19 of 20 caught):
-  the write buffer's fill-half flop stuck at 0, the clk_cfg mux select stuck
-  at 1, and the pending-count hold never raised. Each needs a better test.
-- Known weakness: the scrub slot fault (two lanes freeing slots in one
-  cycle) is caught only by a random phase of `+test=scrub`; no directed
-  test aims at it.
+- A whole sign-off run with the testbench checks (bench, coverage, mutants
+  and netlist simulation) on the final layout, and the figures of
+  `runs/signoff.csv` recorded from it.
+- The trial global route at the end of placement, which CI runs, leaves 763
+  tracks over capacity on 752 gcell edges; the routing stage ends with none.
+- The locked limits plan 100,000 cells, where the requirements estimate
+  about 50,000.
+- One mutant survives within the bars (30 of 30 and 19 of 20 caught): one
+  of the 256 pending-count compares of `ras_spare` stuck low. The other
+  counts kept alongside it raise the hold in every test so far.
+- Weakness found by reading the RTL, not yet run: when every pending count
+  lies in one group of 64 of the fullest-count search (ranks 4 and 5, say),
+  a drain follows only every fourth cycle, where the specification states
+  one every second. The hold still protects the counts; a storm on such a
+  rank pair may lose throughput. The bench's storms span two groups.
 
-Figures are from run F1 (flow commit 22d23dd, RTL of 08:38 before the
-scrub slot fix) for the routed layout, run C2 (commit 4b7a454) for the
-clocks and write bits, and the CI run of commit 2e2d9eb for the bench.
+Figures are from run F2 (flow commit 28ca267, checked at commit f64fe61)
+for the layout and timing, run P6 for the placement targets, and the CI run
+of commit 7fee3e8 for the bench (coverage 100% of lines, 98.7% of branches).
 
 ## Testing
 
@@ -91,29 +107,33 @@ The test command is:
     make ci
 
 `.ci/run` installs what a fresh machine lacks and calls it. It runs, in
-order: the sign-off command's lock, design, bench and mutant checks; the
-four-state reset simulation and its bad inputs; synthesis, floorplan and
-placement; the floorplan and scan check and its bad inputs; the target
-checks (utilization, SLVT share, read latency, throughput) and their bad
-inputs; the sign-off command's early run on the placed DEF; and the
-equivalence check of the placed netlist with the RTL. It took 16 minutes
-in a clean clone on 15 cores.
+order: the sign-off command's lock, design, bench, coverage and mutant
+checks; the four-state reset simulation and its bad inputs; synthesis,
+floorplan and placement; the floorplan and scan check and its bad inputs;
+the target checks (utilization, SLVT share, read latency, throughput) and
+their bad inputs; the sign-off command's early run on the placed DEF; and
+the equivalence check of the placed netlist with the RTL. It passed in 25
+minutes in a clean clone of commit 7fee3e8 on 15 cores, beside a whole
+sign-off run.
 
 ## Building
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist, `build/synth/lathe_ras.v` |
-| `make floorplan`, `make place` | `build/pnr/1_floorplan.odb`, `build/pnr/2_place.odb` (and DEF) |
-| `make fpcheck`, `make targets`, `make reset-x` | the project's own checks |
+| `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | `build/pnr/1_floorplan.odb` to `build/pnr/6_final.odb`, with DEF; the last also the netlist and GDS |
+| `make views` | hand-off views in `build/views`: LEF, Liberty per corner, SPEF, SDC of both modes, netlist, GDS, pin order |
+| `make fpcheck`, `make targets`, `make reset-x` | floorplan and scan check, targets, four-state reset check |
+| `make scan-flush`, `make lane-report-final` | scan shift flush of the final netlist, per-lane report on the extracted layout |
 | `make eqcheck`, `make eqcheck-place` | equivalence of the synthesized or placed netlist with the RTL |
-| `make bench`, `make early`, `make signoff` | sign-off command runs |
+| `make bench`, `make early` | sign-off command runs of CI |
+| `make signoff` | the whole sign-off command on the final layout, then every own check |
 | `make image` | layout picture |
 | `make model` | protocol models (needs the Debian package rumur) |
 
-A stage is redone when the content of its inputs changes. `make cts` builds
-the clock trees and `make lane-report` gives the per-lane report with its
-bad inputs; neither is in CI yet.
+A stage is redone when the content of its inputs changes. `make
+lane-report` gives the per-lane report on the clock tree database with
+estimated wires.
 
 ## Tools
 
@@ -129,10 +149,10 @@ runs each step. The sign-off command accepts one list of open items, so
 | Path | Content |
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` the macros' simulation models |
-| `tb/` | top-level testbench, four-state reset bench |
+| `tb/` | top-level testbench, four-state reset bench, scan flush bench |
 | `model/` | reference model for the bench, Murphi models |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, placement and clock tree stages |
+| `flow/` | layout stages from floorplan to finish, and the hand-off views |
 | `scripts/` | own checks and helpers |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review |
