@@ -9,11 +9,11 @@ and bank, and migrates a failing rank to the spare rank while host traffic
 continues. It is one flat level, `lathe_ras`, in ASAP7 at 1.0 GHz, with 15
 SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 
-The design is **not signed off**: no whole sign-off run has passed yet.
-On the layout of the fixed flow (run F2) every layout and timing check of
-the sign-off command passes; the checks of the testbench on that layout's
-netlists and the recorded figures are still open (see Status). The RTL is
-frozen.
+The design is **not signed off** yet. The whole sign-off run F3 on the
+routed layout of the frozen RTL passed every check of the design, and
+failed only on two rows of the pending list that it made stale (gatesim and
+record). Those rows are removed, and no whole run has yet been made with the
+pending list as it now stands. The RTL is frozen.
 
 ![Routed layout](doc/images/layout_final.png)
 
@@ -33,16 +33,16 @@ views, so the figures are estimates.
 |---|---|---|---|
 | Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, RTL, `make targets` |
 | Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, RTL, `make targets` |
-| Setup, every mode and corner | >= 0 | +41.3 ps (func, SS), routed and extracted | run F2 |
-| Hold, every mode and corner | >= 0 | +8.4 ps (func and shift, FF) | run F2 |
+| Setup, every mode and corner | >= 0 | +41.3 ps (func, SS), routed and extracted | run F3 |
+| Hold, every mode and corner | >= 0 | +8.4 ps (func and shift, FF) | run F3 |
 | clk_core insertion / skew | <= 350 / 80 ps | 286.8 / 28.5 ps at SS | run F2, per-lane report on the extracted layout |
 | rclk insertion / skew to capture flops | <= 120 / 50 ps | a 99.9 / 5.2, b 102.0 / 7.1 ps at SS | run F2, per-lane report |
 | Write-bit spread against wclk | <= 100 ps, every corner | SS 49.6 (a), 65.8 (b); TT 33.7, 41.8; FF 26.8, 29.8 ps | run F2, per-lane report |
 | Starting utilization | 56% | 56.0% | run P6, `make targets` |
 | SLVT share of cells | <= 32% | 3.9% | run P6, `make targets` |
-| Static IR drop per rail | <= 2% | 1.29% VDD, 1.58% VSS at 143.4 mW | run F2 |
-| Size | about 50,000 placed cells | 60,805 synthesized, 83,450 placed; cell area 11,925 um2 in a 35,094 um2 die | run F2 |
-| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | run F2 |
+| Static IR drop per rail | <= 2% | 1.27% VDD, 1.58% VSS at 142.5 mW | run F3 |
+| Size | about 50,000 placed cells | 60,805 synthesized, 83,450 placed; cell area 11,925 um2 in a 35,094 um2 die | runs F2, F3 |
+| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | run F3 |
 
 Size is above the estimate at every copy-window depth, and the depth is set
 to 16, the accepted value nearest it (runs/sizing.rst). The placed count
@@ -68,10 +68,12 @@ Closed:
   buffers, placement, clock trees, repair of both modes, routing and GDS.
   `make finish` rebuilds the routed layout of run F2 from the committed
   files, byte for byte.
-- Every layout and timing check of the sign-off command on that layout (run
-  F2): setup, hold in both modes, clocks, electrical limits, constraints,
+- Every check of the sign-off command on that layout in run F3: the bench
+  on RTL and on the synthesized and final netlists, coverage, mutants,
+  setup, hold in both modes, clocks, electrical limits, constraints,
   structure, crossings, equivalence, RTL comparison, placement, macros, grid,
-  routing, power, static drop, DRC and LVS.
+  routing, power, static drop, DRC and LVS. Its main figures are recorded in
+  `runs/signoff.csv`.
 - The project's own scripts on that layout: the scan shift flush of all 20
   chains (`make scan-flush`), the per-lane report on the extracted layout
   (`make lane-report-final`), the four-state reset check, the floorplan and
@@ -79,10 +81,9 @@ Closed:
 - Hand-off views (`make views`): abstract, one timing model per corner, SPEF,
   constraints of both modes, netlist, GDS and pin order.
 
-Open (each with its figure in `signoff/pending`):
-- A whole sign-off run with the testbench checks (bench, coverage, mutants
-  and netlist simulation) on the final layout, and the figures of
-  `runs/signoff.csv` recorded from it.
+Open (the project's own items in `signoff/pending`, and weaknesses):
+- A whole sign-off run with the pending list as it now stands, whose verdict
+  decides the sign-off; run F3 failed only on the two rows it made stale.
 - The trial global route at the end of placement, which CI runs, leaves 763
   tracks over capacity on 752 gcell edges; the routing stage ends with none.
 - The locked limits plan 100,000 cells, where the requirements estimate
@@ -96,8 +97,9 @@ Open (each with its figure in `signoff/pending`):
   one every second. The hold still protects the counts; a storm on such a
   rank pair may lose throughput. The bench's storms span two groups.
 
-Figures are from run F2 (flow commit 28ca267, checked at commit f64fe61)
-for the layout and timing, run P6 for the placement targets, and the CI run
+Figures are from run F3 (layout of flow commit 28ca267 and RTL commit
+a692295, checked at commit 7fee3e8) for the layout and timing, run F2 for the
+per-lane report on the same layout, run P6 for the placement targets, and the CI run
 of commit 7fee3e8 for the bench (coverage 100% of lines, 98.7% of branches).
 
 ## Testing
