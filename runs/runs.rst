@@ -33,10 +33,11 @@ C3      28ca267  clock tree   +32.3    0.0       +5.0     n/a       n/a    n/a  
 R2      28ca267  routing      +34.0    0.0       +9.3     0         0      n/a          signoff_f2.rst
 F2      f64fe61  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f2.rst
 F3      7fee3e8  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f3.rst
+F4      423aa11  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f4.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
-for S1, macros included). Hold is the worst of SS and FF. For F1 to F3 the figures are the
+for S1, macros included). Hold is the worst of SS and FF. For F1 to F4 the figures are the
 sign-off command's, on the extracted layout, and DRC counts the deck's
 markers outside the rules that stock blocks break too. For R1 and R2 the
 figures are the routing stage's own and DRC counts router markers. G1

@@ -9,11 +9,10 @@ and bank, and migrates a failing rank to the spare rank while host traffic
 continues. It is one flat level, `lathe_ras`, in ASAP7 at 1.0 GHz, with 15
 SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 
-The design is **not signed off** yet. The whole sign-off run F3 on the
-routed layout of the frozen RTL passed every check of the design, and
-failed only on two rows of the pending list that it made stale (gatesim and
-record). Those rows are removed, and no whole run has yet been made with the
-pending list as it now stands. The RTL is frozen.
+The whole sign-off run F4 on the routed layout of the frozen RTL gives
+SIGNOFF PASS: every check of the sign-off command passes, and the project's
+own scripts pass on the same layout. The open items that remain are the
+project's own (see Status). The RTL is frozen.
 
 ![Routed layout](doc/images/layout_final.png)
 
@@ -68,7 +67,8 @@ Closed:
   buffers, placement, clock trees, repair of both modes, routing and GDS.
   `make finish` rebuilds the routed layout of run F2 from the committed
   files, byte for byte.
-- Every check of the sign-off command on that layout in run F3: the bench
+- SIGNOFF PASS in run F4, and every check of the sign-off command on that
+  layout in run F3 before it: the bench
   on RTL and on the synthesized and final netlists, coverage, mutants,
   setup, hold in both modes, clocks, electrical limits, constraints,
   structure, crossings, equivalence, RTL comparison, placement, macros, grid,
@@ -82,8 +82,6 @@ Closed:
   constraints of both modes, netlist, GDS and pin order.
 
 Open (the project's own items in `signoff/pending`, and weaknesses):
-- A whole sign-off run with the pending list as it now stands, whose verdict
-  decides the sign-off; run F3 failed only on the two rows it made stale.
 - The trial global route at the end of placement, which CI runs, leaves 763
   tracks over capacity on 752 gcell edges; the routing stage ends with none.
 - The locked limits plan 100,000 cells, where the requirements estimate
@@ -97,8 +95,9 @@ Open (the project's own items in `signoff/pending`, and weaknesses):
   one every second. The hold still protects the counts; a storm on such a
   rank pair may lose throughput. The bench's storms span two groups.
 
-Figures are from run F3 (layout of flow commit 28ca267 and RTL commit
-a692295, checked at commit 7fee3e8) for the layout and timing, run F2 for the
+Figures are from runs F3 and F4 (layout of flow commit 28ca267 and RTL
+commit a692295, checked at commits 7fee3e8 and 423aa11) for the layout and
+timing, run F2 for the
 per-lane report on the same layout, run P6 for the placement targets, and the CI run
 of commit 7fee3e8 for the bench (coverage 100% of lines, 98.7% of branches).
 
