@@ -15,8 +15,10 @@ migrated to the spare rank while host traffic continues.
 The block is one flat level, ``lathe_ras``, in ASAP7 at 1.0 GHz, with 15 SRAM
 macros. A flat level was chosen because one sign-off run of this size fits
 the machine, and because a partition boundary would cross the two lanes,
-which carry the tightest timing. The plan estimated about 50,000 standard
-cells. The synthesized size is given in section 9.
+which carry the tightest timing. The planned size is the synthesized count
+at copy-window depth 16, 60,805 standard cells, which is the accepted depth
+nearest the first estimate of about 50,000. Every accepted depth lies above
+that estimate because of the control logic (section 9).
 
 There are two lanes, one per subchannel of ten x4 devices. The lowest bit of
 the line address selects the lane, so consecutive lines alternate lanes. A

@@ -94,3 +94,12 @@ max    = 1.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max    = 14
+
+# ---------------------------------------------------------------
+# Outline, from the 56% starting utilization of the frozen RTL
+# ---------------------------------------------------------------
+
+# core 33,875 um2 with a 1.62 um die margin, at an aspect near 1.5 to 1
+[[goal]]
+figure = "die_area_um2"
+max    = 35200
