@@ -66,33 +66,33 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 # Equivalence
 # ==============================================================================
 
-# make eqcheck                       the synthesized netlist against the RTL
-# make eqcheck EQCHECK_NETLIST=F EQCHECK_SCAN=1
+# make equivalence                   the synthesized netlist against the RTL
+# make equivalence EQUIV_NETLIST=F EQUIV_SCAN=1
 #                                    a layout netlist with stitched chains, in
 #                                    functional mode and without scan_out
-EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_SCAN    ?= 0
-EQCHECK_DIR     := build/eqcheck
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SCAN    ?= 0
+EQCHECK_DIR     := build/equivalence
 EQCHECK_WALL_S  := 3600
 
 # Every Vt, as layout repair and the clock tree may use any of them
 EQCHECK_LIBS    := $(foreach vt,L R SL,$(call vt_libs,$(vt))) \
                    $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 
-eqcheck_remove   = $(if $(filter 1,$(EQCHECK_SCAN)),scan_out)
-eqcheck_consts   = $(if $(filter 1,$(EQCHECK_SCAN)),{scan_en: 0},{})
+eqcheck_remove   = $(if $(filter 1,$(EQUIV_SCAN)),scan_out)
+eqcheck_consts   = $(if $(filter 1,$(EQUIV_SCAN)),{scan_en: 0},{})
 
 # An x, undriven net or full_case of the RTL is a free value there, so the
 # netlist may take any value for it (golden_x: dont_care); otherwise the
 # netlist has to agree with every value (free).
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(SYNTH) ref --top lathe_ras $(addprefix --lib ,$(SYNTH_LIBS)) \
 	    $(addprefix --remove-port ,$(eqcheck_remove)) \
 	    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
-	python3 tools/remove_ports.py $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v $(eqcheck_remove)
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQCHECK_DIR)/in/net.v $(eqcheck_remove)
 	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
 	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/ref.findings; then \
 	    echo dont_care > $(EQCHECK_DIR)/golden_x; \
