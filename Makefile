@@ -32,8 +32,8 @@ help:
 	@echo "make fpcheck     floorplan and scan targets on the placed design, and the check's bad inputs"
 	@echo "make bench       design, bench, coverage and mutant checks of the sign-off command"
 	@echo "make early       constraints and taps on the placed design"
-	@echo "make eqcheck     equivalence of the synthesized netlist with the RTL"
-	@echo "make eqcheck-place  equivalence of the placed netlist with the RTL"
+	@echo "make equivalence  equivalence of the synthesized netlist with the RTL"
+	@echo "make equivalence-place  equivalence of the placed netlist with the RTL"
 	@echo "make reset-x     four-state reset simulation, and the inputs it must reject"
 	@echo "make scan-flush  scan shift flush of every chain of the final netlist, and the inputs it must reject"
 	@echo "make targets     utilization, SLVT share, read latency and throughput against their targets"
@@ -250,9 +250,9 @@ image: $(PNR_DIR)/2_place.odb
 	    || { tail -20 $(PNR_DIR)/image.log; exit 1; }
 	convert $(PNR_DIR)/2_place.png -resize 760x -colors 128 PNG8:doc/images/layout_place.png
 
-.PHONY: eqcheck-place
-eqcheck-place: $(PNR_DIR)/2_place.odb
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/2_place.v EQCHECK_SCAN=1
+.PHONY: equivalence-place
+equivalence-place: $(PNR_DIR)/2_place.odb
+	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_SCAN=1
 
 .PHONY: model
 model:
@@ -300,4 +300,4 @@ ci:
 	$(MAKE) fpcheck
 	$(MAKE) targets
 	$(MAKE) early
-	$(MAKE) eqcheck-place
+	$(MAKE) equivalence-place

@@ -125,7 +125,7 @@ sign-off run.
 | `make views` | hand-off views in `build/views`: LEF, Liberty per corner, SPEF, SDC of both modes, netlist, GDS, pin order |
 | `make fpcheck`, `make targets`, `make reset-x` | floorplan and scan check, targets, four-state reset check |
 | `make scan-flush`, `make lane-report-final` | scan shift flush of the final netlist, per-lane report on the extracted layout |
-| `make eqcheck`, `make eqcheck-place` | equivalence of the synthesized or placed netlist with the RTL |
+| `make equivalence`, `make equivalence-place` | equivalence of the synthesized or placed netlist with the RTL |
 | `make bench`, `make early` | sign-off command runs of CI |
 | `make signoff` | the whole sign-off command on the final layout, then every own check |
 | `make image` | layout picture |
