@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and request outcomes
+.. ----------------------------------------------------------------------------
+
 =====================================
 Lathe-RAS interface
 =====================================
