@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings and their tests
+.. ----------------------------------------------------------------------------
+
 =====================================
 Lathe-RAS design review
 =====================================
@@ -119,8 +123,12 @@ The findings and their fixes are these.
      - minor
      - The floorplan stage derives the least core height from the edge stack
        and its keep-outs, and makes the core taller and narrower where the
-       1.5 to 1 outline is lower. The buffers always stand stacked.
-     - floorplan check
+       1.5 to 1 outline is lower. The buffers always stand stacked. The
+       scheduler and AXI4-Lite pins stand on M6 in front of the buffers, so
+       the stack needs no pin gap, and the 1.5 to 1 core of 150.39 um holds
+       the 141.16 um stack.
+     - floorplan check (aspect within 0.05 of 1.5, core height against the
+       stack)
    * - DR-12
      - The rule "R0 or MY only" was wrong. MX and R180 also keep the pins on
        one vertical edge, and they put the FIFO read data toward the decoder.

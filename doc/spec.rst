@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Lathe-RAS design specification
+.. ----------------------------------------------------------------------------
+
 =====================================
 Lathe-RAS specification
 =====================================
@@ -412,14 +416,15 @@ vertical edge on M4 and their obstructions cover M1 to M4.
 
 The floorplan stage derives the outline from the synthesized netlist after
 scan replacement. The core area is the cell area plus the macro area over the
-starting utilization of 56%. At 1.5 to 1 that area would give a core of
-225.4 x 150.3 um, which is lower than the least core height of section 5.2.
-The core height is therefore that least height, rounded up to whole rows,
-and the width follows from the area. The die adds a margin of 1.62 um on
-each side.
+starting utilization of 56%. The core height is the height of that area at
+1.5 to 1, rounded up to whole rows, and the width follows from the area in
+whole sites. The core is never lower than the least core height of
+section 5.2, which is 9.2 um below the height that the aspect gives. The die
+adds a margin of 1.62 um on each side.
 
-The outline is frozen with the RTL (section 12). The table gives its
-derivation from the frozen netlist.
+The outline is frozen with the RTL (section 12), and the locked limits hold
+the die area to at most 35,200 um2. The table gives its derivation from the
+frozen netlist.
 
 ==========================================================  =====================
 Item (frozen RTL, depth 16)                                 Figure
@@ -431,15 +436,14 @@ standard cell area after scan replacement                   10,054 um2
 1 x fakeram7_256x32 at 8.36 x 42.00 um                      351.1 um2
 core area at 56%                                            33,875 um2
 core at 1.5 to 1                                            225.4 x 150.3 um
-least core height (section 5.2)                             156.71 um
-core, 581 rows                                              215.95 x 156.87 um
-die                                                         219.19 x 160.11 um
-die area                                                    35,094 um2
+least core height (section 5.2)                             141.16 um
+core, 557 rows of 4,171 sites                               225.23 x 150.39 um
+die                                                         228.47 x 153.63 um
+die area                                                    35,100 um2
+die aspect                                                  1.487 to 1
 ==========================================================  =====================
 
-The die comes out at 1.37 to 1 rather than 1.5 to 1, because the core height
-is set by the lane's edge stack and not by the aspect. The floorplan check
-accepts aspects within 0.20 of 1.5.
+The floorplan check accepts die aspects within 0.05 of 1.5.
 
 5.2 Lane edge stack and least core height
 -----------------------------------------
@@ -454,20 +458,21 @@ Part                                       Height (um)
 flop band (16 rows)                        4.32
 outer FIFO macro                           28.00
 copy buffer                                46.80
-pin gap                                    15.55
 write buffer                               46.80
 north band (12 rows)                       3.24
 keep-outs, 6 x 2.0 um                      12.00
-total, the least core height               156.71
+total, the least core height               141.16
 =========================================  ===========
 
 The flop band holds the lane's 642 capture and launch flops with their enable
-muxes and clock buffers. The pin gap takes the larger pin set of the two
-edges, the 108 AXI4-Lite and ``irq`` pins on the east (the west carries the
-69 scheduler pins), at three M4 tracks (0.144 um) each. Every macro has a
-keep-out of 2.0 um, and the FIFO macro's keep-out and the copy buffer's count
-twice between them. The floorplan stage stops when the write buffer reaches
-into the north band.
+muxes and clock buffers. Every macro has a keep-out of 2.0 um, and the FIFO
+macro's keep-out and the copy buffer's count twice between them. The FIFO
+macro and the copy buffer are stacked from the south and the write buffer
+from the north band down, so the 9.2 um that the aspect leaves lies between
+the two buffers. The scheduler and AXI4-Lite pins need no room in the stack,
+because they stand on M6 in front of the buffers, whose obstructions end at
+M4 (section 5.4). The floorplan stage stops when the buffers' keep-outs
+overlap.
 
 5.3 Macro placement
 -------------------
@@ -493,16 +498,18 @@ edge, and never turned by a quarter.
 5.4 Pins
 --------
 
-Pins are placed by interface as below, on every third track of their layer.
-Signals use M1 to M7, and M8 and M9 carry power only.
+Pins are placed by interface as below, spread evenly over their span on free
+tracks of their layer. Signals use M1 to M7, and M8 and M9 carry power only.
+The pins on M6 take only tracks that clear the M6 power straps by the layer's
+spacing, because their wires meet the straps where they enter the core.
 
 ========  ===================================================================================
 Edge      Pins
 ========  ===================================================================================
 south     ``phy_a_*`` in the west half and ``phy_b_*`` in the east half, grouped by device (device 0 at the west end of each lane), with the 32 read and 32 write bits of a device side by side, and ``rclk_x``, ``phy_x_rd_valid``, ``phy_x_wr_valid`` and ``wclk_x`` between devices 4 and 5, on M5
 north     ``mesh_*`` with write and read data interleaved bit by bit, the command at the west end and ``clk_core`` at the middle, on M5
-west      ``sch_*`` in the pin gap of lane a, on M4
-east      ``axi_*`` and ``irq`` in the pin gap of lane b, and ``phase_sync``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` between the flop band and the copy buffer, on M4
+west      ``sch_*`` in front of lane a's copy and write buffers, on M6
+east      ``axi_*`` and ``irq`` in front of lane b's copy and write buffers, on M6, and ``phase_sync``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` between the flop band and the copy buffer, on M4
 ========  ===================================================================================
 
 6 Clock trees
@@ -859,7 +866,10 @@ one.
 =============
 
 The RTL is frozen at ``COPY_WINDOW_DEPTH`` 16 together with the outline of
-section 5.1, a die of 219.19 x 160.11 um (35,094 um2). The bench's runs then
+section 5.1, a die of 228.47 x 153.63 um (35,100 um2). The outline was first
+frozen at 219.19 x 160.11 um (1.37 to 1), where the least core height still
+counted a pin gap between the buffers, and was brought to 1.5 to 1 at the
+same area once the side pins moved to M6. The bench's runs then
 reach 100% of the RTL's lines and 98.7% of its branches (limit 90%), which is
 checked on every landing. The branches left are saturation arms of the error
 counts, which need 65,535 or 2^32 corrected lines.

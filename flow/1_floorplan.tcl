@@ -83,10 +83,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 
 # The lane's outer edge carries, from the south: the flop band, a FIFO macro,
-# the copy buffer, the pin gap, the write buffer and the north band, each
-# macro with its keep-out. The gap takes the larger of the scheduler and
-# AXI4-Lite pin sets. Where the 56 % outline is lower than this stack, the
-# core is made taller and narrower.
+# the copy buffer, the write buffer and the north band, each macro with its
+# keep-out. Where the outline at the target aspect is lower than this stack,
+# the core is made taller and narrower.
 proc macro_size {master} {
   set master [[ord::get_db] findMaster $master]
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
@@ -95,13 +94,9 @@ lassign [macro_size fakeregfile_64x64] fifo_width fifo_height
 lassign [macro_size fakeram7_64x256]   buffer_width buffer_height
 lassign [macro_size fakeram7_256x32]   count_width count_height
 
-set pin_pitch_h  [expr {$pin_track_step * 0.048}]
-set sched_pins   [llength [get_ports sch_*]]
-set axi_pins     [llength [concat [get_ports axi_*] [get_ports irq]]]
-set pin_gap      [expr {max($sched_pins, $axi_pins) * $pin_pitch_h}]
 set band_height  [expr {$flop_band_rows * $row_height}]
 set north_height [expr {$north_band_rows * $row_height}]
-set min_core_height [expr {$band_height + $fifo_height + 2 * $buffer_height + $pin_gap + $north_height + 6 * $macro_halo}]
+set min_core_height [expr {$band_height + $fifo_height + 2 * $buffer_height + $north_height + 6 * $macro_halo}]
 
 set core_height [expr {max(sqrt($core_area / $aspect_ratio), $min_core_height)}]
 set rows        [expr {int(ceil($core_height / $row_height))}]
@@ -150,12 +145,62 @@ proc track_positions {layer_name vertical} {
   return [$grid getGridY]
 }
 
-proc place_pin_row {ports edge from to} {
+# A pin's track must stay clear of the power straps of its layer, which the
+# pin's wire meets as soon as it enters the core. The spans are read from the
+# built grid, so pins on a strapped layer are placed after it.
+set strap_spans {}
+proc clear_of_straps {layer position} {
+  global strap_spans
+  if {![dict exists $strap_spans $layer]} {
+    return 1
+  }
+  foreach span [dict get $strap_spans $layer] {
+    lassign $span low high
+    if {$position > $low && $position < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc read_strap_spans {layer_name} {
+  global strap_spans power_net ground_net
+  set block [current_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set margin [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set spans {}
+  foreach net_name [list $power_net $ground_net] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$vertical} {
+          lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        } else {
+          lappend spans [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
+    }
+  }
+  dict set strap_spans $layer_name $spans
+}
+
+proc place_pin_row {ports edge from to {layer ""}} {
   global pin_layer_vertical pin_layer_horizontal pin_depth used_tracks
   global die_x0 die_y0 die_x1 die_y1
   set vertical [expr {$edge in {bottom top}}]
-  set layer    [expr {$vertical ? $pin_layer_vertical : $pin_layer_horizontal}]
-  set tracks   [track_positions $layer $vertical]
+  if {$layer eq ""} {
+    set layer [expr {$vertical ? $pin_layer_vertical : $pin_layer_horizontal}]
+  }
+  set tracks {}
+  foreach track [track_positions $layer $vertical] {
+    if {[clear_of_straps $layer $track]} {
+      lappend tracks $track
+    }
+  }
+  set pin_width [microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]
   set count    [llength $ports]
   set step     [expr {($to - $from) / double($count)}]
   set index    0
@@ -181,7 +226,7 @@ proc place_pin_row {ports edge from to} {
       left   { set location [list [expr {$die_x0 + $pin_depth / 2}] $position] }
       right  { set location [list [expr {$die_x1 - $pin_depth / 2}] $position] }
     }
-    set size [expr {$vertical ? [list 0.024 $pin_depth] : [list $pin_depth 0.024]}]
+    set size [expr {$vertical ? [list $pin_width $pin_depth] : [list $pin_depth $pin_width]}]
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     incr index
   }
@@ -240,42 +285,18 @@ place_pin_row $west_ports top $core_x0 [expr {$middle - $clock_slot}]
 place_pin_row {clk_core} top [expr {$middle - $clock_slot}] [expr {$middle + $clock_slot}]
 place_pin_row $east_ports top [expr {$middle + $clock_slot}] $core_x1
 
-# Macro stack on the outer edges, from the south
+# Macro stack on the outer edges: the FIFO macro and copy buffer from the
+# south, the write buffer from the north band down
 set fifo_y    [expr {$core_y0 + $band_height + $macro_halo}]
 set buffer_y  [expr {$fifo_y + $fifo_height + 2 * $macro_halo}]
-set gap_y0    [expr {$buffer_y + $buffer_height + $macro_halo}]
-set gap_y1    [expr {$gap_y0 + $pin_gap}]
-set write_y   [expr {$gap_y1 + $macro_halo}]
-
-# Scheduler on the west edge and AXI4-Lite on the east edge, in the gap
-# between the copy and write buffers
-set sched_ports [concat sch_cmd_valid sch_cmd_ready sch_cmd_write [bus sch_cmd_addr 32] [bus sch_cmd_tag 10]]
-foreach lane {a b} {
-  set sched_ports [concat $sched_ports sch_ord_${lane}_valid sch_ord_${lane}_write [bus sch_ord_${lane}_tag 10]]
+set write_y   [expr {$core_y1 - $north_height - $macro_halo - $buffer_height}]
+if {$write_y < $buffer_y + $buffer_height + 2 * $macro_halo - 1e-6} {
+  fail "write buffers overlap the copy buffers' keep-out: core height $core_height um is under the macro stack"
 }
-place_pin_row $sched_ports left $gap_y0 $gap_y1
-
-set axi_ports [concat axi_aresetn \
-  axi_awvalid axi_awready [bus axi_awaddr 12] \
-  axi_wvalid axi_wready [bus axi_wdata 32] [bus axi_wstrb 4] \
-  axi_bvalid axi_bready [bus axi_bresp 2] \
-  axi_arvalid axi_arready [bus axi_araddr 12] \
-  axi_rvalid axi_rready [bus axi_rdata 32] [bus axi_rresp 2] irq]
-place_pin_row $axi_ports right $gap_y0 $gap_y1
 
 # Reset, phase and test pins on the east edge below the copy buffer
 set test_ports [concat phase_sync rst_n test_mode scan_en [bus scan_in 20] [bus scan_out 20]]
 place_pin_row $test_ports right [expr {$core_y0 + $band_height}] [expr {$buffer_y - $macro_halo}]
-
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
-    lappend unplaced [$bterm getName]
-  }
-}
-if {[llength $unplaced] > 0} {
-  fail "ports without a pin: [lrange $unplaced 0 9] ([llength $unplaced] in all)"
-}
 
 # ==============================================================================
 # Macros
@@ -372,9 +393,6 @@ put_macro [find_macro wbuf b] [expr {$core_x1 - $buffer_width}] $write_y  R0
 # Count macro at the middle, above the FIFO band between the decoders
 put_macro [find_macro count] [expr {$middle - $count_width / 2}] $buffer_y R0
 
-if {$write_y + $buffer_height + $macro_halo > $core_y1 - $north_height + 1e-6} {
-  fail "write buffers reach into the north band: core height $core_height um is under the macro stack"
-}
 check_macros $macro_halo
 
 # ==============================================================================
@@ -435,6 +453,39 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 check_supplies [list $power_net $ground_net]
+
+# ==============================================================================
+# Pins over the buffer macros
+# ==============================================================================
+
+# Scheduler on the west edge and AXI4-Lite on the east edge, on the layer
+# above the buffers' obstructions, in front of the copy and write buffers
+read_strap_spans $pin_layer_over_macros
+set side_from $buffer_y
+set side_to   [expr {$write_y + $buffer_height}]
+set sched_ports [concat sch_cmd_valid sch_cmd_ready sch_cmd_write [bus sch_cmd_addr 32] [bus sch_cmd_tag 10]]
+foreach lane {a b} {
+  set sched_ports [concat $sched_ports sch_ord_${lane}_valid sch_ord_${lane}_write [bus sch_ord_${lane}_tag 10]]
+}
+place_pin_row $sched_ports left $side_from $side_to $pin_layer_over_macros
+
+set axi_ports [concat axi_aresetn \
+  axi_awvalid axi_awready [bus axi_awaddr 12] \
+  axi_wvalid axi_wready [bus axi_wdata 32] [bus axi_wstrb 4] \
+  axi_bvalid axi_bready [bus axi_bresp 2] \
+  axi_arvalid axi_arready [bus axi_araddr 12] \
+  axi_rvalid axi_rready [bus axi_rdata 32] [bus axi_rresp 2] irq]
+place_pin_row $axi_ports right $side_from $side_to $pin_layer_over_macros
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  fail "ports without a pin: [lrange $unplaced 0 9] ([llength $unplaced] in all)"
+}
 
 # ==============================================================================
 # Results

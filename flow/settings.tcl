@@ -61,7 +61,6 @@ set tap_distance  25.0
 
 set target_utilization  0.56
 set aspect_ratio        1.5
-set aspect_tolerance    0.20
 set core_margin         1.62
 
 # Band of capture and launch flops along the south pins, and the register
@@ -72,11 +71,14 @@ set north_band_rows     12
 # Keep-out around every macro, and the margin of rows cut around it
 set macro_halo          2.0
 
-# Pins: vertical layer on north and south, horizontal on east and west
-set pin_layer_vertical   M5
-set pin_layer_horizontal M4
-set pin_track_step       3
-set pin_depth            0.240
+# Pins: vertical layer on north and south, horizontal on east and west. The
+# scheduler and AXI4-Lite pins stand in front of the buffer macros, whose
+# obstructions end at M4, on the next horizontal layer above them.
+set pin_layer_vertical     M5
+set pin_layer_horizontal   M4
+set pin_layer_over_macros  M6
+set pin_track_step         3
+set pin_depth              0.240
 
 # Scan replacement: each plain flop becomes its SDFH twin
 set scan_twins {

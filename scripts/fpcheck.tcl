@@ -17,7 +17,7 @@ set case_file      [expr {[info exists ::env(FPCHECK_CASE)]      ? $::env(FPCHEC
 set utilization_target  56.0
 set utilization_band     1.0
 set aspect_target        1.5
-set aspect_band          0.2
+set aspect_band          0.05
 set signal_layer_range  {M1 M7}
 set centre_tolerance     5.0
 set chain_count         20
@@ -144,31 +144,18 @@ set die_width  [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - $aspect_target) > $aspect_band} {
-  miss [format "die %.1f x %.1f um has aspect %.2f, target %.1f +- %.1f" $die_width $die_height $aspect $aspect_target $aspect_band]
+  miss [format "die %.1f x %.1f um has aspect %.3f, target %.2f +- %.2f" $die_width $die_height $aspect $aspect_target $aspect_band]
 } else {
-  pass [format "die %.1f x %.1f um, aspect %.2f" $die_width $die_height $aspect]
+  pass [format "die %.1f x %.1f um, aspect %.3f" $die_width $die_height $aspect]
 }
 
 # Least core height: the lane's outer edge stack of flop band, FIFO macro,
-# copy buffer, pin gap, write buffer and north band, with keep-outs
+# copy buffer, write buffer and north band, with keep-outs
 proc master_height {name} {
   return [microns [[[ord::get_db] findMaster $name] getHeight]]
 }
-set gap_pins 0
-foreach pattern {sch_* {axi_* irq}} {
-  set count 0
-  foreach bterm [$block getBTerms] {
-    foreach item $pattern {
-      if {[string match $item [$bterm getName]]} {
-        incr count
-      }
-    }
-  }
-  set gap_pins [expr {max($gap_pins, $count)}]
-}
 set least_height [expr {($flop_band_rows + $north_band_rows) * $row_height \
-  + [master_height fakeregfile_64x64] + 2 * [master_height fakeram7_64x256] \
-  + $gap_pins * $pin_track_step * 0.048 + 6 * $macro_halo}]
+  + [master_height fakeregfile_64x64] + 2 * [master_height fakeram7_64x256] + 6 * $macro_halo}]
 set core_height [expr {$core_y1 - $core_y0}]
 if {$core_height + 1e-6 < $least_height} {
   miss [format "core height %.1f um under the lane's edge stack of %.1f um" $core_height $least_height]
