@@ -405,8 +405,8 @@ estimate_parasitics -placement
 set hold_margin 5
 
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

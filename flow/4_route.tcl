@@ -34,12 +34,7 @@ set block [current_block]
 # Global route
 # ==============================================================================
 
-# No layer keeps tracks back for the detailed router. Around the corner of
-# the second FIFO macro of lane a and at the pin edges of the buffer macros,
-# gcells overflow at every share from 0.05 up, and the detailed router
-# closes without one.
-set route_layer_adjustment 0.0
-set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # The router accepts edges over the adjusted capacity while tracks are left
 # beyond it, so the overflow is read from its congestion table, and any stops
@@ -68,8 +63,8 @@ set hold_margin 15
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 with_output_to_variable route_log {
   global_route -end_incremental -congestion_report_file $congestion_report -verbose

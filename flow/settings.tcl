@@ -134,14 +134,24 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* DFF* SDFL*}
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
-set route_adjustment  0.25
 set place_density     0.66
 set place_seed        1
+
+# Global routing keeps no tracks back for the detailed router, which closes
+# at the pin edges of the macros where any share from 0.05 up overflows. The
+# trial route after placement takes the same share as the routing stage, so
+# that it predicts that stage.
+set route_adjustment  0.0
 
 # Placement swells cells where the estimated routes pass this share of the
 # capacity, below the default of 1.0, because the read multiplexers of the
 # context table overflow the vertical layers at the default.
 set route_target      0.85
+
+# Repair after the tree and after global routing works toward this setup
+# slack, in ps, and hold repair keeps it. Repair to zero alone left the
+# worst path 16 ps of slack at the clock tree stage.
+set setup_margin      40
 
 # scan chains by clock domain: chains given to each domain's flops
 set scan_domains {
