@@ -114,11 +114,11 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 VIEWS_DIR     := build/views
 VIEWS_THREADS := 4
 VIEW_CORNERS  := ss tt ff
-VIEW_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lathe_ras_$(corner).spef)
 VIEW_MODELS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lathe_ras_$(corner).lib)
-VIEW_FILES    := $(VIEWS_DIR)/lathe_ras.lef $(VIEWS_DIR)/lathe_ras.v $(VIEWS_DIR)/lathe_ras.gds \
-                 $(VIEWS_DIR)/lathe_ras.sdc $(VIEWS_DIR)/lathe_ras_shift.sdc $(VIEWS_DIR)/lathe_ras_pins.csv \
-                 $(VIEW_SPEFS) $(VIEW_MODELS)
+VIEW_FILES    := $(VIEWS_DIR)/lathe_ras.odb $(VIEWS_DIR)/lathe_ras.gds $(VIEWS_DIR)/lathe_ras.lef \
+                 $(VIEW_MODELS) $(VIEWS_DIR)/lathe_ras.v $(VIEWS_DIR)/lathe_ras.spef \
+                 $(VIEWS_DIR)/lathe_ras.sdc $(VIEWS_DIR)/lathe_ras_shift.sdc \
+                 $(VIEWS_DIR)/lathe_ras_pins.csv $(VIEWS_DIR)/lane_report.rpt
 VIEWS_PNR     := PNR_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) $(PNR)
 VIEWS_LOGS    := $(VIEWS_DIR)/logs
 VIEW_CASES    := $(sort $(wildcard tests/cases/views_check_*.tcl))
@@ -132,31 +132,36 @@ views: $(VIEW_FILES)
 	    log=$(VIEWS_LOGS)/$$(basename $$case .tcl).log; \
 	    if VIEWS_CASE=$$case $(VIEWS_PNR) scripts/views_check.tcl > $$log 2>&1; then \
 	        echo "views: bad input $$case was not caught"; exit 1; \
+	    elif ! grep -q '^views check: case fault found' $$log; then \
+	        echo "views: bad input $$case failed, but not by its own fault (see $$log)"; exit 1; \
 	    else \
 	        echo "views: bad input $$case caught"; \
 	    fi; \
 	done
-	@for file in $(VIEW_FILES); do \
-	    if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
-	done
-	ls -l $(VIEW_FILES)
+	tclsh scripts/views_manifest.tcl $(VIEWS_DIR)/MANIFEST $(VIEW_FILES) $(VIEWS_DIR)/views_check.rpt \
+	    > $(VIEWS_LOGS)/manifest.log 2>&1 \
+	    || { cat $(VIEWS_LOGS)/manifest.log; exit 1; }
+	cat $(VIEWS_DIR)/MANIFEST
 
-$(VIEW_SPEFS) $(VIEWS_DIR)/lathe_ras.lef $(VIEWS_DIR)/lathe_ras.v &: $(PNR_DIR)/6_final.odb flow/6_views.tcl \
-        scripts/views_parasitics.tcl $(FLOW_FILES)
+# The kit's extraction rules hold one process model, so one extraction and
+# one SPEF serve every corner.
+$(VIEWS_DIR)/lathe_ras.spef $(VIEWS_DIR)/lathe_ras.lef $(VIEWS_DIR)/lathe_ras.v &: $(PNR_DIR)/6_final.odb \
+        flow/6_views.tcl scripts/views_parasitics.tcl $(FLOW_FILES)
 	mkdir -p $(VIEWS_LOGS)
 	$(VIEWS_PNR) flow/6_views.tcl > $(VIEWS_LOGS)/6_views.log 2>&1 \
 	    || { tail -30 $(VIEWS_LOGS)/6_views.log; exit 1; }
 
 # One session a corner
-$(VIEWS_DIR)/lathe_ras_%.lib: $(VIEWS_DIR)/lathe_ras_%.spef scripts/views_model.tcl constraints/func.sdc constraints/ports.tcl
+$(VIEWS_DIR)/lathe_ras_%.lib: $(VIEWS_DIR)/lathe_ras.spef scripts/views_model.tcl scripts/views_parasitics.tcl \
+        constraints/func.sdc constraints/ports.tcl $(FLOW_FILES)
 	VIEWS_CORNER=$* $(VIEWS_PNR) scripts/views_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 \
 	    || { tail -30 $(VIEWS_LOGS)/model_$*.log; exit 1; }
 
-$(VIEWS_DIR)/lathe_ras.sdc: $(VIEWS_DIR)/lathe_ras_ss.spef scripts/views_sdc.tcl constraints/func.sdc constraints/ports.tcl
+$(VIEWS_DIR)/lathe_ras.sdc: $(VIEWS_DIR)/lathe_ras.spef scripts/views_sdc.tcl constraints/func.sdc constraints/ports.tcl
 	VIEWS_MODE=func $(VIEWS_PNR) scripts/views_sdc.tcl > $(VIEWS_LOGS)/sdc_func.log 2>&1 \
 	    || { tail -30 $(VIEWS_LOGS)/sdc_func.log; exit 1; }
 
-$(VIEWS_DIR)/lathe_ras_shift.sdc: $(VIEWS_DIR)/lathe_ras_ss.spef scripts/views_sdc.tcl constraints/shift.sdc constraints/ports.tcl
+$(VIEWS_DIR)/lathe_ras_shift.sdc: $(VIEWS_DIR)/lathe_ras.spef scripts/views_sdc.tcl constraints/shift.sdc constraints/ports.tcl
 	VIEWS_MODE=shift $(VIEWS_PNR) scripts/views_sdc.tcl > $(VIEWS_LOGS)/sdc_shift.log 2>&1 \
 	    || { tail -30 $(VIEWS_LOGS)/sdc_shift.log; exit 1; }
 
@@ -166,6 +171,10 @@ $(VIEWS_DIR)/lathe_ras_pins.csv: $(PNR_DIR)/6_final.odb scripts/pin_order.tcl
 	    || { tail -30 $(VIEWS_LOGS)/pin_order.log; exit 1; }
 
 $(VIEWS_DIR)/lathe_ras.gds: $(PNR_DIR)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/lathe_ras.odb: $(PNR_DIR)/6_final.odb
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -208,16 +217,18 @@ lane-report: $(PNR_DIR)/3_cts.odb
 
 # The same report on the final layout with its extracted parasitics, one
 # session a corner. The report is a hand-off view.
-LANE_FINAL_DIR := build/lane_report
-LANE_FINAL_RUN := LANE_REPORT_DB=$(PNR_DIR)/6_final.odb LANE_REPORT_SPEF=$(VIEWS_DIR)/lathe_ras_%s.spef $(PNR)
+LANE_FINAL_DIR := $(VIEWS_LOGS)/lane_report
+LANE_FINAL_RUN := LANE_REPORT_DB=$(PNR_DIR)/6_final.odb LANE_REPORT_SPEF=$(VIEWS_DIR)/lathe_ras.spef $(PNR)
+
+$(VIEWS_DIR)/lane_report.rpt: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/lathe_ras.spef scripts/lane_report.tcl \
+        scripts/views_parasitics.tcl constraints/func.sdc constraints/ports.tcl $(FLOW_FILES)
+	mkdir -p $(LANE_FINAL_DIR)
+	LANE_REPORT_FILE=$@ $(LANE_FINAL_RUN) scripts/lane_report.tcl > $(LANE_FINAL_DIR)/lane_report.log 2>&1 \
+	    || { tail -30 $(LANE_FINAL_DIR)/lane_report.log; exit 1; }
 
 .PHONY: lane-report-final
-lane-report-final: $(PNR_DIR)/6_final.odb $(VIEW_SPEFS)
-	mkdir -p $(LANE_FINAL_DIR)
-	LANE_REPORT_FILE=$(VIEWS_DIR)/lane_report.rpt $(LANE_FINAL_RUN) scripts/lane_report.tcl \
-	    > $(LANE_FINAL_DIR)/lane_report.log 2>&1 \
-	    || { tail -30 $(LANE_FINAL_DIR)/lane_report.log; exit 1; }
-	cat $(VIEWS_DIR)/lane_report.rpt
+lane-report-final: $(VIEWS_DIR)/lane_report.rpt
+	cat $<
 	@for case in $(LANE_REPORT_CASES); do \
 	    log=$(LANE_FINAL_DIR)/$$(basename $$case .tcl).log; \
 	    if LANE_REPORT_CASE=$$case LANE_REPORT_FILE=$(LANE_FINAL_DIR)/$$(basename $$case .tcl).rpt \

@@ -27,13 +27,16 @@ set block [current_block]
 # Parasitics
 # ==============================================================================
 
-# The kit's extraction rules hold one model, so one extraction serves every
-# corner and the three files are the same.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/lathe_ras_tt.spef
-foreach corner {ss ff} {
-  file copy -force $views_dir/lathe_ras_tt.spef $views_dir/lathe_ras_$corner.spef
+# One SPEF serves SS, TT and FF, because the kit's extraction rules hold a
+# single process model and every corner gets the same parasitics. Rules with
+# more models would need one extraction a corner, so the count is checked
+# first.
+set models [extraction_models $extraction_rules]
+if {$models != 1} {
+  fail "extraction rules $extraction_rules hold $models models, not one for every corner"
 }
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $views_dir/lathe_ras.spef
 
 # ==============================================================================
 # Abstract

@@ -1,21 +1,50 @@
 # ------------------------------------------------------------------------------
-# views_check.tcl  Abstract read-back and lane timing of the models
+# views_check.tcl  Parasitics, abstract and lane timing of the models
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source scripts/views_parasitics.tcl
 
 set views_dir   [expr {[info exists ::env(VIEWS_DIR)]     ? $::env(VIEWS_DIR)     : "build/views"}]
 set corners     [expr {[info exists ::env(VIEWS_CORNERS)] ? $::env(VIEWS_CORNERS) : "SS TT FF"}]
 set case_file   [expr {[info exists ::env(VIEWS_CASE)]    ? $::env(VIEWS_CASE)    : ""}]
 set pin_file    $views_dir/lathe_ras_pins.csv
+set spef_file   $views_dir/lathe_ras.spef
 set report_file $views_dir/views_check.rpt
 
-# Model file of a corner where it is not lathe_ras_CORNER.lib, and budget
-# lines timed after those of the functional constraints
-set model_files   {}
-set extra_budgets {}
+# Write bits valid from this long before to this long after the wclk rising
+# edge at the pins, in ps ("Lathe-RAS specification", section 8)
+set write_valid_before 200
+set write_valid_after  150
+
+# Model file of a corner where it is not lathe_ras_CORNER.lib, budget lines
+# timed after the lane budgets, and the fault that a bad input must raise
+set model_files    {}
+set extra_budgets  {}
+set expected_fault ""
+
+# Copy of a corner's model in which one pin group is rewritten by a lambda,
+# for the bad inputs
+proc model_with_pin {corner pin rewrite} {
+  global views_dir
+  set handle [open $views_dir/lathe_ras_$corner.lib r]
+  set text [read $handle]
+  close $handle
+  set start [string first "    pin(\"$pin\")" $text]
+  set end   [string first "\n    \}\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "model of $corner has no pin group $pin"
+  }
+  set group [apply $rewrite [string range $text $start $end]]
+  set copy $views_dir/work/cases/lathe_ras_${corner}_$pin.lib
+  file mkdir [file dirname $copy]
+  set handle [open $copy w]
+  puts -nonewline $handle [string replace $text $start $end $group]
+  close $handle
+  return $copy
+}
 
 if {$case_file ne ""} {
   if {![file readable $case_file]} {
@@ -26,12 +55,14 @@ if {$case_file ne ""} {
 }
 
 set lanes {a b}
-set row_format "%-6s %-5s %-34s %9s  %s"
+set row_format "%-6s %-5s %-36s %9s  %s"
 
 set faults 0
+set fault_lines {}
 proc miss {message} {
-  global faults
+  global faults fault_lines
   puts "FAIL: $message"
+  lappend fault_lines $message
   incr faults
 }
 
@@ -50,11 +81,27 @@ proc read_pins {file} {
 }
 
 # ==============================================================================
-# Abstract and models, one corner a session
+# Parasitics, abstract and models, one corner a session
 # ==============================================================================
 
 if {[llength $corners] > 1} {
   set table {}
+
+  # One SPEF for every corner, which holds only while the extraction rules
+  # have a single process model
+  if {[catch {extraction_models $extraction_rules} models]} {
+    miss "parasitics: $models"
+    lappend table "parasitics: FAIL, $models"
+  } elseif {$models != 1} {
+    miss "extraction rules $extraction_rules hold $models models, so one SPEF cannot serve every corner"
+    lappend table "parasitics: FAIL, the extraction rules hold $models models, not one for every corner"
+  } elseif {![file exists $spef_file] || [file size $spef_file] == 0} {
+    miss "parasitics $spef_file missing or empty"
+    lappend table "parasitics: FAIL, $spef_file missing or empty"
+  } else {
+    lappend table "parasitics: [file tail $spef_file] serves [join [lrange $corners 0 end-1] {, }] and [lindex $corners end],\
+      as the extraction rules hold one process model"
+  }
 
   # Abstract read back against the pin order
   read_lef $tech_lef
@@ -63,17 +110,21 @@ if {[llength $corners] > 1} {
   set master [[ord::get_db] findMaster $design_name]
   if {$master eq "NULL"} {
     miss "abstract defines no macro $design_name"
+    lappend table "abstract: FAIL, no macro $design_name"
   } else {
     set pins [read_pins $pin_file]
+    set misplaced 0
     foreach row $pins {
       lassign $row port direction side layer x y
       set mterm [$master findMTerm $port]
       if {$mterm eq "NULL"} {
         miss "abstract has no pin $port"
+        incr misplaced
         continue
       }
       if {[string tolower [$mterm getIoType]] ne $direction} {
         miss "abstract pin $port is [$mterm getIoType], not $direction"
+        incr misplaced
       }
       set found 0
       foreach mpin [$mterm getMPins] {
@@ -87,6 +138,7 @@ if {[llength $corners] > 1} {
       }
       if {!$found} {
         miss "abstract pin $port has no $layer shape at ($x, $y)"
+        incr misplaced
       }
     }
     set supplies 0
@@ -113,12 +165,13 @@ if {[llength $corners] > 1} {
       miss "abstract has no blockages"
     }
     set size [format "%.3f x %.3f um" [expr {[$master getWidth] * $scale}] [expr {[$master getHeight] * $scale}]]
-    puts "abstract: $size, $signals signal and $supplies supply pins, blockages on [join $layers { }]"
-    lappend table "abstract $design_name: $size, $signals signal pins as in the pin order, $supplies supply pins, blockages on [join $layers { }]"
+    set result [expr {$misplaced == 0 && $signals == [llength $pins] && $supplies == 2 ? "pass" : "FAIL"}]
+    lappend table "abstract $design_name: $size, $signals signal pins against [llength $pins] in the pin order,\
+      $misplaced differ in direction, layer or place, $supplies supply pins, blockages on [join $layers { }]: $result"
   }
 
   # Model figures from a session per corner
-  lappend table "" [format $row_format corner lane figure ps result]
+  lappend table "" [format $row_format corner lane figure value result]
   set figures {}
   foreach corner $corners {
     set ::env(VIEWS_CORNERS) $corner
@@ -130,8 +183,9 @@ if {[llength $corners] > 1} {
         incr rows
       } elseif {[regexp {^figure (\S+) (\S+) (\S+) (\S+)$} $line -> figure_corner lane name value]} {
         dict set figures $figure_corner $lane $name $value
-      } elseif {[regexp {^(FAIL|ERROR):} $line]} {
+      } elseif {[regexp {^(FAIL|ERROR): (.*)$} $line -> kind message]} {
         lappend table "$corner  $line"
+        lappend fault_lines $message
       }
     }
     if {$status != 0 || $rows == 0} {
@@ -166,16 +220,25 @@ if {[llength $corners] > 1} {
   puts $handle [join $table \n]
   close $handle
   puts [join $table \n]
+
+  # A bad input counts as caught only by the fault it was written for
+  if {$case_file ne ""} {
+    if {$expected_fault ne "" && [lsearch -regexp $fault_lines $expected_fault] >= 0} {
+      puts "views check: case fault found: $expected_fault"
+    } else {
+      puts "views check: case fault not found: $expected_fault"
+    }
+  }
   if {$faults > 0} {
     puts "views check: $faults faults"
     exit 1
   }
-  puts "views check: abstract and models of [join $corners {, }] pass"
+  puts "views check: parasitics, abstract and models of [join $corners {, }] pass"
   exit 0
 }
 
 # ==============================================================================
-# Model of one corner in a test bench
+# Model of one corner in a bench
 # ==============================================================================
 
 set corner [string tolower $corners]
@@ -222,12 +285,16 @@ close $handle
 read_verilog $bench_dir/lathe_ras_bench.v
 link_design lathe_ras_bench
 
-# The clocks, the lane budgets and the loads are taken from the functional
-# constraints line by line. The model holds the derates already.
+# ==============================================================================
+# Clocks and lane budgets
+# ==============================================================================
+
+# The clocks, the read windows and the loads are taken line by line from the
+# functional constraints. The model holds the derates already.
 set lane_lines {}
 foreach {file pattern} {
   constraints/ports.tcl {^(set\s+phy_\w+\s|set_load\s)}
-  constraints/func.sdc  {^(create_clock\s|create_generated_clock\s+-name\s+wclk_|set_clock_uncertainty\s|set_(input|output)_delay\s+-clock\s+[rw]clk_[ab]\s.*\$phy_|set_output_delay\s.*wclk_a wclk_b)}
+  constraints/func.sdc  {^(create_clock\s|create_generated_clock\s+-name\s+wclk_|set_clock_uncertainty\s|set_input_delay\s+-clock\s+rclk_[ab]\s.*\$phy_|set_output_delay\s.*wclk_a wclk_b)}
 } {
   set handle [open $file r]
   foreach line [split [read $handle] "\n"] {
@@ -237,16 +304,61 @@ foreach {file pattern} {
   }
   close $handle
 }
-foreach kind {{set_input_delay -clock rclk_} {set_output_delay -clock wclk_}} {
-  if {[llength [lsearch -all -glob $lane_lines "$kind*"]] != 4} {
-    fail "functional constraints do not give four '$kind' lane budgets"
-  }
+if {[llength [lsearch -all -glob $lane_lines "set_input_delay -clock rclk_*"]] != 4} {
+  fail "functional constraints do not give the four read windows against rclk_a and rclk_b"
+}
+if {[llength [lsearch -all -glob $lane_lines "create_generated_clock -name wclk_*"]] != 2} {
+  fail "functional constraints do not define wclk_a and wclk_b"
+}
+
+# The write window is the specification's, so that a model is held to it
+# whatever the constraints say.
+foreach lane $lanes {
+  lappend lane_lines \
+    "set_output_delay -clock wclk_$lane -max $write_valid_before \$phy_${lane}_write" \
+    "set_output_delay -clock wclk_$lane -min -$write_valid_after \$phy_${lane}_write"
 }
 foreach line [concat $lane_lines $extra_budgets] {
   puts "  $line"
   eval $line
 }
 set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Measurement
+# ==============================================================================
+
+proc object_name {object} {
+  if {$object eq "" || $object eq "NULL"} {
+    return "none"
+  }
+  return [get_full_name $object]
+}
+
+# Ports of a set whose worst path on either side is missing, or runs from
+# or to another clock than the lane's. Inputs are taken as startpoints,
+# outputs as endpoints.
+proc unchecked_ports {ports from_clock to_clock} {
+  set wrong {}
+  foreach port $ports {
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set paths [find_timing_paths $option $port -path_delay $side]
+      if {[llength $paths] == 0} {
+        lappend wrong "[get_full_name $port] ($side: no path)"
+        break
+      }
+      set path  [lindex $paths 0]
+      set start [object_name [get_property $path startpoint_clock]]
+      set end   [object_name [get_property $path endpoint_clock]]
+      if {$start ne $from_clock || $end ne $to_clock} {
+        lappend wrong "[get_full_name $port] ($side: $start to $end)"
+        break
+      }
+    }
+  }
+  return $wrong
+}
 
 # Worst path of a set, with its arrival, slack and the model's check
 proc worst_path {side args} {
@@ -283,11 +395,53 @@ proc figure {lane name value {target ""} {key ""}} {
   }
 }
 
+proc coverage {lane name ports wrong} {
+  global row_format corner
+  set total [llength $ports]
+  set good  [expr {$total - [llength $wrong]}]
+  set result [expr {$total > 0 && [llength $wrong] == 0 ? "pass" : "FAIL"}]
+  if {$total == 0} {
+    miss "lane $lane $name: no ports"
+  }
+  if {[llength $wrong] > 0} {
+    set shown [lrange $wrong 0 4]
+    if {[llength $wrong] > 5} {
+      lappend shown "[expr {[llength $wrong] - 5}] more"
+    }
+    miss "lane $lane $name: [join $shown {, }]"
+  }
+  puts "row [format $row_format [string toupper $corner] $lane $name $good/$total $result]"
+}
+
 set period [get_property [get_clocks clk_core] period]
 
 foreach lane $lanes {
   set read_ports  [get_ports phy_${lane}_rd_*]
   set write_ports [get_ports phy_${lane}_wr_*]
+  set wclk        [get_ports wclk_$lane]
+
+  # Every read bit has setup and hold against its rclk, and every write bit
+  # is launched by clk_core and timed against its wclk
+  coverage $lane "read bits checked at rclk_$lane" $read_ports \
+    [unchecked_ports $read_ports rclk_$lane rclk_$lane]
+  coverage $lane "write bits timed at wclk_$lane" $write_ports \
+    [unchecked_ports $write_ports clk_core wclk_$lane]
+
+  # wclk is clk_core inverted through the model, so its generated clock
+  # takes the block's clock-to-output as latency
+  if {[catch {get_timing_edges -from u_block/clk_core -to u_block/wclk_$lane} arcs]} {
+    set arcs {}
+  }
+  set senses {}
+  foreach arc $arcs {
+    lappend senses [get_property $arc sense]
+  }
+  set senses [lsort -unique $senses]
+  if {$senses ne "negative_unate"} {
+    miss "lane $lane: the model's arc from clk_core to wclk_$lane is [expr {[llength $arcs] ? "of sense $senses" : "missing"}]"
+  }
+  puts "row [format $row_format [string toupper $corner] $lane "wclk_$lane arcs from clk_core, inverting" \
+    [llength $arcs] [expr {$senses eq "negative_unate" ? "pass" : "FAIL"}]]"
 
   # Read bits against rclk at the pins
   lassign [worst_path max -from $read_ports] arrival slack check
@@ -300,14 +454,14 @@ foreach lane $lanes {
   # Write bits and wclk from the clk_core edge
   lassign [worst_path max -to $write_ports] arrival slack check
   figure $lane "write clock-to-output, late" $arrival "" write_out
-  figure $lane "write setup slack" $slack 0
+  figure $lane "write slack, valid $write_valid_before ps before" $slack 0
   # The hold check launches on the next clk_core edge, a period later, and
   # wclk rises on the falling clk_core edge.
   lassign [worst_path min -to $write_ports] arrival slack check
   figure $lane "write clock-to-output, early" [expr {$arrival eq "" ? "" : $arrival - $period}]
-  figure $lane "write hold slack" $slack 0
+  figure $lane "write slack, valid $write_valid_after ps after" $slack 0
 
-  set edge [edge_arrival [get_ports wclk_$lane] wclk_$lane ^ $corner]
+  set edge [edge_arrival $wclk wclk_$lane ^ $corner]
   if {$edge eq ""} {
     figure $lane "wclk clock-to-output, late" "" "" wclk_out
   } else {

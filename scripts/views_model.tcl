@@ -54,7 +54,8 @@ read_corners [list [string toupper $corner]]
 read_db $build_dir/6_final.odb
 rename_port_shadows
 
-set spef_file $views_dir/lathe_ras_$corner.spef
+# The one extraction serves every corner.
+set spef_file $views_dir/lathe_ras.spef
 if {![file readable $spef_file]} {
   fail "parasitics $spef_file not found"
 }

@@ -1,6 +1,24 @@
 # ------------------------------------------------------------------------------
-# views_parasitics.tcl  Net names and annotation for extracted parasitics
+# views_parasitics.tcl  Extraction rules, net names and parasitic annotation
 # ------------------------------------------------------------------------------
+
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Process models in a rules file, from its DensityRate line. The extraction
+# takes one of them, so a file with one model gives the same parasitics at
+# every corner.
+proc extraction_models {file} {
+  if {![file readable $file]} {
+    error "extraction rules $file not found"
+  }
+  set handle [open $file r]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\s*DensityRate\s+(\d+)} $text -> models]} {
+    error "extraction rules $file give no DensityRate line"
+  }
+  return $models
+}
 
 # Synthesis leaves some inner nets of the write lanes under a port's bit name
 # (phy_b_wr_data[40]) after the port itself is driven through another net.

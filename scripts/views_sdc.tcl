@@ -26,7 +26,7 @@ read_kit 0
 read_corners {SS}
 read_db $build_dir/6_final.odb
 rename_port_shadows
-read_spef $views_dir/lathe_ras_ss.spef
+read_spef $views_dir/lathe_ras.spef
 check_annotation
 
 set ::clock_tree_built 1
