@@ -27,7 +27,7 @@ help:
 	@echo "make lane-report per-lane clock and write-bit report on the clock-tree database"
 	@echo "make route       global and detailed routing, $(PNR_DIR)/4_route.odb"
 	@echo "make finish      fill, final database, netlist and GDS, $(PNR_DIR)/6_final.*"
-	@echo "make views       hand-off views of the final layout in build/views: LEF, Liberty, SPEF, SDC, netlist, GDS, pins"
+	@echo "make views       hand-off views in build/views: database, GDS, LEF, Liberty, SPEF, SDC, netlist, pins, lane report, MANIFEST"
 	@echo "make lane-report-final  per-lane report on the extracted final layout, build/views/lane_report.rpt"
 	@echo "make fpcheck     floorplan and scan targets on the placed design, and the check's bad inputs"
 	@echo "make bench       design, bench, coverage and mutant checks of the sign-off command"
@@ -38,6 +38,7 @@ help:
 	@echo "make scan-flush  scan shift flush of every chain of the final netlist, and the inputs it must reject"
 	@echo "make targets     utilization, SLVT share, read latency and throughput against their targets"
 	@echo "make image       layout picture of the placed design"
+	@echo "make picture     README picture of the routed layout, doc/images/layout_final.png"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every check of the sign-off command on the final layout, then the own checks"
 
@@ -260,6 +261,25 @@ image: $(PNR_DIR)/2_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/image.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/image.log; exit 1; }
 	convert $(PNR_DIR)/2_place.png -resize 760x -colors 128 PNG8:doc/images/layout_place.png
+
+# The README's picture of the routed layout, cells shaded by unit
+PICTURE_RUN   := F5
+PICTURE_CASES := $(sort $(wildcard tests/cases/layout_picture_*.def))
+
+.PHONY: picture
+picture: doc/images/layout_final.png
+
+doc/images/layout_final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
+	scripts/layout_picture.py --def $(PNR_DIR)/6_final.def --netlist $(PNR_DIR)/6_final.v \
+	    --run $(PICTURE_RUN) --out $@
+	@for case in $(PICTURE_CASES); do \
+	    if scripts/layout_picture.py --def $$case --netlist $(PNR_DIR)/6_final.v \
+	        --run case --out $(PNR_DIR)/picture_case.png > /dev/null 2>&1; then \
+	        echo "picture: bad input $$case was not caught"; exit 1; \
+	    else \
+	        echo "picture: bad input $$case caught"; \
+	    fi; \
+	done
 
 .PHONY: equivalence-place
 equivalence-place: $(PNR_DIR)/2_place.odb
