@@ -324,6 +324,22 @@ optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $report_dir/2_check_placement.rpt} message]} {
   fail "check_placement: $message"
 }
+
+# The port buffers are kept out of later repair, which took the one of
+# rst_n out while working toward its setup margin.
+set buffered_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend buffered_ports [$bterm getName]
+}
+lassign [port_buffers $buffered_ports] buffers missing
+dict for {port inst} $buffers {
+  $inst setDoNotTouch 1
+}
+puts "port buffers: [dict size $buffers] kept, [llength $missing] ports on clocks, constants or write drivers"
 check_macros $macro_halo
 check_supplies [list $power_net $ground_net]
 check_constraints $report_dir/2_check_setup.rpt

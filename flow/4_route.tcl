@@ -54,9 +54,11 @@ if {$overflow > 0} {
 # Repair on global route parasitics
 # ==============================================================================
 
-# The margin is three times the clock tree stage's, since hold at FF lost
-# about 10 ps from the global route to the extracted detailed route.
-set hold_margin 15
+# Hold at FF lost up to 14 ps from the global route to the extracted
+# detailed route, worst on scan links between neighbouring flops, whose
+# short wires global routing takes too long. The margin covers that loss
+# twice.
+set hold_margin 30
 
 # Cells that repair adds or moves are legalized and their nets routed again
 # in one incremental route.

@@ -280,6 +280,32 @@ proc is_scan_flop {inst} {
 # Results
 # ==============================================================================
 
+# Ports whose net meets logic other than one buffer or inverter: the load of
+# an input, the driver of an output. Ports of clock and constant nets,
+# which reach many cells by design, are left to the caller.
+proc port_buffers {ports} {
+  set block [current_block]
+  set buffers {}
+  set missing {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) ||
+          ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        lappend cells [$iterm getInst]
+      }
+    }
+    if {[llength $cells] == 1 && [regexp {^(BUF|INV|CKINV)} [[[lindex $cells 0] getMaster] getName]]} {
+      dict set buffers $name [lindex $cells 0]
+    } else {
+      lappend missing $name
+    }
+  }
+  return [list $buffers $missing]
+}
+
 proc write_stage {name} {
   global build_dir
   file mkdir $build_dir
