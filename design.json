@@ -75,6 +75,7 @@
       "+test=migrate",
       "+test=migrate_race",
       "+test=count_storm",
+      "+test=count_drain",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=csr",

@@ -13,11 +13,12 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported the faults they could show. A second review of the
 plan, by reading alone, found DR-13 to DR-17. The model check of the
-copy-window protocol found DR-18, and DR-19 came up in the work on the
-RTL. Every finding is listed below with its failing case, severity,
-fix and the check that covers it: a testbench run named by its ``+test``
-argument, the model check (``make model``) or a layout check (the floorplan
-check or the per-lane report).
+copy-window protocol found DR-18, DR-19 came up in the work on the RTL, and
+DR-20 in a reading of the RTL after its freeze. Every finding is listed
+below with its failing case, severity, fix and the check that covers it: a
+testbench run named by its ``+test`` argument, the model check
+(``make model``) or a layout check (the floorplan check or the per-lane
+report).
 
 2 Findings
 ==========
@@ -200,3 +201,16 @@ The findings and their fixes are these.
      - No clear. Each count word has a valid bit in flops, cleared by reset,
        and reads as zero until its first write.
      - ``+test=reset_core``, ``+test=count_storm``
+   * - DR-20
+     - A failed device in one rank puts every pending count in one group of
+       64 of the fullest-count search. The last stage passed over the whole
+       group of the entry drained in the slot before, so only every second
+       slot drained, one count in four cycles. Reads ordered to pile the
+       increments on one bank then set the count hold again and again, and
+       after the read FIFO had taken up the held cycles, lines came back
+       with wrong data.
+     - serious
+     - The second stage passes over the drained entry's group of eight, and
+       the fullest of that group's other seven entries, searched from the
+       pending counts, joins the last stage. Every slot can then drain.
+     - ``+test=count_drain``

@@ -20,9 +20,10 @@ The block is one flat level, ``lathe_ras``, in ASAP7 at 1.0 GHz, with 15 SRAM
 macros. A flat level was chosen because one sign-off run of this size fits
 the machine, and because a partition boundary would cross the two lanes,
 which carry the tightest timing. The planned size is the synthesized count
-at copy-window depth 16, 60,805 standard cells, which is the accepted depth
-nearest the first estimate of about 50,000. Every accepted depth lies above
-that estimate because of the control logic (section 9).
+at copy-window depth 16, 60,805 standard cells at the freeze, which is the
+accepted depth nearest the first estimate of about 50,000. Every accepted
+depth lies above that estimate because of the control logic (section 9).
+The drain fix after the freeze brought the count to 62,174 (section 12).
 
 There are two lanes, one per subchannel of ten x4 devices. The lowest bit of
 the line address selects the lane, so consecutive lines alternate lanes. A
@@ -240,7 +241,10 @@ cycles. The increments therefore collect first in a pending array in flops,
 four bits per rank and bank, to which both lanes add in the same cycle. One
 read-modify-write every two cycles drains the fullest pending entry, and
 every eighth slot (one in 16 cycles) is kept for AXI4-Lite count reads, which
-return the stored count plus the pending one.
+return the stored count plus the pending one. The search for the fullest
+entry takes three cycles, so the entry drained in one slot is still in the
+search for the next. That slot passes over it alone and may drain any other
+entry, also when all pending counts lie in one rank.
 
 The macro is not cleared after reset. Each word has a valid bit in flops (256
 in all), cleared by reset and set by the word's first write, and a word whose
@@ -254,6 +258,14 @@ no increment is lost. The flag is registered, so it acts one cycle late, and
 the increments of two consecutive cycles can reach an entry that was 10 when
 the flag last saw it. A lane completes at most one line every two cycles, so
 these are at most two, and an entry reaches at most 12, within four bits.
+
+The flag is a guard that no testbench run reaches. At one drain every two
+cycles, the read orders that pile the increments of one or two ranks, or of
+all eight, on a single entry take no entry above 7. A count read adds the
+pending value, so the order of the drains is seen at the ports only through
+the flag. A fault in the fullest-entry search, or a compare of one entry
+with 11 stuck at 0, is therefore not seen by any run, and the mutants check
+keeps such mutants as survivors.
 
 2.8 Migration
 -------------
@@ -423,8 +435,11 @@ section 5.2, which is 9.2 um below the height that the aspect gives. The die
 adds a margin of 1.62 um on each side.
 
 The outline is frozen with the RTL (section 12), and the locked limits hold
-the die area to at most 35,200 um2. The table gives its derivation from the
-frozen netlist.
+the die area to at most 35,200 um2. The floorplan stage takes the frozen
+rows and sites as settings. It still derives the outline from the current
+netlist for its log, and stops where the frozen outline leaves the starting
+utilization more than one point from 56%, because the outline must then be
+derived again. The table gives the derivation from the frozen netlist.
 
 ==========================================================  =====================
 Item (frozen RTL, depth 16)                                 Figure
@@ -444,6 +459,12 @@ die aspect                                                  1.487 to 1
 ==========================================================  =====================
 
 The floorplan check accepts die aspects within 0.05 of 1.5.
+
+The drain fix after the freeze (section 12) added 137 um2 of standard cells
+after scan replacement, 10,191 um2 in all. On the frozen outline the
+starting utilization is then 56.4%. Derived again at 56%, the outline would
+be 559 rows of 4,187 sites, a die of 229.34 x 154.17 um (35,357 um2), above
+the locked die area.
 
 5.2 Lane edge stack and least core height
 -----------------------------------------
@@ -730,6 +751,7 @@ scrub             interval and walk, write-back of corrected lines, uncorrectabl
 migrate           threshold crossing and kick, a whole rank with a reduced rank size through its last line, boundary remap, poisoned copy lines and merges over them, a second crossing during and after a migration, read-to-write turnaround during a migration, copy-buffer slot reuse
 migrate_race      host commands placed at a swept distance and delay from each copy read: a host write whose first H1 cycle comes just before its line enters the window, a host read to a window line before its copy read, a merge followed by a read, a merge ahead of late copy data, and a merge in the cycle of the spare write
 count_storm       a correctable error in every line on both lanes at full rate, counts equal to the model's and throughput held, count reads interleaved, a pile-up of pending counts on one rank pair
+count_drain       a failed device marked in one rank under both lanes' full-rate reads, in random order and in the orders that pile up one pending count against a drain every two and every four cycles, prints read_lines and read_cycles (ratio at most 1.0), counts equal to the model's
 reset_core        rst_n at several phases in mid-traffic, between the halves of a line, with queued writes, ``phase_sync`` inside the reset, and an access in the first cycle after release
 reset_axi         axi_aresetn alone in mid-traffic, with a count read outstanding, and an access in the first cycle after release
 csr               reset values and access types of every register, write-one-to-clear, the interrupt, unmapped addresses
@@ -789,7 +811,7 @@ drop, DRC and LVS.
 ---------------------
 
 The figures below were measured so far. The testbench figures are from the
-RTL, with all eleven runs passing.
+RTL, with all twelve runs passing.
 
 ==================================  ==========================  ====================================================
 Figure                              Result                      Run
@@ -812,23 +834,28 @@ checks them. The files are listed below.
 ==============================  =============================================================================
 File                            Content
 ==============================  =============================================================================
+``lathe_ras.odb``               routed database of the finishing stage
 ``lathe_ras.gds``               final layout stream of the finishing stage
 ``lathe_ras.v``                 routed netlist without tap, filler and decap cells
 ``lathe_ras.lef``               abstract with every pin on its layer and each used layer blocked over the die
 ``lathe_ras_ss.lib`` (tt, ff)   timing model of one corner
-``lathe_ras_ss.spef`` (tt, ff)  extracted parasitics
+``lathe_ras.spef``              extracted parasitics, for every corner
 ``lathe_ras.sdc``               functional constraints as the timer applies them to the final layout
 ``lathe_ras_shift.sdc``         scan shift constraints, written in the same way
 ``lathe_ras_pins.csv``          pin order: port, direction, edge, layer and pin centre in um
 ``lane_report.rpt``             per-lane report on the extracted layout, from ``make lane-report-final``
+``views_check.rpt``             result of the views check
+``MANIFEST``                    every view with its size, SHA-256 and content
 ==============================  =============================================================================
 
 The pin order lists the south edge first, then east, north and west. South
 and north pins run from west to east, east and west pins from south to north.
 
 The parasitics are extracted with the kit's extraction rules. These hold one
-set of values, so one extraction serves every corner and the three SPEF files
-are equal.
+process model, so one extraction serves every corner and one SPEF is shipped.
+Extractions in an SS and in an FF session of the F4 layout gave the same
+total capacitance and resistance on every net. The views stage stops if the
+rules ever hold more than one model.
 
 The clock tree stage moves each write port onto a driver of its own and
 renames the launch flop's net, which kept the port's name, so no inner net
@@ -854,13 +881,23 @@ derates of those constraints. The model writer leaves out exceptions given
 with ``-to``. Here these are only those of the Gray pointer crossings, which
 run between registers inside the block, so no arc of the model changes.
 
+The models carry the lane budgets. Every read bit has setup and hold arcs
+against its own ``rclk_x``. Every write bit has clock-to-output arcs from
+``clk_core``, and ``wclk_x`` is a clock output with an inverting arc from
+``clk_core``, because a Liberty model holds no generated clock. The top
+defines ``wclk_x`` as a clock generated from ``clk_core`` and inverted on the
+block's pin, as ``lathe_ras.sdc`` does on the port, and times the write bits
+against it.
+
 The check reads the abstract back and compares it with the pin order, pin by
 pin. It then times each model in a bench that holds the block alone, under
 the clocks, the lane budgets of section 8 and the loads taken line by line
-from the functional constraints, one corner a session. It fails where a view
-is missing or empty, where a lane budget is missed, or where the FF
-clock-to-output of a lane's write bits or of its wclk is not below the SS
-one.
+from the functional constraints, one corner a session. Every read bit must
+be timed against its own rclk within the read windows, and every write bit
+against its own wclk within the write window. It fails where a view is
+missing or empty, where an arc is missing or a lane budget is missed, or
+where the FF clock-to-output of a lane's write bits or of its wclk is not
+below the SS one. Each bad input must fail by its own fault.
 
 12 RTL freeze
 =============
@@ -878,3 +915,10 @@ After the freeze an RTL change needs a reason from a sign-off report, a
 review finding or a failing test. The reason is written in the change's
 commit and in a record under runs/. A change that moves the outline is
 derived again in section 5.1.
+
+One change followed the freeze. The ``count_drain`` run failed on the
+frozen RTL, because the fullest-entry search of ``ras_spare`` drained only
+every fourth cycle when all pending counts lay in one group of 64 (run D1).
+The fix keeps the drain at one every two cycles. Synthesis then gives
+62,174 cells, and the frozen outline holds them at 56.4% starting
+utilization (section 5.1).

@@ -176,8 +176,10 @@ module ras_spare (
   // --------------------------------------------------------------------------
 
   // Each stage picks the largest of eight (four in the last) in a tree of
-  // pairs. The entry drained in the cycle before is still in the last
-  // stage's inputs, so that stage passes over it once.
+  // pairs. The entry drained in a slot is still in the search for the next
+  // slot. The second stage therefore passes over its group of eight, and
+  // the fullest of the group's other seven entries joins the last stage
+  // from the pending counts, so that the next slot can drain any entry.
   reg [3:0] first_value_q  [0:31];
   reg [2:0] first_index_q  [0:31];
   reg [3:0] second_value_q [0:3];
@@ -192,8 +194,18 @@ module ras_spare (
   reg [7:0] last_index     [0:3];
   reg [3:0] best_value;
   reg [7:0] best_index;
+  reg [3:0] runner_node_value [0:7];
+  reg [2:0] runner_node_index [0:7];
+  reg [3:0] runner_value;
+  reg [2:0] runner_index;
+  reg [3:0] runner_value_q;
+  reg [2:0] runner_index_q;
   reg [3:0] candidate_value_q;
   reg [7:0] candidate_index_q;
+
+  // The candidate's group of eight is also held decoded, so that the second
+  // stage and the search of the drained group select from flops.
+  reg [31:0] candidate_group_q;
   reg [7:0]  last_drain_q;
   reg        last_drain_valid_q;
 
@@ -230,7 +242,7 @@ module ras_spare (
     for (group = 0; group < 4; group = group + 1) begin
       for (node = 0; node < 8; node = node + 1) begin
         stage_index[node] = {group[1:0], node[2:0], first_index_q[8*group + node]};
-        stage_value[node] = first_value_q[8*group + node];
+        stage_value[node] = (drain_take & candidate_group_q[8*group + node]) ? 4'd0 : first_value_q[8*group + node];
       end
       for (width = 4; width >= 1; width = width / 2) begin
         for (node = 0; node < width; node = node + 1) begin
@@ -248,10 +260,35 @@ module ras_spare (
     end
   end
 
+  // rest of the drained group
+  always @(*) begin
+    for (node = 0; node < 8; node = node + 1) begin
+      runner_node_value[node] = 4'd0;
+      for (group = 0; group < 32; group = group + 1)
+        runner_node_value[node] = runner_node_value[node] | ({4{candidate_group_q[group]}} & pending_q[8*group + node]);
+      if (node[2:0] == drain_index[2:0])
+        runner_node_value[node] = 4'd0;
+      runner_node_index[node] = node[2:0];
+    end
+    for (width = 4; width >= 1; width = width / 2) begin
+      for (node = 0; node < width; node = node + 1) begin
+        if (runner_node_value[2*node+1] > runner_node_value[2*node]) begin
+          runner_node_value[node] = runner_node_value[2*node+1];
+          runner_node_index[node] = runner_node_index[2*node+1];
+        end else begin
+          runner_node_value[node] = runner_node_value[2*node];
+          runner_node_index[node] = runner_node_index[2*node];
+        end
+      end
+    end
+    runner_value = runner_node_value[0];
+    runner_index = runner_node_index[0];
+  end
+
   always @(*) begin
     for (node = 0; node < 4; node = node + 1) begin
       last_index[node] = second_index_q[node];
-      last_value[node] = (last_drain_valid_q & (last_index[node] == last_drain_q)) ? 4'd0 : second_value_q[node];
+      last_value[node] = second_value_q[node];
     end
     for (width = 2; width >= 1; width = width / 2) begin
       for (node = 0; node < width; node = node + 1) begin
@@ -266,6 +303,10 @@ module ras_spare (
     end
     best_value = last_value[0];
     best_index = last_index[0];
+    if (last_drain_valid_q & (runner_value_q > best_value)) begin
+      best_value = runner_value_q;
+      best_index = {last_drain_q[7:3], runner_index_q};
+    end
   end
 
   always @(posedge clk) begin
@@ -280,6 +321,7 @@ module ras_spare (
       end
       candidate_value_q <= 4'd0;
       candidate_index_q <= 8'd0;
+      candidate_group_q <= 32'd1;
     end else begin
       for (group = 0; group < 32; group = group + 1) begin
         first_value_q[group] <= first_value[group];
@@ -291,6 +333,7 @@ module ras_spare (
       end
       candidate_value_q <= best_value;
       candidate_index_q <= best_index;
+      candidate_group_q <= 32'd1 << best_index[7:3];
     end
   end
 
@@ -353,6 +396,8 @@ module ras_spare (
       drain_value_q     <= 4'd0;
       last_drain_q       <= 8'd0;
       last_drain_valid_q <= 1'b0;
+      runner_value_q     <= 4'd0;
+      runner_index_q     <= 3'd0;
       request_q         <= 1'b0;
       request_index_q   <= 8'd0;
       request_id_q      <= 2'd0;
@@ -378,8 +423,10 @@ module ras_spare (
         access_pending_q <= pending_q[request_index_q];
       end
       if (drain_slot) begin
-        drain_value_q <= pending_q[candidate_index_q];
-        last_drain_q  <= candidate_index_q;
+        drain_value_q  <= pending_q[candidate_index_q];
+        last_drain_q   <= candidate_index_q;
+        runner_value_q <= runner_value;
+        runner_index_q <= runner_index;
       end
 
       request_seen_q    <= count_req_valid;

@@ -34,6 +34,7 @@ R2      28ca267  routing      +34.0    0.0       +9.3     0         0      n/a  
 F2      f64fe61  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f2.rst
 F3      7fee3e8  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f3.rst
 F4      423aa11  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f4.rst
+D1      5cf9d7f  bench        n/a      n/a       n/a      n/a       n/a    n/a          drain_d1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area

@@ -1743,6 +1743,7 @@ initial begin
     "migrate":      test_migrate();
     "migrate_race": test_migrate_race();
     "count_storm":  test_count_storm();
+    "count_drain":  test_count_drain();
     "reset_core":   test_reset_core();
     "reset_axi":    test_reset_axi();
     "csr":          test_csr();

@@ -799,8 +799,8 @@ task automatic test_count_storm();
     fail($sformatf("throughput not held under the count storm: %0d lines in %0d cycles", lines, cycles));
   $display("storm: %0d lines in %0d cycles", lines, cycles);
 
-  // both lanes on one rank and bank, so that its pending increments fill
-  // and the lanes hold
+  // both lanes on one rank and bank, so that every increment falls on one
+  // pending count
   full_rate_reads(8'h08, 4095);
   gen_bank = 9;
   wait_cycles(400);
@@ -808,8 +808,8 @@ task automatic test_count_storm();
   quiesce(40);
   check_counts(3, 3);
 
-  // one pending count driven to the hold, at several phases against the
-  // drain slots
+  // the increments of two ranks piled on one pending count, at several
+  // phases against the drain slots
   fault_dev[5] = 4;
   fault_on[5] = 1;
   for (int gap = 0; gap < 4; gap++)
@@ -831,13 +831,13 @@ task automatic test_count_storm();
   audit();
 endtask
 
-// Corrected reads at full rate over the 64 banks of ranks 4 and 5, which
-// share one group of the fullest-count search, so that a drain is followed
-// by an empty slot and one count is drained every four cycles. Each read
-// goes to the bank in play with the fewest reads, and after every fourth
-// read the bank with the most leaves play, as a drain would take it. The
-// last bank in play then holds more than 15 increments unless the lanes
-// hold, and a lost increment shows in the count check.
+// Corrected reads at full rate over the 64 banks of ranks 4 and 5, in the
+// order that piles up one pending count the most against a drain every
+// four cycles. Each read goes to the bank in play with the fewest reads,
+// and after every fourth read the bank with the most leaves play, as such
+// a drain would take it. At that rate the last bank in play would pass 15
+// increments unless the lanes held, and a lost increment shows in the count
+// check.
 task automatic pending_pile(int gap);
   int reads [64];
   bit in_play [64];
@@ -882,6 +882,107 @@ task automatic pending_pile(int gap);
   end
   wait_responses();
 endtask
+
+// ----------------------------------------------------------------------------
+// count_drain: one rank with a failed device under a full read stream
+// ----------------------------------------------------------------------------
+
+task automatic test_count_drain();
+  longint lines;
+  longint cycles;
+  longint total_lines;
+  longint total_cycles;
+  int serial;
+  fault_dev[2] = 6;
+  fault_on[2] = 1;
+  set_erase(2, 1, 6);
+  refresh_rank(2);
+
+  // random lines of the rank
+  full_rate_reads(8'h04, 4095);
+  measure_window(300, 2000, lines, cycles);
+  gen_on = 0;
+  $display("random order: %0d lines in %0d cycles", lines, cycles);
+  if (lines < cycles)
+    fail($sformatf("throughput not held with a failed device in one rank: %0d lines in %0d cycles", lines,
+                   cycles));
+  quiesce(40);
+  check_counts(2, 2);
+
+  // the rank's banks in the orders that pile up one pending count the most
+  // against a drain every two and every four cycles
+  sch_ready_pct = 100;
+  sch_in_order = 1;
+  sch_extra_max = 0;
+  sch_min_wait = 1;
+  total_lines = 0;
+  total_cycles = 0;
+  for (int drop_every = 2; drop_every <= 4; drop_every += 2) begin
+    serial = 0;
+    while (serial < 2600)
+      pile_order(64, 32, drop_every, 8, serial);
+    measure_window(300, 2000, lines, cycles);
+    $display("piled up against a drain every %0d cycles: %0d lines in %0d cycles", drop_every, lines, cycles);
+    if (lines < cycles)
+      fail($sformatf("throughput not held under piled-up counts of one rank: %0d lines in %0d cycles", lines,
+                     cycles));
+    total_lines += lines;
+    total_cycles += cycles;
+    wait_responses();
+    quiesce(40);
+    check_counts(2, 2);
+  end
+  $display("FIGURE read_lines %0d", total_lines);
+  $display("FIGURE read_cycles %0d", total_cycles);
+  set_erase(2, 0, 0);
+  refresh_rank(2);
+  fault_on[2] = 0;
+endtask
+
+// Each read goes to the entry in play with the fewest reads, and after
+// every drop_every reads the entry with the most leaves play, as a drain
+// would take it. The last entry in play then takes tail more reads.
+task automatic pile_order(int first, int entries, int drop_every, int tail, inout int serial);
+  int reads [256];
+  bit in_play [256];
+  int left;
+  int pick;
+  int taken;
+  for (int entry = first; entry < first + entries; entry++) begin
+    reads[entry] = 0;
+    in_play[entry] = 1;
+  end
+  left = entries;
+  taken = 0;
+  while (left > 1) begin
+    pick = -1;
+    for (int entry = first; entry < first + entries; entry++)
+      if (in_play[entry] && (pick < 0 || reads[entry] < reads[pick]))
+        pick = entry;
+    reads[pick]++;
+    pile_read(pick, serial);
+    taken++;
+    if (taken % drop_every == 0) begin
+      pick = -1;
+      for (int entry = first; entry < first + entries; entry++)
+        if (in_play[entry] && (pick < 0 || reads[entry] > reads[pick]))
+          pick = entry;
+      in_play[pick] = 0;
+      left--;
+    end
+  end
+  for (int entry = first; entry < first + entries; entry++)
+    if (in_play[entry])
+      pick = entry;
+  for (int i = 0; i < tail; i++)
+    pile_read(pick, serial);
+endtask
+
+// a new line of the entry's rank and bank, on alternate lanes
+function automatic void pile_read(int entry, inout int serial);
+  host_read(make_addr(entry / 32, 64 * (serial / 2) + 2 * (entry % 32) + serial % 2));
+  serial++;
+endfunction
 
 // ----------------------------------------------------------------------------
 // reset_core: rst_n in mid-traffic at several phases, phase_sync in reset
