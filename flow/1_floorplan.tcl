@@ -102,7 +102,21 @@ set core_height [expr {max(sqrt($core_area / $aspect_ratio), $min_core_height)}]
 set rows        [expr {int(ceil($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites       [expr {int(round($core_area / $core_height / $site_width))}]
+puts [format "outline derived at %.0f %%: %d rows of %d sites" [expr {100 * $target_utilization}] $rows $sites]
+
+# The outline frozen with the RTL stands while a later change keeps the
+# starting utilization within its band.
+set rows        $frozen_rows
+set sites       $frozen_sites
+set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$sites * $site_width}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - 100.0 * $target_utilization) > $utilization_band} {
+  fail [format "the frozen outline of %d rows of %d sites gives %.1f %% utilization: derive the outline again" $rows $sites $utilization]
+}
+if {$core_height + 1e-6 < $min_core_height} {
+  fail [format "the frozen core height %.2f um is under the lane's edge stack of %.2f um" $core_height $min_core_height]
+}
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site_name
 source $tracks_file

@@ -326,11 +326,12 @@ if {[catch {check_placement -verbose -report_file_name $report_dir/2_check_place
 }
 
 # The port buffers are kept out of later repair, which took the one of
-# rst_n out while working toward its setup margin.
+# rst_n out while working toward its setup margin. The write pins get
+# their own drivers at the clock tree stage.
 set buffered_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match phy_?_wr_* [$bterm getName]]} {
     continue
   }
   lappend buffered_ports [$bterm getName]
@@ -339,7 +340,7 @@ lassign [port_buffers $buffered_ports] buffers missing
 dict for {port inst} $buffers {
   $inst setDoNotTouch 1
 }
-puts "port buffers: [dict size $buffers] kept, [llength $missing] ports on clocks, constants or write drivers"
+puts "port buffers: [dict size $buffers] kept, [llength $missing] ports on clocks, constants or no load"
 check_macros $macro_halo
 check_supplies [list $power_net $ground_net]
 check_constraints $report_dir/2_check_setup.rpt

@@ -63,6 +63,13 @@ set target_utilization  0.56
 set aspect_ratio        1.5
 set core_margin         1.62
 
+# Outline frozen with the RTL, as the starting utilization and the aspect
+# gave it for the frozen netlist. It holds while a later RTL change keeps
+# the utilization within the band, in points.
+set frozen_rows         557
+set frozen_sites        4171
+set utilization_band    1.0
+
 # Band of capture and launch flops along the south pins, and the register
 # band along the north pins, in rows
 set flop_band_rows      16
