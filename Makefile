@@ -26,6 +26,7 @@ help:
 	@echo "make cts         clock trees and repair, $(PNR_DIR)/3_cts.odb"
 	@echo "make lane-report per-lane clock and write-bit report on the clock-tree database"
 	@echo "make route       global and detailed routing, $(PNR_DIR)/4_route.odb"
+	@echo "make eco         hold repair on the extracted routed layout, $(PNR_DIR)/4_eco.odb"
 	@echo "make finish      fill, final database, netlist and GDS, $(PNR_DIR)/6_final.*"
 	@echo "make views       hand-off views in build/views: database, GDS, LEF, Liberty, SPEF, SDC, netlist, pins, lane report, MANIFEST"
 	@echo "make lane-report-final  per-lane report on the extracted final layout, build/views/lane_report.rpt"
@@ -62,6 +63,9 @@ $(STAMPS)/cts.sha: FORCE
 $(STAMPS)/route.sha: FORCE
 	@scripts/content_stamp $@ flow/4_route.tcl $(FLOW_FILES) constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 
+$(STAMPS)/eco.sha: FORCE
+	@scripts/content_stamp $@ flow/4_eco.tcl $(FLOW_FILES) constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
+
 $(STAMPS)/finish.sha: FORCE
 	@scripts/content_stamp $@ flow/5_finish.tcl scripts/gds_merge.py $(FLOW_FILES)
 
@@ -94,15 +98,20 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(STAMPS)/cts.sha
 	$(PNR) flow/3_cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/3_cts.log; exit 1; }
 
-.PHONY: route finish
+.PHONY: route eco finish
 route: $(PNR_DIR)/4_route.odb
+eco: $(PNR_DIR)/4_eco.odb
 finish: $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(STAMPS)/route.sha
 	$(PNR) flow/4_route.tcl > $(PNR_DIR)/4_route.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/4_route.log; exit 1; }
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/4_route.odb $(STAMPS)/finish.sha
+$(PNR_DIR)/4_eco.odb: $(PNR_DIR)/4_route.odb $(STAMPS)/eco.sha
+	$(PNR) flow/4_eco.tcl > $(PNR_DIR)/4_eco.log 2>&1 \
+	    || { tail -40 $(PNR_DIR)/4_eco.log; exit 1; }
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/4_eco.odb $(STAMPS)/finish.sha
 	$(PNR) flow/5_finish.tcl > $(PNR_DIR)/5_finish.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/5_finish.log; exit 1; }
 
@@ -305,10 +314,16 @@ early: $(PNR_DIR)/2_place.def
 # failure fails the target.
 OWN_CHECKS := fpcheck targets reset-x scan-flush lane-report-final views
 
+# The command takes its release bars once no open item is left;
+# SIGNOFF_FLAGS adds others, such as --record.
+OPEN_ITEMS    := $(shell grep -cvE '^[[:space:]]*(\#|$$)' signoff/pending)
+SIGNOFF_BARS  := $(if $(filter 0,$(OPEN_ITEMS)),--release)
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff own-checks
 signoff: $(PNR_DIR)/6_final.gds
 	status=0; \
-	signoff run $(CONFIG) -j 6 --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j 6 $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -15,7 +15,7 @@ file mkdir $report_dir
 # ==============================================================================
 
 read_kit
-read_db $build_dir/4_route.odb
+read_db $build_dir/4_eco.odb
 
 set block [current_block]
 

@@ -160,6 +160,13 @@ set route_target      0.85
 # worst path 16 ps of slack at the clock tree stage.
 set setup_margin      40
 
+# Hold repair on the extracted routed layout works toward the first margin
+# and may spend setup slack down to the second, in ps. Hold repair before
+# the detailed route keeps the whole setup margin: allowed down to 20 ps
+# there, it took the worst setup slack at global route from 56 to 8 ps.
+set eco_hold_margin   12
+set eco_setup_margin  20
+
 # scan chains by clock domain: chains given to each domain's flops
 set scan_domains {
   clk_core {0 15}
