@@ -35,11 +35,23 @@ F2      f64fe61  sign-off     +41.3    0.0       +8.4     0         0      11,92
 F3      7fee3e8  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f3.rst
 F4      423aa11  sign-off     +41.3    0.0       +8.4     0         0      11,925 um2   signoff_f4.rst
 D1      5cf9d7f  bench        n/a      n/a       n/a      n/a       n/a    n/a          drain_d1.rst
+P7      8910607  placement    +39.4    0.0       n/a      0         n/a    11,232 um2   closure_k1.rst
+C4      8910607  clock tree   +16.3    0.0       +6.2     n/a       n/a    11,786 um2   closure_k1.rst
+C5      3389681  clock tree   +62.8    0.0       +4.1     n/a       n/a    11,619 um2   closure_k1.rst
+R3      3389681  routing      +89.6    0.0       +0.7     0         0      n/a          closure_k1.rst
+R4      a9f45ba  routing      +94.9    0.0       +14.4    0         0      n/a          closure_k1.rst
+P8      f7807bc  placement    +49.3    0.0       n/a      0         n/a    11,321 um2   closure_k1.rst
+C6      f7807bc  clock tree   +51.2    0.0       +4.7     n/a       n/a    11,714 um2   closure_k1.rst
+R5      f7807bc  routing      +45.6    0.0       +6.1     0         0      n/a          closure_k1.rst
+R6      f7807bc  routing      +22.2    0.0       +18.5    0         0      n/a          closure_k1.rst
+E1      76306f7  ECO          +45.6    0.0       +11.7    0         0      n/a          closure_k1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
 for S1, macros included). Hold is the worst of SS and FF. For F1 to F4 the figures are the
 sign-off command's, on the extracted layout, and DRC counts the deck's
 markers outside the rules that stock blocks break too. For R1 and R2 the
-figures are the routing stage's own and DRC counts router markers. G1
+figures are the routing stage's own and DRC counts router markers, as for
+R3 to R6 and E1, whose setup and hold are on the flow's extraction. R6
+changed only a setting of the routing stage, which was not kept. G1
 compares power grids on one routed layout and has no timing figures.
