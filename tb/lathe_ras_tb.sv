@@ -457,6 +457,7 @@ function automatic void mesh_response(longint now, line_data_t data, int tag, bi
   end
   entry = mesh_reads[tag];
   mesh_reads.delete(tag);
+  hold_return(entry.addr);
   if (latency_armed) begin
     longint last_beat;
     last_beat = longint'($ceil((last_second_launch[addr_lane(entry.addr)] - FIRST_EDGE_NS) / period_ns - 0.001));

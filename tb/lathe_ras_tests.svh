@@ -937,6 +937,8 @@ task automatic test_count_drain();
   set_erase(2, 0, 0);
   refresh_rank(2);
   fault_on[2] = 0;
+
+  count_hold();
 endtask
 
 // Each read goes to the entry in play with the fewest reads, and after
@@ -983,6 +985,165 @@ function automatic void pile_read(int entry, inout int serial);
   host_read(make_addr(entry / 32, 64 * (serial / 2) + 2 * (entry % 32) + serial % 2));
   serial++;
 endfunction
+
+// ----------------------------------------------------------------------------
+// count_hold: one pending count driven to the nearly-full hold
+// ----------------------------------------------------------------------------
+
+localparam int HOLD_ENTRY  = 66;
+localparam int HOLD_CYCLES = 12000;
+
+// pending counts as the read returns and the predicted drains leave them
+bit hold_steer;
+int hold_pending [256];
+int hold_flight  [$];
+
+function automatic void hold_return(logic [31:0] addr);
+  int entry;
+  if (!hold_steer)
+    return;
+  entry = addr_rank(addr) * 32 + addr_bank(addr);
+  hold_pending[entry]++;
+  foreach (hold_flight[index])
+    if (hold_flight[index] == entry) begin
+      hold_flight.delete(index);
+      break;
+    end
+endfunction
+
+// Every rank has a failed device, and each read adds one to the pending
+// count of its rank and bank. The entries in play take the reads from the
+// lowest level up, and an entry leaves play when it is drained, so the
+// last entries in play collect the most. Entry 66 is fed only while it is
+// more than one below the others, so it stays in play to the end of a
+// round. The bench keeps its own copy of the pending counts from the read
+// returns, and drains it as the design should, the fullest entry as it
+// stood three cycles before, in every second cycle counted from reset. The
+// reads still in flight are run through the drains ahead. The drains are
+// only predicted, to steer the reads, and only the counts are checked.
+task automatic count_hold();
+  bit in_play [256];
+  bit ahead [256];
+  int level [256];
+  int seen [4][256];
+  int past [4][256];
+  int left;
+  int pick;
+  int serial;
+  int rounds;
+  longint slot;
+  int count_reads;
+  bit reading;
+  logic [31:0] value;
+  for (int rank = 0; rank < 8; rank++) begin
+    fault_dev[rank] = (rank * 3) % 10;
+    fault_on[rank] = 1;
+  end
+  gen_on = 0;
+  sch_ready_pct = 100;
+  sch_in_order = 1;
+  sch_extra_max = 0;
+  sch_min_wait = 1;
+
+  for (int entry = 0; entry < 256; entry++) begin
+    hold_pending[entry] = 0;
+    in_play[entry] = 1;
+    for (int age = 0; age < 4; age++)
+      past[age][entry] = 0;
+  end
+  hold_flight.delete();
+  hold_steer = 1;
+  left = 256;
+  serial = 0;
+  rounds = 0;
+  count_reads = 0;
+  reading = 1;
+
+  fork
+    while (reading) begin
+      axi_read(REG_COUNT + 4 * (count_reads % 256), value);
+      if (value > ref_count[count_reads % 256])
+        fail($sformatf("COUNT %0d reads %0d, more than the %0d corrected so far", count_reads % 256, value,
+                       ref_count[count_reads % 256]));
+      count_reads++;
+    end
+    begin
+      for (int cycle = 0; cycle < HOLD_CYCLES; cycle++) begin
+        @(posedge clk_core);
+
+        // predicted drains
+        slot = edge_index() - reset_edge + 1;
+        if (slot % 2 == 0) begin
+          pick = 0;
+          for (int entry = 1; entry < 256; entry++)
+            if (past[1][entry] > past[1][pick])
+              pick = entry;
+          if (past[1][pick] > 0) begin
+            hold_pending[pick] = 0;
+            for (int age = 0; age < 4; age++)
+              past[age][pick] = 0;
+            if (in_play[pick]) begin
+              in_play[pick] = 0;
+              left--;
+              if (pick == HOLD_ENTRY || left <= 1) begin
+                rounds++;
+                for (int entry = 0; entry < 256; entry++)
+                  in_play[entry] = 1;
+                left = 256;
+              end
+            end
+          end
+        end
+        past[1] = past[2];
+        past[2] = past[3];
+        past[3] = hold_pending;
+
+        if (mesh_queue.size() == 0) begin
+          // reads in flight through the drains ahead
+          for (int entry = 0; entry < 256; entry++) begin
+            level[entry] = hold_pending[entry];
+            ahead[entry] = in_play[entry];
+            for (int age = 0; age < 4; age++)
+              seen[age][entry] = past[age][entry];
+          end
+          for (int index = 0; index < hold_flight.size(); index++) begin
+            level[hold_flight[index]]++;
+            if ((slot + 1 + index) % 2 == 0) begin
+              pick = 0;
+              for (int entry = 1; entry < 256; entry++)
+                if (seen[(index + 1) % 4][entry] > seen[(index + 1) % 4][pick])
+                  pick = entry;
+              level[pick] = 0;
+              ahead[pick] = 0;
+              for (int age = 0; age < 4; age++)
+                seen[age][pick] = 0;
+            end
+            seen[index % 4] = level;
+          end
+
+          // lowest entry in play
+          pick = -1;
+          for (int entry = 0; entry < 256; entry++)
+            if (ahead[entry] && entry != HOLD_ENTRY && (pick < 0 || level[entry] < level[pick]))
+              pick = entry;
+          if (pick < 0 || level[HOLD_ENTRY] + 1 < level[pick])
+            pick = HOLD_ENTRY;
+          hold_flight.push_back(pick);
+          pile_read(pick, serial);
+        end
+      end
+      reading = 0;
+    end
+  join
+  hold_steer = 0;
+
+  wait_responses();
+  quiesce(40);
+  check_counts(0, 7);
+  $display("count hold: %0d reads, %0d rounds, %0d count reads", serial, rounds, count_reads);
+  for (int rank = 0; rank < 8; rank++)
+    fault_on[rank] = 0;
+endtask
 
 // ----------------------------------------------------------------------------
 // reset_core: rst_n in mid-traffic at several phases, phase_sync in reset
