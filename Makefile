@@ -259,9 +259,13 @@ scan-flush: $(PNR_DIR)/6_final.odb
 	scripts/scan_flush.sh $(PNR_DIR)/6_final.v
 	scripts/scan_flush.sh --bad-inputs $(PNR_DIR)/6_final.v
 
+# Bench logs of the sign-off command: those of make bench, or of the whole
+# run when make signoff calls the own checks
+TARGETS_BENCH ?= build/signoff/bench/bench
+
 .PHONY: targets
 targets: $(PNR_DIR)/2_place.odb
-	scripts/targets.py
+	scripts/targets.py --bench-dir $(TARGETS_BENCH)
 	scripts/targets.py --bad-inputs
 
 # The README's picture is this image scaled down to 760 pixels.
@@ -330,7 +334,7 @@ signoff: $(PNR_DIR)/6_final.gds
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	    $(MAKE) $$check TARGETS_BENCH=build/signoff/full/bench || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -169,6 +169,11 @@ foreach lane {a b} {
 
     set_dont_touch [get_cells [plain_name $write_driver]]
     set_dont_touch [get_nets [$write_net getName]]
+
+    # Hold repair buffered the flop's own net at the scan link and so
+    # delayed the write bit behind it; the link's hold is mended past the
+    # scan buffer instead.
+    [[$flop findITerm $output] getNet] setDoNotTouch 1
     lappend launch_flops $flop
     lappend write_cells $flop $write_driver
     incr slot
