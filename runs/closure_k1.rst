@@ -85,7 +85,43 @@ The worst hold endpoint it could not raise to 12 ps is ``wclk_a`` in shift
 mode at FF (+7.1 ps), a forwarded clock port that repair does not buffer.
 The sign-off command times shift mode at SS only, where it is +30.1 ps.
 
-4 Results
+4 Release rehearsal (W1) and the last fixes (E2, E3)
+===================================================
+
+A first ``make signoff`` from a clean clone of commit 5c0768d rebuilt E1's
+layout byte for byte (same netlist, same figures at every stage). The
+command itself stopped at once, because a release run cannot also record
+its figures:
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Its own checks then ran on the layout. The scan flush, the four-state
+reset check and the floorplan check passed. The target check could not
+find the bench logs, which it read from ``make bench``'s folder only, and
+the per-lane report failed at SS:
+
+    SS  FAIL: wclk_a write spread, 321 bits 118.9 ps over the target of 100 ps
+    SS  FAIL: wclk_b write spread, 321 bits 112.9 ps over the target of 100 ps
+
+Before the ECO the spread had been 92.1 ps in both lanes (R5). In E1, 64
+write drivers hung behind a hold buffer on their launch flop's own net, 8
+already in R5: hold repair had buffered that net for the scan link, which
+delayed the write bit too. The launch flops' output nets are now dont-touch
+from the clock tree stage on, so the links are mended past the scan
+buffer. E2 rebuilt the layout from the tree on: spread 55.6 ps (a) and
+49.6 ps (b) at SS. The sign-off command's slack check on E2 gave setup
++45.7 ps and hold +8.1 ps, whose worst endpoints are mesh inputs:
+
+    0.0081 Startpoint: mesh_cmd[4] (input port clocked by clk_core) Endpoint: u_host/h0_cmd_q[4]$_DFF_P_
+
+The flow had these at +11.9 ps. A hold margin of 16 ps in the ECO (E3)
+gave +9.8 ps hold and +41.8 ps setup at sign-off, but rclk_a's insertion
+to its capture flops came out at 120.1 ps at SS against the 120 ps target
+(119.9 ps in E2), since the ECO's routing also moves wires beside the
+changed nets. E3 was dropped, and the release layout is E2's, with hold
+0.3 ps under F4's.
+
+5 Results
 =========
 
 The table compares the runs with F4 at each stage. Cell area is the placed
@@ -107,13 +143,18 @@ C6       clock tree   drain fix             +51.2    +4.7     n/a       11,714 u
 R5       routing      drain fix             +45.6    +6.1     0         n/a
 R6       routing      hold spends setup     +22.2    +18.5    0         n/a
 E1       ECO          hold on extraction    +45.6    +11.7    0         n/a
+E2       ECO          launch nets kept      +43.3    +11.9    0         n/a
+E2       sign-off     slack check           +45.7    +8.1     0         n/a
+E3       sign-off     ECO hold margin 16    +41.8    +9.8     0         n/a
 =======  ===========  ====================  =======  =======  ========  ===========
 
 P7 to R4 ran on the frozen netlist (60,805 cells), P8 to E1 on the netlist
 of the drain fix (62,174 cells). Placement figures are with ideal clocks.
 The overflow of P7 and P8 is that of the trial route at the routing stage's
-share. E1 is the layout that the release run rebuilt and signed off
+share. E2 is the layout that the release run V1 rebuilt and signed off
 (runs/release_v1.rst).
 
 Not checked in these runs: the sign-off command ran only on R3 (slack,
-electrical and clocks), and the own scripts only on the release run.
+electrical and clocks), E2 (slack, then the recorded checks of run F5) and
+E3 (slack), and the own scripts on W1, E2 (per-lane report and views) and
+E3 (per-lane report).
