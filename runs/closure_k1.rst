@@ -109,17 +109,18 @@ already in R5: hold repair had buffered that net for the scan link, which
 delayed the write bit too. The launch flops' output nets are now dont-touch
 from the clock tree stage on, so the links are mended past the scan
 buffer. E2 rebuilt the layout from the tree on: spread 55.6 ps (a) and
-49.6 ps (b) at SS. The sign-off command's slack check on E2 gave setup
-+45.7 ps and hold +8.1 ps, whose worst endpoints are mesh inputs:
+49.6 ps (b) at SS. The sign-off command's checks on E2 (run F5) gave setup
++45.7 ps and hold +7.4 ps in shift mode at FF (+8.1 ps in functional mode),
+whose worst endpoints are mesh inputs:
 
-    0.0081 Startpoint: mesh_cmd[4] (input port clocked by clk_core) Endpoint: u_host/h0_cmd_q[4]$_DFF_P_
+    0.0074 Startpoint: mesh_cmd[4] (input port clocked by clk_core) Endpoint: u_host/h0_cmd_q[4]$_DFF_P_
 
 The flow had these at +11.9 ps. A hold margin of 16 ps in the ECO (E3)
 gave +9.8 ps hold and +41.8 ps setup at sign-off, but rclk_a's insertion
 to its capture flops came out at 120.1 ps at SS against the 120 ps target
 (119.9 ps in E2), since the ECO's routing also moves wires beside the
 changed nets. E3 was dropped, and the release layout is E2's, with hold
-0.3 ps under F4's.
+1.0 ps under F4's.
 
 5 Results
 =========
@@ -144,7 +145,7 @@ R5       routing      drain fix             +45.6    +6.1     0         n/a
 R6       routing      hold spends setup     +22.2    +18.5    0         n/a
 E1       ECO          hold on extraction    +45.6    +11.7    0         n/a
 E2       ECO          launch nets kept      +43.3    +11.9    0         n/a
-E2       sign-off     slack check           +45.7    +8.1     0         n/a
+F5       sign-off     E2, recorded checks   +45.7    +7.4     0         12,027 um2
 E3       sign-off     ECO hold margin 16    +41.8    +9.8     0         n/a
 =======  ===========  ====================  =======  =======  ========  ===========
 

@@ -46,7 +46,8 @@ R5      f7807bc  routing      +45.6    0.0       +6.1     0         0      n/a  
 R6      f7807bc  routing      +22.2    0.0       +18.5    0         0      n/a          closure_k1.rst
 E1      76306f7  ECO          +45.6    0.0       +11.7    0         0      n/a          closure_k1.rst
 W1      5c0768d  release      n/a      n/a       n/a      n/a       n/a    n/a          closure_k1.rst
-E2      1b96228  ECO          +45.7    0.0       +8.1     0         0      n/a          closure_k1.rst
+E2      1b96228  ECO          +43.3    0.0       +11.9    0         0      n/a          closure_k1.rst
+F5      1b96228  sign-off     +45.7    0.0       +7.4     0         n/a    12,027 um2   closure_k1.rst
 E3      1b96228  ECO          +41.8    0.0       +9.8     0         0      n/a          closure_k1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
@@ -55,8 +56,9 @@ for S1, macros included). Hold is the worst of SS and FF. For F1 to F4 the figur
 sign-off command's, on the extracted layout, and DRC counts the deck's
 markers outside the rules that stock blocks break too. For R1 and R2 the
 figures are the routing stage's own and DRC counts router markers, as for
-R3 to R6 and E1, whose setup and hold are on the flow's extraction; for E2
-and E3 they are the sign-off command's slack check. R6 and E3 changed only
+R3 to R6, E1 and E2, whose setup and hold are on the flow's extraction; for
+E3 they are the sign-off command's slack check, and F5 ran the checks that
+give the recorded figures on E2's layout. R6 and E3 changed only
 a setting, which was not kept, and W1 stopped before the command's checks.
 G1
 compares power grids on one routed layout and has no timing figures.
