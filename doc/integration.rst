@@ -16,17 +16,17 @@ with the PHY on its south edge, the mesh north, the scheduler west and
 AXI4-Lite east. "Lathe-RAS specification", section 5.1, gives the outline,
 and "Lathe-RAS interface" the ports and registers.
 
-The routed layout of runs F2 to F4 is signed off, with the results below.
+The routed layout of release run V1 is signed off, with the results below.
 The layout figures rest on the macros' typical-only views and are estimates
 (section 9).
 
 ===========================  =====================================  ===========
 Figure                       Result                                 Run
 ===========================  =====================================  ===========
-sign-off verdict             SIGNOFF PASS, 28 checks passed         F4
-setup slack, func, SS        +41.3 ps                               F3, F4
-hold slack, func, FF         +8.4 ps                                F3, F4
-hold slack, shift, SS        +31.2 ps                               F3
+sign-off verdict             SIGNOFF PASS, release bars, 29 passed  V1
+setup slack, func, SS        +45.7 ps                               V1
+hold slack, func, FF         +8.1 ps                                V1
+hold slack, shift, FF        +7.4 ps (+29.8 ps at SS)               V1
 read latency                 11 clk_core cycles (limit 14)          RTL bench
 read throughput              2000 lines in 2000 cycles              RTL bench
 ===========================  =====================================  ===========
@@ -124,13 +124,13 @@ their arcs. The tree figures from the extracted layout are given below.
 =========================  ======  ======  ========  =====
 Figure                     Corner  Limit   Measured  Run
 =========================  ======  ======  ========  =====
-clk_core insertion delay   SS      350 ps  286.8 ps  F2
-clk_core skew              SS      80 ps   28.5 ps   F2
-clock-pin slew             TT      60 ps   48.6 ps   F3
+clk_core insertion delay   SS      350 ps  276.3 ps  V1
+clk_core skew              SS      80 ps   23.1 ps   V1
+clock-pin slew             TT      60 ps   49.0 ps   V1
 =========================  ======  ======  ========  =====
 
 The figures at TT and FF, for clk_core and both rclk, met the same limits
-(run F2) and stand in ``lane_report.rpt`` only.
+(run V1) and stand in ``lane_report.rpt`` (runs/release_v1.rst).
 
 3.2 clk_cfg and phase_sync
 --------------------------
@@ -187,11 +187,11 @@ The per-lane report on the extracted layout gives the figures below.
 =================================  ======  ======  ========  ========  =====
 Figure                             Corner  Limit   Lane a    Lane b    Run
 =================================  ======  ======  ========  ========  =====
-rclk insertion to capture flops    SS      120 ps  99.9 ps   102.0 ps  F2
-skew among the capture flops       SS      50 ps   5.2 ps    7.1 ps    F2
-write-bit spread against wclk      SS      100 ps  49.6 ps   65.8 ps   F2
-write-bit spread against wclk      TT      100 ps  33.7 ps   41.8 ps   F2
-write-bit spread against wclk      FF      100 ps  26.8 ps   29.8 ps   F2
+rclk insertion to capture flops    SS      120 ps  119.9 ps  109.6 ps  V1
+skew among the capture flops       SS      50 ps   6.7 ps    8.6 ps    V1
+write-bit spread against wclk      SS      100 ps  55.6 ps   49.6 ps   V1
+write-bit spread against wclk      TT      100 ps  38.2 ps   35.3 ps   V1
+write-bit spread against wclk      FF      100 ps  28.4 ps   27.0 ps   V1
 =================================  ======  ======  ========  ========  =====
 
 4 Resets
@@ -280,7 +280,7 @@ Read bits change 150 to 450 ps after the rclk rising edge at the pins and
 are captured on the next rising edge. Write bits are valid from 200 ps
 before to 150 ps after the wclk rising edge. ``test_mode`` is constant in
 each mode and has no budget. The block meets its side of these budgets at SS
-and FF within the slacks of section 1 (runs F3 and F4). The slacks of the
+and FF within the slacks of section 1 (run V1). The slacks of the
 port paths alone are not in the run records, and the models give them.
 
 5.2 Drivers and loads
@@ -330,7 +330,7 @@ A lane takes at most one write line every four cycles.
 The supply pins VDD and VSS are the block's M9 straps. They run vertically
 over the full core height, 1.6 um wide, with a gap of 1.0 um between the
 VDD and the VSS strap of a pair and a pitch of 21.6 um from one VDD strap to
-the next, ten of each net in the outline of runs F2 to F4. The M8 to M5
+the next, ten of each net on the 228.47 x 153.63 um die. The M8 to M5
 straps and the M1 and M2 rails below them are internal ("Lathe-RAS
 specification", section 7.1). The top connects its grid to all M9 straps,
 because the static drop check feeds each net over these pins alone.
@@ -348,13 +348,12 @@ the limit that remains.
 ====  =================  ====================================  =================  =====
 Rail  Block drop         Worst point                           Left for the top   Run
 ====  =================  ====================================  =================  =====
-VDD   8.87 mV (1.27%)    top rows of the north-east corner     5.1 mV (0.73%)     F3
-VSS   11.0 mV (1.58%)    ``u_rd_lane_b/u_fifo_ram_4``          3.0 mV (0.42%)     F3
+VDD   8.56 mV (1.22%)    ``u_rd_lane_b/u_fifo_ram_2``          5.4 mV (0.78%)     V1
+VSS   10.8 mV (1.54%)    ``u_rd_lane_a/u_fifo_ram_3``          3.2 mV (0.46%)     V1
 ====  =================  ====================================  =================  =====
 
-The power behind these figures is 142.5 mW on the workload at TT (runs F3
-and F4), about 204 mA per instance at 0.7 V. Run F2 measured 1.29% and
-1.58% at 143.36 mW, of which the macros drew 107.24 mW. The macros' share
+The power behind these figures is 142.6 mW on the workload at TT (run
+V1), about 204 mA per instance at 0.7 V. The macros' share
 adds the requirement's 4 mW per 64x256, 2 mW per 64x64 and 1 mW for the
 256x32 to their typical power, so the power and the drop are estimates.
 
@@ -427,7 +426,7 @@ chain inverts at every stage, and the patterns must allow for it.
 
 In functional operation ``test_mode`` is tied low, and ``scan_en`` is held
 low and changes only while the clocks are stopped. The scan shift
-simulation passed all 20 chains of the final netlist in run F3.
+simulation passed all 20 chains of the final netlist in run V1.
 
 9 Estimates
 ===========
@@ -437,25 +436,22 @@ The macros have typical timing views only. Sign-off derates their delays by
 power and drop figures of this document, and these most directly:
 
 * the worst setup path of the block, which starts at a write buffer macro
-  output (``u_wbuf_a/u_ram/u_macro/rd_out[217]``, run F3), and the arcs of
-  the timing models that pass a macro,
+  output (``u_wbuf_b/u_ram/u_macro``, run V1), and the arcs of the timing
+  models that pass a macro,
 * the power and static drop of section 6, most of which the macros draw.
 
 10 Open items
 =============
 
-The block is signed off in run F4. The items below remain open.
+The block is signed off in release run V1. The items below remain open.
 
-* The trial global route at the end of placement leaves 763 tracks over
-  capacity on 752 gcell edges (run P6). The routing stage ends with none.
-* One mutant survives within the bars, one of the 256 pending-count
-  compares stuck low (19 of 20 control mutants caught, run F3).
-* Found by reading the RTL and not yet run: when all pending counts lie in
-  one group of 64 of the fullest-count search, a drain follows only every
-  fourth cycle, where the specification states one every second. The count
-  hold still protects the counts, but a storm of corrected errors on such a
-  rank pair may lose throughput.
-* DRC ran on 75 of the die's 374 windows, and the other 299 were not
-  checked (runs F3 and F4).
-* The models' lane figures and the clock figures at TT and FF are in
-  ``views_check.rpt`` and ``lane_report.rpt``, not in the run records.
+* One mutant in the pending-count flag and two in the fullest-entry search
+  survive within the bars (28 of 30 and 19 of 20 caught). The order of the
+  drains is seen at the ports only through the count hold, which loses no
+  count when one entry's compare is missing.
+* Hold is +7.4 ps at FF in shift mode (+8.1 ps in functional mode), on the
+  mesh input ports, 1.0 ps below the sign-off run F4 on the earlier
+  outline.
+* rclk_a reaches lane a's capture flops 119.9 ps after the pin at SS,
+  0.1 ps inside its 120 ps target.
+* DRC ran on the windows that the command samples.

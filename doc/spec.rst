@@ -638,8 +638,10 @@ for M8 and M9.
 7.2 Static drop
 ---------------
 
-The limit is 2% of the 0.7 V typical supply on each rail, 14 mV. The block is
-one level, so the whole limit is its own.
+The limit is 2% of the 0.7 V typical supply on each rail, 14 mV. The block
+was signed off against the whole limit as a level by itself. In the
+processor the drops of the levels add, and the share that the block leaves
+to the levels above is given in "Lathe-RAS integration notes", section 6.2.
 
 The power check adds the specification's figures for the macros (4 mW for
 each 64x256, 2 mW for each 64x64 and 1 mW for the 256x32) to each macro's own
@@ -665,12 +667,16 @@ drop on that layout, and the grid of section 7.1 was taken from it. Run F2
 measured the drop on its routed layout at the power of the workload run on
 the final netlist.
 
-====  ================  ==================================================
-Rail  Worst drop        Worst point
-====  ================  ==================================================
-VDD   9.02 mV (1.29%)   top rows of the north-east corner (217.3, 156.9 um)
-VSS   11.1 mV (1.58%)   ``u_rd_lane_b/u_fifo_ram_4`` (206.8, 21.9 um)
-====  ================  ==================================================
+====  ================  ====================================================  ======
+Rail  Worst drop        Worst point                                           Run
+====  ================  ====================================================  ======
+VDD   9.02 mV (1.29%)   top rows of the north-east corner (217.3, 156.9 um)   F2
+VSS   11.1 mV (1.58%)   ``u_rd_lane_b/u_fifo_ram_4`` (206.8, 21.9 um)         F2
+VDD   8.56 mV (1.22%)   ``u_rd_lane_b/u_fifo_ram_2`` (170.6, 21.9 um)         V1
+VSS   10.8 mV (1.54%)   ``u_rd_lane_a/u_fifo_ram_3`` (80.6, 21.9 um)          V1
+====  ================  ====================================================  ======
+
+Run V1 is the release layout on the 1.5 to 1 outline, at 142.6 mW.
 
 8 Budgets
 =========
@@ -832,8 +838,9 @@ read throughput                     2000 lines in 2000 cycles   RTL testbench, `
 decoder register-to-register        894 ps of 1000 ps           synthesis of the decoder alone at SS
 ==================================  ==========================  ====================================================
 
-The static drop of run F2 is given in section 7.2, and the per-lane figures
-of its extracted layout in the per-lane report (section 11).
+The static drop of runs F2 and V1 is given in section 7.2, and the
+per-lane figures of the extracted layout in the per-lane report (section 11
+and runs/release_v1.rst).
 
 11 Hand-off views
 =================

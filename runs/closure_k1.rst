@@ -81,12 +81,12 @@ with no router or antenna violation:
     SS  setup    45.6 ps  hold    31.2 ps
     FF  setup   197.9 ps  hold    11.7 ps
 
-The worst hold endpoint it could not raise to 12 ps is ``wclk_a`` in shift
-mode at FF (+7.1 ps), a forwarded clock port that repair does not buffer.
-The sign-off command times shift mode at SS only, where it is +30.1 ps.
+In the flow's own timing the worst hold endpoint it could not raise to
+12 ps is ``wclk_a`` in shift mode at FF (+7.1 ps), a forwarded clock port
+that repair does not buffer.
 
 4 Release rehearsal (W1) and the last fixes (E2, E3)
-===================================================
+====================================================
 
 A first ``make signoff`` from a clean clone of commit 5c0768d rebuilt E1's
 layout byte for byte (same netlist, same figures at every stage). The

@@ -49,10 +49,11 @@ W1      5c0768d  release      n/a      n/a       n/a      n/a       n/a    n/a  
 E2      1b96228  ECO          +43.3    0.0       +11.9    0         0      n/a          closure_k1.rst
 F5      1b96228  sign-off     +45.7    0.0       +7.4     0         n/a    12,027 um2   closure_k1.rst
 E3      1b96228  ECO          +41.8    0.0       +9.8     0         0      n/a          closure_k1.rst
+V1      580b468  release      +45.7    0.0       +7.4     0         0      12,027 um2   release_v1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
-for S1, macros included). Hold is the worst of SS and FF. For F1 to F4 the figures are the
+for S1, macros included). Hold is the worst of SS and FF. For F1 to F5 and V1 the figures are the
 sign-off command's, on the extracted layout, and DRC counts the deck's
 markers outside the rules that stock blocks break too. For R1 and R2 the
 figures are the routing stage's own and DRC counts router markers, as for

@@ -9,96 +9,151 @@ and bank, and migrates a failing rank to the spare rank while host traffic
 continues. It is one flat level, `lathe_ras`, in ASAP7 at 1.0 GHz, with 15
 SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 
-The whole sign-off run F4 on the routed layout of the frozen RTL gives
-SIGNOFF PASS: every check of the sign-off command passes, and the project's
-own scripts pass on the same layout. The open items that remain are the
-project's own (see Status). The RTL is frozen.
+Release 1.0 is signed off. The release run V1 rebuilt every result from a
+clean checkout (commit 580b468) with `make signoff`: the sign-off command,
+with its release bars and an empty list of open items, gives SIGNOFF PASS,
+and every own script passes on the same layout (runs/release_v1.rst). The
+outline is 1.5 to 1, and the weaknesses that remain are listed under Status.
 
 ![Routed layout](doc/images/layout_final.png)
 
-The picture shows the routed layout of run F2 (flow commit 28ca267): write
-and copy buffers on the lanes' outer edges, the ten read FIFO macros with
-their own denser straps over their devices' pins along the south edge, and
-the count macro at the centre. It is drawn by `scripts/layout_image.tcl`
-from the final DEF (`IMAGE_DEF`) and scaled as `make image` does.
+The picture shows the routed layout of release run V1 with its wiring left out.
+The standard cells are shaded by the unit they connect to, the 15 macros are
+outlined and named, and the pin groups are marked along each edge: the PHY
+lanes on the south edge, the mesh on the north, the scheduler on the west
+and AXI4-Lite with the test pins on the east. It is drawn by
+`scripts/layout_picture.py` from the final DEF and netlist (`make picture`).
 
 ## Targets and results
 
-The table gives each target of the requirements against the latest figure,
-with the run that produced it. Every figure rests on the macros' typical
-views, so the figures are estimates.
+The table gives each target of the requirements against the figure of the
+release run V1 (commit 580b468), which rebuilt the layout from a clean
+checkout, unless another source is named. Every layout figure rests on the
+macros' typical views, so the figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, RTL, `make targets` |
-| Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, RTL, `make targets` |
-| Setup, every mode and corner | >= 0 | +41.3 ps (func, SS), routed and extracted | run F3 |
-| Hold, every mode and corner | >= 0 | +8.4 ps (func and shift, FF) | run F3 |
-| clk_core insertion / skew | <= 350 / 80 ps | 286.8 / 28.5 ps at SS | run F2, per-lane report on the extracted layout |
-| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 99.9 / 5.2, b 102.0 / 7.1 ps at SS | run F2, per-lane report |
-| Write-bit spread against wclk | <= 100 ps, every corner | SS 49.6 (a), 65.8 (b); TT 33.7, 41.8; FF 26.8, 29.8 ps | run F2, per-lane report |
-| Starting utilization | 56% | 56.0% | run P6, `make targets` |
-| SLVT share of cells | <= 32% | 3.9% | run P6, `make targets` |
-| Static IR drop per rail | <= 2% | 1.27% VDD, 1.58% VSS at 142.5 mW | run F3 |
-| Size | planned 60,805 synthesized cells (section 1 of the specification) | 60,805 synthesized, 83,450 placed; cell area 11,925 um2 in a 35,094 um2 die | runs F2, F3 |
-| Die area (outline goal of the locked limits) | <= 35,200 um2 | 35,094 um2 (219.19 x 160.11 um) | run F3 |
-| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | run F3 |
+| Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, `make targets` |
+| Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, `make targets` |
+| Setup, every mode and corner | >= 0 | +45.7 ps (func, SS), routed and extracted; F4 had +41.3 ps | sign-off command |
+| Hold, every mode and corner | >= 0 | +7.4 ps (shift mode, FF; +8.1 ps in functional mode); F4 had +8.4 ps | sign-off command |
+| clk_core insertion / skew | <= 350 / 80 ps | 276.3 / 23.1 ps at SS | per-lane report on the extracted layout |
+| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 119.9 / 6.7, b 109.6 / 8.6 ps at SS | per-lane report |
+| Write-bit spread against wclk | <= 100 ps, every corner | SS 55.6 (a), 49.6 (b); TT 38.2, 35.3; FF 28.4, 27.0 ps | per-lane report |
+| Starting utilization | 56% | 56.4% on the outline frozen with the RTL | `make targets` |
+| SLVT share of cells | <= 32% | 2.9% (2,144 of 74,568 placed) | `make targets` |
+| Static IR drop per rail | <= 2% | 1.22% VDD, 1.54% VSS at 142.6 mW | sign-off command |
+| Size | planned 60,805 synthesized cells at the freeze (specification, section 1) | 62,159 synthesized after the drain fix; 84,232 placed; cell area 12,027 um2 | sign-off command |
+| Die area (outline goal of the locked limits) | <= 35,200 um2 | 35,100 um2 (228.47 x 153.63 um, 1.487 to 1) | sign-off command |
+| Outline aspect | about 1.5 to 1 | 1.487 to 1 (floorplan check: 1.5 +- 0.05) | `make fpcheck` |
+| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | sign-off command |
 
-Size is above the estimate at every copy-window depth, and the depth is set
-to 16, the accepted value nearest it (runs/sizing.rst). The placed count
-adds the port buffers, the clock trees and the repairs.
+The size is above the first estimate at every copy-window depth, and the
+depth is set to 16, the accepted value nearest it (runs/sizing.rst). The
+placed count adds the port buffers, the clock trees and the repairs.
 
 ## Status
 
+Release 1.0: commit 580b468, tagged v1.0, signed off by run V1
+(runs/release_v1.rst). Its verdict line is `SIGNOFF PASS lathe_ras: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the
+release bars. The layout closure that led to it is recorded in
+runs/closure_k1.rst (runs P7 to F5).
+
 RTL freeze: the RTL is frozen at `COPY_WINDOW_DEPTH` 16, with the outline
-of a 219.19 x 160.11 um die (35,094 um2) derived in the specification
-(section 5.1). A later RTL change needs a reason from a report, a review or
-a failing test, written in its commit and in `runs/`.
+of a 228.47 x 153.63 um die (35,100 um2, 557 rows of 4,171 sites) derived in
+the specification (section 5.1), which the floorplan stage takes as its
+settings. One change followed the freeze: the drain of the pending counts,
+whose new bench run failed on the frozen RTL (runs/drain_d1.rst, commit
+a1429c4). It added 1,369 synthesized cells, and the frozen outline holds
+them at 56.4% starting utilization.
 
 Closed:
-- Specification, interface and design review table in `doc/`, with every
-  review finding tied to its covering test or run.
+- Specification, interface, design review table and integration notes in
+  `doc/`, with every review finding tied to its covering test or run.
 - Protocol models of the copy window (`make model`, outside CI).
 - Full RTL at full size, one module per file, and a self-checking testbench
-  of eleven runs covering 100% of the lines and 98.7% of the branches, with
-  directed tests for the scrub slot fault of commit 8157b46 and for two
-  former mutant survivors; mutants are caught above the bars.
-- Constraints for the functional and shift modes, synthesis at SS, floorplan,
-  power grid, pins, macros, scan replacement and stitching (20 chains), port
-  buffers, placement, clock trees, repair of both modes, routing and GDS.
-  `make finish` rebuilds the routed layout of run F2 from the committed
-  files, byte for byte.
-- SIGNOFF PASS in run F4, and every check of the sign-off command on that
-  layout in run F3 before it: the bench
-  on RTL and on the synthesized and final netlists, coverage, mutants,
-  setup, hold in both modes, clocks, electrical limits, constraints,
-  structure, crossings, equivalence, RTL comparison, placement, macros, grid,
-  routing, power, static drop, DRC and LVS. Its main figures are recorded in
-  `runs/signoff.csv`.
-- The project's own scripts on that layout: the scan shift flush of all 20
-  chains (`make scan-flush`), the per-lane report on the extracted layout
-  (`make lane-report-final`), the four-state reset check, the floorplan and
-  scan check, and the target checks, each with bad inputs that it catches.
-- Hand-off views (`make views`): abstract, one timing model per corner, SPEF,
-  constraints of both modes, netlist, GDS and pin order.
+  of twelve runs covering 100% of the lines and 98.7% of the branches;
+  mutants are caught above the bars (28 of 30, 19 of 20).
+- Constraints for the functional and shift modes, synthesis at SS,
+  floorplan at 1.5 to 1 with the scheduler and AXI4-Lite pins on M6 over
+  the buffer macros, power grid, pins, macros, scan replacement and
+  stitching (20 chains), port buffers, placement, clock trees, repair of
+  both modes toward a 40 ps setup margin, routing, hold repair on the
+  extracted routed layout (stage 4_eco) and GDS. `make finish` rebuilds
+  the routed layout from the committed files, byte for byte.
+- The trial global route after placement, at the routing stage's layer
+  share, leaves no overflow (runs/closure_k1.rst).
+- SIGNOFF PASS in release run V1, with the release bars: the bench on RTL
+  and on the synthesized and final netlists, coverage, mutants, setup and
+  hold in both modes at SS, TT and FF, clocks, electrical limits,
+  constraints, exceptions, structure, crossings, equivalence, RTL
+  comparison, placement, macros, grid, routing, power, static drop, DRC,
+  LVS, the outline goal and the record of run F5 (`runs/signoff.csv`).
+- The project's own scripts on the same layout: the scan shift flush of all
+  20 chains (`make scan-flush`), the per-lane report on the extracted layout
+  at SS, TT and FF (`make lane-report-final`), the four-state reset check,
+  the floorplan and scan check, the target checks and the views check, each
+  with bad inputs that it catches.
+- Hand-off views (`make views`, below) and integration notes
+  (doc/integration.rst).
 
-Open (the project's own items in `signoff/pending`, and weaknesses):
-- The trial global route at the end of placement, which CI runs, leaves 763
-  tracks over capacity on 752 gcell edges; the routing stage ends with none.
-- One mutant survives within the bars (30 of 30 and 19 of 20 caught): one
-  of the 256 pending-count compares of `ras_spare` stuck low. The other
-  counts kept alongside it raise the hold in every test so far.
-- Weakness found by reading the RTL, not yet run: when every pending count
-  lies in one group of 64 of the fullest-count search (ranks 4 and 5, say),
-  a drain follows only every fourth cycle, where the specification states
-  one every second. The hold still protects the counts; a storm on such a
-  rank pair may lose throughput. The bench's storms span two groups.
+Open (signoff/pending is empty; these are weaknesses):
+- Mutant 102 survives within the bars: entry 66's compare with 11 in the
+  pending-count flag stuck at 0. The `count_drain` run drives entry 66 to
+  12 and raises the count hold, but an entry alone at 11 or more is drained
+  three to four cycles later and holds at most 15, so the missing hold
+  loses no count and no run fails (specification, section 2.7). Mutants 23
+  and 29 in the fullest-entry search survive for the same reason: the order
+  of drains is seen at the ports only through the hold.
+- rclk_a insertion to lane a's capture flops is 119.9 ps at SS against the
+  120 ps target; F4 had 99.9 ps on the 1.37 to 1 outline.
+- DRC ran on the windows that the command samples (`--seed` draws others).
+- Hold is +7.4 ps, 1.0 ps under run F4's +8.4 ps on the earlier outline,
+  while setup rose from +41.3 to +45.7 ps. The worst hold paths run from the
+  mesh input ports, which the sign-off command reads about 4 ps below the
+  flow's own figure; an ECO hold margin of 16 ps gave +9.8 ps but put
+  rclk_a's insertion 0.1 ps over its target (run E3).
 
-Figures are from runs F3 and F4 (layout of flow commit 28ca267 and RTL
-commit a692295, checked at commits 7fee3e8 and 423aa11) for the layout and
-timing, run F2 for the
-per-lane report on the same layout, run P6 for the placement targets, and the CI run
-of commit 7fee3e8 for the bench (coverage 100% of lines, 98.7% of branches).
+Figures are from release run V1 (commit 580b468, a clean rebuild of the
+layout of run E2) for the layout, timing, power and own scripts, run F5 for
+`runs/signoff.csv`, and the bench of the same run for throughput and
+latency. The integration notes (doc/integration.rst) carry the same figures.
+
+## Hand-off views
+
+`make views` builds every view from the final layout into `build/views`,
+checks them, and lists them in `build/views/MANIFEST` with each file's
+size, SHA-256 and content. Each view is written in a layout tool session of
+its own. The per-lane report comes from `make lane-report-final`, on which
+`make views` depends. Integration is described in doc/integration.rst.
+
+| File | Content |
+|---|---|
+| `lathe_ras.odb` | routed database of the final layout |
+| `lathe_ras.gds` | layout stream, macros as empty cells |
+| `lathe_ras.lef` | abstract, each pin on its layer and each used layer blocked over the die |
+| `lathe_ras_ss.lib`, `lathe_ras_tt.lib`, `lathe_ras_ff.lib` | timing models at SS (0.63 V, 100 C), TT and FF |
+| `lathe_ras.v` | routed netlist without tap, filler and decap cells |
+| `lathe_ras.spef` | extracted parasitics for every corner |
+| `lathe_ras.sdc`, `lathe_ras_shift.sdc` | functional and scan shift constraints as applied to the final layout |
+| `lathe_ras_pins.csv` | pin order, with direction, edge, layer and pin centre |
+| `lane_report.rpt` | per-lane report on the extracted layout at SS, TT and FF |
+| `views_check.rpt` | result of the views check |
+
+The kit's extraction rules hold one process model, so one extraction serves
+every corner and a single SPEF is shipped for SS, TT and FF.
+
+The models carry the lane budgets. The read inputs `phy_x_rd_*` have setup
+and hold arcs against `rclk_x`. The write outputs `phy_x_wr_*` have
+clock-to-output arcs from `clk_core`, and `wclk_x` is a clock output with an
+inverting arc from `clk_core`, because Liberty cannot hold a generated
+clock. The top therefore defines `wclk_x` as a generated clock on the
+block's pin (source `clk_core`, inverted), as `lathe_ras.sdc` does on the
+port, and times the write bits against it. The views check reads the
+abstract back against the pin order and times each model alone, one corner
+a session, against the read and write windows; each bad input in
+`tests/cases/views_check_*.tcl` must fail it by its own fault.
 
 ## Testing
 
@@ -112,37 +167,42 @@ checks; the four-state reset simulation and its bad inputs; synthesis,
 floorplan and placement; the floorplan and scan check and its bad inputs;
 the target checks (utilization, SLVT share, read latency, throughput) and
 their bad inputs; the sign-off command's early run on the placed DEF; and
-the equivalence check of the placed netlist with the RTL. It passed in 25
-minutes in a clean clone of commit 7fee3e8 on 15 cores, beside a whole
-sign-off run.
+the equivalence check of the placed netlist with the RTL. It passed with an
+empty HOME in a clean clone of commit 5896caf in 18 minutes on 15 cores,
+beside a flow run, and of commit 5c0768d in 22 minutes beside the
+release rehearsal. The last CI run, in a clean clone of commit 580b468,
+passed in 20 minutes.
 
 ## Building
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist, `build/synth/lathe_ras.v` |
-| `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | `build/pnr/1_floorplan.odb` to `build/pnr/6_final.odb`, with DEF; the last also the netlist and GDS |
-| `make views` | hand-off views in `build/views`: LEF, Liberty per corner, SPEF, SDC of both modes, netlist, GDS, pin order |
+| `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | `build/pnr/1_floorplan.odb` to `build/pnr/6_final.odb`, with DEF; the last also the netlist and GDS |
+| `make views` | hand-off views in `build/views` (above) |
 | `make fpcheck`, `make targets`, `make reset-x` | floorplan and scan check, targets, four-state reset check |
 | `make scan-flush`, `make lane-report-final` | scan shift flush of the final netlist, per-lane report on the extracted layout |
 | `make equivalence`, `make equivalence-place` | equivalence of the synthesized or placed netlist with the RTL |
 | `make bench`, `make early` | sign-off command runs of CI |
-| `make signoff` | the whole sign-off command on the final layout, then every own check |
-| `make image` | layout picture |
+| `make signoff` | the whole sign-off command on the final layout (with `--release` when `signoff/pending` is empty; `SIGNOFF_FLAGS` adds others), then every own check |
+| `make picture`, `make image` | picture of the routed layout for this README; picture of the placed design |
 | `make model` | protocol models (needs the Debian package rumur) |
 
 A stage is redone when the content of its inputs changes. `make
 lane-report` gives the per-lane report on the clock tree database with
-estimated wires.
+estimated wires. A release run cannot record its figures, so
+`runs/signoff.csv` is written beforehand by a run of its own with
+`--record`.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, whose verdict is
-the project's sign-off, and the open tools OpenROAD, Verilator and KLayout.
-Synthesis, placement and routing, simulation and equivalence use the tools
-named in `tools/README.rst`, which also gives their versions and which tool
-runs each step. The sign-off command accepts one list of open items, so
-`signoff/pending` holds them all and there is no `tb/pending`.
+the project's sign-off, and the open tools OpenROAD, Verilator, KLayout and
+ImageMagick. Synthesis, placement and routing, simulation and equivalence
+use the tools named in `tools/README.rst`, which also gives their versions
+and which tool runs each step. The sign-off command accepts one list of
+open items, so `signoff/pending` holds them all and there is no
+`tb/pending`.
 
 ## Layout of the repository
 
@@ -152,10 +212,10 @@ runs each step. The sign-off command accepts one list of open items, so
 | `tb/` | top-level testbench, four-state reset bench, scan flush bench |
 | `model/` | reference model for the bench, Murphi models |
 | `constraints/` | SDC by mode |
-| `flow/` | layout stages from floorplan to finish, and the hand-off views |
+| `flow/` | layout stages from floorplan to finish, the hold ECO, and the hand-off views |
 | `scripts/` | own checks and helpers |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and records |
 | `tests/cases/` | bad inputs for the own checks |
 | `tools/` | tool-specific files |
