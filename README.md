@@ -170,8 +170,9 @@ their bad inputs; the sign-off command's early run on the placed DEF; and
 the equivalence check of the placed netlist with the RTL. It passed with an
 empty HOME in a clean clone of commit 5896caf in 18 minutes on 15 cores,
 beside a flow run, and of commit 5c0768d in 22 minutes beside the
-release rehearsal. The last CI run, in a clean clone of commit 580b468,
-passed in 20 minutes.
+release rehearsal. It passed in a clean clone of the release commit 580b468
+in 20 minutes, and of commit f16bb99, which adds only records and
+documents, in 19 minutes.
 
 ## Building
 
