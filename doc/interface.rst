@@ -193,7 +193,7 @@ listed read 0.
 =============  ======================  ======  ============  ===================================================================
 Address        Name                    Access  Reset         Fields
 =============  ======================  ======  ============  ===================================================================
-0x000          ID                      RO      0x4C52_0001   identification
+0x000          ID                      RO      0x4C52_0011   identification, [7:0] release (0x01 in 1.0, 0x11 in 1.1)
 0x004          CTRL                    RW      0x0000_1D00   [0] scrub_enable, [1] spare_enable, [4:2] spare_rank, [12:8] rank_lines_log2
 0x008          SCRUB_INTERVAL          RW      0x0000_1000   [23:0] clk_core cycles between scrub reads
 0x00C          SCRUB_LIMIT             RW      0x1FFF_FFFF   [28:0] last line address the patrol reaches in each rank
@@ -203,9 +203,12 @@ Address        Name                    Access  Reset         Fields
 0x01C          MIGRATE                 WO      0             [3] kick, [2:0] rank
 0x020          CORRECTED_COUNT         RO      0             corrected lines of host, scrub and copy reads, saturating at 0xFFFF_FFFF
 0x024          UNCORRECTABLE_COUNT     RO      0             uncorrectable lines of host, scrub and copy reads, saturating
+0x028          ERROR_LOG               RO/W1C  0             [0] valid (W1C), [1] overflow (W1C), [2] source (0 scrub, 1 copy), [6:4] rank
+0x02C          ERROR_LOG_ADDR          RO      0             [28:0] line address within the rank of the logged line
 0x040 + 4r     THRESHOLD[r]            RW      0x0000_FFFF   [15:0] threshold of rank r
 0x060 + 4r     ERASE[r]                RW      0             [4] valid, [3:0] failed device of rank r
 0x080 + 4r     BOUNDARY[r]             RO      0             [29:0] lines of rank r migrated to the spare
+0x0A0 + 4r     DEVICE_LOG[r]           RO/W1C  0             [3:0] device, [4] valid (W1C), [5] scattered (W1C), of physical rank r
 0x400 + 4i     COUNT[i]                RO      0             [15:0] correctable count of rank and bank i = 32 * rank + bank
 =============  ======================  ======  ============  ===================================================================
 
@@ -248,6 +251,24 @@ The fields act as follows.
   response takes longer than other registers', at most 16 clk_cfg cycles from
   the read address handshake to ``axi_rvalid``, from the first cycle after
   reset on.
+* ERROR_LOG holds the first uncorrectable scrub or copy line since its valid
+  bit was last cleared: the physical rank, the line address within the rank
+  in ERROR_LOG_ADDR (address bits [28:0] of section 2), and whether a scrub
+  or a copy read found it. Every later such line, while valid is set, sets
+  overflow. Host reads are not logged, because their lines return poisoned
+  to the requester. Writing 1 to valid empties the log for the next line,
+  and writing 1 to overflow clears overflow. The rank, source and address
+  fields keep their last values while valid is clear. The uncorrectable
+  interrupt and UNCORRECTABLE_COUNT are unchanged by the log.
+* DEVICE_LOG[r] follows the corrections of physical rank r over host, scrub
+  and copy reads. A line corrected on one device j (every corrected codeword
+  of the line corrected at position j) sets device to j and valid to 1, and
+  sets scattered if valid was already set with another device. A line whose
+  codewords are corrected at two or more positions sets scattered and leaves
+  device and valid as they are. Clean and uncorrectable lines change
+  nothing. So a rank with one failing device shows valid with that device
+  and scattered clear, which is the device to write into ERASE[r]. Writing 1
+  to valid or to scattered clears that bit, and device keeps its value.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. uncorrectable
   is set by any uncorrectable line, host, scrub or copy. ``irq`` is a flop
   that takes the OR of the IRQ_STATUS bits whose IRQ_ENABLE bit is set, so it
@@ -338,7 +359,43 @@ spare is free start one migration, the lowest rank first, and the other rank
 sets its pending bit in the next cycle. A kick that arrives in the cycle in
 which another rank starts is dropped, and must be written again.
 
-4.6 Order entries and lane data
+4.6 Error logs
+--------------
+
+The error logs are clk_core registers, written when a line completes at
+its lane's decoder output and read through AXI4-Lite. Their outcomes where
+events meet are given below.
+
+==================================================================================  ==================================================================================================
+Case                                                                                Outcome
+==================================================================================  ==================================================================================================
+uncorrectable scrub or copy line, ERROR_LOG valid clear                             the line is logged (valid 1, source, rank, address), overflow unchanged
+uncorrectable scrub or copy line, ERROR_LOG valid set                               overflow set, the logged line kept
+uncorrectable host line                                                             ERROR_LOG unchanged
+both lanes complete an uncorrectable scrub or copy line in one cycle, valid clear   lane a's line is logged and overflow is set
+both lanes complete an uncorrectable scrub or copy line in one cycle, valid set     overflow set
+write of 1 to valid in the clk_core cycle in which a line is to be logged           the clear acts first, so the line is logged and valid stays 1
+write of 1 to overflow in the clk_core cycle in which overflow is to be set         overflow stays 1
+line corrected on device j, DEVICE_LOG[r] valid clear                               device j, valid 1, scattered unchanged
+line corrected on device j, DEVICE_LOG[r] valid set with device j                   unchanged
+line corrected on device j, DEVICE_LOG[r] valid set with another device             device j, scattered set
+line corrected at two or more positions                                             scattered set, device and valid unchanged
+both lanes complete a corrected line of rank r in one cycle                         lane a's line is taken first, then lane b's, each as above
+corrected line of rank r with ERASE[r] valid for device f                           every correction of the rank is at f, so device f is logged and scattered stays as it was
+erased device f and one more failed device in one codeword                          the line is uncorrectable and changes no DEVICE_LOG, scrub and copy lines are logged in ERROR_LOG
+write of 1 to a DEVICE_LOG[r] bit in the clk_core cycle in which an event sets it   the clear acts first, so the bit ends set
+read of a log register in the clk_core cycle in which the log changes               returns either the old or the new value, and the next read returns the new value
+==================================================================================  ==================================================================================================
+
+A write to ERROR_LOG or DEVICE_LOG[r] acts at one clk_core edge: the first
+after the clk_cfg edge by which both its address and its data have been
+taken (section 4.8), one clk_core cycle before other registers take a
+write. A line that is held for the count hold (section 4.5) is logged once,
+in the cycle in which it leaves the decoder output. Once ERROR_LOG has
+valid set, ERROR_LOG and ERROR_LOG_ADDR do not change until software clears
+valid, so the two can be read in either order.
+
+4.7 Order entries and lane data
 -------------------------------
 
 Each lane pairs every line that reaches its decoder with the oldest read
@@ -348,7 +405,7 @@ obligations in section 5 and is discarded. Entries and lane data that arrive
 in the quiet window after ``rst_n`` are discarded. Each lane looks up the
 context of a read ID in its own table, using bits [5:0] of the entry's tag.
 
-4.7 AXI4-Lite
+4.8 AXI4-Lite
 -------------
 
 The write address and data channels are taken independently, and the write
@@ -443,6 +500,7 @@ phy_x_wr_data                          0 from the next clk_core edge          as
 wclk_x                                 runs                                   runs
 AXI4-Lite ready and valid outputs      low at once                            as after ``axi_aresetn`` (section 7.2)
 irq                                    low from the next clk_cfg edge         low until an enabled bit is set
+ERROR_LOG, DEVICE_LOG[r]               0 from the next clk_core edge          0 until a line is logged, lines in the quiet window are not
 phase_sync                             kept, sets the clk_cfg phase           sets the clk_cfg phase
 other outputs                          not qualified                          qualified by their valid
 =====================================  =====================================  ==========================================================
@@ -456,7 +514,8 @@ returns to free, and every boundary returns to 0.
 ---------------
 
 ``axi_aresetn`` resets the AXI4-Lite interface alone. The registers, the
-counts, the interrupt and all clk_core logic keep running. Its assertion takes
+counts, the error logs, the interrupt and all clk_core logic keep running,
+and lines that complete during it are logged. Its assertion takes
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid`` low at once. A write whose address and data were both taken
 before the reset has taken effect, and its response is dropped. A read

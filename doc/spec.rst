@@ -303,6 +303,53 @@ returned with a corrected error is written back through slot 31 under rule 6
 of section 2.4. An uncorrectable scrub line is counted and never written
 back.
 
+2.10 Error logs
+---------------
+
+Release 1.1 adds two logs for firmware, in a clk_core module of their own,
+``ras_err_log``. ERROR_LOG holds the first uncorrectable scrub or copy line
+since firmware last cleared it, so that firmware can retire the page before
+a host reads it. DEVICE_LOG[r] holds, for each physical rank, the device of
+the last line corrected on a single device, so that firmware can choose the
+device for ERASE[r] and can tell one failing device from scattered errors.
+The registers and the outcome wherever events meet are given in "Lathe-RAS
+interface", sections 3 and 4.6.
+
+Each log takes what the design already holds when a line completes at its
+lane's decoder output, in the cycle in which the counts take it:
+
+* the physical rank, from the rank and bank that the lane's sideband carries
+  beside the decoder for the counts,
+* for a scrub line, the line address of the scrubber's one read in flight,
+  which the scrubber keeps until the read's write-back is decided,
+* for a copy line, the line of its copy-window entry, which is valid until
+  its spare write is granted and so while its data lands,
+* the device of each correction, from the decoder's hit flags.
+
+The decoder registers, beside its stage 3 data, the OR of its four
+codewords' hit flags for each of the ten positions, and the lane controller
+keeps the first half's ten flags to OR them with the second half's when the
+line completes. A line whose flags hold exactly one position was corrected
+on that device. Only one copy line can be logged in a cycle, so one read
+port on the copy window serves both lanes, with lane a first. That port
+selects one of 16 entries of 29 bits and is the largest part of the change,
+about 480 cells, because the window is the only place that holds a copy
+line's address once its read has been granted.
+
+The log registers are read through a register bank of their own in the
+register block, loaded with the read data of the log addresses and cleared
+for every other read, and ``axi_rdata`` is the OR of that bank and the
+existing read data register, which reads 0 at the log addresses. The same
+bank gives bit 4 of ID, so that ID reads 0x4C52_0011 in release 1.1 and
+firmware can tell that the logs are there. Every
+register of release 1.0 thus keeps its logic, and the change adds only new
+registers and the OR at the ``axi_rdata`` pins (section 13). A clear is
+decoded in the clk_cfg register block and acts in ``ras_err_log`` at the
+first clk_core edge that samples it, because the write's clk_cfg cycle
+spans two clk_core edges and a clear at the second would lose a line
+logged at the first. The new flops hold by enables rather than behind new
+clock gates, except the decoder's, which share its stage 3 gate.
+
 3 Clocks, resets and modes
 ==========================
 
@@ -940,3 +987,85 @@ every fourth cycle when all pending counts lay in one group of 64 (run D1).
 The fix keeps the drain at one every two cycles. Synthesis then gives
 62,174 cells, and the frozen outline holds them at 56.4% starting
 utilization (section 5.1).
+
+13 Release 1.1 functional ECO
+=============================
+
+Release 1.1 adds the error logs of section 2.10 as a functional ECO on the
+routed database of release 1.0. The 1.0 RTL, constraints and layout scripts
+stay as they are, so ``make`` still rebuilds the 1.0 database, and the 1.0
+RTL and constraints are locked.
+
+13.1 Patch and netlist
+----------------------
+
+The RTL and testbench change is one patch, ``eco/lathe_ras_1v1.patch``,
+which make applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in
+``build/eco/src``. The patched RTL is synthesized on its own with the
+synthesis script of 1.0, in which registers keep their RTL names. That
+netlist is the reference of the equivalence check of the ECO's final
+netlist.
+
+The change is additive at the register level. The new registers are listed
+below, and every other register keeps its function, so the ECO copies logic
+in and replaces none.
+
+=====================================  ==========  ===============  ===========================================
+Registers                              Flops       Clock            Unit
+=====================================  ==========  ===============  ===========================================
+device flags of stage 3, per lane      2 x 10      stage 3 gate     ``ras_rs_dec``
+first half's device flags, per lane    2 x 10      clk_core         ``ras_lane_ctl``
+ERROR_LOG and ERROR_LOG_ADDR           35          clk_core         ``ras_err_log``
+DEVICE_LOG, 8 ranks                    48          clk_core         ``ras_err_log``
+clear edge                             1           clk_core         ``ras_err_log``
+log read data                          32          clk_cfg          ``ras_csr``
+total                                  156
+=====================================  ==========  ===============  ===========================================
+
+The logic beside them is the copy-window read port (about 480 cells), the
+read multiplexer of the log registers (about 350), the log and device
+updates of both lanes (about 300), the clear decode and the device flag
+ORs (about 80), and copies of the existing logic that the new registers
+read, such as each lane's line-complete condition, which the ECO copies
+rather than taps because synthesis does not keep those nets by name (about
+200). The change is therefore about 1,600 cells.
+
+13.2 ECO stage
+--------------
+
+The ECO is a layout stage on the routed 1.0 database, ``build/pnr/6_final``,
+that writes ``build/eco/pnr``. It reads the patched netlist, finds the new
+registers and the output ports whose function changed (the 32
+``axi_rdata`` bits), and copies their fan-in cones into the database,
+stopping at the outputs of existing registers and macros, matched by
+instance name, and at the inner nets of the port buffers. New flops become
+scan flops and are stitched into the nearest chain of their clock domain,
+and each is clocked from the nearest leaf of the tree that the patched
+netlist gives it. New cells are placed in free space near the pins they
+connect, with every 1.0 cell held in place, and fill is taken out only
+under them. The touched nets are routed incrementally, the layout is
+extracted, setup and hold are repaired in both modes on new and resized
+cells, and the result is routed again, filled and streamed to GDS by the
+finishing stage of 1.0.
+
+13.3 Frozen items and size bounds
+---------------------------------
+
+The ECO's sign-off configuration includes the locked limits of 1.0 and
+holds the ports, pins, pin order, outline and placement to the routed 1.0
+database. The fill cells under new cells and the cells left driving
+nothing once the ``axi_rdata`` bits are driven by the new logic are the
+cells that the change replaces, and they are the only exceptions. The
+bounds on the ECO's own figures follow from section 13.1, with half as
+much again for the hold buffers of new paths and chain links and for
+repair.
+
+===================  ===========  =========================================================
+Figure               Bound        Derivation
+===================  ===========  =========================================================
+cells_added          2,500        1,600 cells of section 13.1, plus half for repair
+cells_removed        fill, 32     fill under new cells, and the old drivers of 32 ports
+cells_moved          0            every 1.0 cell is held
+nets_rerouted        6,000        about 2,000 new nets, the existing nets they load, and
+                                  the neighbours that the router moves
+===================  ===========  =========================================================
