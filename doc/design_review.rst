@@ -214,3 +214,119 @@ The findings and their fixes are these.
        the fullest of that group's other seven entries, searched from the
        pending counts, joins the last stage. Every slot can then drain.
      - ``+test=count_drain``
+
+3 Review of release 1.1
+=======================
+
+The plan of release 1.1 (specification, sections 2.10 and 13, and the
+interface's new registers and outcomes) was reviewed before its RTL by a
+reviewer who had no part in it and had only the requirements and the
+changed sections. The findings and their fixes are these. The bench runs
+named hold the directed cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-21
+     - One read port on the copy window, lane a first, serves both lanes.
+       Lane a's corrected copy line and lane b's uncorrectable copy line
+       leave their decoders in one cycle, and lane a's entry is read, so
+       lane a's address is logged for lane b's line.
+     - medium
+     - The lane whose line is logged, lane a first among lanes with an
+       uncorrectable scrub or copy line, feeds the address.
+     - ``+test=migrate``
+   * - DR-22
+     - The plan read the copy line's address from its window entry with a
+       16 to 1 select of 29 bits, about 480 cells, loading the entry
+       outputs that feed the H1 compare. The window holds consecutive lines
+       from the next spare write's line, so the address follows from that
+       line and the line's low six bits.
+     - medium
+     - L = W + ((L[5:0] - W[5:0]) mod 64), about 80 cells, no load on the
+       window (specification, section 2.10).
+     - ``+test=migrate``, ``+test=migrate_race``
+   * - DR-23
+     - ERROR_LOG_ADDR is read first while the log is empty, a line is then
+       logged, and ERROR_LOG is read with valid set, so an old address is
+       paired with the new rank. Overflow also changes while valid is set.
+     - medium
+     - ERROR_LOG_ADDR[31] carries valid. Rank, source and address hold while
+       valid is set, and only overflow changes.
+     - ``+test=scrub``, ``+test=csr``
+   * - DR-24
+     - With one edge-detect flop for every clear, a second log write on the
+       next clk_cfg edge but one is never seen, and a stretched clk_cfg
+       period gives a clear at two edges.
+     - medium
+     - A clk_cfg toggle per log write and a clk_core flop of the last toggle
+       seen. The clear acts once per write, one clk_core edge after the
+       other registers take it.
+     - ``+test=csr``, ``+test=phase_sync``
+   * - DR-25
+     - An uncorrectable copy line that stalls for its landing is at the
+       decoder output for two cycles and could be logged twice, setting
+       overflow, and the lanes' order for DEVICE_LOG depended on the cycle
+       taken.
+     - medium
+     - A line is logged exactly once, in the cycle in which it leaves the
+       decoder output, as the counts take it.
+     - ``+test=migrate``, ``+test=count_drain``
+   * - DR-26
+     - Two rows of the interface's error log table gave different outcomes
+       for a correction at an erased device held against another device.
+     - low
+     - The erasure row applies the other rows with j = f.
+     - ``+test=ecc``
+   * - DR-27
+     - The interface named the device in DEVICE_LOG with scattered clear as
+       the one to erase, which one soft error also gives, and an erased
+       device makes a later error on another device uncorrectable.
+     - medium
+     - The interface states what firmware can conclude, and that the counts
+       must support an erasure.
+     - documentation
+   * - DR-28
+     - The plan removed the old drivers of the changed ``axi_rdata`` ports,
+       which breaks the rule that 1.0 cells stay and can remove more than
+       one cell a bit where repair buffered the path.
+     - medium
+     - The new OR gate takes the port buffer's old input net as one input, so
+       no 1.0 cell is left without load and none is removed.
+     - sign-off ``frozen`` of the ECO configuration
+   * - DR-29
+     - The ECO's final netlist was compared only with the patched netlist,
+       so a synthesis fault in the new logic would not be found.
+     - medium
+     - The sign-off's RTL comparison holds the final netlist to the patched
+       RTL, and ``make equivalence-eco`` proves the patched netlist.
+     - sign-off ``rtl``, ``make equivalence-eco``
+   * - DR-30
+     - The plan's read bank had 32 bits where 30 are ever set, gave no added
+       area, and left open which utilization band applies to the ECO.
+     - low
+     - 30 bank bits and ports, about 210 um2 and 57.0% stated, and the band
+       of section 5.1 applies to the 1.0 outline alone.
+     - ECO stage report
+   * - DR-31
+     - 135 new flops hold by enables where clock gating applies
+       throughout, with no reason and no count of the hold multiplexers.
+     - low
+     - The reason is stated (a new gate would add a branch to the frozen
+       tree) and the multiplexers are counted.
+     - specification, section 2.10
+   * - DR-32
+     - Outside the change: a ``phase_sync`` pulse that changes the clk_cfg
+       phase stretches a period to three clk_core cycles, and a two-cycle
+       interrupt event in the cycles before it is missed by IRQ_STATUS.
+     - low
+     - No RTL change, because the 1.0 RTL is frozen. The interface states the
+       obligation that the top changes the phase only during ``rst_n`` or
+       before interrupts are enabled.
+     - documentation

@@ -193,7 +193,7 @@ listed read 0.
 =============  ======================  ======  ============  ===================================================================
 Address        Name                    Access  Reset         Fields
 =============  ======================  ======  ============  ===================================================================
-0x000          ID                      RO      0x4C52_0011   identification, [7:0] release (0x01 in 1.0, 0x11 in 1.1)
+0x000          ID                      RO      0x4C52_0011   identification, [3:0] major and [7:4] minor release (0x01 in 1.0)
 0x004          CTRL                    RW      0x0000_1D00   [0] scrub_enable, [1] spare_enable, [4:2] spare_rank, [12:8] rank_lines_log2
 0x008          SCRUB_INTERVAL          RW      0x0000_1000   [23:0] clk_core cycles between scrub reads
 0x00C          SCRUB_LIMIT             RW      0x1FFF_FFFF   [28:0] last line address the patrol reaches in each rank
@@ -204,7 +204,7 @@ Address        Name                    Access  Reset         Fields
 0x020          CORRECTED_COUNT         RO      0             corrected lines of host, scrub and copy reads, saturating at 0xFFFF_FFFF
 0x024          UNCORRECTABLE_COUNT     RO      0             uncorrectable lines of host, scrub and copy reads, saturating
 0x028          ERROR_LOG               RO/W1C  0             [0] valid (W1C), [1] overflow (W1C), [2] source (0 scrub, 1 copy), [6:4] rank
-0x02C          ERROR_LOG_ADDR          RO      0             [28:0] line address within the rank of the logged line
+0x02C          ERROR_LOG_ADDR          RO      0             [28:0] line address within the rank of the logged line, [31] valid as in ERROR_LOG
 0x040 + 4r     THRESHOLD[r]            RW      0x0000_FFFF   [15:0] threshold of rank r
 0x060 + 4r     ERASE[r]                RW      0             [4] valid, [3:0] failed device of rank r
 0x080 + 4r     BOUNDARY[r]             RO      0             [29:0] lines of rank r migrated to the spare
@@ -254,21 +254,30 @@ The fields act as follows.
 * ERROR_LOG holds the first uncorrectable scrub or copy line since its valid
   bit was last cleared: the physical rank, the line address within the rank
   in ERROR_LOG_ADDR (address bits [28:0] of section 2), and whether a scrub
-  or a copy read found it. Every later such line, while valid is set, sets
+  or a copy read found it. A copy line is logged also when a merged host
+  write replaces its data. Every later such line, while valid is set, sets
   overflow. Host reads are not logged, because their lines return poisoned
   to the requester. Writing 1 to valid empties the log for the next line,
-  and writing 1 to overflow clears overflow. The rank, source and address
-  fields keep their last values while valid is clear. The uncorrectable
-  interrupt and UNCORRECTABLE_COUNT are unchanged by the log.
+  and writing 1 to overflow clears overflow. While valid is set, rank,
+  source and address hold the logged line and only overflow can change.
+  While valid is clear they keep their last values. ERROR_LOG_ADDR carries
+  a copy of valid in bit 31, so each of the two registers shows whether its
+  fields belong to a logged line, in whichever order they are read. The
+  uncorrectable interrupt and UNCORRECTABLE_COUNT are unchanged by the log.
 * DEVICE_LOG[r] follows the corrections of physical rank r over host, scrub
   and copy reads. A line corrected on one device j (every corrected codeword
   of the line corrected at position j) sets device to j and valid to 1, and
   sets scattered if valid was already set with another device. A line whose
   codewords are corrected at two or more positions sets scattered and leaves
   device and valid as they are. Clean and uncorrectable lines change
-  nothing. So a rank with one failing device shows valid with that device
-  and scattered clear, which is the device to write into ERASE[r]. Writing 1
-  to valid or to scattered clears that bit, and device keeps its value.
+  nothing. Valid with scattered clear means that every single-device
+  correction of the rank since the bits were last cleared was on that
+  device. It names the device for ERASE[r] only together with the rank's
+  correctable counts (COUNT, or a threshold crossing), because one soft
+  error gives the same register value, and an erased device makes a later
+  error on any other device of the rank uncorrectable. With scattered set,
+  device is only the latest one seen. Writing 1 to valid or to scattered
+  clears that bit, and device keeps its value.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. uncorrectable
   is set by any uncorrectable line, host, scrub or copy. ``irq`` is a flop
   that takes the OR of the IRQ_STATUS bits whose IRQ_ENABLE bit is set, so it
@@ -362,9 +371,11 @@ which another rank starts is dropped, and must be written again.
 4.6 Error logs
 --------------
 
-The error logs are clk_core registers, written when a line completes at
-its lane's decoder output and read through AXI4-Lite. Their outcomes where
-events meet are given below.
+The error logs are clk_core registers, written when a line leaves its
+lane's decoder output and read through AXI4-Lite. A line leaves the decoder
+output exactly once, after any landing stall (section 4.4) or count hold
+(section 4.5), in the cycle in which the counts take it, and it is logged
+in that cycle. Their outcomes where events meet are given below.
 
 ==================================================================================  ==================================================================================================
 Case                                                                                Outcome
@@ -374,26 +385,26 @@ uncorrectable scrub or copy line, ERROR_LOG valid set                           
 uncorrectable host line                                                             ERROR_LOG unchanged
 both lanes complete an uncorrectable scrub or copy line in one cycle, valid clear   lane a's line is logged and overflow is set
 both lanes complete an uncorrectable scrub or copy line in one cycle, valid set     overflow set
-write of 1 to valid in the clk_core cycle in which a line is to be logged           the clear acts first, so the line is logged and valid stays 1
+write of 1 to valid in the clk_core cycle in which a line is to be logged           the clear acts first, so the line is logged, valid stays 1 and overflow is unchanged, also where valid was set
 write of 1 to overflow in the clk_core cycle in which overflow is to be set         overflow stays 1
 line corrected on device j, DEVICE_LOG[r] valid clear                               device j, valid 1, scattered unchanged
 line corrected on device j, DEVICE_LOG[r] valid set with device j                   unchanged
 line corrected on device j, DEVICE_LOG[r] valid set with another device             device j, scattered set
 line corrected at two or more positions                                             scattered set, device and valid unchanged
 both lanes complete a corrected line of rank r in one cycle                         lane a's line is taken first, then lane b's, each as above
-corrected line of rank r with ERASE[r] valid for device f                           every correction of the rank is at f, so device f is logged and scattered stays as it was
+corrected line of rank r with ERASE[r] valid for device f                           every correction of the rank is at f, and the rows above apply with j = f
 erased device f and one more failed device in one codeword                          the line is uncorrectable and changes no DEVICE_LOG, scrub and copy lines are logged in ERROR_LOG
 write of 1 to a DEVICE_LOG[r] bit in the clk_core cycle in which an event sets it   the clear acts first, so the bit ends set
-read of a log register in the clk_core cycle in which the log changes               returns either the old or the new value, and the next read returns the new value
+line that stalls at the decoder output for a landing or the count hold             logged once, in the cycle in which it leaves, and the lanes' order in that cycle applies
+read whose data is taken at the clk_cfg edge that ends a log change's cycle         returns either the old or the new value, and a later read returns the new value
 ==================================================================================  ==================================================================================================
 
-A write to ERROR_LOG or DEVICE_LOG[r] acts at one clk_core edge: the first
-after the clk_cfg edge by which both its address and its data have been
-taken (section 4.8), one clk_core cycle before other registers take a
-write. A line that is held for the count hold (section 4.5) is logged once,
-in the cycle in which it leaves the decoder output. Once ERROR_LOG has
-valid set, ERROR_LOG and ERROR_LOG_ADDR do not change until software clears
-valid, so the two can be read in either order.
+A write to ERROR_LOG or DEVICE_LOG[r] acts at exactly one clk_core edge,
+the first after the clk_cfg edge at which other registers take a write
+(section 4.8). Writes that follow each other as closely as the interface
+allows each act once, also when ``phase_sync`` stretches a clk_cfg period.
+A read takes the log registers at the clk_cfg edge at which its data is
+loaded for ``axi_rvalid``.
 
 4.7 Order entries and lane data
 -------------------------------
@@ -445,7 +456,11 @@ It relies on the following of the rest of the system.
 * The mesh takes a returned line in every cycle, uses ``mesh_cmd[46:44]`` = 0,
   and treats host reads outstanding at ``rst_n`` as lost.
 * The top gives ``phase_sync`` pulses in the phase of the fabric's half-rate
-  clock, during or after ``rst_n``.
+  clock, during or after ``rst_n``. A pulse that changes the clk_cfg phase
+  stretches one clk_cfg period to three clk_core cycles, and an interrupt
+  event of the two clk_core cycles before the stretch can then be missed by
+  IRQ_STATUS. The top therefore changes the phase only during ``rst_n`` or
+  before software enables interrupts.
 * The AXI4-Lite master is reset whenever ``rst_n`` is asserted, because
   ``rst_n`` also resets the AXI4-Lite interface.
 * Software writes ERASE[r] only with devices 0 to 9.

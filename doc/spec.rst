@@ -310,45 +310,62 @@ Release 1.1 adds two logs for firmware, in a clk_core module of their own,
 ``ras_err_log``. ERROR_LOG holds the first uncorrectable scrub or copy line
 since firmware last cleared it, so that firmware can retire the page before
 a host reads it. DEVICE_LOG[r] holds, for each physical rank, the device of
-the last line corrected on a single device, so that firmware can choose the
-device for ERASE[r] and can tell one failing device from scattered errors.
-The registers and the outcome wherever events meet are given in "Lathe-RAS
-interface", sections 3 and 4.6.
+the last line corrected on a single device, so that firmware can tell one
+failing device from scattered errors before it chooses a device for
+ERASE[r]. The registers and the outcome wherever events meet are given in
+"Lathe-RAS interface", sections 3 and 4.6.
 
-Each log takes what the design already holds when a line completes at its
-lane's decoder output, in the cycle in which the counts take it:
+Each log takes what the design already holds when a line leaves its lane's
+decoder output, in the cycle in which the counts take it:
 
 * the physical rank, from the rank and bank that the lane's sideband carries
   beside the decoder for the counts,
 * for a scrub line, the line address of the scrubber's one read in flight,
   which the scrubber keeps until the read's write-back is decided,
-* for a copy line, the line of its copy-window entry, which is valid until
-  its spare write is granted and so while its data lands,
+* for a copy line, the line address computed from the copy engine's next
+  spare write address and the line's low six address bits (below),
 * the device of each correction, from the decoder's hit flags.
 
-The decoder registers, beside its stage 3 data, the OR of its four
-codewords' hit flags for each of the ten positions, and the lane controller
-keeps the first half's ten flags to OR them with the second half's when the
-line completes. A line whose flags hold exactly one position was corrected
-on that device. Only one copy line can be logged in a cycle, so one read
-port on the copy window serves both lanes, with lane a first. That port
-selects one of 16 entries of 29 bits and is the largest part of the change,
-about 480 cells, because the window is the only place that holds a copy
-line's address once its read has been granted.
+The copy window holds consecutive lines, because copy reads enter it in
+address order and spare writes leave it in the same order. Its oldest line
+is the next spare write's line W, and a copy line L that leaves the decoder
+output has not had its spare write granted (rule 4 of section 2.4), so W <=
+L < W + 16. The sideband carries L's bank, which is also its copy-buffer
+slot, and the lane gives L's lowest bit. So L = W + ((L[5:0] - W[5:0]) mod
+64), a 6-bit subtract and a 29-bit add, which holds at every accepted window
+depth up to 64. The window's own entries are not read, so the change puts
+no load on the entry outputs that feed the H1 compare. Only one line is
+logged in a cycle, so one such adder serves both lanes, fed by the lane
+whose line is logged, lane a first.
+
+The decoder registers, beside its stage 3 data and under the same clock
+gate, the OR of its four codewords' hit flags for each of the ten positions.
+The lane controller keeps the first half's ten flags, and ORs them with the
+second half's when the line leaves the decoder output. A line whose flags
+hold exactly one position was corrected on that device.
 
 The log registers are read through a register bank of their own in the
-register block, loaded with the read data of the log addresses and cleared
-for every other read, and ``axi_rdata`` is the OR of that bank and the
-existing read data register, which reads 0 at the log addresses. The same
-bank gives bit 4 of ID, so that ID reads 0x4C52_0011 in release 1.1 and
-firmware can tell that the logs are there. Every
-register of release 1.0 thus keeps its logic, and the change adds only new
-registers and the OR at the ``axi_rdata`` pins (section 13). A clear is
-decoded in the clk_cfg register block and acts in ``ras_err_log`` at the
-first clk_core edge that samples it, because the write's clk_cfg cycle
-spans two clk_core edges and a clear at the second would lose a line
-logged at the first. The new flops hold by enables rather than behind new
-clock gates, except the decoder's, which share its stage 3 gate.
+register block, which loads the value of a log register on a read of it,
+0x0000_0010 on a read of ID, and 0 on every other read, and holds
+otherwise. ``axi_rdata`` is the OR of that bank and the existing read data
+register, which reads 0 at the log addresses and 0x4C52_0001 at ID. So ID
+reads 0x4C52_0011 in release 1.1, and every register of release 1.0 keeps
+its logic. The bank has 30 bits, [28:0] and [31], the only bits that a log
+register or ID sets.
+
+A write to a log register is decoded in the clk_cfg register block, which
+toggles a flop for each such write. ``ras_err_log`` keeps the last toggle
+state it has seen and clears at the clk_core edge at which the two differ,
+with the bits to clear taken from the register block's held write address,
+data and strobes, which stay unchanged until the write's response has been
+taken. A clear thus acts once for each write, one clk_core edge after the
+clk_cfg edge at which other registers take the write, whatever the clk_cfg
+phase.
+
+The new flops hold by enables rather than behind new clock gates, except
+the decoder's, which share its stage 3 gate. A new gate would add a branch
+to the frozen clock tree of release 1.0, with a subtree of its own, for at
+most 48 flops of one enable.
 
 3 Clocks, resets and modes
 ==========================
@@ -1003,8 +1020,10 @@ The RTL and testbench change is one patch, ``eco/lathe_ras_1v1.patch``,
 which make applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in
 ``build/eco/src``. The patched RTL is synthesized on its own with the
 synthesis script of 1.0, in which registers keep their RTL names. That
-netlist is the reference of the equivalence check of the ECO's final
-netlist.
+netlist is the reference of the sign-off's equivalence check of the ECO's
+final netlist. The sign-off's RTL comparison holds the final netlist to the
+patched RTL itself, and ``make equivalence-eco`` proves the patched netlist
+equal to the patched RTL.
 
 The change is additive at the register level. The new registers are listed
 below, and every other register keeps its function, so the ECO copies logic
@@ -1017,55 +1036,63 @@ device flags of stage 3, per lane      2 x 10      stage 3 gate     ``ras_rs_dec
 first half's device flags, per lane    2 x 10      clk_core         ``ras_lane_ctl``
 ERROR_LOG and ERROR_LOG_ADDR           35          clk_core         ``ras_err_log``
 DEVICE_LOG, 8 ranks                    48          clk_core         ``ras_err_log``
-clear edge                             1           clk_core         ``ras_err_log``
-log read data                          32          clk_cfg          ``ras_csr``
-total                                  156
+clear toggle, seen                     1           clk_core         ``ras_err_log``
+clear toggle                           1           clk_cfg          ``ras_csr``
+log read data                          30          clk_cfg          ``ras_csr``
+total                                  155
 =====================================  ==========  ===============  ===========================================
 
-The logic beside them is the copy-window read port (about 480 cells), the
-read multiplexer of the log registers (about 350), the log and device
-updates of both lanes (about 300), the clear decode and the device flag
-ORs (about 80), and copies of the existing logic that the new registers
-read, such as each lane's line-complete condition, which the ECO copies
-rather than taps because synthesis does not keep those nets by name (about
-200). The change is therefore about 1,600 cells.
+The logic beside them is the read multiplexer of the log registers (about
+350 cells), the log and device updates of both lanes (about 300), the copy
+line's address (about 80), the clear decode and the device flag ORs (about
+80), the hold multiplexers of the new flops (about 135), and copies of the
+existing logic that the new registers read, such as each lane's
+line-leaves condition, which the ECO copies rather than taps because
+synthesis does not keep those nets by name (about 200). The change is
+therefore about 1,300 cells and, at the 1.0 average of 0.164 um2 a cell,
+about 210 um2. On the frozen core the utilization rises from 56.4% to about
+57.0%. The floorplan stage's band of one point around 56% holds the
+starting utilization of 1.0, from which the outline was derived, and does
+not apply to the ECO.
 
 13.2 ECO stage
 --------------
 
 The ECO is a layout stage on the routed 1.0 database, ``build/pnr/6_final``,
 that writes ``build/eco/pnr``. It reads the patched netlist, finds the new
-registers and the output ports whose function changed (the 32
-``axi_rdata`` bits), and copies their fan-in cones into the database,
-stopping at the outputs of existing registers and macros, matched by
-instance name, and at the inner nets of the port buffers. New flops become
-scan flops and are stitched into the nearest chain of their clock domain,
-and each is clocked from the nearest leaf of the tree that the patched
-netlist gives it. New cells are placed in free space near the pins they
-connect, with every 1.0 cell held in place, and fill is taken out only
+registers and the output ports whose function changed (30 ``axi_rdata``
+bits), and copies their fan-in cones into the database, stopping at the
+outputs of existing registers and macros, matched by instance name, and at
+the inner nets of the port buffers. A changed output's port buffer is then
+driven by the copied OR gate, whose other input is the port buffer's old
+input net, so the old driver keeps its load and no 1.0 cell is removed. New
+flops become scan flops and are stitched between two flops of the nearest
+chain of their clock domain, never at a chain's end, so no ``scan_out``
+driver changes. Each is clocked from the nearest leaf of the tree that the
+patched netlist gives it. New cells are placed in free space near the pins
+they connect, with every 1.0 cell held in place, and fill is taken out only
 under them. The touched nets are routed incrementally, the layout is
-extracted, setup and hold are repaired in both modes on new and resized
-cells, and the result is routed again, filled and streamed to GDS by the
-finishing stage of 1.0.
+extracted, setup and hold are repaired in both modes on new cells only, and
+the result is routed again, filled and streamed to GDS by the finishing
+stage of 1.0.
 
 13.3 Frozen items and size bounds
 ---------------------------------
 
 The ECO's sign-off configuration includes the locked limits of 1.0 and
 holds the ports, pins, pin order, outline and placement to the routed 1.0
-database. The fill cells under new cells and the cells left driving
-nothing once the ``axi_rdata`` bits are driven by the new logic are the
-cells that the change replaces, and they are the only exceptions. The
-bounds on the ECO's own figures follow from section 13.1, with half as
-much again for the hold buffers of new paths and chain links and for
-repair.
+database. The fill and decap cells under new cells are the only cells that
+the change replaces and the only exceptions. Tap cells stay. The bounds on
+the ECO's own figures follow from section 13.1, with half as much again for
+the hold buffers of new paths and chain links.
 
 ===================  ===========  =========================================================
 Figure               Bound        Derivation
 ===================  ===========  =========================================================
-cells_added          2,500        1,600 cells of section 13.1, plus half for repair
-cells_removed        fill, 32     fill under new cells, and the old drivers of 32 ports
+cells_added          2,000        1,300 cells of section 13.1, plus half for repair
+cells_removed        fill only    fill and decap cells under new cells
 cells_moved          0            every 1.0 cell is held
-nets_rerouted        6,000        about 2,000 new nets, the existing nets they load, and
+cells_resized        0            repair changes new cells only
+nets_rerouted        6,000        about 1,500 new nets, the existing nets they load, and
                                   the neighbours that the router moves
 ===================  ===========  =========================================================
