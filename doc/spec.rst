@@ -259,24 +259,22 @@ the increments of two consecutive cycles can reach an entry that was 10 when
 the flag last saw it. A lane completes at most one line every two cycles, so
 these are at most two, and an entry reaches at most 12, within four bits.
 
-The flag is reached. When every rank has a failed device, the reads can be
-spread over the 256 entries so that each drain takes the fullest entry and
-the last entries left undrained keep rising, by about two increments per
-drain divided by the number of entries left. The ``count_drain`` run ends
-by steering its reads in this way, against the drains that it predicts,
-onto entry 66 (rank 2, bank 2), which rises to 11 or more and sets the
-flag.
-
-The flag is not seen at the ports unless an increment would be lost
-without it. An entry that alone holds 11 or more is the fullest, is the
-candidate three cycles later and is drained in the fourth or fifth cycle,
-or two cycles later when a count read takes that slot. At one increment a
-cycle over both lanes it then holds at most 15 when it is drained, so the
-count stays exact. Only a count read in that slot, or both lanes adding to
-the entry in the same cycles, takes it past 15. A compare of one entry with
-11 stuck at 0 is therefore not seen by the runs, and a fault in the
-fullest-entry search is seen only where it loses an increment. The mutants
-check keeps such mutants as survivors.
+The flag is seen at the ports through the read returns. While it is set, a
+corrected line that ends at a decoder waits there, and each cycle it waits
+delays the rest of its lane's lines by one cycle. An entry that alone holds
+11 or more is the fullest, is the candidate three cycles later and is
+drained in the fourth or fifth cycle, or two cycles later when a count read
+takes that slot, and the flag falls two cycles after the drain. An entry
+reaches 11 only while other entries, all below 11, look fuller to the
+search. A search of read orders in the testbench, with both lanes adding to
+the entry in the same cycles and a count read in its drain slot, found none
+that takes it past 14 before its drain (15 with a count read in every
+slot). This was a search, not a proof. A missing flag therefore loses no
+count in the runs and shows as lines returned early, and a late drain as
+lines returned late. The ``count_drain`` run drives one entry of every
+group of eight in ranks 0 to 6 alone to 11 or more, with a count read in
+its drain slot, and checks that every line returns in the cycle that this
+rule gives.
 
 2.8 Migration
 -------------
@@ -832,7 +830,7 @@ scrub             interval and walk, write-back of corrected lines, uncorrectabl
 migrate           threshold crossing and kick, a whole rank with a reduced rank size through its last line, boundary remap, poisoned copy lines and merges over them, a second crossing during and after a migration, read-to-write turnaround during a migration, copy-buffer slot reuse
 migrate_race      host commands placed at a swept distance and delay from each copy read: a host write whose first H1 cycle comes just before its line enters the window, a host read to a window line before its copy read, a merge followed by a read, a merge ahead of late copy data, and a merge in the cycle of the spare write
 count_storm       a correctable error in every line on both lanes at full rate, counts equal to the model's and throughput held, count reads interleaved, a pile-up of pending counts on one rank pair
-count_drain       a failed device marked in one rank under both lanes' full-rate reads, in random order and in the orders that pile up one pending count against a drain every two and every four cycles, prints read_lines and read_cycles (ratio at most 1.0), counts equal to the model's, then a failed device in every rank with the reads steered against the predicted drains so that entry 66 rises to the count hold of section 2.7, with count reads in every slot kept for them
+count_drain       a failed device marked in one rank under both lanes' full-rate reads, in random order and in the orders that pile up one pending count against a drain every two and every four cycles, prints read_lines and read_cycles (ratio at most 1.0), counts equal to the model's, then both lanes reading in the same cycles with one entry of every group of eight in ranks 0 to 6 driven alone to the count hold of section 2.7, a count read in its drain slot, and every line checked against the cycle that the hold gives
 reset_core        rst_n at several phases in mid-traffic, between the halves of a line, with queued writes, ``phase_sync`` inside the reset, and an access in the first cycle after release
 reset_axi         axi_aresetn alone in mid-traffic, with a count read outstanding, and an access in the first cycle after release
 csr               reset values and access types of every register, write-one-to-clear, the interrupt, unmapped addresses

@@ -274,6 +274,8 @@ int     sch_queue_max;
 int     sch_write_wait;
 bit     sch_write_hold;
 int     sch_write_spacing;
+bit     sch_paired;
+bit     pair_go;
 
 // a scrub write-back held until a host write of the other lane can go with it
 bit     pair_armed;
@@ -819,6 +821,8 @@ function automatic void sch_issue(int lane, longint now);
   next_ord_valid[lane] = 0;
   next_ord_write[lane] = 0;
   next_ord_tag[lane] = $urandom;
+  if (!pair_go)
+    return;
   index = pair_pick[lane] >= 0 ? pair_pick[lane] : sch_choose(lane, now);
   pair_pick[lane] = -1;
   if (index < 0)
@@ -1121,6 +1125,7 @@ always @(posedge clk_core) begin
     fail("sch_cmd_valid unknown");
   if (pair_armed)
     pair_release(now);
+  pair_go = !sch_paired || (sch_choose(0, now) >= 0 && sch_choose(1, now) >= 0);
   sch_issue(0, now);
   sch_issue(1, now);
   next_sch_ready = !sch_hold && (($urandom % 100) < sch_ready_pct)
@@ -1429,6 +1434,7 @@ function automatic void default_policy();
   sch_write_wait = 0;
   sch_write_hold = 0;
   sch_write_spacing = 0;
+  sch_paired = 0;
   pair_armed = 0;
   expect_scrub_only = 0;
 endfunction

@@ -938,6 +938,12 @@ task automatic test_count_drain();
   refresh_rank(2);
   fault_on[2] = 0;
 
+  // lines with the high address bits set
+  for (int bit_index = 20; bit_index < 29; bit_index++)
+    for (int lane = 0; lane < 2; lane++)
+      host_read(make_addr(bit_index % 8, (1 << bit_index) + 2 * bit_index + lane));
+  wait_responses();
+
   count_hold();
 endtask
 
@@ -987,162 +993,499 @@ function automatic void pile_read(int entry, inout int serial);
 endfunction
 
 // ----------------------------------------------------------------------------
-// count_hold: one pending count driven to the nearly-full hold
+// count_hold: pending counts driven to the nearly-full hold
 // ----------------------------------------------------------------------------
 
-localparam int HOLD_ENTRY  = 66;
-localparam int HOLD_CYCLES = 12000;
+localparam int HOLD_PAIRS_MAX = 4000;
+localparam int POUR_PAIRS     = 6;
+localparam int COUNT_TO_MESH  = 2;
+localparam int COUNT_LEAD     = 7;
 
-// pending counts as the read returns and the predicted drains leave them
-bit hold_steer;
-int hold_pending [256];
-int hold_flight  [$];
+// The bench keeps its own copy of the pending counts and of the fullest-entry
+// search, cycle by cycle, to plan the reads and the cycle in which each read
+// counts. Copy 0 is the plan, copy 1 tries a pour ahead of it.
+int dm_count            [2][256];
+int dm_first_value      [2][32];
+int dm_first_index      [2][32];
+int dm_second_value     [2][4];
+int dm_second_index     [2][4];
+int dm_candidate_value  [2];
+int dm_candidate_index  [2];
+int dm_runner_value     [2];
+int dm_runner_index     [2];
+int dm_last_drain       [2];
+bit dm_last_drain_valid [2];
+bit dm_full             [2];
+bit dm_request          [2];
 
-function automatic void hold_return(logic [31:0] addr);
-  int entry;
-  if (!hold_steer)
-    return;
-  entry = addr_rank(addr) * 32 + addr_bank(addr);
-  hold_pending[entry]++;
-  foreach (hold_flight[index])
-    if (hold_flight[index] == entry) begin
-      hold_flight.delete(index);
-      break;
-    end
+function automatic void dm_clear(int m);
+  for (int entry = 0; entry < 256; entry++)
+    dm_count[m][entry] = 0;
+  for (int group = 0; group < 32; group++) begin
+    dm_first_value[m][group] = 0;
+    dm_first_index[m][group] = 0;
+  end
+  for (int group = 0; group < 4; group++) begin
+    dm_second_value[m][group] = 0;
+    dm_second_index[m][group] = 0;
+  end
+  dm_candidate_value[m] = 0;
+  dm_candidate_index[m] = 0;
+  dm_runner_value[m] = 0;
+  dm_runner_index[m] = 0;
+  dm_last_drain[m] = 0;
+  dm_last_drain_valid[m] = 0;
+  dm_full[m] = 0;
+  dm_request[m] = 0;
 endfunction
 
-// Every rank has a failed device, and each read adds one to the pending
-// count of its rank and bank. The entries in play take the reads from the
-// lowest level up, and an entry leaves play when it is drained, so the
-// last entries in play collect the most. Entry 66 is fed only while it is
-// more than one below the others, so it stays in play to the end of a
-// round. The bench keeps its own copy of the pending counts from the read
-// returns, and drains it as the design should, the fullest entry as it
-// stood three cycles before, in every second cycle counted from reset. The
-// reads still in flight are run through the drains ahead. The drains are
-// only predicted, to steer the reads, and only the counts are checked.
-task automatic count_hold();
-  bit in_play [256];
-  bit ahead [256];
-  int level [256];
-  int seen [4][256];
-  int past [4][256];
-  int left;
-  int pick;
-  int serial;
-  int rounds;
+function automatic void dm_copy(int to, int from);
+  dm_count[to] = dm_count[from];
+  dm_first_value[to] = dm_first_value[from];
+  dm_first_index[to] = dm_first_index[from];
+  dm_second_value[to] = dm_second_value[from];
+  dm_second_index[to] = dm_second_index[from];
+  dm_candidate_value[to] = dm_candidate_value[from];
+  dm_candidate_index[to] = dm_candidate_index[from];
+  dm_runner_value[to] = dm_runner_value[from];
+  dm_runner_index[to] = dm_runner_index[from];
+  dm_last_drain[to] = dm_last_drain[from];
+  dm_last_drain_valid[to] = dm_last_drain_valid[from];
+  dm_full[to] = dm_full[from];
+  dm_request[to] = dm_request[from];
+endfunction
+
+// One cycle of copy m, with the increments of both lanes (-1 for none).
+// Equal counts go to the lower entry, as in the design. Returns the entry
+// drained, or -1.
+function automatic int dm_step(int m, longint cycle, int add_a, int add_b);
+  int relative;
+  bit read_slot;
+  bit drain;
+  bit any_full;
+  int group_drained;
+  int value;
+  int best_value;
+  int best_index;
+  int runner_value;
+  int runner_index;
+  int drained;
+  int first_value [32];
+  int first_index [32];
+  int second_value [4];
+  int second_index [4];
+
+  relative = int'(cycle - reset_edge);
+  read_slot = relative % 16 == 0 && dm_request[m];
+  drain = relative % 2 == 0 && !read_slot && dm_candidate_value[m] != 0;
+  group_drained = dm_candidate_index[m] / 8;
+
+  any_full = 0;
+  for (int entry = 0; entry < 256; entry++)
+    if (dm_count[m][entry] >= 11)
+      any_full = 1;
+
+  // first stage
+  for (int group = 0; group < 32; group++) begin
+    first_value[group] = -1;
+    for (int node = 0; node < 8; node++)
+      if (dm_count[m][8 * group + node] > first_value[group]) begin
+        first_value[group] = dm_count[m][8 * group + node];
+        first_index[group] = node;
+      end
+  end
+
+  // second stage, passing over the drained group
+  for (int group = 0; group < 4; group++) begin
+    second_value[group] = -1;
+    for (int node = 0; node < 8; node++) begin
+      value = (drain && group_drained == 8 * group + node) ? 0 : dm_first_value[m][8 * group + node];
+      if (value > second_value[group]) begin
+        second_value[group] = value;
+        second_index[group] = 64 * group + 8 * node + dm_first_index[m][8 * group + node];
+      end
+    end
+  end
+
+  // rest of the drained group
+  runner_value = -1;
+  runner_index = 0;
+  for (int node = 0; node < 8; node++) begin
+    value = (node == dm_candidate_index[m] % 8) ? 0 : dm_count[m][8 * group_drained + node];
+    if (value > runner_value) begin
+      runner_value = value;
+      runner_index = node;
+    end
+  end
+
+  // last stage
+  best_value = -1;
+  best_index = 0;
+  for (int group = 0; group < 4; group++)
+    if (dm_second_value[m][group] > best_value) begin
+      best_value = dm_second_value[m][group];
+      best_index = dm_second_index[m][group];
+    end
+  if (dm_last_drain_valid[m] && dm_runner_value[m] > best_value) begin
+    best_value = dm_runner_value[m];
+    best_index = 8 * (dm_last_drain[m] / 8) + dm_runner_index[m];
+  end
+
+  // registers
+  drained = -1;
+  if (drain) begin
+    drained = dm_candidate_index[m];
+    dm_count[m][drained] = 0;
+    dm_runner_value[m] = runner_value;
+    dm_runner_index[m] = runner_index;
+    dm_last_drain[m] = drained;
+  end
+  if (add_a >= 0)
+    dm_count[m][add_a]++;
+  if (add_b >= 0)
+    dm_count[m][add_b]++;
+  dm_last_drain_valid[m] = drain;
+  dm_first_value[m] = first_value;
+  dm_first_index[m] = first_index;
+  dm_second_value[m] = second_value;
+  dm_second_index[m] = second_index;
+  dm_candidate_value[m] = best_value;
+  dm_candidate_index[m] = best_index;
+  if (read_slot)
+    dm_request[m] = 0;
+  dm_full[m] = any_full;
+  return drained;
+endfunction
+
+// first count-port slot at or after cycle
+function automatic longint count_slot(longint cycle);
+  return cycle + (16 - int'(cycle - reset_edge) % 16) % 16;
+endfunction
+
+// Each read of a pair goes to the entry in play with the fewest counts in
+// copy m, ties to the higher entry, and the target only while it is more
+// than one below that entry.
+function automatic void spread(int m, bit in_play [256], int target, output int pick [2]);
+  int lowest;
+  int level;
+  pick[0] = -1;
+  pick[1] = -1;
+  for (int lane = 0; lane < 2; lane++) begin
+    lowest = -1;
+    for (int entry = 0; entry < 224; entry++)
+      if (in_play[entry] && entry != target
+          && (lowest < 0 || dm_count[m][entry] + (pick[0] == entry) <= level)) begin
+        lowest = entry;
+        level = dm_count[m][entry] + (pick[0] == entry);
+      end
+    pick[lane] = lowest;
+    if (lowest < 0 || dm_count[m][target] + (pick[0] == target) + 1 < level)
+      pick[lane] = target;
+  end
+endfunction
+
+// In copy 1 from cycle on: lead pairs spread, then pairs onto the target,
+// and a count read waiting for the slot at cycle slot. The pour passes when
+// the target alone holds 11 or more and the count read takes the slot in
+// which it would be drained.
+function automatic bit pour_ahead(longint cycle, int lead, bit in_play [256], int target, longint slot);
+  longint due;
+  int     pairs;
+  int     drained;
+  int     add [2];
+  int     others;
+  bit     alone_full;
+  bit     slot_taken;
+  due = cycle;
+  pairs = 0;
+  alone_full = 0;
+  slot_taken = 0;
+  for (longint at = cycle; at < cycle + 2 * (lead + POUR_PAIRS) + 24; at++) begin
+    add[0] = -1;
+    add[1] = -1;
+    if (at == due && pairs < lead + POUR_PAIRS) begin
+      if (dm_full[1]) begin
+        due++;
+      end else begin
+        if (pairs < lead)
+          spread(1, in_play, target, add);
+        else
+          add = '{target, target};
+        pairs++;
+        due += 2;
+      end
+    end
+    if (at == slot - 2)
+      dm_request[1] = 1;
+    others = 0;
+    for (int entry = 0; entry < 256; entry++)
+      if (entry != target && dm_count[1][entry] >= 11)
+        others++;
+    if (others == 0 && dm_count[1][target] >= 11)
+      alone_full = 1;
+    if (at == slot && dm_candidate_index[1] == target && dm_candidate_value[1] != 0)
+      slot_taken = 1;
+    drained = dm_step(1, at, add[0], add[1]);
+    if (drained >= 0)
+      in_play[drained] = 0;
+    if (drained == target)
+      return alone_full && slot_taken;
+  end
+  return 0;
+endfunction
+
+// the plan: entries of each pair of reads (-1 for a clean line), the cycle
+// in which each pair counts, the cycle of the count read's slot, and the
+// cycle from which every count is drained
+int     plan_a [$];
+int     plan_b [$];
+longint plan_due [$];
+longint plan_count_read;
+longint plan_clear;
+int     plan_held;
+
+// Pairs of reads, one per lane, count together every second cycle from
+// first_due, and a pair that meets the flag waits a cycle. The reads are
+// spread so that the last entries in play collect the most, and an entry
+// leaves play when it is drained. Rank 7 stays clean and out of play, and
+// its line fills the pair that starts each round. Late in each round pours
+// onto the target are tried ahead, after up to three more spread pairs and
+// with the count read in one of the next two count-port slots, and the
+// first that passes is made. The plan ends once the pour has counted.
+task automatic plan_hold(longint first_due, int target);
+  bit     in_play [256];
+  int     left;
+  int     pick [2];
+  int     drained;
+  int     pours;
+  int     lead;
+  longint due;
+  longint cycle;
   longint slot;
-  int count_reads;
-  bit reading;
+  bit     poured;
+  bit     round_start;
+  plan_a.delete();
+  plan_b.delete();
+  plan_due.delete();
+  dm_clear(0);
+  for (int entry = 0; entry < 256; entry++)
+    in_play[entry] = entry < 224;
+  left = 224;
+  due = first_due;
+  cycle = first_due - 8;
+  pours = 0;
+  lead = 0;
+  poured = 0;
+  round_start = 0;
+  plan_held = 0;
+  plan_count_read = -1;
+
+  while (plan_due.size() < HOLD_PAIRS_MAX && (!poured || pours < POUR_PAIRS || dm_full[0]
+                                              || cycle < due + 8)) begin
+    pick[0] = -1;
+    pick[1] = -1;
+    if (cycle == due && !(poured && pours >= POUR_PAIRS)) begin
+      if (dm_full[0]) begin
+        due++;
+        plan_held++;
+      end else begin
+        // pours tried ahead
+        if (!poured && left <= 12 && dm_count[0][target] >= 4)
+          for (int option = 0; option < 8 && !poured; option++) begin
+            slot = count_slot(cycle + 2 * (option / 2) + 16 * (option % 2));
+            dm_copy(1, 0);
+            if (pour_ahead(cycle, option / 2, in_play, target, slot)) begin
+              poured = 1;
+              lead = option / 2;
+              plan_count_read = slot;
+            end
+          end
+
+        if (!poured && round_start) begin
+          round_start = 0;
+        end else if (poured && lead > 0) begin
+          spread(0, in_play, target, pick);
+          lead--;
+        end else if (poured) begin
+          pick = '{target, target};
+          pours++;
+        end else begin
+          spread(0, in_play, target, pick);
+        end
+        plan_a.push_back(pick[0]);
+        plan_b.push_back(pick[1]);
+        plan_due.push_back(cycle);
+        due += 2;
+      end
+    end
+    if (plan_count_read >= 0 && cycle == plan_count_read - 2)
+      dm_request[0] = 1;
+    drained = dm_step(0, cycle, pick[0], pick[1]);
+    if (drained >= 0 && in_play[drained]) begin
+      in_play[drained] = 0;
+      left--;
+      if (drained == target || left <= 1) begin
+        for (int entry = 0; entry < 256; entry++)
+          in_play[entry] = entry < 224;
+        left = 224;
+        round_start = 1;
+      end
+    end
+    cycle++;
+  end
+  if (!poured)
+    fail($sformatf("bench set-up: no pour onto entry %0d in %0d pairs", target, HOLD_PAIRS_MAX));
+
+  // drains after the last pair, until every count is empty
+  forever begin
+    left = 0;
+    for (int entry = 0; entry < 256; entry++)
+      if (dm_count[0][entry] != 0)
+        left++;
+    if (left == 0 && dm_candidate_value[0] == 0)
+      break;
+    void'(dm_step(0, cycle, -1, -1));
+    cycle++;
+  end
+  plan_clear = cycle;
+endtask
+
+// responses of the planned pairs
+bit     hold_steer;
+int     hold_pair_of [logic [31:0]];
+longint hold_seen [int];
+
+function automatic void hold_return(logic [31:0] addr);
+  int pair;
+  if (!hold_steer || !hold_pair_of.exists(addr))
+    return;
+  pair = hold_pair_of[addr];
+  if (!hold_seen.exists(pair) || edge_index() < hold_seen[pair])
+    hold_seen[pair] = edge_index();
+endfunction
+
+// a pair of reads, one per lane; entry -1 reads a clean line of rank 7
+task automatic push_pair(int entry_a, int entry_b, int pair, inout int serial);
+  int entry;
+  for (int lane = 0; lane < 2; lane++) begin
+    entry = lane == 0 ? entry_a : entry_b;
+    if (entry < 0)
+      entry = 255;
+    hold_pair_of[make_addr(entry / 32, 64 * (serial / 2) + 2 * (entry % 32) + lane)] = pair;
+    pile_read(entry, serial);
+  end
+endtask
+
+// One case of the plan, with lines of ranks 0 to 6 corrected. The count
+// hold must act as the plan has it, so every pair must count in exactly the
+// planned cycle: a missing hold lets a pair count early, and a drain of the
+// full entry later than the specification allows makes it count late.
+task automatic hold_case(int target, longint lead, inout int serial);
+  longint start;
+  longint early;
+  longint late;
   logic [31:0] value;
+
+  // pairs count in odd cycles, away from the drain slots
+  start = edge_index() + 40;
+  if ((start + lead - reset_edge) % 2 == 0)
+    start++;
+  plan_hold(start + lead, target);
   for (int rank = 0; rank < 8; rank++) begin
     fault_dev[rank] = (rank * 3) % 10;
-    fault_on[rank] = 1;
+    fault_on[rank] = rank < 7;
   end
+  hold_pair_of.delete();
+  hold_seen.delete();
+  hold_steer = 1;
+  while (edge_index() < start - 1)
+    @(posedge clk_core);
+  @(posedge clk_core);
+  #(drive_ns);
+  for (int pair = 0; pair < plan_a.size(); pair++)
+    push_pair(plan_a[pair], plan_b[pair], pair, serial);
+
+  // the count read waits for the slot of the pour
+  while (edge_index() < plan_count_read - 4 - COUNT_LEAD || !is_cfg_edge(edge_index()))
+    @(posedge clk_core);
+  axi_read(REG_COUNT + 4 * target, value);
+  if (value > ref_count[target])
+    fail($sformatf("COUNT %0d reads %0d, more than the %0d corrected so far", target, value,
+                   ref_count[target]));
+  wait_responses();
+  hold_steer = 0;
+
+  // every pair in its planned cycle
+  early = 0;
+  late = 0;
+  for (int pair = 0; pair < plan_due.size(); pair++) begin
+    if (!hold_seen.exists(pair))
+      continue;
+    if (plan_due[pair] - (hold_seen[pair] - COUNT_TO_MESH) > early)
+      early = plan_due[pair] - (hold_seen[pair] - COUNT_TO_MESH);
+    if (hold_seen[pair] - COUNT_TO_MESH - plan_due[pair] > late)
+      late = hold_seen[pair] - COUNT_TO_MESH - plan_due[pair];
+  end
+  if (early > 0)
+    fail($sformatf("count hold: lines counted up to %0d cycles early, so the lanes were not held while entry %0d held 11 or more",
+                   early, target));
+  if (late > 0)
+    fail($sformatf("count hold: lines counted up to %0d cycles late, so entry %0d was drained after its slot",
+                   late, target));
+  $display("count hold, entry %0d: %0d pairs, lanes held %0d cycles", target, plan_a.size(), plan_held);
+  quiesce(20);
+  while (edge_index() < plan_clear + 8)
+    @(posedge clk_core);
+  for (int rank = 0; rank < 8; rank++)
+    fault_on[rank] = 0;
+endtask
+
+// One entry of every group of eight in ranks 0 to 6, each at another
+// place in its group (entry 66 for group 8), alone at 11 or more while a
+// count read takes its drain slot. The reads of each pair go to both lanes
+// in one cycle, and a pair of clean lines first gives the cycles from a
+// push to the counts.
+task automatic count_hold();
+  int serial;
+  longint push;
+  longint lead;
   gen_on = 0;
   sch_ready_pct = 100;
   sch_in_order = 1;
   sch_extra_max = 0;
   sch_min_wait = 1;
+  sch_paired = 1;
 
-  for (int entry = 0; entry < 256; entry++) begin
-    hold_pending[entry] = 0;
-    in_play[entry] = 1;
-    for (int age = 0; age < 4; age++)
-      past[age][entry] = 0;
-  end
-  hold_flight.delete();
-  hold_steer = 1;
-  left = 256;
-  serial = 0;
-  rounds = 0;
-  count_reads = 0;
-  reading = 1;
+  // Both lanes idle: move rclk_b onto the phase of rclk_a. Reads issued to
+  // both lanes in one cycle then reach the counts in one cycle as well.
+  rclk_shift_ns[1] = rclk_phase_ns[0] - rclk_phase_ns[1];
+  if (rclk_shift_ns[1] < 0)
+    rclk_shift_ns[1] += period_ns;
+  rclk_phase_ns[1] = rclk_phase_ns[0];
+  wait_cycles(4);
 
-  fork
-    while (reading) begin
-      axi_read(REG_COUNT + 4 * (count_reads % 256), value);
-      if (value > ref_count[count_reads % 256])
-        fail($sformatf("COUNT %0d reads %0d, more than the %0d corrected so far", count_reads % 256, value,
-                       ref_count[count_reads % 256]));
-      count_reads++;
-    end
-    begin
-      for (int cycle = 0; cycle < HOLD_CYCLES; cycle++) begin
-        @(posedge clk_core);
-
-        // predicted drains
-        slot = edge_index() - reset_edge + 1;
-        if (slot % 2 == 0) begin
-          pick = 0;
-          for (int entry = 1; entry < 256; entry++)
-            if (past[1][entry] > past[1][pick])
-              pick = entry;
-          if (past[1][pick] > 0) begin
-            hold_pending[pick] = 0;
-            for (int age = 0; age < 4; age++)
-              past[age][pick] = 0;
-            if (in_play[pick]) begin
-              in_play[pick] = 0;
-              left--;
-              if (pick == HOLD_ENTRY || left <= 1) begin
-                rounds++;
-                for (int entry = 0; entry < 256; entry++)
-                  in_play[entry] = 1;
-                left = 256;
-              end
-            end
-          end
-        end
-        past[1] = past[2];
-        past[2] = past[3];
-        past[3] = hold_pending;
-
-        if (mesh_queue.size() == 0) begin
-          // reads in flight through the drains ahead
-          for (int entry = 0; entry < 256; entry++) begin
-            level[entry] = hold_pending[entry];
-            ahead[entry] = in_play[entry];
-            for (int age = 0; age < 4; age++)
-              seen[age][entry] = past[age][entry];
-          end
-          for (int index = 0; index < hold_flight.size(); index++) begin
-            level[hold_flight[index]]++;
-            if ((slot + 1 + index) % 2 == 0) begin
-              pick = 0;
-              for (int entry = 1; entry < 256; entry++)
-                if (seen[(index + 1) % 4][entry] > seen[(index + 1) % 4][pick])
-                  pick = entry;
-              level[pick] = 0;
-              ahead[pick] = 0;
-              for (int age = 0; age < 4; age++)
-                seen[age][pick] = 0;
-            end
-            seen[index % 4] = level;
-          end
-
-          // lowest entry in play
-          pick = -1;
-          for (int entry = 0; entry < 256; entry++)
-            if (ahead[entry] && entry != HOLD_ENTRY && (pick < 0 || level[entry] < level[pick]))
-              pick = entry;
-          if (pick < 0 || level[HOLD_ENTRY] + 1 < level[pick])
-            pick = HOLD_ENTRY;
-          hold_flight.push_back(pick);
-          pile_read(pick, serial);
-        end
-      end
-      reading = 0;
-    end
-  join
-  hold_steer = 0;
-
-  wait_responses();
-  quiesce(40);
-  check_counts(0, 7);
-  $display("count hold: %0d reads, %0d rounds, %0d count reads", serial, rounds, count_reads);
+  // calibration pair
   for (int rank = 0; rank < 8; rank++)
     fault_on[rank] = 0;
+  serial = 0;
+  hold_pair_of.delete();
+  hold_seen.delete();
+  hold_steer = 1;
+  @(posedge clk_core);
+  #(drive_ns);
+  push = edge_index();
+  push_pair(-1, -1, 0, serial);
+  wait_responses();
+  hold_steer = 0;
+  if (!hold_seen.exists(0)) begin
+    fail("bench set-up: calibration pair not returned");
+  end else begin
+    lead = hold_seen[0] - COUNT_TO_MESH - push;
+    for (int group = 0; group < 28; group++)
+      hold_case(8 * group + (group + 2) % 8, lead, serial);
+  end
+  sch_paired = 0;
+  check_counts(0, 7);
 endtask
 
 // ----------------------------------------------------------------------------
