@@ -7,15 +7,36 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
+# RELEASE=1.1 selects the functional ECO on the 1.0 layout: its
+# configuration, stamps, layout and views, with the same checks.
+RELEASE     ?= 1.0
+ECO_PATCH   := eco/lathe_ras_1v1.patch
+ECO_SRC     := build/eco/src
+ECO_STAMPS  := build/eco/stamps
+
+ifeq ($(RELEASE),1.1)
+CONFIG      := signoff/lathe_ras_eco.toml
+STAMPS      := $(ECO_STAMPS)
+PNR_DIR     := build/eco/pnr
+VIEWS_DIR   := build/eco/views
+SIGNOFF_OUT := build/signoff/full_eco
+else ifeq ($(RELEASE),1.0)
 CONFIG      := signoff/lathe_ras.toml
 STAMPS      := build/stamps
 PNR_DIR     := build/pnr
+VIEWS_DIR   := build/views
+SIGNOFF_OUT := build/signoff/full
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+export PNR_BUILD_DIR := $(PNR_DIR)
 FLOW_FILES  := flow/settings.tcl $(wildcard flow/lib/*.tcl)
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODEL_FILES := $(sort $(wildcard rtl/models/*.v))
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh model/*.svh))
 
 include tools/tools.mk
+include tools/eco.mk
 
 .PHONY: help
 help:
@@ -41,7 +62,12 @@ help:
 	@echo "make image       layout picture of the placed design"
 	@echo "make picture     README picture of the routed layout, doc/images/layout_final.png"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every check of the sign-off command on the final layout, then the own checks"
+	@echo "make eco-src     the 1.1 patch applied to a copy of rtl/, tb/ and model/ in $(ECO_SRC)"
+	@echo "make eco-synth   the patched RTL synthesized on its own, build/eco/synth/lathe_ras.v"
+	@echo "make bench-eco   lock, design and bench checks of the 1.1 configuration"
+	@echo "make finish RELEASE=1.1  the functional ECO on the 1.0 layout, build/eco/pnr/6_final.*"
+	@echo "make signoff     both releases: every check of the sign-off command on each final layout, then the own checks"
+	@echo "                 (RELEASE=1.0 or 1.1 with signoff-release for one of them)"
 
 # ==================================================================
 # Content stamps
@@ -72,9 +98,43 @@ $(STAMPS)/finish.sha: FORCE
 $(STAMPS)/place.sha: FORCE
 	@scripts/content_stamp $@ flow/2_place.tcl $(FLOW_FILES) constraints/func.sdc constraints/ports.tcl
 
+$(ECO_STAMPS)/src.sha: FORCE
+	@scripts/content_stamp $@ $(ECO_PATCH) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+
+# The ECO stage follows the patched netlist's content, which synthesis
+# writes anew whenever the patch is applied again.
+$(ECO_STAMPS)/eco_netlist.sha: $(ECO_SYNTH_NETLIST) FORCE
+	@scripts/content_stamp $@ $(ECO_SYNTH_NETLIST)
+
+$(ECO_STAMPS)/eco_insert.sha: FORCE
+	@scripts/content_stamp $@ flow/7_eco_insert.tcl $(wildcard flow/eco/*.tcl) $(FLOW_FILES) \
+	    constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
+
+$(ECO_STAMPS)/eco_repair.sha: FORCE
+	@scripts/content_stamp $@ flow/7_eco_repair.tcl $(wildcard flow/eco/*.tcl) $(FLOW_FILES) \
+	    constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
+
+# ==================================================================
+# Release 1.1 sources
+# ==================================================================
+# The patch is applied to a fresh copy whenever it or the 1.0 sources
+# change; the 1.0 files themselves are never patched.
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_STAMPS)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
 # ==================================================================
 # Layout stages
 # ==================================================================
+
+ifeq ($(RELEASE),1.0)
 
 .PHONY: floorplan place
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -98,10 +158,9 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb $(STAMPS)/cts.sha
 	$(PNR) flow/3_cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/3_cts.log; exit 1; }
 
-.PHONY: route eco finish
+.PHONY: route eco
 route: $(PNR_DIR)/4_route.odb
 eco: $(PNR_DIR)/4_eco.odb
-finish: $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(STAMPS)/route.sha
 	$(PNR) flow/4_route.tcl > $(PNR_DIR)/4_route.log 2>&1 \
@@ -110,6 +169,28 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(STAMPS)/route.sha
 $(PNR_DIR)/4_eco.odb: $(PNR_DIR)/4_route.odb $(STAMPS)/eco.sha
 	$(PNR) flow/4_eco.tcl > $(PNR_DIR)/4_eco.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/4_eco.log; exit 1; }
+
+else
+
+# Release 1.1: the functional ECO stage on the routed 1.0 layout, which
+# RELEASE=1.0 builds
+.PHONY: eco
+eco: $(PNR_DIR)/4_eco.odb
+
+$(PNR_DIR)/7_eco_insert.odb: build/pnr/6_final.odb $(ECO_STAMPS)/eco_netlist.sha $(STAMPS)/eco_insert.sha
+	mkdir -p $(PNR_DIR)
+	PNR_NETLIST=$(ECO_SYNTH_NETLIST) PNR_THREADS=$(ECO_PNR_THREADS) $(ECO_PNR) flow/7_eco_insert.tcl \
+	    > $(PNR_DIR)/7_eco_insert.log 2>&1 || { tail -40 $(PNR_DIR)/7_eco_insert.log; exit 1; }
+
+$(PNR_DIR)/4_eco.odb: $(PNR_DIR)/7_eco_insert.odb $(STAMPS)/eco_repair.sha
+	PNR_THREADS=$(ECO_PNR_THREADS) $(ECO_PNR) flow/7_eco_repair.tcl \
+	    > $(PNR_DIR)/7_eco_repair.log 2>&1 || { tail -40 $(PNR_DIR)/7_eco_repair.log; exit 1; }
+
+endif
+
+.PHONY: finish
+
+finish: $(PNR_DIR)/6_final.odb
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/4_eco.odb $(STAMPS)/finish.sha
 	$(PNR) flow/5_finish.tcl > $(PNR_DIR)/5_finish.log 2>&1 \
@@ -121,7 +202,6 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 # Hand-off views
 # ==================================================================
 
-VIEWS_DIR     := build/views
 VIEWS_THREADS := 4
 VIEW_CORNERS  := ss tt ff
 VIEW_MODELS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lathe_ras_$(corner).lib)
@@ -194,14 +274,29 @@ $(VIEWS_DIR)/lathe_ras.odb: $(PNR_DIR)/6_final.odb
 
 FPCHECK_CASES := $(sort $(wildcard tests/cases/fpcheck_*.tcl))
 
+# 1.1 is held to the 1.0 floorplan, from which its outline was frozen
+ifeq ($(RELEASE),1.1)
+FPCHECK_INPUT := $(PNR_DIR)/6_final.odb
+FPCHECK_RUN   := FPCHECK_FLOORPLAN=build/pnr/1_floorplan.def FPCHECK_DEF=$(PNR_DIR)/6_final.def \
+                 openroad -no_init -exit
+TARGETS_CELLS := $(PNR_DIR)/6_final.def
+RESET_X_RUN   := RESET_X_DESIGN=eco/design.json RESET_X_SRC=$(ECO_SRC)/ RESET_X_WORK=build/eco/reset_x \
+                 scripts/reset_x.sh
+else
+FPCHECK_INPUT := $(PNR_DIR)/2_place.odb
+FPCHECK_RUN   := openroad -no_init -exit
+TARGETS_CELLS := $(PNR_DIR)/2_place.def
+RESET_X_RUN   := scripts/reset_x.sh
+endif
+
 .PHONY: fpcheck
-fpcheck: $(PNR_DIR)/2_place.odb
-	openroad -no_init -exit scripts/fpcheck.tcl > $(PNR_DIR)/fpcheck.log 2>&1 \
+fpcheck: $(FPCHECK_INPUT)
+	$(FPCHECK_RUN) scripts/fpcheck.tcl > $(PNR_DIR)/fpcheck.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/fpcheck.log; exit 1; }
 	tail -5 $(PNR_DIR)/fpcheck.log
 	@for case in $(FPCHECK_CASES); do \
 	    log=$(PNR_DIR)/fpcheck_$$(basename $$case .tcl).log; \
-	    if FPCHECK_CASE=$$case openroad -no_init -exit scripts/fpcheck.tcl > $$log 2>&1; then \
+	    if FPCHECK_CASE=$$case $(FPCHECK_RUN) scripts/fpcheck.tcl > $$log 2>&1; then \
 	        echo "fpcheck: bad input $$case was not caught"; exit 1; \
 	    else \
 	        echo "fpcheck: bad input $$case caught"; \
@@ -250,9 +345,12 @@ lane-report-final: $(VIEWS_DIR)/lane_report.rpt
 	done
 
 .PHONY: reset-x
+ifeq ($(RELEASE),1.1)
+reset-x: $(ECO_SRC)/.patched
+endif
 reset-x:
-	scripts/reset_x.sh
-	scripts/reset_x.sh --bad-inputs
+	$(RESET_X_RUN)
+	$(RESET_X_RUN) --bad-inputs
 
 .PHONY: scan-flush
 scan-flush: $(PNR_DIR)/6_final.odb
@@ -264,8 +362,8 @@ scan-flush: $(PNR_DIR)/6_final.odb
 TARGETS_BENCH ?= build/signoff/bench/bench
 
 .PHONY: targets
-targets: $(PNR_DIR)/2_place.odb
-	scripts/targets.py --bench-dir $(TARGETS_BENCH)
+targets: $(FPCHECK_INPUT)
+	scripts/targets.py --cells $(TARGETS_CELLS) --bench-dir $(TARGETS_BENCH)
 	scripts/targets.py --bad-inputs
 
 # The README's picture is this image scaled down to 760 pixels.
@@ -298,6 +396,12 @@ doc/images/layout_final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
 equivalence-place: $(PNR_DIR)/2_place.odb
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_SCAN=1
 
+# The patched netlist of 1.1 against the patched RTL
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_SYNTH_NETLIST)
+	$(MAKE) equivalence EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_DIR=build/eco/equivalence -o $(ECO_SYNTH_NETLIST)
+
 .PHONY: model
 model:
 	$(MAKE) -C model all
@@ -306,35 +410,58 @@ model:
 # Sign-off command
 # ==================================================================
 
-.PHONY: bench
+.PHONY: bench bench-eco
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
+	signoff run signoff/lathe_ras.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
+
+bench-eco: $(ECO_SRC)/.patched
+	signoff run signoff/lathe_ras_eco.toml --only lock,design,bench -j 6 --out build/signoff/bench_eco
 
 .PHONY: early
 early: $(PNR_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff/early
 
 # The project's own scripts run after the command, and either one's
-# failure fails the target.
+# failure fails the target. Release 1.0 is also held to the layout of its
+# release run V1.
 OWN_CHECKS := fpcheck targets reset-x scan-flush lane-report-final views
+ifeq ($(RELEASE),1.0)
+OWN_CHECKS += release-equal
+endif
 
-# The command takes its release bars once no open item is left;
-# SIGNOFF_FLAGS adds others, such as --record.
-OPEN_ITEMS    := $(shell grep -cvE '^[[:space:]]*(\#|$$)' signoff/pending)
+# The rebuilt 1.0 layout against V1's: the database, DEF and netlist by
+# SHA-256, the GDS by a digest that leaves out the stream's dates
+.PHONY: release-equal
+release-equal: build/pnr/6_final.gds
+	scripts/gds_digest.py --check runs/release_v1.sha256
+	scripts/gds_digest.py --bad-inputs runs/release_v1.sha256
+
+# The command takes its release bars once no open item of the
+# configuration is left; SIGNOFF_FLAGS adds others, such as --record.
+CONFIG_NAME   := $(basename $(notdir $(CONFIG)))
+OPEN_ITEMS    := $(shell grep -cE '^[[:space:]]*$(CONFIG_NAME):' signoff/pending)
 SIGNOFF_BARS  := $(if $(filter 0,$(OPEN_ITEMS)),--release)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks
-signoff: $(PNR_DIR)/6_final.gds
+# Release 1.0 first, whose layout the 1.1 ECO starts from; each release's
+# failure fails the target, and both are always run.
+.PHONY: signoff signoff-release own-checks
+signoff:
 	status=0; \
-	signoff run $(CONFIG) -j 6 $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) signoff-release RELEASE=1.0 || status=1; \
+	$(MAKE) signoff-release RELEASE=1.1 || status=1; \
+	exit $$status
+
+signoff-release: $(PNR_DIR)/6_final.gds
+	status=0; \
+	signoff run $(CONFIG) -j 6 $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check TARGETS_BENCH=build/signoff/full/bench || { echo "own check $$check failed"; status=1; }; \
+	    $(MAKE) $$check TARGETS_BENCH=$(SIGNOFF_OUT)/bench || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

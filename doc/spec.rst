@@ -1056,23 +1056,40 @@ not apply to the ECO.
 13.2 ECO stage
 --------------
 
-The ECO is a layout stage on the routed 1.0 database, ``build/pnr/6_final``,
-that writes ``build/eco/pnr``. It reads the patched netlist, finds the new
-registers and the output ports whose function changed (30 ``axi_rdata``
-bits), and copies their fan-in cones into the database, stopping at the
-outputs of existing registers and macros, matched by instance name, and at
-the inner nets of the port buffers. A changed output's port buffer is then
-driven by the copied OR gate, whose other input is the port buffer's old
-input net, so the old driver keeps its load and no 1.0 cell is removed. New
-flops become scan flops and are stitched between two flops of the nearest
-chain of their clock domain, never at a chain's end, so no ``scan_out``
-driver changes. Each is clocked from the nearest leaf of the tree that the
-patched netlist gives it. New cells are placed in free space near the pins
-they connect, with every 1.0 cell held in place, and fill is taken out only
-under them. The touched nets are routed incrementally, the layout is
-extracted, setup and hold are repaired in both modes on new cells only, and
-the result is routed again, filled and streamed to GDS by the finishing
-stage of 1.0.
+The ECO is a layout stage, ``flow/7_eco_insert.tcl``, on the routed 1.0
+database ``build/pnr/6_final``, and writes ``build/eco/pnr``. The steps are
+these.
+
+1. The patched netlist is read, and the new registers (those whose names
+   the layout lacks) and the output ports whose function changed (30
+   ``axi_rdata`` bits) are found. The stage stops where a 1.0 register is
+   missing from the patched netlist, because the change is then not
+   additive.
+2. The fan-in cones of the new registers are copied into the database
+   gate by gate, stopping at the outputs of existing registers and macros,
+   matched by instance name, and at the inner nets of the port buffers.
+3. Each changed output's port buffer is driven by a new OR gate of its old
+   input net and the new register, so the old driver keeps its load and no
+   1.0 cell is removed.
+4. New cells are placed at the centroid of the pins they connect and then
+   moved to the nearest 10 um bin with room at 55% density. The region of
+   the read return and the register block at the die centre (x 100 to 165
+   um, y 90 to 150 um) takes no new cell, because the route of the first
+   runs could not clear there (run X1). Every 1.0 cell is held while the
+   new cells are legalized, and fill is taken out and put back around them.
+5. New flops become scan flops and are stitched in front of the nearest
+   scan flop of their clock domain, so no chain end and no ``scan_out``
+   driver changes. Each is clocked from the nearest leaf of the tree that
+   the patched netlist gives it, and takes its scan enable from the nearest
+   scan enable leaf, at most two new pins a leaf, so that no leaf's slew
+   moves by more than a few pins' load.
+6. Lane a's read clock tree gets a BUFx12f root and BUFx6f leaves in place
+   (run T1).
+7. The layout is routed globally as a whole, and the router routes the nets
+   without wires, keeping the existing ones, in repeated calls while they
+   gain. It is extracted, setup and hold are repaired in both modes on the
+   change's nets only, with every 1.0 net held, and it is routed again.
+8. The finishing stage of 1.0 fills, checks and streams the result to GDS.
 
 13.3 Frozen items and size bounds
 ---------------------------------

@@ -6,7 +6,9 @@
 #        scripts/reset_x.sh CASE          one bad input (.sed or .defines)
 #        scripts/reset_x.sh --bad-inputs  every tests/cases/reset_x_* case
 # Exit 0 passes, 1 is a fault seen in simulation, 2 is a run that could
-# not be made or judged.
+# not be made or judged. RESET_X_DESIGN, RESET_X_SRC and RESET_X_WORK name
+# another design file, the folder that holds its rtl/ and tb/, and the
+# work folder, for release 1.1's patched copy.
 
 set -o pipefail
 cd "$(dirname "$0")/.." || exit 2
@@ -14,6 +16,9 @@ cd "$(dirname "$0")/.." || exit 2
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 CELL_MODELS=$FLOW_HOME/platforms/asap7/verilog/stdcell
 TIME_LIMIT_S=900
+DESIGN_FILE=${RESET_X_DESIGN:-design.json}
+SRC=${RESET_X_SRC:-}
+WORK=${RESET_X_WORK:-build/reset_x}
 
 cannot_run() {
     echo "reset_x: cannot run: $*" >&2
@@ -31,7 +36,7 @@ if [ "$1" = "--bad-inputs" ]; then
     for case in "${cases[@]}"; do
         "$0" "$case" > /dev/null 2>&1
         result=$?
-        log=build/reset_x/$(basename "${case%.*}")/sim.log
+        log=$WORK/$(basename "${case%.*}")/sim.log
         if [ $result -eq 1 ]; then
             echo "reset_x: bad input $case caught: $(grep -m1 '^RESET X FAULT' "$log")"
         elif [ $result -eq 0 ]; then
@@ -52,13 +57,13 @@ fi
 case_file=$1
 name=design
 [ -n "$case_file" ] && name=$(basename "${case_file%.*}")
-work=build/reset_x/$name
+work=$WORK/$name
 rm -rf "$work"
 mkdir -p "$work" || cannot_run "no folder $work"
 
-rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || cannot_run "design.json unreadable"
-[ -n "$rtl_files" ] || cannot_run "design.json lists no RTL"
+rtl_files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN_FILE") \
+    || cannot_run "$DESIGN_FILE unreadable"
+[ -n "$rtl_files" ] || cannot_run "$DESIGN_FILE lists no RTL"
 
 # Only the kit's own cell files; its dff.v and empty.v repeat some cells.
 cells=("$CELL_MODELS"/asap7sc7p5t_*.v)
@@ -69,7 +74,7 @@ case "$case_file" in
     "")
         ;;
     *.sed)
-        target=$(sed -n 's/^# target: *//p' "$case_file")
+        target=$SRC$(sed -n 's/^# target: *//p' "$case_file")
         [ -f "$target" ] || cannot_run "$case_file names no RTL file of the design"
         mkdir -p "$work/$(dirname "$target")"
         sed -f "$case_file" "$target" > "$work/$target" || cannot_run "$case_file does not apply"
@@ -90,8 +95,8 @@ esac
         echo "-v $cell"
     done
     echo "$rtl_files"
-    ls rtl/models/*.v
-    echo tb/reset_x_tb.sv
+    ls "$SRC"rtl/models/*.v
+    echo "$SRC"tb/reset_x_tb.sv
 } > "$work/files.f"
 
 # ==================================================================
