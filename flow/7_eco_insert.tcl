@@ -28,8 +28,8 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # New cells stay out of the read return and register block region around
-# the die centre, where the incremental route of the first runs could not
-# clear (runs X1 to X4), and fill bins of 10 um to 55% at most.
+# the die centre, where the route of the first runs could not clear (runs
+# X1 to X4), and fill bins of 10 um to 55% at most.
 set spread_bin       10.0
 set spread_density   0.55
 set spread_regions   {{100 90 165 150 0.0}}
@@ -216,6 +216,20 @@ set eco_cells [concat [dict values $eco(registers)] $eco(cells)]
 place_at_centroids $eco_cells 8
 set spread_moved [spread_to_free_bins $eco_cells $spread_bin $spread_density $spread_regions]
 puts "spread: $spread_moved new cells moved to bins with room"
+# The placer then spreads the new cells over the held layout for short
+# wires, with a blockage over each region closed to them, so that each cone
+# stays together (run X7). The blockages are taken out again.
+set keepouts {}
+foreach region $spread_regions {
+  lassign $region rx0 ry0 rx1 ry1 rdensity
+  if {$rdensity == 0.0} {
+    lappend keepouts [odb::dbBlockage_create $block [dbu $rx0] [dbu $ry0] [dbu $rx1] [dbu $ry1]]
+  }
+}
+global_placement -incremental -skip_io -density $spread_density -keep_resize_below_overflow 0
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
 
 # Clock pins go on the nearest leaf of the tree that the patched netlist
 # names: the port's own tree, or the one below a clock gate or the clk_cfg
