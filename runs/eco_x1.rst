@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================
-Runs X1 to X6: routing the release 1.1 ECO
+Runs X1 to X7: the release 1.1 ECO stage
 ==================================================
 
 The ECO stage puts the patched netlist's 155 new registers and the copies
@@ -46,6 +46,8 @@ X4     as X3 with lower layers held back in the global route, or   worse: 1,844 
 X5     as X3, the whole layout routed globally                     0 tracks over; 2,166 after 8, when
                                                                    the router stopped (DRT-9910)
 X6     as X5, with the router called again while it gains         0 after the second call
+X7     as X6, then the global placer around a blockage of the      2,655 to 0 in the first call
+       region
 =====  ==========================================================  ===================================
 
 A whole global route of the layout, in place of the incremental one, had
@@ -57,20 +59,101 @@ again, it closed the route (X6): 2,166 markers after the first call, then
 
 In X3, X5 and X6 the remaining markers lay at the east edge of the kept
 region (x 160 to 170, y 110 to 120 um), where the cells pushed out of it
-gather. A lower density beside it gave an overflow of 6 tracks or a slower
-route, and was not kept.
+gather. The bins were filled one cell at a time, so the gates of one cone
+also ended far apart: the first repair of X6 found setup at -1,629.7 ps at
+SS, through ten gates of the device log's update with 250 to 500 ps of
+slew.
 
-3 Stage as kept
+X7 keeps the region and the bins, and then lets the global placer spread
+the new cells over the held layout, with a placement blockage over the
+region that is taken out again. The cones stay together. The whole global
+route had no overflow, and the router closed in its first call, from 2,655
+markers to 0 in 14 iterations. The stage as committed at e170744 is that
+of X7.
+
+3 Results of X7
 ===============
 
-The stage keeps the new cells out of x 100 to 165, y 90 to 150 um, fills
-10 um bins to 55% at most, routes the whole layout globally and calls the
-router up to six times while its count falls. Run X6 ran the stage as
-committed.
+The stage's report (``build/eco/pnr/reports/7_eco_summary.rpt``) gives
+the change:
+
+=============================  =======
+Item                           X7
+=============================  =======
+new registers                  155
+copied gates                   1,029
+changed outputs                30
+cells added                    1,556
+cells removed                  0
+cells resized (rclk_a tree)    21
+cells moved                    0
+fill cells that gave way       1,747
+nets routed again              2,085
+=============================  =======
+
+Setup and hold from the flow's extraction, in ps:
+
+=================  =====================  ==============
+Figure             as inserted            after repair
+=================  =====================  ==============
+func SS setup      -584.4                 -228.1
+func SS hold       -190.0                 +12.4
+func FF hold       -113.1                 +3.3
+shift SS hold      -153.5                 +22.3
+shift FF hold      -97.3                  +3.3
+=================  =====================  ==============
+
+Repair added 23 buffers for slew and 349 hold buffers. It left setup at
+-228.1 ps on 43 endpoints, all in the error log's address and device
+registers. The worst path runs from lane a's order valid flop through
+ten gates that the ECO copied from the lane controller to form the
+lane's line-leaves condition and the lane select, and then to
+``u_err_log/error_addr_q[19]``:
+
+    u_lane_ctl_a/ord_valid_q  QN   398.0 ps
+    eco_cell_586 AO221x1           677.1 ps (fanout 5, slew 227.6 ps)
+    eco_cell_770 AO33x2            928.7 ps (fanout 14)
+    eco_cell_956 INVx1            1294.9 ps (slew 290.9 ps)
+    u_err_log/error_addr_q[19]/D  1426.2 ps, required 1198.1 ps
+
+Synthesis gave these paths +18 to +54 ps with its own wire estimate. The
+resizer, on the extracted wires and with every 1.0 net held, made no
+change: each step it tried was taken back as not worth its area. The
+cause is in the RTL: the log selects its lane from the lanes' late
+line-leaves conditions, which arrive 450 to 600 ps into the cycle, and
+the copies of that logic lie between the lanes and the log. A register
+stage between the lanes and the log, which moves the logging by one
+clk_core cycle, is the fix; it changes the interface's timing of the logs
+and is not made here.
+
+The own checks on X7's final layout gave:
+
+* scan shift flush: 20 of 20 chains pass, 15,199 flops (155 new), with the
+  bad inputs caught;
+* floorplan and scan check: pass, with the bad inputs caught;
+* per-lane report: rclk_a 117.2 ps at SS (119.9 ps in 1.0), skew 4.5 ps;
+  rclk_b and the write spreads as in 1.0; but clk_core skew 222.4 ps at SS
+  (limit 80) and a clock pin slew of 106.1 ps at TT (limit 60).
+
+The clock misses come from the new flops' clock pins. The clk_cfg tree
+has few leaves, so 31 new clk_cfg flops went four or more to a leaf
+(``clknet_leaf_5__016751_`` reaches 134 ps of slew at SS), and new flops
+that the placer put some way from their leaf load it with a long wire
+(``u_lane_ctl_b/first_devices_q`` on two clk_core leaves, 115 ps). A copy
+of the leaf buffer beside each group of new flops, fed from the leaf's
+own parent, is the fix; it is not made here.
+
+The sign-off command's placement, structure and frozen checks of the
+ECO configuration pass on X7's layout (``--only``, not a whole run).
 
 4 Not checked
 =============
 
 * The kept region was found from the markers of these runs and is a
   setting of the stage, not derived from a congestion map.
-* The runs before X6 stopped at the first route and have no timing.
+* The runs before X7 stopped at or after the first route; only X6 and X7
+  have timing.
+* No whole sign-off run was made on X7's layout, and the views of 1.1 were
+  not built.
+* The ECO stage's report names the default synthesized netlist where it
+  means the patched one; the figures are the patched netlist's.

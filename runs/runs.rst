@@ -50,6 +50,12 @@ E2      1b96228  ECO          +43.3    0.0       +11.9    0         0      n/a  
 F5      1b96228  sign-off     +45.7    0.0       +7.4     0         n/a    12,027 um2   closure_k1.rst
 E3      1b96228  ECO          +41.8    0.0       +9.8     0         0      n/a          closure_k1.rst
 V1      580b468  release      +45.7    0.0       +7.4     0         0      12,027 um2   release_v1.rst
+T1      784a307  clock tree   +43.3    0.0       +11.9    0         0      n/a          rclk_t1.rst
+M2      38b797c  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m2.rst
+D2      784a307  DRC          n/a      n/a       n/a      n/a       0      n/a          drc_d2.rst
+X1      614cb8e  ECO route    n/a      n/a       n/a      879       12,410 n/a          eco_x1.rst
+X6      614cb8e  ECO repair   -1,629.7 n/a       -49.8    0         0      n/a          eco_x1.rst
+X7      e170744  ECO          -228.1   -4,511.2  +3.3     0         0      n/a          eco_x1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -62,4 +68,10 @@ E3 they are the sign-off command's slack check, and F5 ran the checks that
 give the recorded figures on E2's layout. R6 and E3 changed only
 a setting, which was not kept, and W1 stopped before the command's checks.
 G1
-compares power grids on one routed layout and has no timing figures.
+compares power grids on one routed layout and has no timing figures. T1
+resized lane a's read clock tree on a copy of V1's layout (flow's figures).
+M2 and D2 have no layout of their own. X1 to X7 are the 1.1 ECO stage on
+V1's layout, with the flow's figures: X1's DRC column is the router's
+markers at its first iteration after the overflow was set aside, X6's
+setup and hold are before repair (its repair route stopped on an overflow of 4
+tracks), and X7's figures are after repair.

@@ -34,5 +34,9 @@ figure = "cells_moved"
 max    = 0
 
 [[goal]]
+figure = "cells_resized"
+max    = 21
+
+[[goal]]
 figure = "nets_rerouted"
 max    = 6000

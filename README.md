@@ -9,11 +9,22 @@ and bank, and migrates a failing rank to the spare rank while host traffic
 continues. It is one flat level, `lathe_ras`, in ASAP7 at 1.0 GHz, with 15
 SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 
-Release 1.0 is signed off. The release run V1 rebuilt every result from a
-clean checkout (commit 580b468) with `make signoff`: the sign-off command,
-with its release bars and an empty list of open items, gives SIGNOFF PASS,
-and every own script passes on the same layout (runs/release_v1.rst). The
-outline is 1.5 to 1, and the weaknesses that remain are listed under Status.
+Release 1.0 is signed off and is the layout in production. Release 1.1
+adds two logs for firmware, the first uncorrectable scrub or copy line and
+the device of each rank's corrections, as a functional ECO on the 1.0
+layout. Its specification, design review, RTL patch, testbench and ECO
+stages are in the repository; its ECO layout is not yet signed off (Status
+below).
+
+| Release | Commit | Content | Sign-off |
+|---|---|---|---|
+| 1.0 | 580b468 | first release | SIGNOFF PASS with the release bars, run V1 (runs/release_v1.rst) |
+| 1.1 | not released | error logs, ERROR_LOG, ERROR_LOG_ADDR and DEVICE_LOG[r], as an ECO on 1.0 | open: the ECO layout is routed, its repair and sign-off are not done |
+
+Neither release is tagged in the repository. The 1.0 layout rebuilt from
+a clean clone equals V1's: the final database, DEF and netlist by SHA-256
+and the GDS by a digest without the stream's dates (`make release-equal`,
+runs/release_v1.sha256).
 
 ![Routed layout](doc/images/layout_final.png)
 
@@ -26,27 +37,29 @@ and AXI4-Lite with the test pins on the east. It is drawn by
 
 ## Targets and results
 
-The table gives each target of the requirements against the figure of the
-release run V1 (commit 580b468), which rebuilt the layout from a clean
-checkout, unless another source is named. Every layout figure rests on the
+The table gives each target of the requirements against release 1.0's
+figure from release run V1 (commit 580b468), which rebuilt the layout from
+a clean checkout, and release 1.1's from its ECO run X7 (commit e170744),
+which is not signed off. The 1.1 timing figures are the flow's own on its
+extraction, not the sign-off command's. Every layout figure rests on the
 macros' typical views, so the figures are estimates.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | 1.0, run V1 | 1.1, run X7 (not signed off) |
 |---|---|---|---|
-| Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles) | bench `+test=workload`, `make targets` |
-| Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases | bench `+test=latency`, `make targets` |
-| Setup, every mode and corner | >= 0 | +45.7 ps (func, SS), routed and extracted; F4 had +41.3 ps | sign-off command |
-| Hold, every mode and corner | >= 0 | +7.4 ps (shift mode, FF; +8.1 ps in functional mode); F4 had +8.4 ps | sign-off command |
-| clk_core insertion / skew | <= 350 / 80 ps | 276.3 / 23.1 ps at SS | per-lane report on the extracted layout |
-| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 119.9 / 6.7, b 109.6 / 8.6 ps at SS | per-lane report |
-| Write-bit spread against wclk | <= 100 ps, every corner | SS 55.6 (a), 49.6 (b); TT 38.2, 35.3; FF 28.4, 27.0 ps | per-lane report |
-| Starting utilization | 56% | 56.4% on the outline frozen with the RTL | `make targets` |
-| SLVT share of cells | <= 32% | 2.9% (2,144 of 74,568 placed) | `make targets` |
-| Static IR drop per rail | <= 2% | 1.22% VDD, 1.54% VSS at 142.6 mW | sign-off command |
-| Size | planned 60,805 synthesized cells at the freeze (specification, section 1) | 62,159 synthesized after the drain fix; 84,232 placed; cell area 12,027 um2 | sign-off command |
-| Die area (outline goal of the locked limits) | <= 35,200 um2 | 35,100 um2 (228.47 x 153.63 um, 1.487 to 1) | sign-off command |
-| Outline aspect | about 1.5 to 1 | 1.487 to 1 (floorplan check: 1.5 +- 0.05) | `make fpcheck` |
-| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | sign-off command |
+| Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles), bench | 1.000, bench of the patch |
+| Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases, bench | 11 cycles, bench of the patch |
+| Setup, every mode and corner | >= 0 | +45.7 ps (func, SS), sign-off command | -228.1 ps (func, SS), error log paths; open |
+| Hold, every mode and corner | >= 0 | +7.4 ps (shift, FF), sign-off command | +3.3 ps (FF, both modes) |
+| clk_core insertion / skew | <= 350 / 80 ps | 276.3 / 23.1 ps at SS | 299.8 / 222.4 ps at SS; open |
+| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 119.9 / 6.7, b 109.6 / 8.6 ps at SS | a 117.2 / 4.5, b 109.6 / 8.6 ps at SS |
+| Write-bit spread against wclk | <= 100 ps, every corner | SS 55.6 (a), 49.6 (b); TT 38.2, 35.3; FF 28.4, 27.0 ps | the same at SS, TT and FF |
+| Clock pin slew at TT | <= 60 ps | 49.0 ps | 106.1 ps; open |
+| Starting utilization | 56% | 56.4% on the outline frozen with the RTL | outline of 1.0 (floorplan check passes) |
+| SLVT share of cells | <= 32% | 2.9% (2,144 of 74,568 placed) | not measured |
+| Static IR drop per rail | <= 2% | 1.22% VDD, 1.54% VSS at 142.6 mW | not run |
+| Size | planned 60,805 synthesized cells at the freeze (specification, section 1) | 62,159 synthesized; 84,232 placed; cell area 12,027 um2 | 63,431 synthesized; 1,556 cells added by the ECO |
+| Die area (outline goal of the locked limits) | <= 35,200 um2 | 35,100 um2 (228.47 x 153.63 um, 1.487 to 1) | 35,100 um2, outline frozen (sign-off frozen check) |
+| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | 0 overflow, 0 router violations; DRC and LVS not run |
 
 The size is above the first estimate at every copy-window depth, and the
 depth is set to 16, the accepted value nearest it (runs/sizing.rst). The
@@ -54,71 +67,72 @@ placed count adds the port buffers, the clock trees and the repairs.
 
 ## Status
 
-Release 1.0: commit 580b468, tagged v1.0, signed off by run V1
-(runs/release_v1.rst). Its verdict line is `SIGNOFF PASS lathe_ras: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the
-release bars. The layout closure that led to it is recorded in
-runs/closure_k1.rst (runs P7 to F5).
+Release 1.0: commit 580b468, signed off by run V1 (runs/release_v1.rst).
+Its verdict line is `SIGNOFF PASS lathe_ras: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`, with the release bars. The
+layout closure that led to it is recorded in runs/closure_k1.rst. Its RTL
+(`rtl/`, with `rtl/models/`) and constraints (`constraints/`) are locked,
+and the lock check passes over the 30 locked files. `make RELEASE=1.0`
+rebuilds its layout, which a clean clone of 784a307 reproduced in 18
+minutes, equal to V1's (runs/release_v1.sha256); the 1.0 flow's inputs
+have not changed since.
 
-RTL freeze: the RTL is frozen at `COPY_WINDOW_DEPTH` 16, with the outline
-of a 228.47 x 153.63 um die (35,100 um2, 557 rows of 4,171 sites) derived in
-the specification (section 5.1), which the floorplan stage takes as its
-settings. One change followed the freeze: the drain of the pending counts,
-whose new bench run failed on the frozen RTL (runs/drain_d1.rst, commit
-a1429c4). It added 1,369 synthesized cells, and the frozen outline holds
-them at 56.4% starting utilization.
+Release 1.1 (in work) adds ERROR_LOG, ERROR_LOG_ADDR and DEVICE_LOG[r]
+(interface, sections 3 and 4.6; specification, sections 2.10 and 13) as a
+functional ECO on the routed 1.0 layout. `make RELEASE=1.1 finish` applies
+`eco/lathe_ras_1v1.patch` to a copy in `build/eco/src`, synthesizes it on
+its own, and runs the ECO stages `flow/7_eco_insert.tcl` and
+`flow/7_eco_repair.tcl` on `build/pnr/6_final.odb`, then the 1.0
+finishing stage. Its sign-off configuration is
+`signoff/lathe_ras_eco.toml`, with the locked limits, a frozen table on the
+1.0 layout and goals on the ECO's size.
 
-Closed:
-- Specification, interface, design review table and integration notes in
-  `doc/`, with every review finding tied to its covering test or run.
-- Protocol models of the copy window (`make model`, outside CI).
-- Full RTL at full size, one module per file, and a self-checking testbench
-  of twelve runs covering 100% of the lines and 98.7% of the branches;
-  mutants are caught above the bars (28 of 30, 19 of 20).
-- Constraints for the functional and shift modes, synthesis at SS,
-  floorplan at 1.5 to 1 with the scheduler and AXI4-Lite pins on M6 over
-  the buffer macros, power grid, pins, macros, scan replacement and
-  stitching (20 chains), port buffers, placement, clock trees, repair of
-  both modes toward a 40 ps setup margin, routing, hold repair on the
-  extracted routed layout (stage 4_eco) and GDS. `make finish` rebuilds
-  the routed layout from the committed files, byte for byte.
-- The trial global route after placement, at the routing stage's layer
-  share, leaves no overflow (runs/closure_k1.rst).
-- SIGNOFF PASS in release run V1, with the release bars: the bench on RTL
-  and on the synthesized and final netlists, coverage, mutants, setup and
-  hold in both modes at SS, TT and FF, clocks, electrical limits,
-  constraints, exceptions, structure, crossings, equivalence, RTL
-  comparison, placement, macros, grid, routing, power, static drop, DRC,
-  LVS, the outline goal and the record of run F5 (`runs/signoff.csv`).
-- The project's own scripts on the same layout: the scan shift flush of all
-  20 chains (`make scan-flush`), the per-lane report on the extracted layout
-  at SS, TT and FF (`make lane-report-final`), the four-state reset check,
-  the floorplan and scan check, the target checks and the views check, each
-  with bad inputs that it catches.
-- Hand-off views (`make views`, below) and integration notes
-  (doc/integration.rst).
+Closed in this work:
+- The change is specified, reviewed before its RTL by a reviewer who had no
+  part in it (DR-21 to DR-32 in doc/design_review.rst, each fixed in the
+  plan), and written as an RTL patch of 155 new registers that keeps every
+  1.0 register's function. The patched netlist (63,431 cells) is proved
+  equal to the patched RTL (`make equivalence-eco`), and the four-state
+  reset check passes on the patched RTL with its bad inputs caught.
+- The ECO stage's run X7 (runs/eco_x1.rst) adds 1,556 cells, removes and
+  moves none, resizes the 21 cells of lane a's read clock tree (run T1),
+  and routes with no overflow and no router marker. On its layout the
+  sign-off command's placement, structure and frozen checks of the 1.1
+  configuration pass, the scan shift flush passes on all 20 chains with the
+  155 new flops, and the floorplan and scan check passes.
+- rclk_a: the cause of 119.9 ps is lane a's tree, with BUFx8 leaves, a root
+  19 um from its pin and two long branches (runs/rclk_t1.rst). Resizing in
+  place gives 116.8 ps on the 1.0 layout and 117.2 ps in X7. 110 ps needs
+  a new top for lane a's tree at the next full build of the layout.
+- Mutants 102 and 29 are now caught by the timing of the count hold in
+  `count_drain`; the bench finds no read order that loses a count
+  (specification, section 2.7). Seeds 2 and 3 give 24 and 26 of 30 and 19
+  and 17 of 20 (runs/mutants_m2.rst).
+- DRC of the 1.0 layout with four more seeds: 0 markers in each, about 217
+  of the 368 windows over the five draws (runs/drc_d2.rst).
+- The floorplan and scan check stays in OpenROAD, because the layout tool
+  lacks a second database; tools/README.rst records the failure.
 
-Open (signoff/pending is empty; these are weaknesses):
-- Mutant 102 survives within the bars: entry 66's compare with 11 in the
-  pending-count flag stuck at 0. The `count_drain` run drives entry 66 to
-  12 and raises the count hold, but an entry alone at 11 or more is drained
-  three to four cycles later and holds at most 15, so the missing hold
-  loses no count and no run fails (specification, section 2.7). Mutants 23
-  and 29 in the fullest-entry search survive for the same reason: the order
-  of drains is seen at the ports only through the hold.
-- rclk_a insertion to lane a's capture flops is 119.9 ps at SS against the
-  120 ps target; F4 had 99.9 ps on the 1.37 to 1 outline.
-- DRC ran on the windows that the command samples (`--seed` draws others).
-- Hold is +7.4 ps, 1.0 ps under run F4's +8.4 ps on the earlier outline,
-  while setup rose from +41.3 to +45.7 ps. The worst hold paths run from the
-  mesh input ports, which the sign-off command reads about 4 ps below the
-  flow's own figure; an ECO hold margin of 16 ps gave +9.8 ps but put
-  rclk_a's insertion 0.1 ps over its target (run E3).
+Open:
+- Release 1.1 is not signed off and has no views. After repair, X7 misses
+  setup by 228.1 ps at SS on 43 endpoints of the error log: the log picks
+  its lane from the lanes' late line-leaves conditions, through logic that
+  the ECO copies from the lane controllers. A register stage between the
+  lanes and the log is the fix; it moves the logging by one cycle and
+  changes the interface. The per-lane report on X7 misses clk_core skew
+  (222.4 ps at SS, limit 80 ps) and clock pin slew (106.1 ps at TT, limit
+  60 ps), because new flops load a few leaves, the clk_cfg ones four or
+  more a leaf; a copy of each such leaf buffer beside the new flops is the
+  fix. No whole sign-off run of the 1.1 configuration was made.
+- The 1.1 testbench (in the patch) and its run results are listed in
+  signoff/pending where a run fails.
+- Mutant 23 survives, with its reason in runs/mutants_m2.rst; seed 2 draws
+  24 of 30, under the bar of 26.
+- rclk_a is 119.9 ps at SS in 1.0, 0.1 ps inside its limit (above).
+- Hold in 1.0 is +7.4 ps, 1.0 ps under run F4's, on the mesh input paths.
 
-Figures are from release run V1 (commit 580b468, a clean rebuild of the
-layout of run E2) for the layout, timing, power and own scripts, run F5 for
-`runs/signoff.csv`, and the bench of the same run for throughput and
-latency. The integration notes (doc/integration.rst) carry the same figures.
+Figures for 1.0 are from release run V1 (commit 580b468) and run F5 for
+`runs/signoff.csv`; figures for 1.1 are from run X7 at commit e170744.
 
 ## Hand-off views
 
@@ -185,11 +199,16 @@ documents, in 19 minutes.
 | `make scan-flush`, `make lane-report-final` | scan shift flush of the final netlist, per-lane report on the extracted layout |
 | `make equivalence`, `make equivalence-place` | equivalence of the synthesized or placed netlist with the RTL |
 | `make bench`, `make early` | sign-off command runs of CI |
-| `make signoff` | the whole sign-off command on the final layout (with `--release` when `signoff/pending` is empty; `SIGNOFF_FLAGS` adds others), then every own check |
+| `make eco-src`, `make eco-synth`, `make equivalence-eco` | the 1.1 patch applied to a copy in `build/eco/src`, its synthesis, and its proof against the patched RTL |
+| `make RELEASE=1.1 eco`, `make RELEASE=1.1 finish` | the ECO stages on the 1.0 layout, `build/eco/pnr/7_eco_insert.odb` and `4_eco.odb`, then the final database, netlist and GDS |
+| `make release-equal` | the rebuilt 1.0 layout against run V1's checksums |
+| `make signoff` | both releases: for each, the whole sign-off command on its final layout (with `--release` when `signoff/pending` holds no row of its configuration; `SIGNOFF_FLAGS` adds others), then every own check; `make signoff-release RELEASE=1.1` runs one |
 | `make picture`, `make image` | picture of the routed layout for this README; picture of the placed design |
 | `make model` | protocol models (needs the Debian package rumur) |
 
-A stage is redone when the content of its inputs changes. `make
+Every own check runs on either release with `RELEASE=1.1` (`make
+scan-flush RELEASE=1.1` and so on). A stage is redone when the content of
+its inputs changes. `make
 lane-report` gives the per-lane report on the clock tree database with
 estimated wires. A release run cannot record its figures, so
 `runs/signoff.csv` is written beforehand by a run of its own with
@@ -213,7 +232,8 @@ open items, so `signoff/pending` holds them all and there is no
 | `tb/` | top-level testbench, four-state reset bench, scan flush bench |
 | `model/` | reference model for the bench, Murphi models |
 | `constraints/` | SDC by mode |
-| `flow/` | layout stages from floorplan to finish, the hold ECO, and the hand-off views |
+| `flow/` | layout stages from floorplan to finish, the hold ECO, the hand-off views, and the 1.1 ECO stages (`7_eco_*.tcl`, `flow/eco/`) |
+| `eco/` | the release 1.1 RTL and testbench patch and its design file |
 | `scripts/` | own checks and helpers |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
