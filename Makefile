@@ -478,6 +478,7 @@ own-checks:
 .PHONY: ci
 ci:
 	$(MAKE) bench
+	$(MAKE) bench-eco
 	$(MAKE) reset-x
 	$(MAKE) place
 	$(MAKE) fpcheck

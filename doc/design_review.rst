@@ -241,7 +241,9 @@ named hold the directed cases.
      - medium
      - The lane whose line is logged, lane a first among lanes with an
        uncorrectable scrub or copy line, feeds the address.
-     - ``+test=migrate``
+     - ``+test=migrate_race``, one pair with the log full; the pair with
+       the log empty landed a cycle apart in this seed and is reported as
+       not reached
    * - DR-22
      - The plan read the copy line's address from its window entry with a
        16 to 1 select of 29 bits, about 480 cells, loading the entry
@@ -251,7 +253,7 @@ named hold the directed cases.
      - medium
      - L = W + ((L[5:0] - W[5:0]) mod 64), about 80 cells, no load on the
        window (specification, section 2.10).
-     - ``+test=migrate``, ``+test=migrate_race``
+     - ``+test=migrate_race``
    * - DR-23
      - ERROR_LOG_ADDR is read first while the log is empty, a line is then
        logged, and ERROR_LOG is read with valid set, so an old address is
@@ -277,7 +279,9 @@ named hold the directed cases.
      - medium
      - A line is logged exactly once, in the cycle in which it leaves the
        decoder output, as the counts take it.
-     - ``+test=migrate``, ``+test=count_drain``
+     - ``+test=count_drain`` for lines held by the count hold (DEVICE_LOG
+       only, and not that each is logged once); the landing stall of an
+       uncorrectable line is not reached by the bench
    * - DR-26
      - Two rows of the interface's error log table gave different outcomes
        for a correction at an erased device held against another device.

@@ -445,13 +445,39 @@ power and drop figures of this document, and these most directly:
 
 The block is signed off in release run V1. The items below remain open.
 
-* One mutant in the pending-count flag and two in the fullest-entry search
-  survive within the bars (28 of 30 and 19 of 20 caught). The order of the
-  drains is seen at the ports only through the count hold, which loses no
-  count when one entry's compare is missing.
+* One mutant in the fullest-entry search survives (29 of 30 and 20 of 20
+  caught with the rewritten count_drain run). The drain order is seen at
+  the ports only through the timing of the count hold.
 * Hold is +7.4 ps at FF in shift mode (+8.1 ps in functional mode), on the
   mesh input ports, 1.0 ps below the sign-off run F4 on the earlier
   outline.
 * rclk_a reaches lane a's capture flops 119.9 ps after the pin at SS,
   0.1 ps inside its 120 ps target.
-* DRC ran on the windows that the command samples.
+* DRC ran on the windows that the command samples, about 217 of 368 over
+  five draws, with no marker.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds three registers for firmware, in addresses that 1.0 leaves
+unmapped, and raises ID to 0x4C52_0011. Ports, pins, pin order, outline and
+the placement of every 1.0 cell are those of 1.0, so the abstract and the
+pin order of section 7 hold for it. It is not yet signed off, and no views
+of it are built; the views of section 2 are those of 1.0.
+
+The registers are listed below. "Lathe-RAS interface", sections 3 and 4.6,
+gives their fields and outcomes.
+
+=============  ==============  ======  ==================================================
+Address        Name            Access  Use by firmware
+=============  ==============  ======  ==================================================
+0x028          ERROR_LOG       RO/W1C  first uncorrectable scrub or copy line: rank, source
+0x02C          ERROR_LOG_ADDR  RO      its line address, with valid in bit 31
+0x0A0 + 4r     DEVICE_LOG[r]   RO/W1C  device of rank r's last single-device correction
+=============  ==============  ======  ==================================================
+
+Firmware reads ERROR_LOG on the uncorrectable interrupt, retires the page
+of the logged line, and clears valid. It chooses a device for ERASE[r]
+from DEVICE_LOG[r] only together with the rank's counts, because a single
+soft error also sets valid with scattered clear.
+

@@ -375,7 +375,8 @@ The error logs are clk_core registers, written when a line leaves its
 lane's decoder output and read through AXI4-Lite. A line leaves the decoder
 output exactly once, after any landing stall (section 4.4) or count hold
 (section 4.5), in the cycle in which the counts take it, and it is logged
-in that cycle. Their outcomes where events meet are given below.
+at the clk_core edge that ends that cycle. Their outcomes where events
+meet are given below.
 
 ==================================================================================  ==================================================================================================
 Case                                                                                Outcome

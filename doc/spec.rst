@@ -818,23 +818,26 @@ Unit                                       Cells        Flops       Main content
 The self-checking top-level testbench compares every mesh response, scheduler
 command and PHY write with the reference model, and models the scheduler and
 the PHY by the obligations in "Lathe-RAS interface", section 5. Each run is
-selected with ``+test=NAME``.
+selected with ``+test=NAME``. The runs below are those of release 1.1, from
+the patch of section 13.1; the 1.0 bench lacks the error log cases and the
+ID value 0x4C52_0011. Every 1.1 run ends by comparing ERROR_LOG,
+ERROR_LOG_ADDR and every DEVICE_LOG[r] with the model.
 
 ================  ============================================================================================
 Run               Coverage
 ================  ============================================================================================
 workload          both lanes streaming reads at full rate with writes mixed in, prints read_lines and read_cycles (ratio at most 1.0), gives the activity for power, checks that wclk runs in every cycle
 latency           one line at a time, clean and with a corrected error, on both lanes over 20 rclk phase steps of 50 ps, prints read_latency_cycles (at most 14)
-ecc               every single-device error, erasure with and without one more error, the poison signature, status and counts
-scrub             interval and walk, write-back of corrected lines, uncorrectable lines never written back, cancel by a host write and by a spare write to the same physical line, a scrub landing against a launch
+ecc               every single-device error, erasure with and without one more error, the poison signature, status and counts, DEVICE_LOG for one device, the same device, another device, two positions in one half and across the halves, both lanes in one cycle and under an erasure, clears of valid and scattered swept across the edge at which a line is logged, reads in the cycle in which a line changes it, ERROR_LOG unchanged by host lines
+scrub             interval and walk, write-back of corrected lines, uncorrectable lines never written back, cancel by a host write and by a spare write to the same physical line, a scrub landing against a launch, the first uncorrectable line of a pass kept in ERROR_LOG and ERROR_LOG_ADDR with overflow for the later ones, clears of valid and overflow swept across the edge at which a scrub line is logged
 migrate           threshold crossing and kick, a whole rank with a reduced rank size through its last line, boundary remap, poisoned copy lines and merges over them, a second crossing during and after a migration, read-to-write turnaround during a migration, copy-buffer slot reuse
-migrate_race      host commands placed at a swept distance and delay from each copy read: a host write whose first H1 cycle comes just before its line enters the window, a host read to a window line before its copy read, a merge followed by a read, a merge ahead of late copy data, and a merge in the cycle of the spare write
-count_storm       a correctable error in every line on both lanes at full rate, counts equal to the model's and throughput held, count reads interleaved, a pile-up of pending counts on one rank pair
-count_drain       a failed device marked in one rank under both lanes' full-rate reads, in random order and in the orders that pile up one pending count against a drain every two and every four cycles, prints read_lines and read_cycles (ratio at most 1.0), counts equal to the model's, then both lanes reading in the same cycles with one entry of every group of eight in ranks 0 to 6 driven alone to the count hold of section 2.7, a count read in its drain slot, and every line checked against the cycle that the hold gives
-reset_core        rst_n at several phases in mid-traffic, between the halves of a line, with queued writes, ``phase_sync`` inside the reset, and an access in the first cycle after release
-reset_axi         axi_aresetn alone in mid-traffic, with a count read outstanding, and an access in the first cycle after release
-csr               reset values and access types of every register, write-one-to-clear, the interrupt, unmapped addresses
-phase_sync        phase_sync during and after rst_n, the clk_cfg phase against the pulse, a pulse that matches the running phase
+migrate_race      host commands placed at a swept distance and delay from each copy read: a host write whose first H1 cycle comes just before its line enters the window, a host read to a window line before its copy read, a merge followed by a read, a merge ahead of late copy data, and a merge in the cycle of the spare write, uncorrectable copy lines logged with their address, pairs of uncorrectable copy lines on both lanes in one cycle with the log empty and full, DEVICE_LOG under an erasure
+count_storm       a correctable error in every line on both lanes at full rate, counts equal to the model's and throughput held, count reads interleaved, a pile-up of pending counts on one rank pair, DEVICE_LOG read throughout the pile-up with the device alternating
+count_drain       a failed device marked in one rank under both lanes' full-rate reads, in random order and in the orders that pile up one pending count against a drain every two and every four cycles, prints read_lines and read_cycles (ratio at most 1.0), counts equal to the model's, then both lanes reading in the same cycles with one entry of every group of eight in ranks 0 to 6 driven alone to the count hold of section 2.7, a count read in its drain slot, every line checked against the cycle that the hold gives, and the error logs checked after the held lines
+reset_core        rst_n at several phases in mid-traffic, between the halves of a line, with queued writes, ``phase_sync`` inside the reset, an access in the first cycle after release, and rst_n while both logs hold lines with a log register as the first access after release
+reset_axi         axi_aresetn alone in mid-traffic, with a count read outstanding, an access in the first cycle after release, and lines logged while it is asserted
+csr               reset values and access types of every register, ID 0x4C52_0011, write-one-to-clear, byte strobes and read-only fields of the error logs, the interrupt, unmapped addresses
+phase_sync        phase_sync during and after rst_n, the clk_cfg phase against the pulse, a pulse that matches the running phase, a DEVICE_LOG clear acting inside a stretched clk_cfg period
 ================  ============================================================================================
 
 10.2 Own scripts and model checking
