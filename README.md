@@ -124,8 +124,12 @@ Open:
   60 ps), because new flops load a few leaves, the clk_cfg ones four or
   more a leaf; a copy of each such leaf buffer beside the new flops is the
   fix. No whole sign-off run of the 1.1 configuration was made.
-- The 1.1 testbench (in the patch) and its run results are listed in
-  signoff/pending where a run fails.
+- The 1.1 testbench passes all twelve runs on the patched RTL, but two
+  directed cases are not reached: the pair of uncorrectable copy lines on
+  both lanes in one cycle with the log empty (DR-21, it landed a cycle
+  apart in this seed) and an uncorrectable line logged once after a
+  landing stall (DR-25). The mutants check of the 1.1 configuration, and so
+  mutants drawn on the new logic, has not been run.
 - Mutant 23 survives, with its reason in runs/mutants_m2.rst; seed 2 draws
   24 of 30, under the bar of 26.
 - rclk_a is 119.9 ps at SS in 1.0, 0.1 ps inside its limit (above).
@@ -177,7 +181,9 @@ The test command is:
 
 `.ci/run` installs what a fresh machine lacks and calls it. It runs, in
 order: the sign-off command's lock, design, bench, coverage and mutant
-checks; the four-state reset simulation and its bad inputs; synthesis,
+checks of release 1.0; its lock, design and bench checks of release 1.1,
+after applying the patch to a copy (`make bench-eco`); the four-state
+reset simulation and its bad inputs; synthesis,
 floorplan and placement; the floorplan and scan check and its bad inputs;
 the target checks (utilization, SLVT share, read latency, throughput) and
 their bad inputs; the sign-off command's early run on the placed DEF; and
