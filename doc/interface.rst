@@ -396,7 +396,7 @@ both lanes complete a corrected line of rank r in one cycle                     
 corrected line of rank r with ERASE[r] valid for device f                           every correction of the rank is at f, and the rows above apply with j = f
 erased device f and one more failed device in one codeword                          the line is uncorrectable and changes no DEVICE_LOG, scrub and copy lines are logged in ERROR_LOG
 write of 1 to a DEVICE_LOG[r] bit in the clk_core cycle in which an event sets it   the clear acts first, so the bit ends set
-line that stalls at the decoder output for a landing or the count hold             logged once, in the cycle in which it leaves, and the lanes' order in that cycle applies
+line that stalls at the decoder output for a landing or the count hold              logged once, in the cycle in which it leaves, and the lanes' order in that cycle applies
 read whose data is taken at the clk_cfg edge that ends a log change's cycle         returns either the old or the new value, and a later read returns the new value
 ==================================================================================  ==================================================================================================
 

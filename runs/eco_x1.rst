@@ -45,7 +45,7 @@ X4     as X3 with lower layers held back in the global route, or   worse: 1,844 
        the nets at the markers ripped up between calls             rip-up round
 X5     as X3, the whole layout routed globally                     0 tracks over; 2,166 after 8, when
                                                                    the router stopped (DRT-9910)
-X6     as X5, with the router called again while it gains         0 after the second call
+X6     as X5, with the router called again while it gains          0 after the second call
 X7     as X6, then the global placer around a blockage of the      2,655 to 0 in the first call
        region
 =====  ==========================================================  ===================================

@@ -69,7 +69,7 @@ difference in 13,186 cycles (the probe is not part of the testbench).
 for a survivor of seed 3 that no run with low addresses could see.
 
 The run still passes on the RTL. Its cases hold the lanes for 1 to 5 cycles
-each. Run alone in the scratch build, the mutants give:
+each. Run alone in the scratch build, the mutants give::
 
     mutant 102: BENCH FAIL ... count hold: lines counted up to 3 cycles early,
       so the lanes were not held while entry 66 held 11 or more

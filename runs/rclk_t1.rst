@@ -2,9 +2,9 @@
 .. rclk_t1.rst  rclk_a insertion delay on the release layout
 .. ----------------------------------------------------------------------------
 
-==================================================
+====================================================
 Run T1: rclk_a insertion delay on the release layout
-==================================================
+====================================================
 
 On the release layout (run V1), rclk_a reaches lane a's capture flops
 119.9 ps after its pin at SS, 0.1 ps inside the 120 ps target, while rclk_b

@@ -53,9 +53,9 @@ V1      580b468  release      +45.7    0.0       +7.4     0         0      12,02
 T1      784a307  clock tree   +43.3    0.0       +11.9    0         0      n/a          rclk_t1.rst
 M2      38b797c  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m2.rst
 D2      784a307  DRC          n/a      n/a       n/a      n/a       0      n/a          drc_d2.rst
-X1      614cb8e  ECO route    n/a      n/a       n/a      879       12,410 n/a          eco_x1.rst
-X6      614cb8e  ECO repair   -1,629.7 n/a       -49.8    0         0      n/a          eco_x1.rst
-X7      e170744  ECO          -228.1   -4,511.2  +3.3     0         0      n/a          eco_x1.rst
+X1      614cb8e  ECO route    n/a      n/a       n/a      879       12410  n/a          eco_x1.rst
+X6      614cb8e  ECO repair   -1629.7  n/a       -49.8    0         0      n/a          eco_x1.rst
+X7      e170744  ECO          -228.1   -4511.2   +3.3     0         0      n/a          eco_x1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
