@@ -55,7 +55,7 @@ macros' typical views, so the figures are estimates.
 | Write-bit spread against wclk | <= 100 ps, every corner | SS 55.6 (a), 49.6 (b); TT 38.2, 35.3; FF 28.4, 27.0 ps | the same at SS, TT and FF |
 | Clock pin slew at TT | <= 60 ps | 49.0 ps | 106.1 ps; open |
 | Starting utilization | 56% | 56.4% on the outline frozen with the RTL | outline of 1.0 (floorplan check passes) |
-| SLVT share of cells | <= 32% | 2.9% (2,144 of 74,568 placed) | not measured |
+| SLVT share of cells | <= 32% | 2.9% (2,144 of 74,568 in the placed DEF) | 6.9% (5,881 of 85,788 in the final DEF, clock trees and repairs included) |
 | Static IR drop per rail | <= 2% | 1.22% VDD, 1.54% VSS at 142.6 mW | not run |
 | Size | planned 60,805 synthesized cells at the freeze (specification, section 1) | 62,159 synthesized; 84,232 placed; cell area 12,027 um2 | 63,431 synthesized; 1,556 cells added by the ECO |
 | Die area (outline goal of the locked limits) | <= 35,200 um2 | 35,100 um2 (228.47 x 153.63 um, 1.487 to 1) | 35,100 um2, outline frozen (sign-off frozen check) |
