@@ -167,3 +167,22 @@ Seed 2 still misses the bar of the all draw (24 of 30). The survivors marked
 not analysed need their own cases, and the timing check of the new case
 rests on the bench's copy of the search, which follows the RTL's order for
 equal counts.
+
+Release 1.1
+-----------
+
+The mutants check of the 1.1 configuration, on the patched RTL and the 1.1
+bench, ran with the default seed:
+
+    signoff run signoff/lathe_ras_eco.toml --only mutants -j 6 --out build/signoff/mut_eco
+
+It caught 29 of 30 and 19 of 20 (bars 26 and 14) in 26 minutes. Four of
+the 50 mutants fell on the new logic, and three of them were caught: a
+rank compare of the device log (``ecc``... caught by ``phase_sync``), the
+copy-error term of ``a_error`` and the device update's enable. The fourth,
+mutant 92, survives: it holds the register block's clear toggle out of its
+reset. After ``rst_n`` the toggle may then differ from the log's seen flop,
+and one clear acts at the first clk_core edge after the release, on logs
+that the reset has just emptied, in the quiet window in which no line is
+logged. No port sees it. The other survivor, mutant 24, is a constant bit
+of the runner search in ``ras_spare``, of the kind described above.

@@ -128,8 +128,9 @@ Open:
   directed cases are not reached: the pair of uncorrectable copy lines on
   both lanes in one cycle with the log empty (DR-21, it landed a cycle
   apart in this seed) and an uncorrectable line logged once after a
-  landing stall (DR-25). The mutants check of the 1.1 configuration, and so
-  mutants drawn on the new logic, has not been run.
+  landing stall (DR-25). The mutants check of the 1.1 configuration passes
+  (29 of 30, 19 of 20); of the four mutants drawn on the new logic, three
+  are caught and one survives with its reason (runs/mutants_m2.rst).
 - Mutant 23 survives, with its reason in runs/mutants_m2.rst; seed 2 draws
   24 of 30, under the bar of 26.
 - rclk_a is 119.9 ps at SS in 1.0, 0.1 ps inside its limit (above).
