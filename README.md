@@ -189,7 +189,10 @@ floorplan and placement; the floorplan and scan check and its bad inputs;
 the target checks (utilization, SLVT share, read latency, throughput) and
 their bad inputs; the sign-off command's early run on the placed DEF; and
 the equivalence check of the placed netlist with the RTL. It passed with an
-empty HOME in a clean clone of commit 5896caf in 18 minutes on 15 cores,
+empty HOME in a clean clone of commit bd04f35, the first with the 1.1
+bench checks, in 45 minutes on 15 cores beside a mutants run (the 1.1
+bench build took 20 of them), and of commit 59c66ca, before them, in 23
+minutes. Earlier it passed in a clean clone of commit 5896caf in 18 minutes on 15 cores,
 beside a flow run, and of commit 5c0768d in 22 minutes beside the
 release rehearsal. It passed in a clean clone of the release commit 580b468
 in 20 minutes, and of commit f16bb99, which adds only records and
