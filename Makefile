@@ -396,18 +396,6 @@ doc/images/layout_final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
 equivalence-place: $(PNR_DIR)/2_place.odb
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_DIR)/2_place.v EQUIV_SCAN=1
 
-# The patched netlist of 1.1, and the ECO's final netlist in functional
-# mode, against the patched RTL
-.PHONY: equivalence-eco equivalence-eco-final
-equivalence-eco: $(ECO_SYNTH_NETLIST)
-	$(MAKE) equivalence EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_DIR=build/eco/equivalence -o $(ECO_SYNTH_NETLIST)
-
-equivalence-eco-final: build/eco/pnr/6_final.v $(ECO_SYNTH_NETLIST)
-	$(MAKE) equivalence EQUIV_NETLIST=build/eco/pnr/6_final.v EQUIV_SCAN=1 RTL_FILES="$(ECO_RTL_FILES)" \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_DIR=build/eco/equivalence_final \
-	    -o build/eco/pnr/6_final.v -o $(ECO_SYNTH_NETLIST)
-
 .PHONY: model
 model:
 	$(MAKE) -C model all

@@ -29,3 +29,19 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/.patched tools/synth.tcl tools/tools.mk $(SYNTH
 	    || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'SDC-00[0-9]|FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log || true
 	cat $(ECO_SYNTH_DIR)/counts.txt
+
+# ==============================================================================
+# Release 1.1 equivalence
+# ==============================================================================
+
+# The patched netlist of 1.1, and the ECO's final netlist in functional
+# mode, against the patched RTL
+.PHONY: equivalence-eco equivalence-eco-final
+equivalence-eco: $(ECO_SYNTH_NETLIST)
+	$(MAKE) equivalence EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_DIR=build/eco/equivalence -o $(ECO_SYNTH_NETLIST)
+
+equivalence-eco-final: build/eco/pnr/6_final.v $(ECO_SYNTH_NETLIST)
+	$(MAKE) equivalence EQUIV_NETLIST=build/eco/pnr/6_final.v EQUIV_SCAN=1 RTL_FILES="$(ECO_RTL_FILES)" \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) EQCHECK_DIR=build/eco/equivalence_final \
+	    -o build/eco/pnr/6_final.v -o $(ECO_SYNTH_NETLIST)
