@@ -334,3 +334,113 @@ named hold the directed cases.
        obligation that the top changes the phase only during ``rst_n`` or
        before interrupts are enabled.
      - documentation
+
+4 Review of the release 1.1 timing amendment
+============================================
+
+Run X7 missed setup in the logs and the clock limits on its new flops, so
+the plan was amended with a log stage and copies of clock leaf buffers
+(specification, sections 2.10 and 13). A second reviewer, who had no part in
+the change, read the amended sections, the requirements and the 1.0 RTL,
+and worked cases cycle by cycle. The RTL of the amendment was drafted in a
+scratch tree meanwhile, and the findings were applied to it before it
+entered the patch. DR-33 and DR-44 come from the ECO runs, not from the
+review, and DR-44's fix was not reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-33
+     - Run X7: the logs chose the lane, formed the copy address and compared
+       devices behind each lane's line-leaves condition, which the ECO's
+       copy delivered at 928.7 ps, and missed setup by 228.1 ps at SS.
+     - high
+     - A log stage of 16 flops a lane. The logs are written one
+       edge later, and the interface's section 4.6 defines the logging
+       cycle as the one after the line leaves.
+     - ECO run X9 setup; every bench run of the 1.1 configuration
+   * - DR-34
+     - The first amendment staged the scrubber's line and W as well (58
+       flops). The scrubber loads its next line, and a copy line's own spare
+       write is granted, two edges after the line leaves at the earliest, so
+       both still give the line's address a cycle later.
+     - medium
+     - The logs read both directly in the logging cycle.
+     - ``+test=scrub``, ``+test=migrate_race`` (address of every logged line)
+   * - DR-35
+     - Leaf buffer copies at their groups' centres load the frozen parent
+       net with a long stub, delaying the parent's other leaves, where 1.0
+       hold has 7.4 ps at FF and the repair holds every 1.0 net.
+     - medium
+     - Each copy is placed beside the leaf buffer it copies, and the stage
+       reports the copies on each parent net.
+     - sign-off ``slack`` (hold at FF) and ``clocks`` of the ECO run
+   * - DR-36
+     - Two new pins 30 um from a leaf with 49 ps of slew take it to about 68
+       ps at TT, so a bound on the pin count alone is not enough.
+     - medium
+     - A new pin goes on an existing leaf only within 5 um of its registers.
+     - per-lane report (clock pin slew at TT) on the ECO layout
+   * - DR-37
+     - The clause on leaves driven by a clock gate or the clk_cfg
+       multiplexer never applies, since every 1.0 leaf is driven by a
+       buffer, and read literally it would clock flops ahead of a root.
+     - low
+     - The clause is removed, and the stage stops on a leaf that a buffer
+       does not drive.
+     - ECO stage (``7_eco_clock.rpt``)
+   * - DR-38
+     - Interface section 4.6 kept the leaving cycle in the stall row and
+       in the DEVICE_LOG clear row, gave the address as internal state, and
+       the specification compared the logs with the totals wrongly.
+     - medium
+     - Every row uses the logging cycle, the address is the line's own, and
+       the comparison names the pending counts.
+     - ``+test=csr``, ``+test=count_drain``
+   * - DR-39
+     - The ECO configuration kept cells_added at 2,000 where the plan gives
+       2,200.
+     - medium
+     - The configuration's goal is 2,200 (specification, section 13.3).
+     - sign-off ``goals`` of the ECO run
+   * - DR-40
+     - The utilization of 56.4% is the synthesized figure, and the routed
+       1.0 layout stands at 62.3%.
+     - low
+     - Both figures are given, before and after the change.
+     - ECO stage report
+   * - DR-41
+     - The stage's reason cited the 1.0 net's arrival, not the ECO copy's,
+       and left out the address logic behind the stage.
+     - low
+     - The reason cites X7's copy and names the logic behind the stage.
+     - specification, section 2.10
+   * - DR-42
+     - W is the register that the host's H1 boundary compare reads, and the
+       logs add loads on its outputs that the ECO's repair does not touch.
+     - low
+     - Stated. No tap buffer is added, because the sign-off setup of the
+       ECO run on the H1 paths decides whether one is needed.
+     - sign-off ``slack`` of the ECO run
+   * - DR-43
+     - Which reset clears the clk_cfg clear toggle was not stated. Were it
+       ``axi_aresetn``, a reset after an odd number of log writes would
+       clear the logs.
+     - low
+     - Only ``rst_n`` resets the toggle, as the RTL has it, and the
+       specification says so.
+     - ``+test=reset_axi``
+   * - DR-44
+     - Run X8: the clk_core clear read the clk_cfg write address decode,
+       launched about 100 ps late by the clk_cfg tree, and missed setup by
+       196.9 ps at SS.
+     - high
+     - 18 clk_cfg flops load the bits to clear with the toggle, so the
+       clear reads flops and acts at the same edge as before.
+     - ECO run X9 setup; ``+test=csr``, ``+test=phase_sync``

@@ -371,12 +371,19 @@ which another rank starts is dropped, and must be written again.
 4.6 Error logs
 --------------
 
-The error logs are clk_core registers, written when a line leaves its
-lane's decoder output and read through AXI4-Lite. A line leaves the decoder
-output exactly once, after any landing stall (section 4.4) or count hold
-(section 4.5), in the cycle in which the counts take it, and it is logged
-at the clk_core edge that ends that cycle. Their outcomes where events
-meet are given below.
+The error logs are clk_core registers, written for each line that leaves
+its lane's decoder output and read through AXI4-Lite. A line leaves the
+decoder output exactly once, after any landing stall (section 4.4) or count
+hold (section 4.5), in the cycle in which the counts take it. It enters the
+log stage at the clk_core edge that ends that cycle, and it is logged at
+the next clk_core edge, which ends the cycle called below the cycle in
+which the line is to be logged. Lines of both lanes that leave in one
+cycle reach the logs in one cycle, where ERROR_LOG takes lane a's and
+DEVICE_LOG takes both, as the table gives. The address logged for a scrub
+or copy line is that line's own address within its rank. ERROR_LOG shows an uncorrectable scrub or copy line from the
+cycle after it is logged, before IRQ_STATUS can show the uncorrectable
+interrupt of the same line. Their outcomes where events meet are given
+below.
 
 ==================================================================================  ==================================================================================================
 Case                                                                                Outcome
@@ -395,8 +402,8 @@ line corrected at two or more positions                                         
 both lanes complete a corrected line of rank r in one cycle                         lane a's line is taken first, then lane b's, each as above
 corrected line of rank r with ERASE[r] valid for device f                           every correction of the rank is at f, and the rows above apply with j = f
 erased device f and one more failed device in one codeword                          the line is uncorrectable and changes no DEVICE_LOG, scrub and copy lines are logged in ERROR_LOG
-write of 1 to a DEVICE_LOG[r] bit in the clk_core cycle in which an event sets it   the clear acts first, so the bit ends set
-line that stalls at the decoder output for a landing or the count hold              logged once, in the cycle in which it leaves, and the lanes' order in that cycle applies
+write of 1 to a DEVICE_LOG[r] bit in the cycle in which a logged line sets it       the clear acts first, so the bit ends set
+line that stalls at the decoder output for a landing or the count hold              logged once, in the cycle after the one in which it leaves, and the lanes' order applies
 read whose data is taken at the clk_cfg edge that ends a log change's cycle         returns either the old or the new value, and a later read returns the new value
 ==================================================================================  ==================================================================================================
 

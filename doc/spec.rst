@@ -314,7 +314,9 @@ ERASE[r]. The registers and the outcome wherever events meet are given in
 "Lathe-RAS interface", sections 3 and 4.6.
 
 Each log takes what the design already holds when a line leaves its lane's
-decoder output, in the cycle in which the counts take it:
+decoder output, in the cycle in which the counts take it, through a log
+stage of registers, so that the logs are written one clk_core edge after
+the pending counts take the line, at the edge at which the totals take it:
 
 * the physical rank, from the rank and bank that the lane's sideband carries
   beside the decoder for the counts,
@@ -332,9 +334,38 @@ L < W + 16. The sideband carries L's bank, which is also its copy-buffer
 slot, and the lane gives L's lowest bit. So L = W + ((L[5:0] - W[5:0]) mod
 64), a 6-bit subtract and a 29-bit add, which holds at every accepted window
 depth up to 64. The window's own entries are not read, so the change puts
-no load on the entry outputs that feed the H1 compare. Only one line is
-logged in a cycle, so one such adder serves both lanes, fed by the lane
+no load on the entry outputs that feed the H1 compare. ERROR_LOG takes
+one line in a cycle, so one such adder serves both lanes, fed by the lane
 whose line is logged, lane a first.
+
+The log stage registers, at the clk_core edge that ends the cycle in
+which a line leaves, for each lane the line's rank and bank (8 bits),
+whether it is an uncorrectable copy line and whether an uncorrectable scrub
+line (2), whether it is corrected on exactly one device or on more (2),
+and that device's number (4), 32 flops in all. Its flops have no enable.
+The core reset clears its eight condition flops, and its data flops, like
+the decoder's, have no reset, since the logs read them only under a
+condition flop. The logs take the scrubber's line address and the next
+spare write's line W directly, a cycle after the line left. Both still
+give the line's address then: the scrubber loads its next address no
+earlier than two edges after its line leaves, and a copy line's own spare
+write is granted no earlier than that either, so W <= L < W + 16 still
+holds.
+
+The stage exists for timing. A line leaves in the cycle in which its
+lane's landing and count hold allow it, and that condition is late: in run
+X7 the ECO's copy of it arrived at 928.7 ps at SS, and the lane select, the
+copy address and the device compares behind it missed setup by 228.1 ps.
+Behind the stage, ERROR_LOG_ADDR is the 6-bit compare, the 23-bit increment
+and the three-way address select from flops, and each other log register
+one lane select and one update. ERROR_LOG shows an uncorrectable scrub or
+copy line before IRQ_STATUS can show its uncorrectable interrupt, which
+passes two clk_core flops in ``ras_spare`` before the clk_cfg register
+block takes it.
+
+W is the register that the host's H1 boundary compare reads, so the new
+loads on its outputs lie on that compare's paths. The ECO's repair holds
+every 1.0 net, and its timing is judged by the sign-off run of the ECO.
 
 The decoder registers, beside its stage 3 data and under the same clock
 gate, the OR of its four codewords' hit flags for each of the ten positions.
@@ -354,11 +385,14 @@ register or ID sets.
 A write to a log register is decoded in the clk_cfg register block, which
 toggles a flop for each such write. ``ras_err_log`` keeps the last toggle
 state it has seen and clears at the clk_core edge at which the two differ,
-with the bits to clear taken from the register block's held write address,
-data and strobes, which stay unchanged until the write's response has been
-taken. A clear thus acts once for each write, one clk_core edge after the
-clk_cfg edge at which other registers take the write, whatever the clk_cfg
-phase.
+with the bits to clear taken from 18 clk_cfg flops that the register block
+loads with the toggle. A clear thus acts once for each write, one clk_core
+edge after the clk_cfg edge at which other registers take the write,
+whatever the clk_cfg phase. The clk_core update reads those flops rather
+than the write address decode, because a clk_cfg launch arrives about 100
+ps after clk_core's at SS, and the decode behind it missed setup by 196.9
+ps in run X8. Only ``rst_n`` resets the toggle, and the core reset the flop
+of the last state seen, so ``axi_aresetn`` never clears a log.
 
 The new flops hold by enables rather than behind new clock gates, except
 the decoder's, which share its stage 3 gate. A new gate would add a branch
@@ -1035,12 +1069,14 @@ Registers                              Flops       Clock            Unit
 =====================================  ==========  ===============  ===========================================
 device flags of stage 3, per lane      2 x 10      stage 3 gate     ``ras_rs_dec``
 first half's device flags, per lane    2 x 10      clk_core         ``ras_lane_ctl``
+log stage, both lanes                  2 x 16      clk_core         ``ras_err_log``
 ERROR_LOG and ERROR_LOG_ADDR           35          clk_core         ``ras_err_log``
 DEVICE_LOG, 8 ranks                    48          clk_core         ``ras_err_log``
 clear toggle, seen                     1           clk_core         ``ras_err_log``
 clear toggle                           1           clk_cfg          ``ras_csr``
+bits to clear                          18          clk_cfg          ``ras_csr``
 log read data                          30          clk_cfg          ``ras_csr``
-total                                  155
+total                                  205
 =====================================  ==========  ===============  ===========================================
 
 The logic beside them is the read multiplexer of the log registers (about
@@ -1049,10 +1085,14 @@ line's address (about 80), the clear decode and the device flag ORs (about
 80), the hold multiplexers of the new flops (about 135), and copies of the
 existing logic that the new registers read, such as each lane's
 line-leaves condition, which the ECO copies rather than taps because
-synthesis does not keep those nets by name (about 200). The change is
-therefore about 1,300 cells and, at the 1.0 average of 0.164 um2 a cell,
-about 210 um2. On the frozen core the utilization rises from 56.4% to about
-57.0%. The floorplan stage's band of one point around 56% holds the
+synthesis does not keep those nets by name (about 200). That is about
+1,300 cells and, at the 1.0 average of 0.164 um2 a cell, about 210 um2. The
+log stage and the bits to clear of section 2.10 add 50 flops and about 60
+gates (about 25 um2), and the copies of clock leaf buffers of section 13.2
+about 40 cells (about 5 um2), so the change is about 1,450 cells and 240
+um2. The synthesized utilization of 1.0 (cells and macros against the
+core), 56.4%, rises to about 57.1%, and that of the routed 1.0 layout,
+62.3% with its tree, buffers and repairs, to about 63.0%. The floorplan stage's band of one point around 56% holds the
 starting utilization of 1.0, from which the outline was derived, and does
 not apply to the ECO.
 
@@ -1082,10 +1122,21 @@ these.
    new cells are legalized, and fill is taken out and put back around them.
 5. New flops become scan flops and are stitched in front of the nearest
    scan flop of their clock domain, so no chain end and no ``scan_out``
-   driver changes. Each is clocked from the nearest leaf of the tree that
-   the patched netlist gives it, and takes its scan enable from the nearest
-   scan enable leaf, at most two new pins a leaf, so that no leaf's slew
-   moves by more than a few pins' load.
+   driver changes. Each takes its scan enable from the nearest scan enable
+   leaf, at most two new pins a leaf. Each is clocked from the tree that
+   the patched netlist gives it, at the leaf whose registers lie nearest.
+   A leaf takes at most two new clock pins itself, each within 5 um of
+   one of its registers. The other new flops of a leaf are split by place
+   into groups of at most 12 within 20 um, and each group gets a copy of
+   the leaf's buffer, placed beside that buffer and fed from its input
+   net, so that the group is clocked at the leaf's level and the frozen
+   parent net gains only a pin and a short stub. Run X7 hung up to six new
+   flops on a leaf, some 30 um away, and missed the clock pin slew limit
+   at TT (106.1 ps) and the clk_core skew limit at SS (222.4 ps). Every
+   leaf of 1.0, gated trees and clk_cfg included, is driven by a buffer,
+   and the stage stops on a leaf that is not, so no new flop is clocked
+   ahead of a tree's root. The stage reports the copies on each parent
+   net.
 6. Lane a's read clock tree gets a BUFx12f root and BUFx6f leaves in place
    (run T1).
 7. The layout is routed globally as a whole, and the router routes the nets
@@ -1109,7 +1160,7 @@ stage's own count.
 ===================  ===========  =========================================================
 Figure               Bound        Derivation
 ===================  ===========  =========================================================
-cells_added          2,000        1,300 cells of section 13.1, plus half for repair
+cells_added          2,200        1,450 cells of section 13.1, plus half for repair
 cells_removed        fill only    fill and decap cells under new cells
 cells_moved          0            every 1.0 cell is held
 cells_resized        21           lane a's read clock tree (step 6); repair changes new cells only
