@@ -35,8 +35,14 @@ set spread_density   0.55
 set spread_regions   {{100 90 165 150 0.0}}
 
 # New clock and scan enable pins per leaf net, so that no leaf's slew
-# moves by more than about a pin's load
+# moves by more than about a pin's load. Clock pins more than 5 um from
+# the leaf's registers, or beyond two, go to copies of the leaf buffer,
+# each for a group of pins near one another, because X7's slew miss came
+# from the wire to far pins.
 set leaf_new_loads   2
+set leaf_direct_um   5.0
+set leaf_group_size  12
+set leaf_group_um    20.0
 
 # Lane a's read clock tree, resized in place (run T1)
 set rclk_mend_root   BUFx12f_ASAP7_75t_SL
@@ -231,10 +237,14 @@ foreach keepout $keepouts {
   odb::dbBlockage_destroy $keepout
 }
 
-# Clock pins go on the nearest leaf of the tree that the patched netlist
-# names: the port's own tree, or the one below a clock gate or the clk_cfg
-# mux.
-set leaf_added {}
+# Clock pins go to the leaf of the tree that the patched netlist names
+# (the port's own tree, or the one below a clock gate or the clk_cfg mux)
+# whose registers lie nearest. A leaf takes at most two near pins itself.
+# The others of a leaf are grouped by place, and each group gets a copy of
+# the leaf's buffer beside it, fed from the leaf buffer's input, so that it
+# is clocked at the leaf's level and the frozen parent net gains only a
+# pin and a short stub (run X7).
+set leaf_pins {}
 dict for {name inst} $eco(registers) {
   foreach item $patch(pins,$name) {
     lassign $item pin net direction
@@ -248,11 +258,54 @@ dict for {name inst} $eco(registers) {
     } else {
       set candidates [net_tree $root]
     }
-    set leaf [leaf_with_room $candidates $x $y $leaf_added $leaf_new_loads]
-    dict incr leaf_added [$leaf getName]
-    eco_connect [$inst findITerm CLK] $leaf
+    lassign [nearest_leaf $candidates $x $y] leaf distance
+    dict lappend leaf_pins [$leaf getName] [list [$inst findITerm CLK] $distance]
   }
 }
+
+set clock_report [open $report_dir/7_eco_clock.rpt w]
+set leaf_copies {}
+set parent_copies {}
+dict for {leaf_name items} $leaf_pins {
+  set leaf   [$block findNet $leaf_name]
+  set driver [net_driver $leaf]
+  set direct {}
+  set grouped {}
+  foreach item [lsort -integer -index 1 $items] {
+    lassign $item pin distance
+    if {$driver eq "NULL" || ![is_repeater $driver]} {
+      fail "leaf $leaf_name of [plain_name [$pin getInst]] is not driven by a clock buffer"
+    }
+    if {[llength $direct] < $leaf_new_loads && $distance <= [dbu $leaf_direct_um]} {
+      lappend direct $pin
+    } else {
+      lappend grouped [$pin getInst]
+    }
+  }
+  foreach pin $direct {
+    eco_connect $pin $leaf
+  }
+  foreach group [groups_by_place $grouped $leaf_group_size $leaf_group_um] {
+    set copy [copy_leaf_buffer $driver [lmap inst $group {$inst findITerm CLK}]]
+    lappend leaf_copies $copy
+    dict lappend parent_copies [[[$copy findITerm A] getNet] getName] $copy
+    puts $clock_report [format "%-32s %-28s copy %-16s %2d pins" $leaf_name [[$driver getMaster] getName] \
+      [$copy getName] [llength $group]]
+  }
+  if {[llength $direct] > 0} {
+    puts $clock_report [format "%-32s %-28s direct %2d pins" $leaf_name \
+      [expr {$driver eq "NULL" ? "-" : [[$driver getMaster] getName]}] [llength $direct]]
+  }
+}
+set most_copies 0
+dict for {parent copies} $parent_copies {
+  set most_copies [expr {max($most_copies, [llength $copies])}]
+}
+puts $clock_report "leaf buffer copies: [llength $leaf_copies] on [dict size $parent_copies] parent nets, at most $most_copies on one"
+close $clock_report
+lappend eco(cells) {*}$leaf_copies
+lappend eco_cells {*}$leaf_copies
+puts "clock pins: [dict size $leaf_pins] leaves, [llength $leaf_copies] leaf buffer copies"
 
 # Each new scan flop takes its scan enable from the nearest scan flop's
 # leaf and goes into the chain ahead of the nearest scan flop of its

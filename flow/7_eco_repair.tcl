@@ -90,12 +90,17 @@ puts "repair: [llength $held] release nets held, [dict size $eco_nets] nets of t
 
 set repair_cells [cell_snapshot]
 set fill_kept [take_out_fill]
+
+# Release cells are held in place. The change's own cells stay free, since
+# the resizer leaves a locked cell's size alone (run X8 resized one cell).
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design
+# Slew is repaired to a margin, because the route after repair lengthens
+# some wires (run X8 ended 5 ps over the 320 ps limit on copied gates).
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 

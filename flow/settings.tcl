@@ -166,6 +166,7 @@ set setup_margin      40
 # there, it took the worst setup slack at global route from 56 to 8 ps.
 set eco_hold_margin   12
 set eco_setup_margin  20
+set eco_slew_margin   15
 
 # scan chains by clock domain: chains given to each domain's flops
 set scan_domains {

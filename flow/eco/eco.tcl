@@ -435,33 +435,6 @@ proc net_tree {root} {
   return [dict keys $nets]
 }
 
-# Leaf net of the register nearest a point among the registers clocked
-# from a root net
-proc nearest_leaf_of_net {root x y} {
-  set block [current_block]
-  set best ""
-  set best_distance 0
-  foreach name [net_tree $root] {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![is_register $inst] || ![$inst isPlaced]} {
-        continue
-      }
-      lassign [inst_centre $inst] cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq ""} {
-    fail "no placed register is clocked from [$root getName]"
-  }
-  return $best
-}
-
 # Layout net that a new register's clock pin hangs from: the patched
 # clock net is followed back through buffers to a port or to a cell that
 # the layout has under the same name.
@@ -797,38 +770,108 @@ proc spread_to_free_bins {cells bin_um target {regions {}}} {
   return $moved
 }
 
-# Net of the nearest register clock pin among the given nets, on a net that
-# has taken fewer than limit new loads. The limit is raised one at a time
-# where no net has room, so every pin finds one.
-proc leaf_with_room {names x y added limit} {
+# Leaf net of the register clock pin nearest a point among the given
+# nets, with that pin's distance
+proc nearest_leaf {names x y} {
   set block [current_block]
-  for {set allowed $limit} {$allowed <= 4 * $limit} {incr allowed} {
-    set best ""
-    set best_distance 0
-    foreach name $names {
-      set taken [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
-      if {$taken >= $allowed} {
+  set best ""
+  set best_distance 0
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![is_register $inst] || ![$inst isPlaced]} {
         continue
       }
-      set net [$block findNet $name]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] ne "CLK" || ![is_register $inst] || ![$inst isPlaced]} {
-          continue
-        }
-        lassign [inst_centre $inst] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
+      lassign [inst_centre $inst] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
       }
     }
-    if {$best ne ""} {
-      return $best
+  }
+  if {$best eq ""} {
+    fail "no leaf net has a register near [microns $x], [microns $y]"
+  }
+  return [list $best $best_distance]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  fail "no leaf net has room for a new clock pin near [microns $x], [microns $y]"
+  return "NULL"
+}
+
+# Groups of at most size cells, each within radius um of its first, taken
+# from the lowest x upward
+proc groups_by_place {insts size radius} {
+  set left {}
+  foreach inst $insts {
+    lassign [inst_centre $inst] x y
+    lappend left [list $inst $x $y]
+  }
+  set left   [lsort -integer -index 1 $left]
+  set limit  [dbu $radius]
+  set groups {}
+  while {[llength $left] > 0} {
+    lassign [lindex $left 0] seed sx sy
+    set ranked {}
+    foreach item $left {
+      lassign $item inst x y
+      lappend ranked [list $inst [expr {abs($x - $sx) + abs($y - $sy)}]]
+    }
+    set group {}
+    foreach item [lsort -integer -index 1 $ranked] {
+      lassign $item inst distance
+      if {[llength $group] < $size && $distance <= $limit} {
+        lappend group $inst
+      }
+    }
+    lappend groups $group
+    set kept {}
+    foreach item $left {
+      if {[lindex $item 0] ni $group} {
+        lappend kept $item
+      }
+    }
+    set left $kept
+  }
+  return $groups
+}
+
+# A copy of a leaf's buffer, fed from the leaf buffer's own input net and
+# placed beside it, so that the parent net gains only a short stub
+proc copy_leaf_buffer {driver pins} {
+  global eco
+  set block [current_block]
+  set input_net ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input_net [$iterm getNet]
+      set input_pin [[$iterm getMTerm] getName]
+    }
+    if {[$iterm isOutputSignal]} {
+      set output_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if {$input_net eq ""} {
+    fail "leaf buffer [$driver getName] has no input net"
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] [eco_name cell]]
+  set net  [odb::dbNet_create $block [eco_name net]]
+  $net setSigType CLOCK
+  eco_connect [$copy findITerm $input_pin] $input_net
+  eco_connect [$copy findITerm $output_pin] $net
+  foreach pin $pins {
+    eco_connect $pin $net
+  }
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  return $copy
 }
 
 # ==============================================================================
