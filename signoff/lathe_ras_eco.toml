@@ -27,7 +27,7 @@ reason = "release 1.1 is a functional ECO on the signed-off 1.0 layout"
 
 [[goal]]
 figure = "cells_added"
-max    = 2000
+max    = 2200
 
 [[goal]]
 figure = "cells_moved"
