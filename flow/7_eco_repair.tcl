@@ -197,7 +197,7 @@ foreach net [$block getNets] {
 set rerouted [lsort -unique $rerouted]
 with_output_to_variable summary {
   puts "start            $eco_start"
-  puts "patched netlist  $netlist_file"
+  puts "patched netlist  $patch_netlist"
   puts ""
   puts [format "%-28s %6d" "new registers" $new_register_count]
   puts [format "%-28s %6d" "copied gates" $copied_gate_count]
