@@ -56,6 +56,10 @@ D2      784a307  DRC          n/a      n/a       n/a      n/a       0      n/a  
 X1      614cb8e  ECO route    n/a      n/a       n/a      879       12410  n/a          eco_x1.rst
 X6      614cb8e  ECO repair   -1629.7  n/a       -49.8    0         0      n/a          eco_x1.rst
 X7      e170744  ECO          -228.1   -4511.2   +3.3     0         0      n/a          eco_x1.rst
+X8      266fdd3  ECO          -196.9   -3377.5   +6.0     0         0      n/a          eco_x8.rst
+X9      266fdd3  ECO          -36.6    -106.1    +6.8     0         0      n/a          eco_x8.rst
+X10     6d09254  ECO          +42.1    0.0       +7.3     0         0      n/a          eco_x8.rst
+X11     c1238e4  ECO          +42.1    0.0       +7.3     0         0      n/a          eco_x8.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -74,4 +78,7 @@ M2 and D2 have no layout of their own. X1 to X7 are the 1.1 ECO stage on
 V1's layout, with the flow's figures: X1's DRC column is the router's
 markers at its first iteration after the overflow was set aside, X6's
 setup and hold are before repair (its repair route stopped on an overflow of 4
-tracks), and X7's figures are after repair.
+tracks), and X7's figures are after repair. X8 to X11 are the ECO stage
+of the amended plan: X8 and X9 with the flow's figures after repair, on
+RTL from a scratch tree; X10 with the sign-off command's slack check, run
+alone; X11 is the committed patch and stage, whose layout equals X10's.
