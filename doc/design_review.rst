@@ -241,9 +241,8 @@ named hold the directed cases.
      - medium
      - The lane whose line is logged, lane a first among lanes with an
        uncorrectable scrub or copy line, feeds the address.
-     - ``+test=migrate_race``, one pair with the log full; the pair with
-       the log empty landed a cycle apart in this seed and is reported as
-       not reached
+     - ``+test=migrate_race``, which counts the pair with the log empty and
+       fails without one (reached once in the simulator and in Verilator)
    * - DR-22
      - The plan read the copy line's address from its window entry with a
        16 to 1 select of 29 bits, about 480 cells, loading the entry
@@ -279,9 +278,9 @@ named hold the directed cases.
      - medium
      - A line is logged exactly once, in the cycle in which it leaves the
        decoder output, as the counts take it.
-     - ``+test=count_drain`` for lines held by the count hold (DEVICE_LOG
-       only, and not that each is logged once); the landing stall of an
-       uncorrectable line is not reached by the bench
+     - ``+test=migrate_race`` probes seven uncorrectable copy lines near
+       spare write launches and checks each is logged once, but shows no
+       landing stall from the ports, so the run fails as a listed miss
    * - DR-26
      - Two rows of the interface's error log table gave different outcomes
        for a correction at an erased device held against another device.

@@ -874,6 +874,16 @@ csr               reset values and access types of every register, ID 0x4C52_001
 phase_sync        phase_sync during and after rst_n, the clk_cfg phase against the pulse, a pulse that matches the running phase, a DEVICE_LOG clear acting inside a stretched clk_cfg period
 ================  ============================================================================================
 
+In every run that makes an uncorrectable scrub or copy line, the bench
+reads ERROR_LOG up to the uncorrectable interrupt and fails where IRQ_STATUS
+shows the interrupt while ERROR_LOG valid is clear. ``migrate_race``
+requires a pair of uncorrectable copy lines on both lanes in one cycle with
+the log empty (DR-21), and an uncorrectable line held at the decoder
+output by its landing (DR-25). It reaches the first, but no landing stall
+is shown from the ports, so the run fails as a listed miss. ``reset_core``,
+``reset_axi`` and ``phase_sync`` each act while a line is in the log stage,
+with a log register as the first access after the reset or stretch.
+
 10.2 Own scripts and model checking
 -----------------------------------
 
