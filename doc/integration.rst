@@ -462,8 +462,10 @@ The block is signed off in release run V1. The items below remain open.
 Release 1.1 adds three registers for firmware, in addresses that 1.0 leaves
 unmapped, and raises ID to 0x4C52_0011. Ports, pins, pin order, outline and
 the placement of every 1.0 cell are those of 1.0, so the abstract and the
-pin order of section 7 hold for it. It is not yet signed off, and no views
-of it are built; the views of section 2 are those of 1.0.
+pin order of section 7 hold for it. ``make views RELEASE=1.1`` builds its
+views from the ECO's final database into ``build/eco/views``, in the same
+files and sessions as those of section 2, and checks them. It is not yet
+signed off (section 11.1).
 
 The registers are listed below. "Lathe-RAS interface", sections 3 and 4.6,
 gives their fields and outcomes.
@@ -481,3 +483,32 @@ of the logged line, and clears valid. It chooses a device for ERASE[r]
 from DEVICE_LOG[r] only together with the rank's counts, because a single
 soft error also sets valid with scattered clear.
 
+A line is logged one clk_core edge after it leaves its lane's decoder
+output, so ERROR_LOG holds an uncorrectable scrub or copy line before
+IRQ_STATUS can show its interrupt. A write of 1 to a log bit acts at the
+first clk_core edge after the write is taken, and only ``rst_n`` clears
+the logs; ``axi_aresetn`` leaves them as they are.
+
+11.1 Status of release 1.1
+--------------------------
+
+The ECO layout's figures are given below beside 1.0's: slack and slew from
+the sign-off command on run X11's layout, and the clk_core tree from the
+per-lane report.
+
+=============================  ==================  ==================
+Figure                         1.0, run V1         1.1, run X11
+=============================  ==================  ==================
+setup, worst mode and corner   +45.7 ps            +42.1 ps
+hold, worst mode and corner    +7.4 ps             +7.3 ps
+clock pin slew at TT           49.0 ps             47.4 ps
+clk_core insertion at SS       276.3 ps            278.8 ps
+clk_core skew at SS            23.1 ps             31.9 ps
+cells added by the ECO         -                   1,712
+=============================  ==================  ==================
+
+Two items keep it from sign-off. The command's equivalence check leaves
+the next states of some decoder registers undecided, where the project's
+own equivalence check proves the final netlist equal to the patched RTL.
+The testbench does not reach an uncorrectable line held at the decoder
+output by its landing, so one directed run fails as a listed miss.
