@@ -278,9 +278,11 @@ named hold the directed cases.
      - medium
      - A line is logged exactly once, in the cycle in which it leaves the
        decoder output, as the counts take it.
-     - ``+test=migrate_race`` probes seven uncorrectable copy lines near
-       spare write launches and checks each is logged once, but shows no
-       landing stall from the ports, so the run fails as a listed miss
+     - ``+test=migrate_race`` places a spare write's read-out against each
+       of ten uncorrectable copy lines, measures the stall at the ports by
+       a host line that follows, and checks that each line is logged once
+       (six stalls, three a lane); scrub lines stalled by a host write
+       launch are not directed
    * - DR-26
      - Two rows of the interface's error log table gave different outcomes
        for a correction at an erased device held against another device.

@@ -878,9 +878,12 @@ In every run that makes an uncorrectable scrub or copy line, the bench
 reads ERROR_LOG up to the uncorrectable interrupt and fails where IRQ_STATUS
 shows the interrupt while ERROR_LOG valid is clear. ``migrate_race``
 requires a pair of uncorrectable copy lines on both lanes in one cycle with
-the log empty (DR-21), and an uncorrectable line held at the decoder
-output by its landing (DR-25). It reaches the first, but no landing stall
-is shown from the ports, so the run fails as a listed miss. ``reset_core``,
+the log empty (DR-21), and uncorrectable copy lines held at the decoder
+output by their landing (DR-25). For the second it places a spare write's
+read-out of the copy buffer at five distances from each of ten such lines,
+shows the stall at the ports by the delay of a host line that follows,
+which must equal the delay that the buffer's port gives, and checks that
+each line is logged once. ``reset_core``,
 ``reset_axi`` and ``phase_sync`` each act while a line is in the log stage,
 with a log register as the first access after the reset or stretch.
 
