@@ -20,6 +20,7 @@ EQCHECK         := eqcheck
 # ==============================================================================
 
 FLOW_HOME       ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7_DIR       := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR   := $(ASAP7_DIR)/lib/NLDM
 ASAP7_LEF_DIR   := $(ASAP7_DIR)/lef
