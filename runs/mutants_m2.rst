@@ -125,7 +125,9 @@ mutants run on the same machine, the release figures in run V1.
 Survivors
 ---------
 
-The survivors on the new testbench, with their cause:
+The survivors on the new testbench, with their cause. Run M3
+(runs/mutants_m3.rst) later gave the causes of those marked not analysed,
+and new tasks of the testbench kill six of them.
 
 =====  =======  ======================================================  ================================================================
 Seed   Mutant   Change                                                  Cause

@@ -60,6 +60,7 @@ X8      266fdd3  ECO          -196.9   -3377.5   +6.0     0         0      n/a  
 X9      266fdd3  ECO          -36.6    -106.1    +6.8     0         0      n/a          eco_x8.rst
 X10     6d09254  ECO          +42.1    0.0       +7.3     0         0      n/a          eco_x8.rst
 X11     c1238e4  ECO          +42.1    0.0       +7.3     0         0      n/a          eco_x8.rst
+M3      3531aa4  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m3.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -74,7 +75,7 @@ a setting, which was not kept, and W1 stopped before the command's checks.
 G1
 compares power grids on one routed layout and has no timing figures. T1
 resized lane a's read clock tree on a copy of V1's layout (flow's figures).
-M2 and D2 have no layout of their own. X1 to X7 are the 1.1 ECO stage on
+M2, M3 and D2 have no layout of their own. X1 to X7 are the 1.1 ECO stage on
 V1's layout, with the flow's figures: X1's DRC column is the router's
 markers at its first iteration after the overflow was set aside, X6's
 setup and hold are before repair (its repair route stopped on an overflow of 4

@@ -273,6 +273,7 @@ int     sch_min_wait;
 int     sch_queue_max;
 int     sch_write_wait;
 bit     sch_write_hold;
+bit     sch_host_write_hold [2];
 int     sch_write_spacing;
 bit     sch_paired;
 bit     pair_go;
@@ -732,6 +733,8 @@ function automatic bit eligible(int lane, int index, longint now);
   if (now < entry.not_before)
     return 0;
   if (entry.write && (pair_armed || sch_write_hold))
+    return 0;
+  if (entry.write && !entry.tag[5] && !is_scrub_write(entry.tag) && sch_host_write_hold[lane])
     return 0;
   for (int j = 0; j < index; j++)
     if (queue_at(lane, j).addr == entry.addr)
@@ -1433,6 +1436,8 @@ function automatic void default_policy();
   sch_queue_max = 16;
   sch_write_wait = 0;
   sch_write_hold = 0;
+  sch_host_write_hold[0] = 0;
+  sch_host_write_hold[1] = 0;
   sch_write_spacing = 0;
   sch_paired = 0;
   pair_armed = 0;

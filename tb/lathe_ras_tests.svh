@@ -152,6 +152,8 @@ task automatic test_workload();
            slots_peak[0], slots_peak[1]);
   fill_between_launches(1);
   fill_between_launches(0);
+  every_write_slot(0);
+  every_write_slot(1);
   audit();
   axi_expect(REG_CORRECTED, ref_corrected[31:0], "CORRECTED_COUNT");
   axi_expect(REG_UNCORRECTABLE, ref_uncorrectable[31:0], "UNCORRECTABLE_COUNT");
@@ -195,6 +197,30 @@ task automatic fill_between_launches(int lane);
   else
     $display("fill between launches on lane %0d: write at the scheduler after %0d cycles", lane, waited);
   trigger_write_armed = 0;
+  quiesce(40);
+  default_policy();
+endtask
+
+// Slots 0 to 30 of a lane all take host writes while the scheduler holds
+// every write entry.
+task automatic every_write_slot(int lane);
+  int waited;
+  default_policy();
+  sch_ready_pct = 100;
+  sch_extra_max = 0;
+  sch_queue_max = 64;
+  sch_write_hold = 1;
+  for (int i = 0; i < 31; i++)
+    host_write(make_addr(6, 2 * (900 + 40 * lane + i) + lane), random_line());
+  waited = 0;
+  while (slots_in_use[lane] < 31 && waited < 1000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (slots_in_use[lane] < 31)
+    fail($sformatf("only %0d of 31 writes of lane %0d reached the scheduler while it held every write",
+                   slots_in_use[lane], lane));
+  sch_write_hold = 0;
   quiesce(40);
   default_policy();
 endtask
@@ -381,6 +407,7 @@ task automatic test_scrub();
   if (scrub_cancels == 0)
     fail("no scrub write-back was cancelled by a host write");
   scrub_slot_pairs();
+  scrub_held_writeback();
 
   // read and write turnaround on lanes busy with write-backs
   expect_scrub_only = 0;
@@ -490,6 +517,49 @@ task automatic scrub_slot_pairs();
            pairs_released[1]);
   if (errors == 0 && (pairs_released[0] < 2 || pairs_released[1] < 2))
     fail("both lanes did not each free slot 31 beside a host slot of the other lane");
+endtask
+
+// With a limit of 0 the patrol reads line 0 of every rank, so every scrub
+// line is on lane a and lands in its slot 31. While a write-back waits for
+// its order entry, the next scrub line would land over its data, so the
+// patrol must not read on until the write-back has gone.
+task automatic scrub_held_writeback();
+  int waited;
+  int reads_before;
+  int writebacks_before;
+  int corrected_before;
+  for (int rank = 0; rank < 8; rank++)
+    if (rank != 5 && !ref_line_poison(make_addr(rank, 0)))
+      inject(make_addr(rank, 0), $urandom % 10, -1, 0);
+  expect_scrub_only = 1;
+  scrub_seen = 0;
+  sch_ready_pct = 100;
+  sch_extra_max = 0;
+  sch_write_hold = 1;
+  writebacks_before = scrub_writebacks;
+  corrected_before = scrub_corrected;
+  set_scrub(8, 0);
+  set_ctrl(1, 0, 0, 29);
+  waited = 0;
+  while (scrub_writebacks == writebacks_before && waited < 2000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (scrub_writebacks == writebacks_before)
+    fail("no scrub write-back of a line 0 reached the scheduler");
+  reads_before = scrub_reads;
+  wait_cycles(200);
+  if (scrub_reads != reads_before)
+    fail($sformatf("patrol read %0d more lines while its write-back waited for its order entry",
+                   scrub_reads - reads_before));
+  sch_write_hold = 0;
+  wait_cycles(200);
+  set_ctrl(0, 0, 0, 29);
+  quiesce(80);
+  expect_scrub_only = 0;
+  if (scrub_writebacks - writebacks_before != scrub_corrected - corrected_before)
+    fail($sformatf("%0d corrected scrub lines but %0d write-backs on lane a alone",
+                   scrub_corrected - corrected_before, scrub_writebacks - writebacks_before));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -650,6 +720,8 @@ task automatic test_migrate_race();
     while ((mesh_queue.size() > 0 || mesh_busy) && errors == 0)
       @(posedge clk_core);
   end
+  for (int distance = 4; distance < 16 && ref_spare_state == 1 && errors == 0; distance += 2)
+    merge_after_fill(distance);
   copy_delay_cycles = 60;
   gen_on = 0;
   quiesce(60);
@@ -688,6 +760,45 @@ task automatic test_migrate_race();
   quiesce(60);
   audit();
   $display("migrate: %0d copy reads seen, %0d spare writes", copy_reads_seen, spare_writes_seen);
+endtask
+
+// A lane b write whose fill waits behind a burst of launches while the copy
+// front reaches its line gives its slot back and merges instead. Lane a
+// slots 0 to 19 are held meanwhile by writes whose order entries the
+// scheduler keeps back, so a free of the wrong lane's slot lets a later
+// lane a write reuse a slot before its order entry.
+task automatic merge_after_fill(int distance);
+  int waited;
+  int line;
+  int queue_max;
+  queue_max = sch_queue_max;
+  sch_queue_max = 64;
+  sch_in_order = 1;
+  sch_host_write_hold[0] = 1;
+  sch_host_write_hold[1] = 1;
+  for (int i = 0; i < 20; i++)
+    host_write(make_addr(3, 2 * (300 + 20 * distance + i)), random_line());
+  for (int i = 0; i < 16; i++)
+    host_write(make_addr(3, 2 * (700 + 20 * distance + i) + 1), random_line());
+  waited = 0;
+  while ((slots_in_use[0] < 20 || slots_in_use[1] < 16) && waited < 1000) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (slots_in_use[0] < 20 || slots_in_use[1] < 16)
+    fail($sformatf("bench set-up: %0d and %0d host writes held, 20 and 16 expected", slots_in_use[0],
+                   slots_in_use[1]));
+  line = (copy_read_line + distance) | 1;
+  host_write(make_addr(2, line), random_line());
+  sch_host_write_hold[1] = 0;
+  wait_cycles(60);
+  for (int i = 0; i < 2; i++)
+    host_write(make_addr(3, 2 * (500 + 20 * distance + i)), random_line());
+  wait_cycles(20);
+  sch_host_write_hold[0] = 0;
+  sch_in_order = 0;
+  sch_queue_max = queue_max;
+  wait_cycles(60);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -829,6 +940,34 @@ task automatic test_count_storm();
   for (int bank = 0; bank < 32; bank += 7)
     axi_expect(REG_COUNT + 4 * bank, 0, "COUNT of rank 0");
   audit();
+  count_reads_other_phase();
+endtask
+
+// After a phase_sync pulse to the other phase, a count request first shows
+// in the other cycle of a slot pair. Count reads start at every slot of the
+// count port while the entries of rank 3 drain in every free slot, and each
+// read of rank 4 must return its own stored count.
+task automatic count_reads_other_phase();
+  logic [31:0] value;
+  int entry;
+  if (((edge_index() + 1 + CFG_SYNC_EDGES) % 2) == cfg_parity)
+    @(posedge clk_core);
+  pulse_phase_sync();
+  wait_cycles(CFG_SYNC_EDGES + 2);
+  full_rate_reads(8'h08, 4095);
+  wait_cycles(100);
+  for (int step = 0; step < 16; step++) begin
+    entry = 128 + 2 * (step % 8);
+    while (!is_cfg_edge(edge_index()) || ((edge_index() - reset_edge) % 16) / 2 != step % 8)
+      @(posedge clk_core);
+    axi_read(REG_COUNT + 4 * entry, value);
+    if (value !== ref_count[entry])
+      fail($sformatf("COUNT %0d reads %0d at the other clk_cfg phase while rank 3 drains, model %0d",
+                     entry, value, ref_count[entry]));
+  end
+  gen_on = 0;
+  quiesce(40);
+  check_counts(3, 4);
 endtask
 
 // Corrected reads at full rate over the 64 banks of ranks 4 and 5, in the
@@ -945,6 +1084,35 @@ task automatic test_count_drain();
   wait_responses();
 
   count_hold();
+  rank_totals();
+endtask
+
+// The count_hold pairs have both lanes count in the same cycle, for one
+// rank or for two. Each rank's total is then seen through its threshold.
+// A threshold equal to the total must not be crossed, and one below it
+// must. The spare is disabled and moved to the clean rank 7, so a crossing
+// only sets the rank's pending bit.
+task automatic rank_totals();
+  bit [7:0] counted;
+  quiesce(20);
+  set_ctrl(0, 0, 7, 29);
+  counted = 0;
+  for (int rank = 0; rank < 7; rank++)
+    if (ref_rank_total[rank] > 1) begin
+      counted[rank] = 1;
+      set_threshold(rank, ref_rank_total[rank]);
+    end
+  wait_cycles(20);
+  axi_expect(REG_STATUS, 32'h0, "STATUS with each rank's threshold equal to its total");
+  for (int rank = 0; rank < 7; rank++)
+    if (counted[rank]) begin
+      set_threshold(rank, ref_rank_total[rank] - 1);
+      ref_check_crossing(rank);
+    end
+  wait_cycles(20);
+  if (ref_spare_pending != counted)
+    fail("bench set-up: the model's pending ranks differ from the ranks counted");
+  axi_expect(REG_STATUS, {16'd0, counted, 8'd0}, "STATUS with each rank's threshold one below its total");
 endtask
 
 // Each read goes to the entry in play with the fewest reads, and after
