@@ -60,7 +60,9 @@ X8      266fdd3  ECO          -196.9   -3377.5   +6.0     0         0      n/a  
 X9      266fdd3  ECO          -36.6    -106.1    +6.8     0         0      n/a          eco_x8.rst
 X10     6d09254  ECO          +42.1    0.0       +7.3     0         0      n/a          eco_x8.rst
 X11     c1238e4  ECO          +42.1    0.0       +7.3     0         0      n/a          eco_x8.rst
-M3      3531aa4  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m3.rst
+M3      98e7763  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m3.rst
+V2      3531aa4  release      +42.1    0.0       +7.3     0         0      12,233 um2   release_v2.rst
+D3      3531aa4  DRC          n/a      n/a       n/a      n/a       0      n/a          drc_d3.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -75,7 +77,7 @@ a setting, which was not kept, and W1 stopped before the command's checks.
 G1
 compares power grids on one routed layout and has no timing figures. T1
 resized lane a's read clock tree on a copy of V1's layout (flow's figures).
-M2, M3 and D2 have no layout of their own. X1 to X7 are the 1.1 ECO stage on
+M2, M3, D2 and D3 have no layout of their own. X1 to X7 are the 1.1 ECO stage on
 V1's layout, with the flow's figures: X1's DRC column is the router's
 markers at its first iteration after the overflow was set aside, X6's
 setup and hold are before repair (its repair route stopped on an overflow of 4
@@ -83,3 +85,6 @@ tracks), and X7's figures are after repair. X8 to X11 are the ECO stage
 of the amended plan: X8 and X9 with the flow's figures after repair, on
 RTL from a scratch tree; X10 with the sign-off command's slack check, run
 alone; X11 is the committed patch and stage, whose layout equals X10's.
+V2 is the release run of 1.1, which also rebuilt 1.0 equal to V1; its row
+gives the 1.1 figures of the sign-off command. D3 drew four more DRC
+samples of V2's 1.1 layout.
