@@ -11,15 +11,17 @@ SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 
 Release 1.0 is signed off and is the layout in production. Release 1.1
 adds two logs for firmware, the first uncorrectable scrub or copy line and
-the device of each rank's corrections, as a functional ECO on the 1.0
-layout. Its specification, design review, RTL patch, testbench and ECO
-stages are in the repository; its ECO layout is not yet signed off (Status
-below).
+the device of each rank's corrections, as a functional ECO on the routed
+1.0 layout. Its specification, design review, RTL patch, testbench, ECO
+stages and views are in the repository, and its release run is V2
+(Status below).
+
+The releases are named by commit in the table below.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.0 | 580b468 | first release | SIGNOFF PASS with the release bars, run V1 (runs/release_v1.rst) |
-| 1.1 | not released | error logs, ERROR_LOG, ERROR_LOG_ADDR and DEVICE_LOG[r], as an ECO on 1.0 | open: the ECO layout is routed, its repair and sign-off are not done |
+| 1.0 | 580b468 | first release | SIGNOFF PASS with the release bars, run V1 (runs/release_v1.rst); rebuilt equal by run V2 |
+| 1.1 | 3531aa4 | error logs ERROR_LOG, ERROR_LOG_ADDR and DEVICE_LOG[r], as an ECO on 1.0 | SIGNOFF OPEN: open only on the equivalence tool row and the record (Status), run V2 (runs/release_v2.rst) |
 
 Neither release is tagged in the repository. The 1.0 layout rebuilt from
 a clean clone equals V1's: the final database, DEF and netlist by SHA-256
@@ -37,29 +39,30 @@ and AXI4-Lite with the test pins on the east. It is drawn by
 
 ## Targets and results
 
-The table gives each target of the requirements against release 1.0's
-figure from release run V1 (commit 580b468), which rebuilt the layout from
-a clean checkout, and release 1.1's from its ECO run X7 (commit e170744),
-which is not signed off. The 1.1 timing figures are the flow's own on its
-extraction, not the sign-off command's. Every layout figure rests on the
-macros' typical views, so the figures are estimates.
+The table gives each target of the requirements against the figures of
+release run V2, which rebuilt both releases from a clean checkout of
+commit 3531aa4. The 1.0 figures equal those of run V1. Timing, slew and
+drop are the sign-off command's unless the row names the per-lane report.
+Every layout figure rests on the macros' typical views, so the figures are
+estimates.
 
-| Target | Limit | 1.0, run V1 | 1.1, run X7 (not signed off) |
+| Target | Limit | 1.0, runs V1 and V2 | 1.1, run V2 |
 |---|---|---|---|
-| Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles), bench | 1.000, bench of the patch |
-| Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases, bench | 11 cycles, bench of the patch |
-| Setup, every mode and corner | >= 0 | +45.7 ps (func, SS), sign-off command | -228.1 ps (func, SS), error log paths; open |
-| Hold, every mode and corner | >= 0 | +7.4 ps (shift, FF), sign-off command | +3.3 ps (FF, both modes) |
-| clk_core insertion / skew | <= 350 / 80 ps | 276.3 / 23.1 ps at SS | 299.8 / 222.4 ps at SS; open |
-| rclk insertion / skew to capture flops | <= 120 / 50 ps | a 119.9 / 6.7, b 109.6 / 8.6 ps at SS | a 117.2 / 4.5, b 109.6 / 8.6 ps at SS |
-| Write-bit spread against wclk | <= 100 ps, every corner | SS 55.6 (a), 49.6 (b); TT 38.2, 35.3; FF 28.4, 27.0 ps | the same at SS, TT and FF |
-| Clock pin slew at TT | <= 60 ps | 49.0 ps | 106.1 ps; open |
+| Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles), bench | 1.000 (2000 lines in 2000 cycles), bench |
+| Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases, bench | 11 cycles, bench |
+| Setup, every mode and corner | >= 0 | +45.7 ps (func, SS) | +42.1 ps (func, SS), W to the host's H1 registers (DR-42) |
+| Hold, every mode and corner | >= 0 | +7.4 ps (shift, FF) | +7.3 ps (func, FF) |
+| clk_core insertion / skew, per-lane report | <= 350 / 80 ps | 276.3 / 23.1 ps at SS | 278.8 / 31.9 ps at SS |
+| rclk insertion / skew to capture flops, per-lane report | <= 120 / 50 ps | a 119.9 / 6.7, b 109.6 / 8.6 ps at SS | a 117.2 / 4.5, b 109.6 / 8.6 ps at SS |
+| Write-bit spread against wclk, per-lane report | <= 100 ps, every corner | SS 55.6 (a), 49.6 (b); TT 38.2, 35.3; FF 28.4, 27.0 ps | SS 55.5, 49.6; TT 38.1, 35.3; FF 28.4, 27.0 ps |
+| Clock pin slew at TT | <= 60 ps | 49.0 ps | 47.4 ps (per-lane report 49.1 ps) |
 | Starting utilization | 56% | 56.4% on the outline frozen with the RTL | outline of 1.0 (floorplan check passes) |
-| SLVT share of cells | <= 32% | 2.9% (2,144 of 74,568 in the placed DEF) | 6.9% (5,881 of 85,788 in the final DEF, clock trees and repairs included) |
-| Static IR drop per rail | <= 2% | 1.22% VDD, 1.54% VSS at 142.6 mW | not run |
-| Size | planned 60,805 synthesized cells at the freeze (specification, section 1) | 62,159 synthesized; 84,232 placed; cell area 12,027 um2 | 63,431 synthesized; 1,556 cells added by the ECO |
+| SLVT share of cells | <= 32% | 2.9% (2,144 of 74,568 in the placed DEF) | 6.9% (5,913 of 85,944 in the final DEF, clock trees and repairs included) |
+| Static IR drop per rail | <= 2% | 1.22% VDD, 1.54% VSS at 142.6 mW | 1.22% VDD, 1.54% VSS at 142.9 mW |
+| Size | planned 60,805 synthesized cells at the freeze (specification, section 1) | 62,159 synthesized; 84,232 placed; cell area 12,027 um2 | 63,526 synthesized; 85,944 placed; cell area 12,233 um2 |
+| Size of the ECO (specification, section 13.3) | at most 2,200 cells added, 0 moved, 21 resized, 6,000 nets rerouted | n/a | 1,712 added, 0 moved, 21 resized, 3,596 nets rerouted |
 | Die area (outline goal of the locked limits) | <= 35,200 um2 | 35,100 um2 (228.47 x 153.63 um, 1.487 to 1) | 35,100 um2, outline frozen (sign-off frozen check) |
-| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | 0 overflow, 0 router violations; DRC and LVS not run |
+| Routing | no violation | 0 overflow, 0 router violations, 0 DRC markers, LVS pass | 0 overflow, 0 router violations, 0 DRC markers, LVS pass |
 
 The size is above the first estimate at every copy-window depth, and the
 depth is set to 16, the accepted value nearest it (runs/sizing.rst). The
@@ -67,77 +70,89 @@ placed count adds the port buffers, the clock trees and the repairs.
 
 ## Status
 
-Release 1.0: commit 580b468, signed off by run V1 (runs/release_v1.rst).
-Its verdict line is `SIGNOFF PASS lathe_ras: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`, with the release bars. The
-layout closure that led to it is recorded in runs/closure_k1.rst. Its RTL
-(`rtl/`, with `rtl/models/`) and constraints (`constraints/`) are locked,
-and the lock check passes over the 30 locked files. `make RELEASE=1.0`
-rebuilds its layout, which a clean clone of 784a307 reproduced in 18
-minutes, equal to V1's (runs/release_v1.sha256); the 1.0 flow's inputs
-have not changed since.
+Release 1.0: commit 580b468, signed off by run V1 (runs/release_v1.rst),
+`SIGNOFF PASS lathe_ras: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, with the release bars. Run V2 rebuilt it from a
+clean clone, its layout equal to V1's by checksum, with SIGNOFF PASS and
+28 passed, since the lock check has no locked copy beside a clone and was
+run in the working tree, where it passes.
+Its RTL (`rtl/`, with `rtl/models/`) and constraints (`constraints/`) are
+locked, and the lock check passes over the 30 locked files.
 
-Release 1.1 (in work) adds ERROR_LOG, ERROR_LOG_ADDR and DEVICE_LOG[r]
-(interface, sections 3 and 4.6; specification, sections 2.10 and 13) as a
-functional ECO on the routed 1.0 layout. `make RELEASE=1.1 finish` applies
-`eco/lathe_ras_1v1.patch` to a copy in `build/eco/src`, synthesizes it on
-its own, and runs the ECO stages `flow/7_eco_insert.tcl` and
-`flow/7_eco_repair.tcl` on `build/pnr/6_final.odb`, then the 1.0
-finishing stage. Its sign-off configuration is
+Release 1.1: `make RELEASE=1.1 finish` applies `eco/lathe_ras_1v1.patch`
+to a copy in `build/eco/src`, synthesizes it on its own, and runs the ECO
+stages `flow/7_eco_insert.tcl` and `flow/7_eco_repair.tcl` on the routed
+1.0 database, then the 1.0 finishing stage. Its sign-off configuration is
 `signoff/lathe_ras_eco.toml`, with the locked limits, a frozen table on the
-1.0 layout and goals on the ECO's size.
+1.0 layout and goals on the ECO's size. Release run V2
+built it from a clean clone of commit 3531aa4, its layout byte for byte
+that of runs X10 and X11, with the verdict `SIGNOFF OPEN lathe_ras_eco:
+27 passed; open: equiv, record; not applicable: lock, antenna, rebuilt,
+levels, faults`. Both open items are in `signoff/pending`: the command's
+equivalence check leaves 97 of 15,259 registers undecided (a `tool:` row,
+for which `make equivalence-eco-final` proves the final netlist equal to
+the patched RTL), and runs/signoff.csv had no 1.1 figures before this run, which
+a release run cannot write (runs/release_v2.rst, section 3). Every own check passed
+on the ECO layout (runs/release_v2.rst).
 
 Closed in this work:
-- The change is specified, reviewed before its RTL by a reviewer who had no
-  part in it (DR-21 to DR-32 in doc/design_review.rst, each fixed in the
-  plan), and written as an RTL patch of 155 new registers that keeps every
-  1.0 register's function. The patched netlist (63,431 cells) is proved
-  equal to the patched RTL (`make equivalence-eco`), and the four-state
-  reset check passes on the patched RTL with its bad inputs caught.
-- The ECO stage's run X7 (runs/eco_x1.rst) adds 1,556 cells, removes and
-  moves none, resizes the 21 cells of lane a's read clock tree (run T1),
-  and routes with no overflow and no router marker. On its layout the
-  sign-off command's placement, structure and frozen checks of the 1.1
-  configuration pass, the scan shift flush passes on all 20 chains with the
-  155 new flops, and the floorplan and scan check passes.
+- The change is specified (specification, sections 2.10 and 13;
+  interface, sections 3 and 4.6), reviewed before its RTL by a reviewer
+  who had no part in it (DR-21 to DR-32 in the design review), and the
+  timing amendment after run X7 by a second one (DR-33 to DR-44). The
+  patch adds 205 registers and keeps every 1.0 register's function. The
+  patched netlist is proved equal to the patched RTL (`make
+  equivalence-eco`), and so is the ECO's final netlist (`make
+  equivalence-eco-final`).
+- The 1.1 bench passes its twelve runs with a directed run for every row
+  of the new tables, each reset alone with the logs, and the register
+  reads, DR-21 and DR-25 included. The
+  mutants check of V2 caught 29 of 30 and 19 of 20; of the survivors,
+  mutant 24 is the runner search bit of `ras_spare` described in
+  runs/mutants_m2.rst, and control mutant 93 holds the clear toggle out
+  of its reset, which no port sees (runs/mutants_m2.rst, release 1.1).
+- The ECO stage (runs X8 to X11, runs/eco_x8.rst) adds 1,712 cells, moves
+  and removes none, resizes the 21 cells of lane a's read clock tree, and
+  copies 24 clock leaf buffers beside their originals for the new flops.
 - rclk_a: the cause of 119.9 ps is lane a's tree, with BUFx8 leaves, a root
   19 um from its pin and two long branches (runs/rclk_t1.rst). Resizing in
-  place gives 116.8 ps on the 1.0 layout and 117.2 ps in X7. 110 ps needs
-  a new top for lane a's tree at the next full build of the layout.
-- Mutants 102 and 29 are now caught by the timing of the count hold in
-  `count_drain`; the bench finds no read order that loses a count
-  (specification, section 2.7). Seeds 2 and 3 give 24 and 26 of 30 and 19
-  and 17 of 20 (runs/mutants_m2.rst).
+  place gives 117.2 ps in 1.1.
+- Mutants 102 and 29 of 1.0 are caught by the timing of the count hold in
+  `count_drain` (runs/mutants_m2.rst). Of the two further draws, every
+  survivor has its cause (run M3, runs/mutants_m3.rst). Five new
+  testbench tasks kill six of the fourteen. Of the others, three are
+  equivalent, two act in scan shift only and one changes no port after
+  reset. Seed 2 now catches 27 of 30 and seed 3 26 of 30 (bar 26).
 - DRC of the 1.0 layout with four more seeds: 0 markers in each, about 217
-  of the 368 windows over the five draws (runs/drc_d2.rst).
+  of the 368 windows over the five draws (runs/drc_d2.rst). DRC of
+  the 1.1 layout with four more seeds: 0 markers in each, 208 of the 368
+  windows over the five draws (runs/drc_d3.rst).
 - The floorplan and scan check stays in OpenROAD, because the layout tool
   lacks a second database; tools/README.rst records the failure.
+- Releases are named by commit in the table above; none is tagged.
 
 Open:
-- Release 1.1 is not signed off and has no views. After repair, X7 misses
-  setup by 228.1 ps at SS on 43 endpoints of the error log: the log picks
-  its lane from the lanes' late line-leaves conditions, through logic that
-  the ECO copies from the lane controllers. A register stage between the
-  lanes and the log is the fix; it moves the logging by one cycle and
-  changes the interface. The per-lane report on X7 misses clk_core skew
-  (222.4 ps at SS, limit 80 ps) and clock pin slew (106.1 ps at TT, limit
-  60 ps), because new flops load a few leaves, the clk_cfg ones four or
-  more a leaf; a copy of each such leaf buffer beside the new flops is the
-  fix. No whole sign-off run of the 1.1 configuration was made.
-- The 1.1 testbench passes all twelve runs on the patched RTL, but two
-  directed cases are not reached: the pair of uncorrectable copy lines on
-  both lanes in one cycle with the log empty (DR-21, it landed a cycle
-  apart in this seed) and an uncorrectable line logged once after a
-  landing stall (DR-25). The mutants check of the 1.1 configuration passes
-  (29 of 30, 19 of 20); of the four mutants drawn on the new logic, three
-  are caught and one survives with its reason (runs/mutants_m2.rst).
-- Mutant 23 survives, with its reason in runs/mutants_m2.rst; seed 2 draws
-  24 of 30, under the bar of 26.
-- rclk_a is 119.9 ps at SS in 1.0, 0.1 ps inside its limit (above).
-- Hold in 1.0 is +7.4 ps, 1.0 ps under run F4's, on the mesh input paths.
+- Release 1.1 is not signed off: the command's equivalence check of the
+  patched netlist leaves 97 registers of the decoders' syndrome trees
+  undecided (tool row, retried with the command's 1.6d), and own
+  equivalence stands in for it.
+- rclk_a is 117.2 ps at SS in 1.1 against the 110 ps asked. Less needs a
+  new top for lane a's tree at the next full build of the layout.
+- Mutant 23 of 1.0 survives, with its reason in runs/mutants_m2.rst.
+  Mutants 27 and 30 of seed 3 need cases that are not written (a drain
+  order change during a hold, a filler rank other than 7). The three
+  equivalent mutants of run M3 are argued from the RTL, not proved,
+  and the task that kills mutant 1 of seed 2 depends on the copy front's
+  timing (three of its six rounds reach the case).
+- DR-25 is reached for copy lines only; a scrub line held at the decoder
+  output by its landing is not directed. Up to six leaf buffer copies
+  hang on one frozen parent net; the stage reports the count but bounds it
+  by no limit (DR-35).
+- The views ship one SPEF for every corner, because the kit's extraction
+  rules hold one process model.
 
-Figures for 1.0 are from release run V1 (commit 580b468) and run F5 for
-`runs/signoff.csv`; figures for 1.1 are from run X7 at commit e170744.
+Figures for 1.0 are from release run V1 (commit 580b468), repeated by run
+V2; figures for 1.1 are from release run V2 at commit 3531aa4.
 
 ## Hand-off views
 
@@ -145,7 +160,9 @@ Figures for 1.0 are from release run V1 (commit 580b468) and run F5 for
 checks them, and lists them in `build/views/MANIFEST` with each file's
 size, SHA-256 and content. Each view is written in a layout tool session of
 its own. The per-lane report comes from `make lane-report-final`, on which
-`make views` depends. Integration is described in doc/integration.rst.
+`make views` depends. `make views RELEASE=1.1` builds the same files from
+the ECO database into `build/eco/views`, as run V2 did. Integration is
+described in doc/integration.rst.
 
 | File | Content |
 |---|---|
@@ -188,15 +205,16 @@ reset simulation and its bad inputs; synthesis,
 floorplan and placement; the floorplan and scan check and its bad inputs;
 the target checks (utilization, SLVT share, read latency, throughput) and
 their bad inputs; the sign-off command's early run on the placed DEF; and
-the equivalence check of the placed netlist with the RTL. It passed with an
-empty HOME in a clean clone of commit bd04f35, the first with the 1.1
-bench checks, in 45 minutes on 15 cores beside a mutants run (the 1.1
-bench build took 20 of them), and of commit 59c66ca, before them, in 23
-minutes. Earlier it passed in a clean clone of commit 5896caf in 18 minutes on 15 cores,
-beside a flow run, and of commit 5c0768d in 22 minutes beside the
-release rehearsal. It passed in a clean clone of the release commit 580b468
-in 20 minutes, and of commit f16bb99, which adds only records and
-documents, in 19 minutes.
+the equivalence check of the placed netlist with the RTL. It passed in a
+clean clone of commit 98e7763, in an environment holding only PATH and an
+empty HOME, in 64 minutes on 15 cores beside release run V2 and DRC draws
+(the 1.1 bench took 38 of them), and of commit f3dc8d2 in 59 minutes. The
+same rehearsal of commit 3531aa4 stopped at the
+floorplan, because the layout tool read the kit's folder from the
+environment, and f3dc8d2 exports make's default to it. Earlier it passed
+in a clean clone of commit bd04f35, the first with the 1.1 bench checks, in
+45 minutes (the 1.1 bench build took 20 of them), and of the release
+commit 580b468 in 20 minutes.
 
 ## Building
 
