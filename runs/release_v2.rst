@@ -79,8 +79,8 @@ syndrome XOR trees (176 on run X7), which synthesis of the patched RTL
 built otherwise than 1.0's. It stays a ``tool:`` row, and the
 project's own proof of the final netlist against the patched RTL stands in
 for it. The record check failed because runs/signoff.csv held no row of
-the 1.1 configuration; the figures are recorded by a run of their own
-(section 3). Every other check passed, among them frozen (no
+the 1.1 configuration; the figures were recorded afterwards by a run of
+their own (section 3). Every other check passed, among them frozen (no
 change to ports, pins, pin order, outline or placement), goals (the ECO's
 size), clocks, slack, electrical, gatesim, mutants, DRC and LVS.
 
@@ -186,7 +186,17 @@ clone of 3531aa4 whose build folder links to V2's:
 
     signoff run signoff/lathe_ras_eco.toml --only design,bench,size,placement,frozen,routing,power,slack,exceptions,goals --record -j 4
 
-Until its rows are committed, the record item stays in signoff/pending.
+It passed all ten checks with V2's figures and wrote 16 figures of
+lathe_ras_eco to runs/signoff.csv, and its record check then failed only
+because nothing failed under the record row of signoff/pending, which was
+removed with the rows committed:
+
+    fail pending/*: nothing fails under the pending row lathe_ras_eco:record: remove the row
+    note: 16 figures were written to runs/signoff.csv, not compared
+
+The timed endpoint count (82,569 in V2) comes from a check outside that
+run and is not among the recorded figures. The 1.0 rows were left as they
+were.
 
 4 Not checked
 =============

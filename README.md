@@ -21,7 +21,7 @@ The releases are named by commit in the table below.
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | 580b468 | first release | SIGNOFF PASS with the release bars, run V1 (runs/release_v1.rst); rebuilt equal by run V2 |
-| 1.1 | 3531aa4 | error logs ERROR_LOG, ERROR_LOG_ADDR and DEVICE_LOG[r], as an ECO on 1.0 | SIGNOFF OPEN: open only on the equivalence tool row and the record (Status), run V2 (runs/release_v2.rst) |
+| 1.1 | 3531aa4 | error logs ERROR_LOG, ERROR_LOG_ADDR and DEVICE_LOG[r], as an ECO on 1.0 | SIGNOFF OPEN in run V2 on the equivalence tool row and the then unwritten record; the record is now written (Status, runs/release_v2.rst) |
 
 Neither release is tagged in the repository. The 1.0 layout rebuilt from
 a clean clone equals V1's: the final database, DEF and netlist by SHA-256
@@ -92,7 +92,9 @@ levels, faults`. Both open items are in `signoff/pending`: the command's
 equivalence check leaves 97 of 15,259 registers undecided (a `tool:` row,
 for which `make equivalence-eco-final` proves the final netlist equal to
 the patched RTL), and runs/signoff.csv had no 1.1 figures before this run, which
-a release run cannot write (runs/release_v2.rst, section 3). Every own check passed
+a release run cannot write. A run of its own with `--record` on V2's
+layout has since written them, and the record row is removed, so the
+equivalence row is the one open item (runs/release_v2.rst, section 3). Every own check passed
 on the ECO layout (runs/release_v2.rst).
 
 Closed in this work:
