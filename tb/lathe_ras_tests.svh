@@ -1085,6 +1085,7 @@ task automatic test_count_drain();
 
   count_hold();
   rank_totals();
+  hold_rank7();
 endtask
 
 // The count_hold pairs have both lanes count in the same cycle, for one
@@ -1340,7 +1341,7 @@ function automatic void spread(int m, bit in_play [256], int target, output int 
   pick[1] = -1;
   for (int lane = 0; lane < 2; lane++) begin
     lowest = -1;
-    for (int entry = 0; entry < 224; entry++)
+    for (int entry = 0; entry < 256; entry++)
       if (in_play[entry] && entry != target
           && (lowest < 0 || dm_count[m][entry] + (pick[0] == entry) <= level)) begin
         lowest = entry;
@@ -1415,11 +1416,12 @@ int     plan_held;
 // Pairs of reads, one per lane, count together every second cycle from
 // first_due, and a pair that meets the flag waits a cycle. The reads are
 // spread so that the last entries in play collect the most, and an entry
-// leaves play when it is drained. Rank 7 stays clean and out of play, and
-// its line fills the pair that starts each round. Late in each round pours
-// onto the target are tried ahead, after up to three more spread pairs and
-// with the count read in one of the next two count-port slots, and the
-// first that passes is made. The plan ends once the pour has counted.
+// leaves play when it is drained. The filler rank stays clean and out of
+// play, and its line fills the pair that starts each round. Late in each
+// round pours onto the target are tried ahead, after up to three more
+// spread pairs and with the count read in one of the next two count-port
+// slots, and the first that passes is made. The plan ends once the pour
+// has counted.
 task automatic plan_hold(longint first_due, int target);
   bit     in_play [256];
   int     left;
@@ -1437,7 +1439,7 @@ task automatic plan_hold(longint first_due, int target);
   plan_due.delete();
   dm_clear(0);
   for (int entry = 0; entry < 256; entry++)
-    in_play[entry] = entry < 224;
+    in_play[entry] = entry / 32 != hold_filler;
   left = 224;
   due = first_due;
   cycle = first_due - 8;
@@ -1494,7 +1496,7 @@ task automatic plan_hold(longint first_due, int target);
       left--;
       if (drained == target || left <= 1) begin
         for (int entry = 0; entry < 256; entry++)
-          in_play[entry] = entry < 224;
+          in_play[entry] = entry / 32 != hold_filler;
         left = 224;
         round_start = 1;
       end
@@ -1519,6 +1521,7 @@ task automatic plan_hold(longint first_due, int target);
 endtask
 
 // responses of the planned pairs
+int     hold_filler = 7;
 bit     hold_steer;
 int     hold_pair_of [logic [31:0]];
 longint hold_seen [int];
@@ -1532,22 +1535,24 @@ function automatic void hold_return(logic [31:0] addr);
     hold_seen[pair] = edge_index();
 endfunction
 
-// a pair of reads, one per lane; entry -1 reads a clean line of rank 7
+// a pair of reads, one per lane; entry -1 reads a clean line of the filler
+// rank
 task automatic push_pair(int entry_a, int entry_b, int pair, inout int serial);
   int entry;
   for (int lane = 0; lane < 2; lane++) begin
     entry = lane == 0 ? entry_a : entry_b;
     if (entry < 0)
-      entry = 255;
+      entry = 32 * hold_filler + 31;
     hold_pair_of[make_addr(entry / 32, 64 * (serial / 2) + 2 * (entry % 32) + lane)] = pair;
     pile_read(entry, serial);
   end
 endtask
 
-// One case of the plan, with lines of ranks 0 to 6 corrected. The count
-// hold must act as the plan has it, so every pair must count in exactly the
-// planned cycle: a missing hold lets a pair count early, and a drain of the
-// full entry later than the specification allows makes it count late.
+// One case of the plan, with lines of every rank but the filler corrected.
+// The count hold must act as the plan has it, so every pair must count in
+// exactly the planned cycle: a missing hold lets a pair count early, and a
+// drain of the full entry later than the specification allows makes it
+// count late.
 task automatic hold_case(int target, longint lead, inout int serial);
   longint start;
   longint early;
@@ -1561,7 +1566,7 @@ task automatic hold_case(int target, longint lead, inout int serial);
   plan_hold(start + lead, target);
   for (int rank = 0; rank < 8; rank++) begin
     fault_dev[rank] = (rank * 3) % 10;
-    fault_on[rank] = rank < 7;
+    fault_on[rank] = rank != hold_filler;
   end
   hold_pair_of.delete();
   hold_seen.delete();
@@ -1608,24 +1613,18 @@ task automatic hold_case(int target, longint lead, inout int serial);
     fault_on[rank] = 0;
 endtask
 
-// One entry of every group of eight in ranks 0 to 6, each at another
-// place in its group (entry 66 for group 8), alone at 11 or more while a
-// count read takes its drain slot. The reads of each pair go to both lanes
-// in one cycle, and a pair of clean lines first gives the cycles from a
-// push to the counts.
-task automatic count_hold();
-  int serial;
+// Both lanes idle: move rclk_b onto the phase of rclk_a. Reads issued to
+// both lanes in one cycle then reach the counts in one cycle as well. A
+// pair of clean lines then gives the cycles from a push to the counts, or
+// -1 when it does not return.
+task automatic hold_start(inout int serial, output longint lead);
   longint push;
-  longint lead;
   gen_on = 0;
   sch_ready_pct = 100;
   sch_in_order = 1;
   sch_extra_max = 0;
   sch_min_wait = 1;
   sch_paired = 1;
-
-  // Both lanes idle: move rclk_b onto the phase of rclk_a. Reads issued to
-  // both lanes in one cycle then reach the counts in one cycle as well.
   rclk_shift_ns[1] = rclk_phase_ns[0] - rclk_phase_ns[1];
   if (rclk_shift_ns[1] < 0)
     rclk_shift_ns[1] += period_ns;
@@ -1635,7 +1634,6 @@ task automatic count_hold();
   // calibration pair
   for (int rank = 0; rank < 8; rank++)
     fault_on[rank] = 0;
-  serial = 0;
   hold_pair_of.delete();
   hold_seen.delete();
   hold_steer = 1;
@@ -1645,13 +1643,41 @@ task automatic count_hold();
   push_pair(-1, -1, 0, serial);
   wait_responses();
   hold_steer = 0;
-  if (!hold_seen.exists(0)) begin
+  lead = -1;
+  if (!hold_seen.exists(0))
     fail("bench set-up: calibration pair not returned");
-  end else begin
+  else
     lead = hold_seen[0] - COUNT_TO_MESH - push;
+endtask
+
+// One entry of every group of eight in ranks 0 to 6, each at another
+// place in its group (entry 66 for group 8), alone at 11 or more while a
+// count read takes its drain slot. The reads of each pair go to both lanes
+// in one cycle.
+task automatic count_hold();
+  int serial;
+  longint lead;
+  serial = 0;
+  hold_start(serial, lead);
+  if (lead >= 0)
     for (int group = 0; group < 28; group++)
       hold_case(8 * group + (group + 2) % 8, lead, serial);
-  end
+  sch_paired = 0;
+  check_counts(0, 7);
+endtask
+
+// The same hold for one entry of every group of rank 7 (entry 243 for
+// group 30), with rank 0 as the clean filler.
+task automatic hold_rank7();
+  int serial;
+  longint lead;
+  hold_filler = 0;
+  serial = 0;
+  hold_start(serial, lead);
+  if (lead >= 0)
+    for (int group = 28; group < 32; group++)
+      hold_case(8 * group + (group + 5) % 8, lead, serial);
+  hold_filler = 7;
   sch_paired = 0;
   check_counts(0, 7);
 endtask
