@@ -194,9 +194,21 @@ removed with the rows committed:
     fail pending/*: nothing fails under the pending row lathe_ras_eco:record: remove the row
     note: 16 figures were written to runs/signoff.csv, not compared
 
-The timed endpoint count (82,569 in V2) comes from a check outside that
-run and is not among the recorded figures. The 1.0 rows were left as they
-were.
+The timed endpoint count (82,569 in V2) comes from the ``constrained``
+check, which that run left out, so the record check of a whole run of the
+1.1 configuration still failed on it:
+
+    FAIL  record       17 of 18 items passed
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+
+A second run of the same kind (run Q2), from a clone of f3221e6 whose
+build folder links to V2's, recorded that check alone:
+
+    signoff run signoff/lathe_ras_eco.toml --only constrained --record -j 4 --out build/signoff/record
+
+It passed 19 of 19 items in 3,740 s and wrote the one figure,
+``timed_endpoints`` 82,569, so the record of 1.1 now holds every figure
+that a whole run compares. The 1.0 rows were left as they were.
 
 4 Not checked
 =============

@@ -63,6 +63,8 @@ X11     c1238e4  ECO          +42.1    0.0       +7.3     0         0      n/a  
 M3      98e7763  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m3.rst
 V2      3531aa4  release      +42.1    0.0       +7.3     0         0      12,233 um2   release_v2.rst
 D3      3531aa4  DRC          n/a      n/a       n/a      n/a       0      n/a          drc_d3.rst
+Q1      f3221e6  equivalence  n/a      n/a       n/a      n/a       n/a    n/a          equiv_q1.rst
+Q2      f3221e6  record       n/a      n/a       n/a      n/a       n/a    n/a          release_v2.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -87,4 +89,6 @@ RTL from a scratch tree; X10 with the sign-off command's slack check, run
 alone; X11 is the committed patch and stage, whose layout equals X10's.
 V2 is the release run of 1.1, which also rebuilt 1.0 equal to V1; its row
 gives the 1.1 figures of the sign-off command. D3 drew four more DRC
-samples of V2's 1.1 layout.
+samples of V2's 1.1 layout. Q1 ran the equivalence check of 1.1 on V2's layout
+with raised patience, and Q2 recorded the 1.1 figure of the constrained
+check on the same layout.

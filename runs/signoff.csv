@@ -31,4 +31,5 @@ lathe_ras_eco,power_mw,142.873
 lathe_ras_eco,read_cycles_per_line,1
 lathe_ras_eco,setup_slack_ns,0.042133
 lathe_ras_eco,synth_cells,63526
+lathe_ras_eco,timed_endpoints,82569
 lathe_ras_eco,wire_length_um,1.52231e+06
