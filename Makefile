@@ -460,6 +460,38 @@ own-checks:
 	exit $$status
 
 # ==================================================================
+# Area audit
+# ==================================================================
+
+# Cells and area by unit and kind at synthesis, placement and the final
+# layout; each bad input must stop the script with its own message.
+AUDIT_DIR   := build/audit/$(RELEASE)
+AUDIT_CASES := $(sort $(wildcard tests/cases/audit/*_*.def tests/cases/audit/*_*.v))
+
+.PHONY: audit
+audit: $(PNR_DIR)/2_place.def $(PNR_DIR)/6_final.def
+	mkdir -p $(AUDIT_DIR)
+	python3 scripts/audit/area_audit.py --label placement --json $(AUDIT_DIR)/place.json \
+	    $(PNR_DIR)/2_place.def > $(AUDIT_DIR)/place.txt
+	python3 scripts/audit/area_audit.py --label final --json $(AUDIT_DIR)/final.json \
+	    $(PNR_DIR)/6_final.def > $(AUDIT_DIR)/final.txt
+	python3 scripts/audit/area_audit.py --compare $(AUDIT_DIR)/place.json $(AUDIT_DIR)/final.json \
+	    > $(AUDIT_DIR)/compare.txt
+	@for case in $(AUDIT_CASES); do \
+	    case $$case in *good_small*) continue ;; esac; \
+	    if python3 scripts/audit/area_audit.py --no-figures $$case > /dev/null 2> $(AUDIT_DIR)/case.err; then \
+	        echo "audit: bad input $$case was not caught"; exit 1; \
+	    else \
+	        echo "audit: bad input $$case caught: $$(tail -1 $(AUDIT_DIR)/case.err)"; \
+	    fi; \
+	done
+	@for case in tests/cases/audit/good_small.def tests/cases/audit/good_small.v; do \
+	    python3 scripts/audit/area_audit.py --no-figures $$case > /dev/null \
+	        || { echo "audit: good input $$case failed"; exit 1; }; \
+	done
+	@echo "audit: tables in $(AUDIT_DIR)"
+
+# ==================================================================
 # Continuous integration
 # ==================================================================
 

@@ -65,6 +65,7 @@ V2      3531aa4  release      +42.1    0.0       +7.3     0         0      12,23
 D3      3531aa4  DRC          n/a      n/a       n/a      n/a       0      n/a          drc_d3.rst
 Q1      f3221e6  equivalence  n/a      n/a       n/a      n/a       n/a    n/a          equiv_q1.rst
 Q2      f3221e6  record       n/a      n/a       n/a      n/a       n/a    n/a          release_v2.rst
+A1      f3221e6  final        +60.2    0.0       -0.5     0         0      12,702 um2   audit_a1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -91,4 +92,6 @@ V2 is the release run of 1.1, which also rebuilt 1.0 equal to V1; its row
 gives the 1.1 figures of the sign-off command. D3 drew four more DRC
 samples of V2's 1.1 layout. Q1 ran the equivalence check of 1.1 on V2's layout
 with raised patience, and Q2 recorded the 1.1 figure of the constrained
-check on the same layout.
+check on the same layout. A1 laid out the 1.1 function in full on the
+current flow for the area audit of release 2.0, with the flow's figures
+(hold is shift mode at FF).
