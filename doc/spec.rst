@@ -1180,3 +1180,328 @@ cells_resized        21           lane a's read clock tree (step 6); repair chan
 nets_rerouted        6,000        about 1,500 new nets, the existing nets they load, and
                                   the neighbours that the router moves
 ===================  ===========  =========================================================
+
+14 Release 2.0 area plan
+========================
+
+Release 2.0 carries the function of release 1.1 (the error logs of section
+2.10) in a new full build of the layout, with the standard-cell area
+recovered at its causes and the outline shrunk with it. The 15 macros, every
+target of the requirements and the testbench of release 1.1 stay as they
+are. This section gives the audit that the plan rests on, the changes with
+their savings and costs, the outline, and the tests and runs that will show
+each change. Until 2.0 is built, the figures of the plan are estimates from
+the audit.
+
+14.1 Audit
+----------
+
+The audit measured a full build of the 1.1 function on the current flow
+(run A1): the 1.1 patch applied to the RTL, synthesized and laid out by the
+1.0 stages in a build folder of its own. Release 1.0's layout of run V2 is
+given beside it. Cells are counted by ``scripts/area_audit.py`` from the
+synthesized netlist, the placed DEF and the final DEF, with each master's
+LEF footprint. A register, macro or clock gate belongs to the unit of its
+name, any other cell to the unit that owns most of the registers and
+macros its output reaches first, tree cells to the unit of their sinks and
+hold buffers to the unit at the end of their chain. Tap, filler and decap
+cells are left out. The standard cells of each kind are given below (cells
+and um2).
+
+==============  ===============  ================  ================  ================
+Kind            A1 synthesis     A1 placement      A1 final          1.0 final (V2)
+==============  ===============  ================  ================  ================
+registers       15,259  4,450.7  15,259  5,662.1   15,259  5,675.1   15,054  5,599.7
+inverters       16,067    726.5  15,778    724.2   15,690    718.9   15,185    700.1
+logic           32,081  4,050.5  32,600  4,078.9   32,492  4,066.0   31,668  3,989.2
+clock gates         17      4.5      17      4.5       17      4.5       17      4.5
+buffers             99     21.4       5      0.4      402     30.5      404     29.5
+port buffers         0        0   2,573    189.1    2,573    189.0    2,573    187.9
+scan_en tree         0        0   1,331    125.3    1,343    138.2    1,278    131.4
+clock tree           3      0.3       3      0.3      663    100.9      708    101.4
+repair               0        0   9,783    659.2   10,249    677.6    9,024    624.7
+hold buffers         0        0       0        0   13,543  1,101.2    8,321    658.3
+total           63,526  9,253.8  77,349 11,444.0   92,231 12,701.9   84,232 12,026.7
+==============  ===============  ================  ================  ================
+
+Registers grow by 1,211 um2 from synthesis to placement, where every flop
+becomes its scan twin. The standard-cell area after scan replacement, from
+which the floorplan stage sizes the core (section 5.1), is therefore 10,465
+um2 for the 1.1 function, and with the macros' 8,916 um2 it would need a
+core of 34,610 um2 at 56%, above 1.0's. The units with most area in the
+final layout of A1 are these (um2).
+
+=================  =========  =======  =======  =======  ========  =======
+Unit               Registers  Logic    Inv      Hold     Other     Total
+=================  =========  =======  =======  =======  ========  =======
+u_spare            796.6      1,280.2  134.6    41.7     181.5     2,434.6
+u_sched            1,162.7    461.4    142.2    43.2     138.1     1,947.7
+u_host             690.1      247.5    84.5     226.9    198.9     1,447.9
+u_rsp              774.9      77.6     65.4     146.8    137.4     1,202.1
+u_rs_dec_a and b   701.8      454.6    43.2     96.9     74.5      1,371.0
+u_rs_enc_a and b   236.4      544.9    4.3      28.2     52.9      866.6
+u_lane_ctl_a, b    335.5      372.7    52.1     22.2     75.8      858.3
+u_rd_lane_a and b  276.2      52.1     34.2     293.8    72.5      728.8
+u_wr_lane_a and b  234.0      74.9     56.5     6.9      117.6     490.0
+u_csr              152.0      109.8    23.1     83.0     25.4      393.3
+other units        314.9      390.2    79.0     111.5    66.1      961.6
+total              5,675.1    4,066.0  718.9    1,101.2  1,140.7   12,701.9
+=================  =========  =======  =======  =======  ========  =======
+
+The largest register groups are the spare's pending counts (1,024 flops,
+387 um2), the scheduler's context tags (two of 768), the six 512-bit
+groups of the host's write data (H0, skid, H1) and the read return (lane
+a and lane b lines, ``mesh_rsp``), the decoders' three 256-bit data stages
+in each lane, and the encoders' and lanes' 320-bit registers.
+
+14.2 Changes and their savings
+------------------------------
+
+Each item of the audit is judged below: what the function needs, the change,
+its saving in standard-cell area after scan replacement, and its cost. A
+register of the scan netlist takes 0.372 um2 on average, its inverter
+0.046 um2 and an enable multiplexer about 0.08 um2.
+
+**a. Read context and read selects.** Each lane keeps 64 entries of 22
+bits (kind 2, mesh tag 12, rank 3, bank 5), 2,816 flops and 1,050 um2 in
+all. The pool needs 58 of the 64 IDs (section 2.2), every field is read
+(the rank at the order entry for the erasure input, the rest at the head
+for the line's return and its count), and no macro may be added, so the
+flops stay. Each entry is written through an enable multiplexer per bit.
+The plan gives each entry of 22 bits its own clock gate (128 gates of
+0.265 um2) in place of the 2,816 multiplexers, and the lane controllers'
+order queues (2 x 32 entries of 10 bits) and the copy window's 16 lines
+likewise (80 gates). Saving: about 258 um2. Cost: 208 more gated clocks, on
+leaves of the register tree, each timed for its enable by the clock gating
+checks. The two 64-to-1 selects of each lane (1,578 and 1,811 cells, 169
+and 181 um2 in A1, counted in the lane controllers, which they feed) read
+entries in the order that the scheduler returns, which is free, so they
+stay.
+
+**b. Read return and host write data.** ``u_rsp`` holds each lane's first
+half (256), each lane's line (512) and ``mesh_rsp`` (512). The line
+registers only wait for the lane arbitration. In 2.0 ``mesh_rsp`` takes a
+lane's line directly, the corrected second half from the decoder output and
+the first half from its register. When both lanes complete in one cycle,
+lane a is taken and lane b's second half is held at its decoder output for
+the cycle, by the hold that the count flag already uses (section 2.7),
+which stops lane b's pipeline. The meeting is known a stage ahead, from
+both lanes' second halves one stage before the output, so the hold is
+registered like the flag. Lane a completes at most every second
+cycle, so lane b waits at most one cycle, as now, and the two lanes then
+complete in alternate cycles. Saving: 1,050 flops with their inverters and
+two clock gates, about 435 um2. Cost: the read latency falls by one cycle
+to 10 at the worst rclk phase; the path from the decoder output to
+``mesh_rsp`` crosses the die in one cycle (section 14.5).
+
+The host registers the write data three times: in H0, in the skid register
+and in H1. The skid register is needed only so that ``mesh_cmd_ready`` can
+be a flop output. In 2.0 the skid keeps the command alone. A write that
+lands in the skid parks its data in H0's data register, which the read in
+H0 leaves unused, and ``mesh_cmd_ready`` is low in every cycle that follows
+one in which H0 held a write that did not move on, so two writes never
+need the one data register. Saving: 512 flops, their inverters and the
+skid select, about 258 um2. Cost: one cycle of ``mesh_cmd_ready`` low
+after a write that stalls in H0. Writes have no throughput requirement, and
+the read stream is not affected while no write is held. H1 stays, because a
+write fills its slot over two free port cycles while H0 takes the next
+command.
+
+**c. Pending counts.** The 256 entries of four bits are what the function
+needs: one per rank and bank, and four bits because an entry reaches at
+most 12 under the flag rule of section 2.7. The search for the fullest
+entry stays, because the bound of the count hold rests on it. The pending
+value is read twice through 256-to-1 selects, once for the drain and once
+for a count read, in different slots of the count port. In 2.0 both take
+one select, indexed as the port's access index already is. Saving: about
+1,020 cells, about 80 um2. Cost: none at the ports.
+
+**d. Inverters.** ASAP7's flops have only a QN output, so 11,307 of the
+15,690 inverters of A1 are driven by a register, 9,401 inverters drive only
+logic, and 6,084 registers feed only inverters. A synthesis trial of the
+1.1 RTL with the register polarity left free gave the same netlist (63,541
+cells, 17,960.7 um2 with macros), so the mapping saves nothing here with
+the current synthesis script. The plan takes the inverters of the removed
+registers (about 2,000, counted in items b, e and f) and no other saving
+from the mapping.
+
+**e. Encoder register.** WR_LAT is 4 (section 2.6): the order entry
+register, the buffer read, the encoder register and the launch flop. In 2.0
+the buffer read moves one cycle later, with the slot number delayed by a
+register of six bits, and the launch flops take the encoder's output
+directly, so WR_LAT and the write timing at the pins stay as they are.
+Saving: 642 flops and their inverters, less 12 flops, about 264 um2. Cost:
+the macro read, the check symbols and the wire to the launch band in one
+cycle (section 14.5).
+
+**f. Decoder stages.** The decoder carries the data half through three
+256-bit registers (syndromes, location, correction). Location (the
+comparison of S1 with S0 times each of ten powers) and correction (an AND
+and an XOR per bit) become one stage, so the location stage's data
+register and one stage of each lane's sideband go. Saving: 574 flops and
+their inverters, about 236 um2. Cost: a deeper stage (section 14.5); the
+read latency falls by one more cycle, to 9 at the worst phase, and the
+count hold of section 2.7 acts one cycle earlier relative to the pins, which
+the testbench calibrates by its clean pair.
+
+**g. Hold repair.** A1 holds 13,543 hold buffers (1,101 um2), 1.0 8,321
+(658 um2). Each buffer chain was grouped by the worst FF hold path through
+it, and the path's bare slack computed with the buffers' delay taken out.
+The groups, their cause and the fix are these. None changes a port budget.
+
+=============================  =======  =============================================  =====================================================  ======
+Group                          Buffers  Cause                                          Fix                                                    Saving
+=============================  =======  =============================================  =====================================================  ======
+scan links on one clock        5,729    chains stitched by place before the tree, so   chains stitched again after the tree, each hop from    5,550
+                                        a hop goes to a flop on a later leaf           a later leaf to an earlier or the same one
+                                        (13 to 34 ps of skew); 4,427 placed by the
+                                        30 ps margin of the routing stage
+read lane ports (shift mode)   1,868    the shift constraints give the PHY read        the PHY read inputs keep their functional window in    1,868
+                                        inputs 0 to 2,000 ps against the lane's        shift, as section 3.3 specifies (the constraint is
+                                        flops, where section 3.3 keeps the             brought to the specification, not a budget changed)
+                                        functional window of 150 to 450 ps
+capture flops to FIFO macros   1,387    each FIFO write clock hangs on a copy of a     the write clock driven from the branch net, one leaf   970 to
+                                        leaf, 13 ps after the capture flops, against   level earlier (about 20 ps at FF)                      1,360
+                                        the macro's 50 ps hold
+mesh inputs to H0 and skid     1,823    H0 and skid gates hang a level below the root  the gates of H0 and the skid fed from the root net by  1,670 to
+                                        and clock 10 to 15 ps after the register       a two-level subtree, 20 to 25 ps before the mean       1,820
+                                        mean that the mesh budget refers to
+registers to buffer macros     1,132    the buffer macros clock 27 ps after the        the buffer macros' clock pins on their branch nets     1,125
+                                        flops that feed them, against a 50 ps hold
+clk_core and clk_cfg           1,186    hold is repaired at FF in a session that also  FF hold repaired in a session of that corner alone;    1,000 and
+                                        holds SS, where clk_cfg takes SS latency up    each chain's clk_cfg flops stitched together behind    more
+                                        to its divider (about 110 ps late); chains     one lockup latch
+                                        hop between domains 443 times
+other register paths           275      25 ps of leaf skew, placed by the margin       the routing stage's hold margin cut from 30 to 12 ps   274
+=============================  =======  =============================================  =====================================================  ======
+
+The other 143 buffers lie on the other inputs, the scan ports and no
+worst path. The savings overlap, and 4,513 of A1's buffers lie on paths with 12 ps or
+more of bare slack, so the plan expects at most 2,000 hold buffers (about
+160 um2) in 2.0 and holds it as a goal of its own configuration. Hold
+buffers are placed after the outline is sized, so this item lowers the
+final density and not the die.
+
+**h. Floorplan.** The core margin is 1.62 um (six rows) on each side and
+holds nothing but the pins' access, so 2.0 takes 1.08 um (four rows),
+which saves about 400 um2 of die at the same core. Every macro has a
+keep-out of 2.0 um on each side, 2,768 um2 of the core, and the keep-outs
+of the FIFO macros and the copy buffers leave strips of 0.1 um. In 2.0 the
+keep-out is 2.0 um on the pin edge and 1.0 um on the others, which frees
+about 1,300 um2 of rows. The placed density of A1 was 85 to 102% in the
+north and south bands and 27 to 50% in the lane interiors, so the decoders
+and encoders, which the plan moves toward the bands by the changes of b
+and e, have room.
+
+**i. Read clock trees.** Lane a's tree has a BUFx16f root, two BUFx12f
+branches on nets of 75 and 82 um with 9 and 11 loads, and BUFx8 leaves,
+whose input slew (28 to 32 ps) makes them 3 ps slower than lane b's, which
+has four branches. A1 gives 105.4 to 111.7 ps to lane a's capture flops at
+SS and 100.0 to 106.1 ps to lane b's. In 2.0 each lane's tree has a top of
+four branches of at most 50 um and six loads, as lane b's has, estimated
+at 106 to 108 ps for lane a, and the FIFO write clocks take the branch nets
+(item g). The goal is 110 ps at SS to every capture flop of each lane, with
+the skew limit of 50 ps.
+
+14.3 Outline
+------------
+
+The outline follows from section 5.1 with the changes above. The table
+gives the derivation.
+
+==============================================  ===============
+Item                                            Figure
+==============================================  ===============
+standard cells after scan replacement, A1       10,465 um2
+saving of items a, b, c, e and f                1,531 um2
+standard cells after scan replacement, 2.0      8,934 um2
+macros                                          8,916 um2
+core at 56%                                     31,876 um2
+core, 540 rows of 4,049 sites                   218.65 x 145.80 um
+least core height (section 5.2, keep-outs 2.0)  141.16 um
+die, margin 1.08 um                             220.81 x 147.96 um
+die area                                        32,670 um2
+die aspect                                      1.492 to 1
+==============================================  ===============
+
+Without the decoder change (item f) the die would be 33,100 um2 at a
+margin of 1.08 um, and without the smaller margin 33,070 um2 with every
+item, so both are needed to stay within 33,000 um2. The configuration of
+2.0 holds the die at most 32,700 um2, 7% below 1.0's 35,100 um2; the
+locked outline goal of 35,200 um2 stays. The least core height keeps the
+stack of section 5.2 with 4.6 um to spare. The pins keep their edges and
+their order, and only their positions move with the shorter edges: each
+south lane puts its 642 pins over about 109 um instead of 113, one pin in
+about 3.5 of the M5 tracks of 0.048 um.
+
+14.4 Goals of the 2.0 configuration
+-----------------------------------
+
+The sign-off configuration of 2.0 includes the locked limits and holds
+these goals of its own, each from the plan above with the margin given.
+
+==================  ================  ===========================================================
+Figure              Goal              Derivation
+==================  ================  ===========================================================
+die_area_um2        at most 32,700    section 14.3
+core_area_um2       at most 31,900    section 14.3
+synth_cells         at most 57,000    63,526 of 1.1, less about 2,780 flops, 2,816 multiplexers,
+                                      1,020 select cells and 2,000 inverters, plus 3%
+cell_area_um2       at most 10,800    A1's 12,702 less 1,531 and about 940 of hold buffers, plus 5%
+read latency        at most 14        unchanged limit; the bench figure is expected to be 9
+==================  ================  ===========================================================
+
+Hold buffers (at most 2,000) and the rclk insertion of each lane (at most
+110 ps at SS) are held by the project's own checks, since the sign-off
+command gives no such figure.
+
+14.5 Timing of the changed paths
+--------------------------------
+
+The changed paths and the margin that A1 shows on them are these. Each is
+checked at the placement stage of the first 2.0 build before any other
+change is judged.
+
+* Read return: the decoder output register, the correction logic of
+  item f, the 2:1 lane select and ``mesh_rsp``, across up to 110 um of the
+  centre column, in one cycle at SS.
+* Decoder stage of item f: the comparison of S1 with S0 times ten powers
+  (three XOR levels and an 8-bit compare) and the correction (AND and XOR),
+  in one cycle.
+* Write launch of item e: the buffer macro's read (typical view, 10%
+  derate), the check symbols (four XOR levels) and the wire to the launch
+  band.
+* Host: H0's data register now also takes a parked write from the skid's
+  command, with one more 2:1 select on the mesh input path, whose setup
+  slack was 184 to 209 ps at SS in A1.
+* Clock gates of item a: each enable from the write decode of its entry.
+
+14.6 Tests and runs
+-------------------
+
+The table gives the test or run that will show each change.
+
+=======  ============================================================  ===========================================================
+Item     What shows it                                                 Figure
+=======  ============================================================  ===========================================================
+a        the 1.1 testbench (every run), equivalence of the synthesized  registers 2,816 unchanged, multiplexers gone, gates 208
+         netlist with the RTL, sign-off clock gating checks
+b        the 1.1 testbench: ``workload`` (2000 lines in 2000 cycles),   1.000 cycle per line, latency at most 14, ready low
+         ``latency``, ``count_drain`` (holds), ``every_write_slot``,    only after a stalled write
+         ``migrate_race``
+c        the 1.1 testbench: ``csr`` and ``count_drain`` (count reads    counts equal the model's
+         in drain slots)
+e        the 1.1 testbench: ``workload`` and ``migrate`` (writes on     write timing at the pins unchanged
+         the pins against the model), per-lane write spread
+f        the 1.1 testbench (``ecc``, ``count_drain``), equivalence      latency 9, setup at SS
+g        the layout run's hold repair report and the audit script       at most 2,000 hold buffers
+         on the final DEF
+h        the floorplan check and the early run on the placed DEF        die, margin, keep-outs, aspect
+i        the per-lane report                                            at most 110 ps at SS per lane
+outline  the floorplan stage's utilization band and sign-off goals     56% +- 1 point, die at most 32,700 um2
+=======  ============================================================  ===========================================================
+
+The first 2.0 build (run B1) is judged at placement: utilization, the
+changed paths' setup, and the trial route's overflow. The full layout then
+follows with the flow changes of item g and the tree of item i, and the
+release run signs off 2.0 from a clean checkout, as for 1.0 and 1.1.
