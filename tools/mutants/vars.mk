@@ -1,0 +1,3 @@
+include tools/tools.mk
+print-%:
+	@echo '$($*)'
