@@ -66,6 +66,8 @@ D3      3531aa4  DRC          n/a      n/a       n/a      n/a       0      n/a  
 Q1      f3221e6  equivalence  n/a      n/a       n/a      n/a       n/a    n/a          equiv_q1.rst
 Q2      f3221e6  record       n/a      n/a       n/a      n/a       n/a    n/a          release_v2.rst
 A1      f3221e6  final        +60.2    0.0       -0.5     0         0      12,702 um2   audit_a1.rst
+M4      61412bb  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m4.rst
+N1      61412bb  bench        n/a      n/a       n/a      n/a       n/a    n/a          bench_n1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -94,4 +96,6 @@ samples of V2's 1.1 layout. Q1 ran the equivalence check of 1.1 on V2's layout
 with raised patience, and Q2 recorded the 1.1 figure of the constrained
 check on the same layout. A1 laid out the 1.1 function in full on the
 current flow for the area audit of release 2.0, with the flow's figures
-(hold is shift mode at FF).
+(hold is shift mode at FF). M4 and N1 ran the testbench alone: the
+mutant cases and proofs of the third draw, and the 1.1 migrate run over
+simulator seeds.
