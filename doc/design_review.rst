@@ -445,3 +445,130 @@ review, and DR-44's fix was not reviewed.
      - 18 clk_cfg flops load the bits to clear with the toggle, so the
        clear reads flops and acts at the same edge as before.
      - ECO run X9 setup; ``+test=csr``, ``+test=phase_sync``
+
+5 Review of the release 2.0 area plan
+=====================================
+
+The area plan of release 2.0 (specification, section 14) was reviewed
+before any RTL change by a reviewer who had no part in it and read only the
+requirements, the specification and the interface. The reviewer worked
+cases through it with arithmetic and a cycle model of the read return. The
+plan was then fixed, and the changes that the fixes left were tried as RTL
+probes on a scratch copy of the 1.1 RTL against the 1.1 testbench held as
+it is (run Y1, specification section 14.2). DR-45 to DR-57 are the review's
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-45
+     - Lane a with a line every three cycles meets every lane b line. The
+       planned hold of lane b's pipeline at each meeting slows lane b to
+       one line per three cycles, and its FIFO passes 64 halves at about
+       cycle 172.
+     - high
+     - Lanes are no longer held for the arbitration. Lane a's line register
+       keeps the second half alone and lane b keeps its line register, so
+       every line leaves in the cycle it leaves in 1.1 (probe P5 passes the
+       held testbench). A variant that took lane a's line from the decoder
+       output directly (probe P1) failed four runs of the held testbench
+       and is not taken (run Y1).
+     - ``+test=workload``, ``+test=count_drain``; probe P5
+   * - DR-46
+     - After a count hold both lanes' lines leave their decoder outputs in
+       one cycle, and the planned registered hold, formed a stage ahead,
+       misses the meeting, so ``mesh_rsp`` loses a line.
+     - high
+     - The fix of DR-45, which needs no prediction.
+     - ``+test=count_drain``
+   * - DR-47
+     - Three writes in consecutive cycles behind a busy H1: the planned
+       ready rule acts a cycle late, and the third write's data would park
+       in the H0 data register that still holds the second's.
+     - high
+     - ``mesh_cmd_ready`` is set at each edge from the state after it: low
+       when the skid is full, or when H0 holds a write and H1 a command.
+       Probe P2 ran the twelve runs with a monitor of the data register and
+       found no write overwritten.
+     - probe P2; directed cases in a later change of the testbench
+       (specification, section 14.7)
+   * - DR-48
+     - A lane b line held a cycle at its decoder output is counted and
+       logged a cycle later than in 1.1, so a DEVICE_LOG clear in that
+       cycle gives another register value for the same port traffic.
+     - medium
+     - The fix of DR-45: no line is held for the arbitration, so counts and
+       logs keep the timing of 1.1.
+     - ``+test=ecc``, ``+test=csr``
+   * - DR-49
+     - Section 2.1 counts three stages between the macro read and
+       ``mesh_rsp``, the audit four, so the plan's latency of 9 rests on
+       one of two readings, and no changed path was timed.
+     - medium
+     - A register table of the read path for 1.1 and 2.0 (section 14.3).
+       The decoder change keeps every line's timing at the ports with one
+       more read request stage (probe P3, latency 11), and the margins of
+       A1 on each changed path are given (section 14.6).
+     - ``+test=latency``; setup at SS at the placement of the first build
+   * - DR-50
+     - Moving the H0 clock 30 to 40 ps earlier to save the mesh input hold
+       buffers brings the 512 H0 to H1 data paths as near hold.
+     - medium
+     - The saving counts those paths (1,100 to 1,260 buffers), and hold at
+       FF of the first build lists them apart.
+     - hold at FF of the first build; ``make audit``
+   * - DR-51
+     - A copy window entry whose valid bit were behind its new clock gate
+       would keep its state through ``rst_n``, and a later host read to its
+       line would wait for good.
+     - medium
+     - Only flops with no reset and no writer but their entry's write are
+       gated; valid, landed and merge bits keep their own logic.
+     - ``+test=reset_core``
+   * - DR-52
+     - Two hold fixes did not act at the clock: a lower routing margin for
+       the register paths with leaf skew, and FF repair without a view of
+       SS setup. Lockup latches went against section 3.4.
+     - low
+     - The routing margin stays at 30 ps and that group's saving is taken as
+       none. FF repair in its own session is followed by an SS setup check
+       in its own session. No lockup latch is needed, because clk_cfg flops
+       run on clk_core in shift.
+     - sign-off hold and setup of the 2.0 layout
+   * - DR-53
+     - The die and core goals left 14 um2 of cell margin, and re-deriving
+       the outline with a larger cell area broke them.
+     - low
+     - The outline's rows and sites are frozen as settings once the first
+       2.0 synthesis confirms the estimate, and the goals follow from them.
+     - floorplan stage band; sign-off goals of 2.0
+   * - DR-54
+     - Section 14.6 named ``every_write_slot``, which is not one of the
+       twelve runs.
+     - low
+     - It is a task of the ``workload`` run, which the section now names.
+     - ``+test=workload``
+   * - DR-55
+     - The keep-outs of item h free about 914 um2, not 1,300.
+     - low
+     - Corrected.
+     - floorplan check
+   * - DR-56
+     - The synthesis trial with free register polarity seemed 209 um2
+       smaller than A1.
+     - low
+     - Both are 63,541 instances with the macros at their Liberty area of
+       8,706.9 um2, so 9,253.8 um2 of standard cells in each; the text says
+       so.
+     - synthesis reports
+   * - DR-57
+     - A south lane has 644 pins, not 642.
+     - low
+     - Corrected; one pin in about 3.6 M5 tracks.
+     - floorplan check (pins per side)

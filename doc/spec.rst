@@ -1258,54 +1258,70 @@ in each lane, and the encoders' and lanes' 320-bit registers.
 ------------------------------
 
 Each item of the audit is judged below: what the function needs, the change,
-its saving in standard-cell area after scan replacement, and its cost. A
-register of the scan netlist takes 0.372 um2 on average, its inverter
-0.046 um2 and an enable multiplexer about 0.08 um2.
+its saving and its cost. The testbench of 1.1 is held as it is, and it is
+cycle-exact at the ports: an RTL probe that brought lane a's lines to the
+mesh one cycle earlier failed four of its twelve runs (``ecc``, ``scrub``,
+``migrate_race``, ``count_drain``) beyond the ``migrate`` failure that the
+unmodified 1.1 RTL shows (run N1). Every change taken
+therefore keeps the timing of 1.1 at the ports. Each was tried as an RTL
+probe on a scratch copy of the 1.1 RTL (run Y1): it passed the held
+testbench, all twelve runs with seed 1 but ``migrate``, which fails the same
+way on the unmodified 1.1 RTL (run N1), and was synthesized with the
+project's script. The savings are those of synthesis, before scan
+replacement, against the 1.1 RTL's 63,541 cells and 17,960.7 um2 with
+macros.
 
 **a. Read context and read selects.** Each lane keeps 64 entries of 22
 bits (kind 2, mesh tag 12, rank 3, bank 5), 2,816 flops and 1,050 um2 in
 all. The pool needs 58 of the 64 IDs (section 2.2), every field is read
 (the rank at the order entry for the erasure input, the rest at the head
 for the line's return and its count), and no macro may be added, so the
-flops stay. Each entry is written through an enable multiplexer per bit.
-The plan gives each entry of 22 bits its own clock gate (128 gates of
-0.265 um2) in place of the 2,816 multiplexers, and the lane controllers'
-order queues (2 x 32 entries of 10 bits) and the copy window's 16 lines
-likewise (80 gates). Saving: about 258 um2. Cost: 208 more gated clocks, on
-leaves of the register tree, each timed for its enable by the clock gating
-checks. The two 64-to-1 selects of each lane (1,578 and 1,811 cells, 169
-and 181 um2 in A1, counted in the lane controllers, which they feed) read
-entries in the order that the scheduler returns, which is free, so they
-stay.
+flops stay. Each entry is written through an enable multiplexer per bit,
+which synthesis builds from two cells (about 0.16 um2 a bit). In 2.0 each
+entry has its own clock gate through ``ras_clock_gate`` instead, and so do
+each entry of the lane controllers' order queues and the line address of
+each copy window entry: 208 gates on 3,920 flops. Seven more gates take
+402 flops of the scheduler's output and skid registers, the host's two H2
+queue entries, the lane controllers' sideband stages and the CSR write
+data. Only flops with no reset and no writer but their own entry's write
+are gated, so the window's valid, landed and merge bits keep their logic
+and ``rst_n`` still clears them. The CSR read data stays as it is, because
+its enable comes from a clk_core flop, and a gate on it failed
+``count_storm``. Saving: 620.3 um2 (568.1 for the three named groups).
+Cost: 215 more gated clocks on leaves of the register tree, each timed for
+its enable by the clock gating checks; 69 nets that each drive up to 128
+flop inputs, which the layout buffers. The synthesis estimate of the
+context's rank lookup into the order queue fell from -74 to -226 ps with
+ideal clocks, before any repair. The two 64-to-1 selects of each lane (169
+and 181 um2 in A1) read entries in the order that the scheduler returns,
+which is free, so they stay.
 
 **b. Read return and host write data.** ``u_rsp`` holds each lane's first
-half (256), each lane's line (512) and ``mesh_rsp`` (512). The line
-registers only wait for the lane arbitration. In 2.0 ``mesh_rsp`` takes a
-lane's line directly, the corrected second half from the decoder output and
-the first half from its register. When both lanes complete in one cycle,
-lane a is taken and lane b's second half is held at its decoder output for
-the cycle, by the hold that the count flag already uses (section 2.7),
-which stops lane b's pipeline. The meeting is known a stage ahead, from
-both lanes' second halves one stage before the output, so the hold is
-registered like the flag. Lane a completes at most every second
-cycle, so lane b waits at most one cycle, as now, and the two lanes then
-complete in alternate cycles. Saving: 1,050 flops with their inverters and
-two clock gates, about 435 um2. Cost: the read latency falls by one cycle
-to 10 at the worst rclk phase; the path from the decoder output to
-``mesh_rsp`` crosses the die in one cycle (section 14.5).
+half (256), each lane's line (512) and ``mesh_rsp`` (512). Lane a's line
+register only holds the line for the cycle in which ``mesh_rsp`` takes it,
+and the first half stays in its own register through that cycle, since the
+next first half loads at the same edge. In 2.0 lane a's line register keeps
+the second half alone, with the tag and poison. Lane b keeps its full line
+register, because at a meeting its line waits a cycle while its next first
+half may arrive. Saving: 93.6 um2. Cost: none at the ports.
 
 The host registers the write data three times: in H0, in the skid register
 and in H1. The skid register is needed only so that ``mesh_cmd_ready`` can
-be a flop output. In 2.0 the skid keeps the command alone. A write that
-lands in the skid parks its data in H0's data register, which the read in
-H0 leaves unused, and ``mesh_cmd_ready`` is low in every cycle that follows
-one in which H0 held a write that did not move on, so two writes never
-need the one data register. Saving: 512 flops, their inverters and the
-skid select, about 258 um2. Cost: one cycle of ``mesh_cmd_ready`` low
-after a write that stalls in H0. Writes have no throughput requirement, and
-the read stream is not affected while no write is held. H1 stays, because a
-write fills its slot over two free port cycles while H0 takes the next
-command.
+be a flop output. In 2.0 the skid keeps the command alone, and H0's data
+register, clocked by the skid's gate, loads ``mesh_wdata`` directly: a write
+taken into H0 finds its data there, and a write taken into the skid parks
+it there, since the read in H0 leaves it unused. ``mesh_cmd_ready`` for the
+next cycle is set at each edge from the state after it: low when the skid
+is full, and also when H0 holds a write and H1 holds a command. So an edge
+that loads the data register never meets a write whose data is still in
+it: a write in H0 under ready high has H1 free and moves on at that edge,
+and a write parked in the skid keeps ready low until it has left H0. A
+monitor of the register in all twelve runs found no write overwritten.
+Saving: 248.3 um2. Cost: ready falls for each write that waits in H0
+behind a busy H1, and the write bit at the pins reaches ``ready_q`` beside
+``mesh_cmd_valid``. Writes have no throughput requirement, and a stream of
+reads is not affected. H1 stays, because a write fills its slot over two
+free port cycles while H0 takes the next command.
 
 **c. Pending counts.** The 256 entries of four bits are what the function
 needs: one per rank and bank, and four bits because an entry reaches at
@@ -1313,41 +1329,49 @@ most 12 under the flag rule of section 2.7. The search for the fullest
 entry stays, because the bound of the count hold rests on it. The pending
 value is read twice through 256-to-1 selects, once for the drain and once
 for a count read, in different slots of the count port. In 2.0 both take
-one select, indexed as the port's access index already is. Saving: about
-1,020 cells, about 80 um2. Cost: none at the ports.
+one select, indexed as the port's access index is, which also removes the
+4-flop drain register and one of two 16-bit adders that formed the same
+sum. Saving: 123.2 um2. Cost: none at the ports.
 
 **d. Inverters.** ASAP7's flops have only a QN output, so 11,307 of the
 15,690 inverters of A1 are driven by a register, 9,401 inverters drive only
 logic, and 6,084 registers feed only inverters. A synthesis trial of the
-1.1 RTL with the register polarity left free gave the same netlist (63,541
-cells, 17,960.7 um2 with macros), so the mapping saves nothing here with
-the current synthesis script. The plan takes the inverters of the removed
-registers (about 2,000, counted in items b, e and f) and no other saving
-from the mapping.
+1.1 RTL with the register polarity left free gave the netlist of A1 again:
+63,541 instances, of which 15 are macros, and 17,960.7 um2 with the macros
+at their Liberty area of 8,706.9 um2, so 9,253.8 um2 of standard cells in
+both. The mapping saves nothing here with the current synthesis script, and
+the plan takes no saving from it beyond the inverters of removed registers,
+which the probes' figures include.
 
 **e. Encoder register.** WR_LAT is 4 (section 2.6): the order entry
-register, the buffer read, the encoder register and the launch flop. In 2.0
-the buffer read moves one cycle later, with the slot number delayed by a
-register of six bits, and the launch flops take the encoder's output
-directly, so WR_LAT and the write timing at the pins stay as they are.
-Saving: 642 flops and their inverters, less 12 flops, about 264 um2. Cost:
-the macro read, the check symbols and the wire to the launch band in one
-cycle (section 14.5).
+register, the buffer read, the encoder register and the launch flop.
+Removing the encoder register would put the buffer macro's read, the check
+symbols and the wire to the launch band in one cycle. In A1 the encoder
+register had 64 ps (lane a) and 90 ps (lane b) of setup slack at SS, and
+the launch flops 200 and 188 ps behind it, so the two paths together would
+miss by hundreds of picoseconds. The register stays.
 
 **f. Decoder stages.** The decoder carries the data half through three
-256-bit registers (syndromes, location, correction). Location (the
+256-bit registers (syndromes, location, correction). In 2.0 location (the
 comparison of S1 with S0 times each of ten powers) and correction (an AND
-and an XOR per bit) become one stage, so the location stage's data
-register and one stage of each lane's sideband go. Saving: 574 flops and
-their inverters, about 236 um2. Cost: a deeper stage (section 14.5); the
-read latency falls by one more cycle, to 9 at the worst phase, and the
-count hold of section 2.7 acts one cycle earlier relative to the pins, which
-the testbench calibrates by its clean pair.
+and an XOR per bit) are one stage, and one more read request register
+stands ahead of the FIFO read, so that every line leaves the decoder and
+reaches the ports in the same cycle as in 1.1 (the latency run measures 11
+cycles, the workload 2000 lines in 2000 cycles). Landing stalls and count
+holds hold every stage as before, and the lane controller's sideband loses
+one stage. Saving: 268.2 um2 and 712 registers. Cost: a deeper stage. In A1
+the location stage had 134 ps of setup slack at SS in lane a and 171 ps in
+lane b, and the correction stage 371 and 453 ps. The synthesis estimate
+with ideal clocks fell from -74 to -132 ps. A probe that looked kind, tag
+and bank up from the context table at the decoder output, instead of
+carrying them, saved 39.0 um2 and put a 64-to-1 lookup in front of the
+lane's run signal, and is not taken.
 
 **g. Hold repair.** A1 holds 13,543 hold buffers (1,101 um2), 1.0 8,321
 (658 um2). Each buffer chain was grouped by the worst FF hold path through
 it, and the path's bare slack computed with the buffers' delay taken out.
-The groups, their cause and the fix are these. None changes a port budget.
+The groups, their cause and the fix are these. No fix changes a port
+budget.
 
 =============================  =======  =============================================  =====================================================  ======
 Group                          Buffers  Cause                                          Fix                                                    Saving
@@ -1363,35 +1387,39 @@ read lane ports (shift mode)   1,868    the shift constraints give the PHY read 
 capture flops to FIFO macros   1,387    each FIFO write clock hangs on a copy of a     the write clock driven from the branch net, one leaf   970 to
                                         leaf, 13 ps after the capture flops, against   level earlier (about 20 ps at FF)                      1,360
                                         the macro's 50 ps hold
-mesh inputs to H0 and skid     1,823    H0 and skid gates hang a level below the root  the gates of H0 and the skid fed from the root net by  1,670 to
-                                        and clock 10 to 15 ps after the register       a two-level subtree, 20 to 25 ps before the mean       1,820
-                                        mean that the mesh budget refers to
+mesh inputs to H0 and skid     1,823    H0 and skid gates hang a level below the root  the gates of H0 and the skid fed from the root net by  1,100 to
+                                        and clock 10 to 15 ps after the register       a two-level subtree, 20 to 25 ps before the mean,      1,260
+                                        mean that the mesh budget refers to            less the H0 to H1 paths that the earlier launch then
+                                                                                       brings near hold (about 560)
 registers to buffer macros     1,132    the buffer macros clock 27 ps after the        the buffer macros' clock pins on their branch nets     1,125
                                         flops that feed them, against a 50 ps hold
-clk_core and clk_cfg           1,186    hold is repaired at FF in a session that also  FF hold repaired in a session of that corner alone;    1,000 and
-                                        holds SS, where clk_cfg takes SS latency up    each chain's clk_cfg flops stitched together behind    more
-                                        to its divider (about 110 ps late); chains     one lockup latch
-                                        hop between domains 443 times
-other register paths           275      25 ps of leaf skew, placed by the margin       the routing stage's hold margin cut from 30 to 12 ps   274
+clk_core and clk_cfg           1,186    hold is repaired at FF in a session that also  FF hold repaired in a session of that corner alone,    about
+                                        holds SS, where clk_cfg takes SS latency up    with SS setup checked after it in its own session;     1,000
+                                        to its divider (about 110 ps late); chains     each chain's clk_cfg flops stitched next to each
+                                        hop between clk_core and clk_cfg flops 443     other, so that a chain crosses at most twice (in
+                                        times                                          shift both run on clk_core, so no lockup latch)
+other register paths           275      25 ps of leaf skew                             none found at the clock; the routing stage keeps its   0
+                                                                                       30 ps margin
 =============================  =======  =============================================  =====================================================  ======
 
-The other 143 buffers lie on the other inputs, the scan ports and no
-worst path. The savings overlap, and 4,513 of A1's buffers lie on paths with 12 ps or
-more of bare slack, so the plan expects at most 2,000 hold buffers (about
-160 um2) in 2.0 and holds it as a goal of its own configuration. Hold
-buffers are placed after the outline is sized, so this item lowers the
-final density and not the die.
+The other 143 buffers lie on the other inputs, the scan ports and no worst
+path. The fixes leave about 1,400 to 2,000 buffers, so the plan holds at
+most 2,500 hold buffers (about 200 um2) as a goal of its own. The routing
+stage keeps its margin of 30 ps, because no figure yet shows that its
+estimate agrees with the sign-off extraction within less. Hold buffers are
+placed after the outline is sized, so this item lowers the final density
+and not the die.
 
-**h. Floorplan.** The core margin is 1.62 um (six rows) on each side and
-holds nothing but the pins' access, so 2.0 takes 1.08 um (four rows),
-which saves about 400 um2 of die at the same core. Every macro has a
+**h. Floorplan.** The core margin is 1.62 um (six rows) on each side. It
+holds no ring, strap end or cell, only the pins' access from the die edge,
+where the pins stand on M4 to M6 above the rows. 2.0 takes 1.08 um (four
+rows), which saves about 400 um2 of die at the same core. Every macro has a
 keep-out of 2.0 um on each side, 2,768 um2 of the core, and the keep-outs
 of the FIFO macros and the copy buffers leave strips of 0.1 um. In 2.0 the
 keep-out is 2.0 um on the pin edge and 1.0 um on the others, which frees
-about 1,300 um2 of rows. The placed density of A1 was 85 to 102% in the
-north and south bands and 27 to 50% in the lane interiors, so the decoders
-and encoders, which the plan moves toward the bands by the changes of b
-and e, have room.
+about 914 um2 of rows (the buffers' outer edges stand on the core edge).
+The placed density of A1 was 85 to 102% in the north and south bands and
+27 to 50% in the lane interiors, where the decoders and encoders stand.
 
 **i. Read clock trees.** Lane a's tree has a BUFx16f root, two BUFx12f
 branches on nets of 75 and 82 um with 9 and 11 loads, and BUFx8 leaves,
@@ -1400,41 +1428,75 @@ has four branches. A1 gives 105.4 to 111.7 ps to lane a's capture flops at
 SS and 100.0 to 106.1 ps to lane b's. In 2.0 each lane's tree has a top of
 four branches of at most 50 um and six loads, as lane b's has, estimated
 at 106 to 108 ps for lane a, and the FIFO write clocks take the branch nets
-(item g). The goal is 110 ps at SS to every capture flop of each lane, with
-the skew limit of 50 ps.
+(item g), which adds load to them. The goal is 110 ps at SS to every
+capture flop of each lane, with the skew limit of 50 ps.
 
-14.3 Outline
+14.3 Read path registers
+------------------------
+
+The path from a line's last beat to ``mesh_rsp`` has these registers in
+1.1 and in 2.0. Section 2.1 counts the correction register and the line
+register as one stage (C7), though the RTL has both, so the table counts
+them apart. The testbench's ``latency`` run measured 11 cycles at the worst
+of its rclk phases in 1.1 with all of them, and 11 with the 2.0 probe.
+
+=================================  ==========  ==========  ==========
+Register                           Clock       1.1         2.0
+=================================  ==========  ==========  ==========
+capture flops                      rclk_x      yes         yes
+FIFO write                         rclk_x      yes         yes
+write pointer, two synchronizers   clk_core    yes         yes
+read request                       clk_core    one         two (item f)
+macro read                         clk_core    yes         yes
+syndromes                          clk_core    yes         yes
+location                           clk_core    yes         no (item f)
+correction (decoder output)        clk_core    yes         yes
+line (lane a: second half only)    clk_core    yes         yes (item b)
+``mesh_rsp``                       clk_core    yes         yes
+latency, worst phase, measured                 11          11
+=================================  ==========  ==========  ==========
+
+14.4 Outline
 ------------
 
-The outline follows from section 5.1 with the changes above. The table
-gives the derivation.
+The outline follows from section 5.1 with the changes above. All four
+changes together were synthesized as one probe, which saved 12,654 cells,
+1,484 registers and 1,284.2 um2, 46.3 um2 less than the sum of the single
+probes, and passed the held testbench as each one did. The 1,484 removed
+registers lose their scan twins' extra area as well. The table gives the
+derivation.
 
 ==============================================  ===============
 Item                                            Figure
 ==============================================  ===============
 standard cells after scan replacement, A1       10,465 um2
-saving of items a, b, c, e and f                1,531 um2
-standard cells after scan replacement, 2.0      8,934 um2
+synthesis saving of items a, b, c and f         1,284 um2
+scan replacement saving of 1,484 registers      118 um2
+standard cells after scan replacement, 2.0      9,063 um2
 macros                                          8,916 um2
-core at 56%                                     31,876 um2
-core, 540 rows of 4,049 sites                   218.65 x 145.80 um
+core at 56%                                     32,106 um2
+core, 542 rows of 4,063 sites                   219.40 x 146.34 um
 least core height (section 5.2, keep-outs 2.0)  141.16 um
-die, margin 1.08 um                             220.81 x 147.96 um
-die area                                        32,670 um2
+die, margin 1.08 um                             221.56 x 148.50 um
+die area                                        32,902 um2
 die aspect                                      1.492 to 1
 ==============================================  ===============
 
-Without the decoder change (item f) the die would be 33,100 um2 at a
-margin of 1.08 um, and without the smaller margin 33,070 um2 with every
-item, so both are needed to stay within 33,000 um2. The configuration of
-2.0 holds the die at most 32,700 um2, 7% below 1.0's 35,100 um2; the
-locked outline goal of 35,200 um2 stays. The least core height keeps the
-stack of section 5.2 with 4.6 um to spare. The pins keep their edges and
-their order, and only their positions move with the shorter edges: each
-south lane puts its 642 pins over about 109 um instead of 113, one pin in
+The 542 rows of 4,063 sites are frozen as floorplan settings once the
+first 2.0 synthesis confirms the estimate, as the 1.0 outline was. That
+outline stays within one point of 56% for 8,743 to 9,385 um2 of standard
+cells. Without item f the cells would come to about 9,388 um2, just above
+the band, so item f is needed. With the margin of 1.62 um the die would be
+33,303 um2, so item h's margin is needed too. The configuration of 2.0
+holds the die at most 32,950 um2, 6.1% below 1.0's 35,100 um2; the locked
+outline goal of 35,200 um2 stays. The least core height keeps the stack of
+section 5.2 with 5.2 um to spare. The pins keep their edges and their
+order, and only their positions move with the shorter edges: each south
+lane puts its 644 pins (320 read and 320 write bits, two valids,
+``rclk_x`` and ``wclk_x``) over about 109 um instead of 113, one pin in
 about 3.5 of the M5 tracks of 0.048 um.
 
-14.4 Goals of the 2.0 configuration
+14.5 Goals of the 2.0 configuration
 -----------------------------------
 
 The sign-off configuration of 2.0 includes the locked limits and holds
@@ -1443,65 +1505,78 @@ these goals of its own, each from the plan above with the margin given.
 ==================  ================  ===========================================================
 Figure              Goal              Derivation
 ==================  ================  ===========================================================
-die_area_um2        at most 32,700    section 14.3
-core_area_um2       at most 31,900    section 14.3
-synth_cells         at most 57,000    63,526 of 1.1, less about 2,780 flops, 2,816 multiplexers,
-                                      1,020 select cells and 2,000 inverters, plus 3%
-cell_area_um2       at most 10,800    A1's 12,702 less 1,531 and about 940 of hold buffers, plus 5%
-read latency        at most 14        unchanged limit; the bench figure is expected to be 9
+die_area_um2        at most 32,950    section 14.4
+core_area_um2       at most 32,150    section 14.4
+synth_cells         at most 52,500    50,872 standard cells of the combined probe, plus 3%
+cell_area_um2       at most 10,950    A1's 12,702 less 1,402 and about 900 of hold buffers, plus 5%
+read latency        at most 14        unchanged limit; the bench figure is expected to stay 11
 ==================  ================  ===========================================================
 
-Hold buffers (at most 2,000) and the rclk insertion of each lane (at most
-110 ps at SS) are held by the project's own checks, since the sign-off
-command gives no such figure.
+Hold buffers (at most 2,500) and the rclk insertion of each lane (at most
+110 ps at SS) are held by the project's own checks (``make audit`` and the
+per-lane report), since the sign-off command gives no such figure.
 
-14.5 Timing of the changed paths
+14.6 Timing of the changed paths
 --------------------------------
 
-The changed paths and the margin that A1 shows on them are these. Each is
-checked at the placement stage of the first 2.0 build before any other
-change is judged.
+The changed paths and the margin that A1 shows on them at SS (flow
+extraction) are these. Each is checked at the placement stage of the first
+2.0 build before any other change is judged.
 
-* Read return: the decoder output register, the correction logic of
-  item f, the 2:1 lane select and ``mesh_rsp``, across up to 110 um of the
-  centre column, in one cycle at SS.
-* Decoder stage of item f: the comparison of S1 with S0 times ten powers
-  (three XOR levels and an 8-bit compare) and the correction (AND and XOR),
-  in one cycle.
-* Write launch of item e: the buffer macro's read (typical view, 10%
-  derate), the check symbols (four XOR levels) and the wire to the launch
-  band.
-* Host: H0's data register now also takes a parked write from the skid's
-  command, with one more 2:1 select on the mesh input path, whose setup
-  slack was 184 to 209 ps at SS in A1.
-* Clock gates of item a: each enable from the write decode of its entry.
+* Decoder stage of item f: the location stage had 134 ps (lane a) and
+  171 ps (lane b), and the correction stage 371 and 453 ps. The correction
+  adds an AND, an XOR and the fanout of each hit flag to eight bits,
+  estimated at 60 to 90 ps.
+* Read context of item a: the rank lookup into the order queue, which the
+  probes' synthesis estimate puts at -224 to -226 ps before repair, and the 69
+  nets of up to 128 loads. The lookup had 147 ps (lane a) and 142 ps
+  (lane b) at the order queue's rank registers in A1.
+* Host: H0's data register is loaded from the pins under the skid's gate,
+  whose enable now also takes ``mesh_cmd[47]``. The mesh write data had
+  60 ps of setup slack in A1, and the earlier H0 clock of item g takes 20 to
+  25 ps of it.
+* Clock gates of item a: each enable from the write decode of its entry,
+  registered in the cycle before. The scheduler output gate takes
+  ``sch_cmd_ready``, and the sideband gates the lane's run signal, which
+  are late and are checked first.
 
-14.6 Tests and runs
+Hold at FF is judged with the fixes of item g on the same placement, with
+the H0 to H1 paths listed apart (item g).
+
+14.7 Tests and runs
 -------------------
 
-The table gives the test or run that will show each change.
+The testbench of 1.1 stays as it is. The table gives the run or check that
+will show each change.
 
 =======  ============================================================  ===========================================================
 Item     What shows it                                                 Figure
 =======  ============================================================  ===========================================================
-a        the 1.1 testbench (every run), equivalence of the synthesized  registers 2,816 unchanged, multiplexers gone, gates 208
-         netlist with the RTL, sign-off clock gating checks
-b        the 1.1 testbench: ``workload`` (2000 lines in 2000 cycles),   1.000 cycle per line, latency at most 14, ready low
-         ``latency``, ``count_drain`` (holds), ``every_write_slot``,    only after a stalled write
-         ``migrate_race``
-c        the 1.1 testbench: ``csr`` and ``count_drain`` (count reads    counts equal the model's
-         in drain slots)
-e        the 1.1 testbench: ``workload`` and ``migrate`` (writes on     write timing at the pins unchanged
-         the pins against the model), per-lane write spread
-f        the 1.1 testbench (``ecc``, ``count_drain``), equivalence      latency 9, setup at SS
-g        the layout run's hold repair report and the audit script       at most 2,000 hold buffers
-         on the final DEF
+a        every run of the testbench; ``reset_core`` (``rst_n`` with a   215 gates, no enable multiplexer on the gated groups
+         migration in flight); equivalence of the synthesized
+         netlist with the RTL; sign-off clock gating checks
+b        ``workload`` (2000 lines in 2000 cycles, and its task that     1.000 cycle per line, latency 11
+         sends writes to every write slot), ``latency``,
+         ``count_drain``, ``migrate_race``
+c        ``csr`` and ``count_drain`` (count reads in drain slots)       counts equal the model's
+f        ``ecc``, ``count_drain``, ``latency``; setup at SS at the      latency 11, setup met
+         placement of the first build
+g        the layout run's hold repair report and ``make audit`` on the  at most 2,500 hold buffers
+         final DEF
 h        the floorplan check and the early run on the placed DEF        die, margin, keep-outs, aspect
 i        the per-lane report                                            at most 110 ps at SS per lane
-outline  the floorplan stage's utilization band and sign-off goals     56% +- 1 point, die at most 32,700 um2
+outline  the floorplan stage's utilization band and sign-off goals     56% +- 1 point, die at most 32,950 um2
 =======  ============================================================  ===========================================================
 
-The first 2.0 build (run B1) is judged at placement: utilization, the
-changed paths' setup, and the trial route's overflow. The full layout then
-follows with the flow changes of item g and the tree of item i, and the
-release run signs off 2.0 from a clean checkout, as for 1.0 and 1.1.
+Three cases that the review worked have no run in the held testbench:
+three host writes in consecutive cycles behind a busy H1, two writes behind
+a read that waits in H1 for a window line (both for the ready rule of item
+b), and a lane a line every three cycles against a full lane b. They are
+written as directed cases once 2.0 passes the held testbench, in a change
+of the testbench of its own, which also takes the fix of run N1.
+
+The first 2.0 build (run B1) runs the held testbench on the 2.0 RTL, then
+is judged at placement: utilization, the changed paths' setup and the trial
+route's overflow. The full layout then follows with the flow changes of
+item g and the tree of item i, and the release run signs off 2.0 from a
+clean checkout, as for 1.0 and 1.1.

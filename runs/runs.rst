@@ -68,6 +68,7 @@ Q2      f3221e6  record       n/a      n/a       n/a      n/a       n/a    n/a  
 A1      f3221e6  final        +60.2    0.0       -0.5     0         0      12,702 um2   audit_a1.rst
 M4      61412bb  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m4.rst
 N1      61412bb  bench        n/a      n/a       n/a      n/a       n/a    n/a          bench_n1.rst
+Y1      61412bb  synthesis    n/a      n/a       n/a      n/a       n/a    n/a          probes_y1.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -98,4 +99,5 @@ check on the same layout. A1 laid out the 1.1 function in full on the
 current flow for the area audit of release 2.0, with the flow's figures
 (hold is shift mode at FF). M4 and N1 ran the testbench alone: the
 mutant cases and proofs of the third draw, and the 1.1 migrate run over
-simulator seeds.
+simulator seeds. Y1 tried the changes of the 2.0 plan as RTL probes in
+the simulator and synthesis.
