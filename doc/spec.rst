@@ -1248,6 +1248,40 @@ other units        314.9      390.2    79.0     111.5    66.1      961.6
 total              5,675.1    4,066.0  718.9    1,101.2  1,140.7   12,701.9
 =================  =========  =======  =======  =======  ========  =======
 
+The cells and area of every unit at the three points are these (the
+section's tables by unit and kind at each point are in the run record of
+A1).
+
+=============  =========  =======  =========  ========  =========  ========
+Unit           Synthesis  um2      Placement  um2       Final      um2
+=============  =========  =======  =========  ========  =========  ========
+u_cbuf_a             812     90.9        877     105.9        899     108.2
+u_cbuf_b             816     91.0        902     104.2      1,215     132.2
+u_clk_rst             18      3.4         32       4.7         59       7.0
+u_copy_window      1,422    247.0      1,757     315.2      1,887     327.8
+u_csr              1,849    251.0      2,153     307.0      3,160     393.3
+u_err_log            707     90.7        744     102.6        813     108.1
+u_host             5,876    877.9      8,543   1,204.8     11,364   1,447.9
+u_lane_ctl_a       2,351    339.3      2,752     406.0      2,990     422.3
+u_lane_ctl_b       2,385    340.3      3,065     423.4      3,254     436.1
+u_rd_lane_a          863    139.2      1,598     211.6      3,368     362.1
+u_rd_lane_b          866    139.4      1,587     211.9      3,397     366.7
+u_rs_dec_a         2,954    519.5      3,453     632.5      4,156     691.7
+u_rs_dec_b         2,950    520.5      3,358     628.4      3,923     679.3
+u_rs_enc_a         2,026    367.2      2,346     412.6      2,591     436.4
+u_rs_enc_b         2,062    372.6      2,461     422.5      2,513     430.2
+u_rsp              4,193    769.6      5,876   1,042.3      7,743   1,202.1
+u_sched           10,612  1,524.8     11,850   1,883.6     12,739   1,947.7
+u_scrub              456     62.2        484      71.6        537      75.9
+u_spare           16,579  2,056.3     18,536   2,368.7     19,341   2,434.6
+u_wbuf_a             560     59.3        604      65.6        908      90.0
+u_wbuf_b             560     58.8        609      63.0      1,084     104.8
+u_wr_lane_a        1,289    165.0      1,817     223.2      2,097     244.4
+u_wr_lane_b        1,289    165.3      1,857     225.2      2,107     245.6
+top                   31      2.4         88       7.3         86       7.7
+total             63,526  9,253.8     77,349  11,444.0     92,231  12,701.9
+=============  =========  =======  =========  ========  =========  ========
+
 The largest register groups are the spare's pending counts (1,024 flops,
 387 um2), the scheduler's context tags (two of 768), the six 512-bit
 groups of the host's write data (H0, skid, H1) and the read return (lane
@@ -1431,6 +1465,15 @@ at 106 to 108 ps for lane a, and the FIFO write clocks take the branch nets
 (item g), which adds load to them. The goal is 110 ps at SS to every
 capture flop of each lane, with the skew limit of 50 ps.
 
+**Power.** The 1.1 layout of release run V2 drew 142.9 mW in the
+workload by the sign-off power check, of which 107.2 mW in the macros, 18.1 mW in registers,
+10.4 mW in logic and 7.2 mW in the clock trees. The changes remove 1,484
+registers (10% of them) and stop the clock at 4,322 flops between their
+writes, whose clock pins draw power in every cycle now, and remove most of
+the hold buffers (item g). The plan estimates 3 to 5 mW less at the
+same workload, which the sign-off power check of 2.0 will give; no item
+adds power beyond its clock gates.
+
 14.3 Read path registers
 ------------------------
 
@@ -1561,8 +1604,8 @@ b        ``workload`` (2000 lines in 2000 cycles, and its task that     1.000 cy
 c        ``csr`` and ``count_drain`` (count reads in drain slots)       counts equal the model's
 f        ``ecc``, ``count_drain``, ``latency``; setup at SS at the      latency 11, setup met
          placement of the first build
-g        the layout run's hold repair report and ``make audit`` on the  at most 2,500 hold buffers
-         final DEF
+g        the hold repair report of the layout run, and                 at most 2,500 hold buffers
+         ``make audit`` on the final DEF
 h        the floorplan check and the early run on the placed DEF        die, margin, keep-outs, aspect
 i        the per-lane report                                            at most 110 ps at SS per lane
 outline  the floorplan stage's utilization band and sign-off goals     56% +- 1 point, die at most 32,950 um2

@@ -23,24 +23,28 @@ replacement, against the 1.1 RTL's 63,541 cells, 15,259 registers and
 17,960.7 um2 with macros. ``migrate`` fails on the unmodified 1.1 RTL with
 seeds 1 and 3 (run N1), and a probe is judged by whether it adds a failure.
 
-=====  ==========================================================  ===========================  ======  =========  ========
-Probe  Change                                                      Testbench                    Cells   Registers  Saving
-=====  ==========================================================  ===========================  ======  =========  ========
-P1     lane a's line to ``mesh_rsp`` from the decoder output       fails ``ecc``, ``scrub``,    n/a     n/a        n/a
-                                                                   ``migrate_race``,
-                                                                   ``count_drain``
-P2     host skid keeps the command; data parks in H0; ready rule  passes                       61,972  14,747     248.3
-P3     location and correction in one stage, one more read        passes; latency 11           62,085  14,547     268.2
-       request stage
-P4     sideband kind, tag and bank looked up at the decoder       passes                       63,248  15,107     39.0
-       output
-P5     lane a's line register keeps the second half               passes                       63,070  15,003     93.6
-P6     a clock gate per entry of the context, order queues,      passes                       55,070  n/a        620.3
-       window addresses, and seven more groups
-P7     one pending count select for drain and count read          passes                       62,303  n/a        123.2
-P67    P6 and P7                                                   passes                       54,321  n/a        720.4
-PALL   P2, P3, P5 and P67                                          passes                       50,887  13,775     1,284.2
-=====  ==========================================================  ===========================  ======  =========  ========
+=====  ==============================================  ========================  ======  =========  =======
+Probe  Change                                          Testbench                 Cells   Registers  Saving
+=====  ==============================================  ========================  ======  =========  =======
+P1     lane a's line to ``mesh_rsp`` from the decoder  fails ``ecc``,            n/a     n/a        n/a
+       output                                          ``scrub``,
+                                                       ``migrate_race``,
+                                                       ``count_drain``
+P2     host skid keeps the command; data parks in H0;  passes                    61,972  14,747     248.3
+       ready rule
+P3     location and correction in one stage, one more  passes; latency 11        62,085  14,547     268.2
+       read request stage
+P4     sideband kind, tag and bank looked up at the    passes                    63,248  15,107     39.0
+       decoder output
+P5     lane a's line register keeps the second half    passes                    63,070  15,003     93.6
+P6     a clock gate per entry of the context, order    passes                    55,070  n/a        620.3
+       queues, window addresses, and seven more
+       groups
+P7     one pending count select for drain and count    passes                    62,303  n/a        123.2
+       read
+P67    P6 and P7                                       passes                    54,321  n/a        720.4
+PALL   P2, P3, P5 and P67                              passes                    50,887  13,775     1,284.2
+=====  ==============================================  ========================  ======  =========  =======
 
 P1's first failures show that the testbench holds the cycle from a line's
 count to the mesh:

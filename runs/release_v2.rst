@@ -189,7 +189,7 @@ clone of 3531aa4 whose build folder links to V2's:
 It passed all ten checks with V2's figures and wrote 16 figures of
 lathe_ras_eco to runs/signoff.csv, and its record check then failed only
 because nothing failed under the record row of signoff/pending, which was
-removed with the rows committed:
+removed with the rows committed::
 
     fail pending/*: nothing fails under the pending row lathe_ras_eco:record: remove the row
     note: 16 figures were written to runs/signoff.csv, not compared
