@@ -69,6 +69,7 @@ A1      f3221e6  final        +60.2    0.0       -0.5     0         0      12,70
 M4      61412bb  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m4.rst
 N1      61412bb  bench        n/a      n/a       n/a      n/a       n/a    n/a          bench_n1.rst
 Y1      61412bb  synthesis    n/a      n/a       n/a      n/a       n/a    n/a          probes_y1.rst
+V3      039f514  release      +45.7    0.0       +7.4     0         0      12,027 um2   release_v3.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -100,4 +101,5 @@ current flow for the area audit of release 2.0, with the flow's figures
 (hold is shift mode at FF). M4 and N1 ran the testbench alone: the
 mutant cases and proofs of the third draw, and the 1.1 migrate run over
 simulator seeds. Y1 tried the changes of the 2.0 plan as RTL probes in
-the simulator and synthesis.
+the simulator and synthesis. V3 is the release run of commit 039f514; its
+row gives 1.0's figures, and its run of 1.1 had not ended at the stop.

@@ -12,21 +12,24 @@ SRAM macros and two source-synchronous lanes (320 bits each way) to the PHY.
 Release 1.0 is signed off and is the layout in production. Release 1.1
 adds two logs for firmware, the first uncorrectable scrub or copy line and
 the device of each rank's corrections, as a functional ECO on the routed
-1.0 layout. Its specification, design review, RTL patch, testbench, ECO
-stages and views are in the repository, and its release run is V2
-(Status below).
+1.0 layout. Release 2.0, the 1.1 function in a new full layout with its
+standard-cell area recovered and a smaller outline, is planned and
+reviewed (specification, section 14) and not yet built.
 
-The releases are named by commit in the table below.
+The table names each release by the commit it was released at and by the
+commit that builds it now, with what the sign-off command gave for it from
+a clean checkout of that commit in release run V3 (runs/release_v3.rst).
 
-| Release | Commit | Content | Sign-off |
+| Release | Released at | Built now from | Sign-off of a clean checkout, run V3 |
 |---|---|---|---|
-| 1.0 | 580b468 | first release | SIGNOFF PASS with the release bars, run V1 (runs/release_v1.rst); rebuilt equal by run V2 |
-| 1.1 | 3531aa4 | error logs ERROR_LOG, ERROR_LOG_ADDR and DEVICE_LOG[r], as an ECO on 1.0 | SIGNOFF OPEN in run V2 on the equivalence tool row and the then unwritten record; the record is now written (Status, runs/release_v2.rst) |
+| 1.0 | 580b468 | 039f514, layout equal to V1's by checksum | `SIGNOFF PASS lathe_ras: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the release bars |
+| 1.1 | 3531aa4 | 039f514, its RTL hunks those of 3531aa4 | not finished at the session's stop (02:25 UTC): the checks that had ended passed, but for the equivalence tool row; V2 gave `SIGNOFF OPEN lathe_ras_eco: 27 passed; open: equiv, record` (the record is written since) |
+| 2.0 | not built | planned (specification, section 14) | none |
 
-Neither release is tagged in the repository. The 1.0 layout rebuilt from
-a clean clone equals V1's: the final database, DEF and netlist by SHA-256
-and the GDS by a digest without the stream's dates (`make release-equal`,
-runs/release_v1.sha256).
+V3 ran in a clone beside the locked files, so both configurations ran the
+lock check. Commits after 039f514 add the 2.0 plan, the audit scripts,
+the run records and this README, and change no input of either layout or
+of their sign-off. Neither release is tagged in the repository.
 
 ![Routed layout](doc/images/layout_final.png)
 
@@ -40,25 +43,30 @@ and AXI4-Lite with the test pins on the east. It is drawn by
 ## Targets and results
 
 The table gives each target of the requirements against the figures of
-release run V2, which rebuilt both releases from a clean checkout of
-commit 3531aa4. The 1.0 figures equal those of run V1. Timing, slew and
-drop are the sign-off command's unless the row names the per-lane report.
+release run V3, which built both releases from a clean checkout of commit
+039f514. The 1.0 layout figures equal those of runs V1 and V2; the power,
+which follows the testbench's workload, is V3's. V3 rebuilt the 1.1 layout
+byte for byte equal to V2's, and its run of the sign-off command on 1.1 had
+not ended at the session's stop, so the 1.1 figures are V2's on that same
+layout (the bench figures V2's too). Timing, slew, drop and
+power are the sign-off command's unless the row names the per-lane report.
 Every layout figure rests on the macros' typical views, so the figures are
 estimates.
 
-| Target | Limit | 1.0, runs V1 and V2 | 1.1, run V2 |
+| Target | Limit | 1.0, run V3 (039f514) | 1.1, runs V2 (3531aa4) and V3 (039f514), one layout |
 |---|---|---|---|
 | Read throughput, both lanes | <= 1.0 cycle per line | 1.000 (2000 lines in 2000 cycles), bench | 1.000 (2000 lines in 2000 cycles), bench |
 | Read latency, last beat to mesh | <= 14 cycles | 11 cycles over 20 rclk phases, bench | 11 cycles, bench |
-| Setup, every mode and corner | >= 0 | +45.7 ps (func, SS) | +42.1 ps (func, SS), W to the host's H1 registers (DR-42) |
+| Setup, every mode and corner | >= 0 | +45.7 ps (func, SS) | +42.1 ps (func, SS) |
 | Hold, every mode and corner | >= 0 | +7.4 ps (shift, FF) | +7.3 ps (func, FF) |
 | clk_core insertion / skew, per-lane report | <= 350 / 80 ps | 276.3 / 23.1 ps at SS | 278.8 / 31.9 ps at SS |
 | rclk insertion / skew to capture flops, per-lane report | <= 120 / 50 ps | a 119.9 / 6.7, b 109.6 / 8.6 ps at SS | a 117.2 / 4.5, b 109.6 / 8.6 ps at SS |
 | Write-bit spread against wclk, per-lane report | <= 100 ps, every corner | SS 55.6 (a), 49.6 (b); TT 38.2, 35.3; FF 28.4, 27.0 ps | SS 55.5, 49.6; TT 38.1, 35.3; FF 28.4, 27.0 ps |
-| Clock pin slew at TT | <= 60 ps | 49.0 ps | 47.4 ps (per-lane report 49.1 ps) |
+| Clock pin slew at TT | <= 60 ps | 47.4 ps (per-lane report 49.0 ps) | 47.4 ps (per-lane report 49.1 ps) |
 | Starting utilization | 56% | 56.4% on the outline frozen with the RTL | outline of 1.0 (floorplan check passes) |
 | SLVT share of cells | <= 32% | 2.9% (2,144 of 74,568 in the placed DEF) | 6.9% (5,913 of 85,944 in the final DEF, clock trees and repairs included) |
-| Static IR drop per rail | <= 2% | 1.22% VDD, 1.54% VSS at 142.6 mW | 1.22% VDD, 1.54% VSS at 142.9 mW |
+| Static IR drop per rail | <= 2% | 1.22% VDD, 1.54% VSS | 1.22% VDD, 1.54% VSS |
+| Power, workload run at TT | none | 141.8 mW | 142.9 mW (V2; V3 had not reached it at the stop) |
 | Size | planned 60,805 synthesized cells at the freeze (specification, section 1) | 62,159 synthesized; 84,232 placed; cell area 12,027 um2 | 63,526 synthesized; 85,944 placed; cell area 12,233 um2 |
 | Size of the ECO (specification, section 13.3) | at most 2,200 cells added, 0 moved, 21 resized, 6,000 nets rerouted | n/a | 1,712 added, 0 moved, 21 resized, 3,596 nets rerouted |
 | Die area (outline goal of the locked limits) | <= 35,200 um2 | 35,100 um2 (228.47 x 153.63 um, 1.487 to 1) | 35,100 um2, outline frozen (sign-off frozen check) |
@@ -67,94 +75,89 @@ estimates.
 The size is above the first estimate at every copy-window depth, and the
 depth is set to 16, the accepted value nearest it (runs/sizing.rst). The
 placed count adds the port buffers, the clock trees and the repairs.
+Release 2.0 plans a die of 32,902 um2 for the 1.1 function (specification,
+section 14.4).
 
 ## Status
 
-Release 1.0: commit 580b468, signed off by run V1 (runs/release_v1.rst),
-`SIGNOFF PASS lathe_ras: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`, with the release bars. Run V2 rebuilt it from a
-clean clone, its layout equal to V1's by checksum, with SIGNOFF PASS and
-28 passed, since the lock check has no locked copy beside a clone and was
-run in the working tree, where it passes.
-Its RTL (`rtl/`, with `rtl/models/`) and constraints (`constraints/`) are
-locked, and the lock check passes over the 30 locked files.
+Release 1.0: released at commit 580b468 and signed off by run V1
+(runs/release_v1.rst). Run V3 built it again from a clean checkout of
+commit 039f514, its final database, DEF, netlist and GDS equal to V1's
+(`make release-equal`), with `SIGNOFF PASS lathe_ras: 29 passed` under the
+release bars, the lock check passing over the 30 locked files, and every
+own check passing. Its RTL (`rtl/`, with `rtl/models/`) and constraints
+(`constraints/`) are locked.
 
 Release 1.1: `make RELEASE=1.1 finish` applies `eco/lathe_ras_1v1.patch`
 to a copy in `build/eco/src`, synthesizes it on its own, and runs the ECO
 stages `flow/7_eco_insert.tcl` and `flow/7_eco_repair.tcl` on the routed
 1.0 database, then the 1.0 finishing stage. Its sign-off configuration is
 `signoff/lathe_ras_eco.toml`, with the locked limits, a frozen table on the
-1.0 layout and goals on the ECO's size. Release run V2
-built it from a clean clone of commit 3531aa4, its layout byte for byte
-that of runs X10 and X11, with the verdict `SIGNOFF OPEN lathe_ras_eco:
-27 passed; open: equiv, record; not applicable: lock, antenna, rebuilt,
-levels, faults`. Both open items are in `signoff/pending`: the command's
-equivalence check leaves 97 of 15,259 registers undecided (a `tool:` row,
-for which `make equivalence-eco-final` proves the final netlist equal to
-the patched RTL), and runs/signoff.csv had no 1.1 figures before this run, which
-a release run cannot write. A run of its own with `--record` on V2's
-layout has since written them, and the record row is removed, so the
-equivalence row is the one open item (runs/release_v2.rst, section 3). Every own check passed
-on the ECO layout (runs/release_v2.rst).
+1.0 layout and goals on the ECO's size. Run V3's sign-off of 1.1 had not finished at the session's stop (02:25 UTC); the checks that had ended passed, but for the equivalence tool row (runs/release_v3.rst).
+The command's run of 1.1 had not ended when the session stopped. By then 10 checks had passed (lock, placement, size, grid, structure, design, frozen, lvs, crossings, rtl), rebuilt, antenna were not applicable, equiv was open on its `tool:` row (33 of 15,259 registers undecided, as in run Q1) and none had failed. The checks still running waited on single-threaded compiles of the 1.1 testbench (coverage, gate-level, mutants, and the power workload's activity). The ECO layout is byte for byte that of V2 (final DEF and database by SHA-256), so the 1.1 layout figures in the table are V2's and hold for V3. The own checks of the ECO layout ran in the same build beside the run and passed (runs/release_v3.rst). Release 1.1's closing run is therefore not complete and is to be repeated.
 
 Closed in this work:
-- The change is specified (specification, sections 2.10 and 13;
-  interface, sections 3 and 4.6), reviewed before its RTL by a reviewer
-  who had no part in it (DR-21 to DR-32 in the design review), and the
-  timing amendment after run X7 by a second one (DR-33 to DR-44). The
-  patch adds 205 registers and keeps every 1.0 register's function. The
-  patched netlist is proved equal to the patched RTL (`make
-  equivalence-eco`), and so is the ECO's final netlist (`make
-  equivalence-eco-final`).
-- The 1.1 bench passes its twelve runs with a directed run for every row
-  of the new tables, each reset alone with the logs, and the register
-  reads, DR-21 and DR-25 included. The
-  mutants check of V2 caught 29 of 30 and 19 of 20; of the survivors,
-  mutant 24 is the runner search bit of `ras_spare` described in
-  runs/mutants_m2.rst, and control mutant 93 holds the clear toggle out
-  of its reset, which no port sees (runs/mutants_m2.rst, release 1.1).
-- The ECO stage (runs X8 to X11, runs/eco_x8.rst) adds 1,712 cells, moves
-  and removes none, resizes the 21 cells of lane a's read clock tree, and
-  copies 24 clock leaf buffers beside their originals for the new flops.
-- rclk_a: the cause of 119.9 ps is lane a's tree, with BUFx8 leaves, a root
-  19 um from its pin and two long branches (runs/rclk_t1.rst). Resizing in
-  place gives 117.2 ps in 1.1.
-- Mutants 102 and 29 of 1.0 are caught by the timing of the count hold in
-  `count_drain` (runs/mutants_m2.rst). Of the two further draws, every
-  survivor has its cause (run M3, runs/mutants_m3.rst). Five new
-  testbench tasks kill six of the fourteen. Of the others, three are
-  equivalent, two act in scan shift only and one changes no port after
-  reset. Seed 2 now catches 27 of 30 and seed 3 26 of 30 (bar 26).
-- DRC of the 1.0 layout with four more seeds: 0 markers in each, about 217
-  of the 368 windows over the five draws (runs/drc_d2.rst). DRC of
-  the 1.1 layout with four more seeds: 0 markers in each, 208 of the 368
-  windows over the five draws (runs/drc_d3.rst).
+- The record of 1.1 holds every figure that a whole run compares: the
+  first record run left out `timed_endpoints`, which comes from the
+  `constrained` check, and run Q2 recorded it (runs/release_v2.rst,
+  section 3). V3's record check passed for 1.0; its 1.1 run had not reached
+  the record check at the stop.
+- The equivalence check was run once with `patience = 4` (run Q1,
+  runs/equiv_q1.rst). Its solver then ended by itself and left the same 33
+  registers undecided, the encoders' check-symbol bits, at its conflict
+  limit, which patience does not raise; V2's 97 had come from its
+  time-out. The configuration keeps the default, and the tool row gives
+  the counts and registers of every run.
+- Mutants (run M4, runs/mutants_m4.rst): `hold_rank7` kills mutant 30 of
+  seed 3, which now catches 27 of 30. Mutant 102 of seed 3 is proved equal
+  to the RTL by the equivalence tool.
+- The 1.1 change is specified (specification, sections 2.10 and 13;
+  interface, sections 3 and 4.6) and was reviewed before its RTL (DR-21 to
+  DR-44). The patched netlist and the ECO's final netlist are proved equal
+  to the patched RTL (`make equivalence-eco`, `make equivalence-eco-final`).
+- Release 2.0 is planned: an area audit of the 1.1 function laid out in
+  full (run A1, runs/audit_a1.rst), the changes with their savings, costs
+  and RTL probes (run Y1, runs/probes_y1.rst), the outline of 32,902 um2
+  and the goals (specification, section 14), reviewed by a reviewer who
+  had no part in it, with DR-45 to DR-57 and the plan fixed.
 - The floorplan and scan check stays in OpenROAD, because the layout tool
   lacks a second database; tools/README.rst records the failure.
 - Releases are named by commit in the table above; none is tagged.
 
 Open:
-- Release 1.1 is not signed off: the command's equivalence check of the
-  patched netlist leaves 97 registers of the decoders' syndrome trees
-  undecided (tool row, retried with the command's 1.6d), and own
-  equivalence stands in for it.
-- rclk_a is 117.2 ps at SS in 1.1 against the 110 ps asked. Less needs a
-  new top for lane a's tree at the next full build of the layout.
-- Mutant 23 of 1.0 survives, with its reason in runs/mutants_m2.rst.
-  Mutants 27 and 30 of seed 3 need cases that are not written (a drain
-  order change during a hold, a filler rank other than 7). The three
-  equivalent mutants of run M3 are argued from the RTL, not proved,
-  and the task that kills mutant 1 of seed 2 depends on the copy front's
-  timing (three of its six rounds reach the case).
+- Release 1.1 is not signed off: the sign-off command's equivalence check leaves 33 registers of the encoders undecided at its solver's conflict limit with the default patience and with patience 4 (runs Q1 and V3). The `tool:` row stays, and own equivalence stands in for it. V3's run of 1.1 did not end before the session's stop.
+- The 1.1 testbench's `migrate` run fails on some simulator seeds (1, 3,
+  4 and 8 of the current testbench in the simulator, others in Verilator)
+  through two faults of the testbench, not of the RTL: a remapped host read
+  taken for the patrol's read, and the patrol left running into the
+  end-of-run check (run N1, runs/bench_n1.rst). The sign-off command's seed
+  passes. The five-line fix waits for the next change of the testbench.
+- rclk_a is 117.2 ps at SS in 1.1 against the 110 ps asked; release 2.0's
+  plan gives lane a a top of four branches (specification, section 14.2,
+  item i).
+- Mutant 27 of seed 3 needs a hold plan that keeps entries 122 and 123 the
+  two fullest, which is not written. Mutant 4 of seed 2 is argued
+  equivalent and not proved, and mutant 22 of seed 3 is equivalent only at
+  zero delay. Mutant 23 of 1.0 survives, with its reason in
+  runs/mutants_m2.rst, and the task that kills mutant 1 of seed 2 depends
+  on the copy front's timing.
 - DR-25 is reached for copy lines only; a scrub line held at the decoder
   output by its landing is not directed. Up to six leaf buffer copies
   hang on one frozen parent net; the stage reports the count but bounds it
   by no limit (DR-35).
 - The views ship one SPEF for every corner, because the kit's extraction
   rules hold one process model.
+- The shift constraints of 1.0 and 1.1 give the PHY read inputs a window
+  of 0 to 2,000 ps, where the specification (section 3.3) keeps their
+  functional window; it is pessimistic and cost 1,583 hold buffers in 1.0.
+  The constraints are locked, and release 2.0 brings them to the
+  specification.
+- Release 2.0 is planned and not built: the first build (run B1) and its
+  release run follow.
 
-Figures for 1.0 are from release run V1 (commit 580b468), repeated by run
-V2; figures for 1.1 are from release run V2 at commit 3531aa4.
+Figures of 1.0 are from release run V3 at commit 039f514 and equal V1's
+(commit 580b468) but for the power. Figures of 1.1 are from release run V2
+at commit 3531aa4, on the layout that V3 rebuilt equal to it.
 
 ## Hand-off views
 
@@ -163,7 +166,7 @@ checks them, and lists them in `build/views/MANIFEST` with each file's
 size, SHA-256 and content. Each view is written in a layout tool session of
 its own. The per-lane report comes from `make lane-report-final`, on which
 `make views` depends. `make views RELEASE=1.1` builds the same files from
-the ECO database into `build/eco/views`, as run V2 did. Integration is
+the ECO database into `build/eco/views`, as runs V2 and V3 did. Integration is
 described in doc/integration.rst.
 
 | File | Content |
@@ -208,15 +211,13 @@ floorplan and placement; the floorplan and scan check and its bad inputs;
 the target checks (utilization, SLVT share, read latency, throughput) and
 their bad inputs; the sign-off command's early run on the placed DEF; and
 the equivalence check of the placed netlist with the RTL. It passed in a
-clean clone of commit 98e7763, in an environment holding only PATH and an
-empty HOME, in 64 minutes on 15 cores beside release run V2 and DRC draws
-(the 1.1 bench took 38 of them), and of commit f3dc8d2 in 59 minutes. The
-same rehearsal of commit 3531aa4 stopped at the
-floorplan, because the layout tool read the kit's folder from the
-environment, and f3dc8d2 exports make's default to it. Earlier it passed
-in a clean clone of commit bd04f35, the first with the 1.1 bench checks, in
-45 minutes (the 1.1 bench build took 20 of them), and of the release
-commit 580b468 in 20 minutes.
+clean clone of commit 6fd58fa, in an environment holding only PATH and an
+empty HOME, in 76 minutes on 15 cores beside release run V3 (the 1.1
+bench took 49 of them), and earlier of commit 98e7763 in 64 minutes beside
+release run V2. Later commits change documents and run records only. The
+rehearsal of commit 3531aa4 stopped at the floorplan, because the layout
+tool read the kit's folder from the environment, and f3dc8d2 exports
+make's default to it.
 
 ## Building
 
@@ -233,6 +234,7 @@ commit 580b468 in 20 minutes.
 | `make RELEASE=1.1 eco`, `make RELEASE=1.1 finish` | the ECO stages on the 1.0 layout, `build/eco/pnr/7_eco_insert.odb` and `4_eco.odb`, then the final database, netlist and GDS |
 | `make release-equal` | the rebuilt 1.0 layout against run V1's checksums |
 | `make signoff` | both releases: for each, the whole sign-off command on its final layout (with `--release` when `signoff/pending` holds no row of its configuration; `SIGNOFF_FLAGS` adds others), then every own check; `make signoff-release RELEASE=1.1` runs one |
+| `make audit` | cells and area by unit and kind of the placed and final DEF in `build/audit` (run A1), and the script's bad inputs |
 | `make picture`, `make image` | picture of the routed layout for this README; picture of the placed design |
 | `make model` | protocol models (needs the Debian package rumur) |
 
@@ -264,9 +266,9 @@ open items, so `signoff/pending` holds them all and there is no
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages from floorplan to finish, the hold ECO, the hand-off views, and the 1.1 ECO stages (`7_eco_*.tcl`, `flow/eco/`) |
 | `eco/` | the release 1.1 RTL and testbench patch and its design file |
-| `scripts/` | own checks and helpers |
+| `scripts/` | own checks and helpers; `scripts/audit/` the area, hold and floorplan audit |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table and records |
+| `doc/` | specification (with the release 2.0 plan in section 14), interface, design review, integration notes |
+| `runs/` | run table and records; `runs/probes_y1/` the combined RTL probe of the 2.0 plan |
 | `tests/cases/` | bad inputs for the own checks |
-| `tools/` | tool-specific files |
+| `tools/` | tool-specific files; `tools/mutants/` the equivalence jobs of surviving mutants |
