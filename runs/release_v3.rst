@@ -13,12 +13,13 @@ Both releases were built and signed off from a clean clone of commit
 
 The clone stood beside the locked files, so the lock check of both
 configurations compared them. The environment held the machine's PATH and
-kit folders and an empty HOME. The command's run of 1.1 ended more than 160
-minutes after the start, on 15 cores at 6 jobs, beside the area audit,
-RTL probes and a CI rehearsal until 23:50. Most of the 1.1 run went to
-three single-threaded compiles of the 1.1 testbench (RTL coverage, the
-gate-level netlist and the mutants), about 45 minutes each, the mutants'
-after the first two:
+kit folders and an empty HOME. The command's run of 1.1 had not ended at
+the session's stop, 155 minutes after it began, on 15 cores at 6 jobs,
+beside the area audit, RTL probes and a CI rehearsal until 23:50. Most of
+the 1.1 run went to four single-threaded compiles of the 1.1 testbench
+(RTL coverage, the gate-level netlist, the mutants and the power
+workload's activity), over 45 minutes each, the last two after the first
+two:
 
 =================================  ======  ======
 Step                               Start   End
@@ -29,7 +30,7 @@ Step                               Start   End
 1.1 patch, synthesis, ECO stages   23:38   23:42
 1.1 sign-off command               23:42   stop
 1.1 own checks, beside the run     01:21   01:35
-1.1 own checks of the make run     stop   stop
+1.1 own checks of the make run     stop    stop
 =================================  ======  ======
 
 Commit 039f514 is release 1.1's commit 3531aa4 with the testbench tasks of
