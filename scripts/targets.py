@@ -34,12 +34,29 @@ class CannotRun(Exception):
 
 
 class Result:
-    def __init__(self, name, passed, figure, limit, source):
+    def __init__(self, name, passed, figure, limit, source, listed=""):
         self.name = name
         self.passed = passed
         self.figure = figure
         self.limit = limit
         self.source = source
+        self.listed = listed
+
+
+MISSES = ROOT / "signoff/misses"
+
+
+def listed_miss(check, figure):
+    """Reason of a miss listed in signoff/misses at exactly this figure, or ''."""
+    for line in read_text(MISSES).splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) != 3:
+            raise CannotRun(f"{shown(MISSES)}: line not understood: {line}")
+        if fields[0] == check and fields[1] == figure:
+            return fields[2]
+    return ""
 
 
 def shown(path):
@@ -85,7 +102,8 @@ def check_utilization(outline):
 
     passed = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_BAND
     return Result("utilization", passed, f"{utilization:.1f} %",
-                  f"{UTILIZATION_TARGET:.0f} +- {UTILIZATION_BAND:.0f} %", outline)
+                  f"{UTILIZATION_TARGET:.0f} +- {UTILIZATION_BAND:.0f} %", outline,
+                  listed=listed_miss("utilization", f"{utilization:.1f}"))
 
 
 # ==============================================================================
@@ -229,6 +247,7 @@ def run_checks(checks, inputs):
     }
     status = 0
     passed = 0
+    listed = 0
     print(f"{'target':<12} {'verdict':<8} {'figure':<32} {'limit':<22} source")
     for name in checks:
         try:
@@ -237,14 +256,18 @@ def run_checks(checks, inputs):
             print(f"{name:<12} {'ERROR':<8} cannot run: {error}")
             status = 2
             continue
-        verdict = "pass" if result.passed else "FAIL"
+        verdict = "pass" if result.passed else "MISS" if result.listed else "FAIL"
         print(f"{name:<12} {verdict:<8} {result.figure:<32} {result.limit:<22} "
               f"{shown(result.source)}")
         if result.passed:
             passed += 1
+        elif result.listed:
+            print(f"{'':<12} listed in {shown(MISSES)}: {result.listed}")
+            listed += 1
         elif status == 0:
             status = 1
-    print(f"targets: {passed} passed, {len(checks) - passed} failed")
+    print(f"targets: {passed} passed, {listed} listed misses, "
+          f"{len(checks) - passed - listed} failed")
     return status
 
 

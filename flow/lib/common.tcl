@@ -7,6 +7,26 @@ proc fail {message} {
   exit 1
 }
 
+# Reason of a miss listed in signoff/misses at exactly this figure, or
+# an empty string
+proc listed_miss {check figure} {
+  set handle [open signoff/misses]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(.+)$} $line -> name listed reason]} {
+      fail "signoff/misses: line not understood: $line"
+    }
+    if {$name eq $check && $listed eq $figure} {
+      return $reason
+    }
+  }
+  return ""
+}
+
 proc current_block {} {
   return [[[ord::get_db] getChip] getBlock]
 }
