@@ -124,21 +124,23 @@ module ras_lane_ctl (
 
   // The rank is looked up as the entry is queued, in time for the erase
   // input. The rest of the context is looked up from the head register,
-  // which holds the oldest entry ahead of the 32 behind it.
+  // which holds the oldest entry ahead of the 64 behind it. With the head,
+  // the queue holds every read entry of the lane's 64 read IDs, so no entry
+  // that the interface lets wait is dropped.
   assign push_id = ord_tag_q[6:0];
 
   wire push = ord_valid_q & ~ord_write_q;
 
-  reg [6:0]  queue_id_q   [0:31];
-  reg [2:0]  queue_rank_q [0:31];
-  reg [5:0]  queue_read_q;
-  reg [5:0]  queue_write_q;
+  reg [6:0]  queue_id_q   [0:63];
+  reg [2:0]  queue_rank_q [0:63];
+  reg [6:0]  queue_read_q;
+  reg [6:0]  queue_write_q;
   reg        head_valid_q;
   reg [6:0]  head_id_q;
   reg [2:0]  head_rank_q;
 
   wire queue_empty = (queue_read_q == queue_write_q);
-  wire queue_full  = (queue_read_q[4:0] == queue_write_q[4:0]) & (queue_read_q[5] != queue_write_q[5]);
+  wire queue_full  = (queue_read_q[5:0] == queue_write_q[5:0]) & (queue_read_q[6] != queue_write_q[6]);
 
   assign head_id = head_id_q;
 
@@ -166,28 +168,28 @@ module ras_lane_ctl (
 
   always @(posedge clk) begin
     if (push_queue) begin
-      queue_id_q[queue_write_q[4:0]]   <= ord_tag_q[6:0];
-      queue_rank_q[queue_write_q[4:0]] <= push_rank;
+      queue_id_q[queue_write_q[5:0]]   <= ord_tag_q[6:0];
+      queue_rank_q[queue_write_q[5:0]] <= push_rank;
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      queue_read_q  <= 6'd0;
-      queue_write_q <= 6'd0;
+      queue_read_q  <= 7'd0;
+      queue_write_q <= 7'd0;
       head_valid_q  <= 1'b0;
       head_id_q     <= 7'd0;
       head_rank_q   <= 3'd0;
       keep_q        <= 1'b0;
     end else begin
       if (push_queue)
-        queue_write_q <= queue_write_q + 6'd1;
+        queue_write_q <= queue_write_q + 7'd1;
       if (queue_take)
-        queue_read_q <= queue_read_q + 6'd1;
+        queue_read_q <= queue_read_q + 7'd1;
       if (head_load) begin
         head_valid_q <= queue_take | push_head;
-        head_id_q    <= queue_take ? queue_id_q[queue_read_q[4:0]] : ord_tag_q[6:0];
-        head_rank_q  <= queue_take ? queue_rank_q[queue_read_q[4:0]] : push_rank;
+        head_id_q    <= queue_take ? queue_id_q[queue_read_q[5:0]] : ord_tag_q[6:0];
+        head_rank_q  <= queue_take ? queue_rank_q[queue_read_q[5:0]] : push_rank;
       end
       if (run & first_half)
         keep_q <= first_keep;

@@ -17,17 +17,6 @@ module ras_rd_lane (
   output [319:0] out_data
 );
 
-  function [6:0] gray_to_binary;
-    input [6:0] gray;
-    integer k;
-    begin
-      gray_to_binary[6] = gray[6];
-      for (k = 5; k >= 0; k = k - 1) begin
-        gray_to_binary[k] = gray_to_binary[k + 1] ^ gray[k];
-      end
-    end
-  endfunction
-
   // ==========================================================================
   // rclk side
   // ==========================================================================
@@ -170,16 +159,31 @@ module ras_rd_lane (
     end
   endgenerate
 
-  // The read pointer follows the synchronized write pointer during reset and
-  // for seven cycles after it, until the pointer reset on the rclk side has
-  // crossed. Bit 0 is cleared so reading starts on a line boundary.
+  // The rclk side's reset release, seen in clk_core. rclk_sync_q is cleared
+  // at once by rst_n and rises at the second rclk edge after its release; at
+  // each rclk edge before that the write pointer is set to 0. While rclk is
+  // stopped the write pointer keeps an old value, so reading waits until the
+  // release has crossed and for 7 cycles more. Both pointers then start at 0,
+  // on a line boundary, however long rclk was stopped, and halves written in
+  // the meantime wait in the FIFO.
+  wire rclk_ready_sync;
+
+  ras_sync #(
+    .RESET (0)
+  ) u_rclk_ready_sync (
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (rclk_sync_q),
+    .q       (rclk_ready_sync)
+  );
+
   reg  [2:0] settle_count_q;
   wire       settled;
 
   assign settled = &settle_count_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rclk_ready_sync) begin
       settle_count_q <= 3'd0;
     end else if (!settled) begin
       settle_count_q <= settle_count_q + 3'd1;
@@ -190,19 +194,15 @@ module ras_rd_lane (
   reg  [6:0] read_binary_q;
   reg  [6:0] read_gray_q;
   wire       read_enable;
-  wire [6:0] write_sync_binary;
-  wire [6:0] follow_binary;
   wire [6:0] read_binary_next;
 
-  assign write_sync_binary = gray_to_binary(write_gray_sync);
-  assign follow_binary     = {write_sync_binary[6:1], 1'b0};
-  assign read_binary_next  = read_binary_q + 7'd1;
-  assign read_enable       = run & settled & (write_gray_sync != read_gray_q);
+  assign read_binary_next = read_binary_q + 7'd1;
+  assign read_enable      = run & settled & (write_gray_sync != read_gray_q);
 
   always @(posedge clk) begin
-    if (!rst_n || !settled) begin
-      read_binary_q <= follow_binary;
-      read_gray_q   <= follow_binary ^ (follow_binary >> 1);
+    if (!rst_n) begin
+      read_binary_q <= 7'd0;
+      read_gray_q   <= 7'd0;
     end else if (read_enable) begin
       read_binary_q <= read_binary_next;
       read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);

@@ -122,6 +122,11 @@ from   = ["u_rd_lane_a.write_gray_q", "u_rd_lane_b.write_gray_q"]
 reason = "Gray-coded FIFO write pointer from rclk_x into clk_core"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_rd_lane_a.u_rclk_rst_sync.stage2_q", "u_rd_lane_b.u_rclk_rst_sync.stage2_q"]
+reason = "rclk_x side's reset release into clk_core, one level that stays high until rst_n"
+
+[[crossing]]
 scheme = "reset"
 from   = ["axi_aresetn"]
 modes  = ["func"]
