@@ -79,7 +79,9 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=csr",
-      "+test=phase_sync"
+      "+test=phase_sync",
+      "+test=rclk_restart",
+      "+test=order_backlog"
     ]
   },
   "spec": "doc/spec.rst",

@@ -192,6 +192,8 @@ endfunction
 
 real rclk_phase_ns [2];
 real rclk_shift_ns [2];
+bit  rclk_stopped [2];
+int  rclk_start_edges [2];
 
 initial begin
   if (!$value$plusargs("period_ns=%f", period_ns))
@@ -201,6 +203,12 @@ initial begin
   rclk_phase_ns[1] = ($urandom % 1000) / 1000.0 * period_ns;
   rclk_shift_ns[0] = 0;
   rclk_shift_ns[1] = 0;
+  rclk_start_edges[0] = 0;
+  rclk_start_edges[1] = 0;
+
+  // In rclk_restart the PHY holds rclk_b from power-up until its first read.
+  rclk_stopped[0] = 0;
+  rclk_stopped[1] = $test$plusargs("test=rclk_restart");
   clk_core = 0;
   rclk_a = 0;
   rclk_b = 0;
@@ -215,6 +223,8 @@ initial begin
     begin
       #(FIRST_EDGE_NS + rclk_phase_ns[0]);
       forever begin
+        if (rclk_stopped[0])
+          wait (!rclk_stopped[0]);
         rclk_a = 1;
         #(period_ns / 2);
         rclk_a = 0;
@@ -225,6 +235,8 @@ initial begin
     begin
       #(FIRST_EDGE_NS + rclk_phase_ns[1]);
       forever begin
+        if (rclk_stopped[1])
+          wait (!rclk_stopped[1]);
         rclk_b = 1;
         #(period_ns / 2);
         rclk_b = 0;
@@ -278,6 +290,12 @@ int     sch_write_spacing;
 bit     sch_paired;
 bit     pair_go;
 
+// With sch_read_return set, each read's order entry goes out as soon as the
+// read is eligible, and its first half leaves the PHY that many cycles after
+// its handshake, in order. Such runs carry reads only, so the bus is not
+// modelled for them.
+int     sch_read_return;
+
 // a scrub write-back held until a host write of the other lane can go with it
 bit     pair_armed;
 int     pair_pick [2];
@@ -287,6 +305,7 @@ int     pairs_released [2];
 longint window_start;
 longint window_end;
 longint window_lines;
+int     launch_peak [2];
 real    last_second_launch [2];
 int     latency_max;
 bit     latency_armed;
@@ -581,7 +600,7 @@ endfunction
 // a read that neither a host read nor the copy engine explains
 function automatic bit looks_like_scrub(logic [31:0] addr);
   logic [31:0] owner_line;
-  if (host_read_waiting(addr) || looks_like_copy(addr))
+  if ((host_read_waiting(addr) && ref_physical(addr) == addr) || looks_like_copy(addr))
     return 0;
   if (ref_spare_state != 0 && addr_rank(addr) == cfg_spare_rank) begin
     owner_line = make_addr(ref_spare_owner, int'(addr[28:0]));
@@ -724,6 +743,8 @@ function automatic bit bus_fits(int lane, bit write, longint now);
   if (write)
     return now + WR_LAT >= bus_end[lane] + (bus_write[lane] ? 0 : TURNAROUND + 1)
            && now >= last_write_entry[lane] + sch_write_spacing;
+  if (sch_read_return > 0)
+    return 1;
   return now + 1 >= bus_end[lane] + (bus_write[lane] ? TURNAROUND : 0);
 endfunction
 
@@ -861,6 +882,8 @@ function automatic void sch_issue(int lane, longint now);
     launch.accepted = entry.accepted;
     launch.addr = entry.addr;
     launch.earliest = edge_time(now + 1 + extra) - 0.0005;
+    if (sch_read_return > 0 && entry.accepted + sch_read_return > now + 1)
+      launch.earliest = edge_time(entry.accepted + sch_read_return) - 0.0005;
     status = decode_line(launch.code, cfg_erase_valid[addr_rank(entry.addr)],
                          cfg_erase_dev[addr_rank(entry.addr)], decoded);
     ref_count_line(entry.addr, status);
@@ -874,6 +897,8 @@ function automatic void sch_issue(int lane, longint now);
       launch_a.push_back(launch);
     else
       launch_b.push_back(launch);
+    if ((lane == 0 ? launch_a.size() : launch_b.size()) > launch_peak[lane])
+      launch_peak[lane] = lane == 0 ? launch_a.size() : launch_b.size();
     bus_end[lane] = now + 3 + extra;
     bus_write[lane] = 0;
   end
@@ -892,6 +917,13 @@ function automatic void lane_beat(int lane);
   launch_t launch;
   bit have;
   have = 0;
+
+  // valid stays low at the first two edges after rclk starts
+  if (rclk_start_edges[lane] > 0) begin
+    rclk_start_edges[lane]--;
+    beat_valid[lane] = 0;
+    return;
+  end
   if (lane_second[lane]) begin
     beat_data[lane] = lane_line[lane].code[639:320];
     beat_valid[lane] = 1;
@@ -1440,6 +1472,7 @@ function automatic void default_policy();
   sch_host_write_hold[1] = 0;
   sch_write_spacing = 0;
   sch_paired = 0;
+  sch_read_return = 0;
   pair_armed = 0;
   expect_scrub_only = 0;
 endfunction
@@ -1689,8 +1722,12 @@ initial begin
   pair_pick[1] = -1;
   pairs_released[0] = 0;
   pairs_released[1] = 0;
+  launch_peak[0] = 0;
+  launch_peak[1] = 0;
 
-  rst_n = 0;
+  // rst_n falls after time 0, so that a simulation that starts from random
+  // values also clears the reset synchronizer of a stopped rclk
+  rst_n = 1;
   axi_aresetn = 0;
   phase_sync = 0;
   test_mode = 0;
@@ -1719,6 +1756,7 @@ initial begin
   axi_arvalid = 0;
   axi_araddr = 0;
   axi_rready = 0;
+  #1 rst_n = 0;
 
   if (!$value$plusargs("test=%s", test_name))
     test_name = "workload";
@@ -1748,19 +1786,21 @@ initial begin
   wait_ready_after_reset();
 
   case (test_name)
-    "workload":     test_workload();
-    "latency":      test_latency();
-    "ecc":          test_ecc();
-    "scrub":        test_scrub();
-    "migrate":      test_migrate();
-    "migrate_race": test_migrate_race();
-    "count_storm":  test_count_storm();
-    "count_drain":  test_count_drain();
-    "reset_core":   test_reset_core();
-    "reset_axi":    test_reset_axi();
-    "csr":          test_csr();
-    "phase_sync":   test_phase_sync();
-    default:        fail($sformatf("unknown test %s", test_name));
+    "workload":      test_workload();
+    "latency":       test_latency();
+    "ecc":           test_ecc();
+    "scrub":         test_scrub();
+    "migrate":       test_migrate();
+    "migrate_race":  test_migrate_race();
+    "count_storm":   test_count_storm();
+    "count_drain":   test_count_drain();
+    "reset_core":    test_reset_core();
+    "reset_axi":     test_reset_axi();
+    "csr":           test_csr();
+    "phase_sync":    test_phase_sync();
+    "rclk_restart":  test_rclk_restart();
+    "order_backlog": test_order_backlog();
+    default:         fail($sformatf("unknown test %s", test_name));
   endcase
 
   quiesce(50);

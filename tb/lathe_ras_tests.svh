@@ -877,6 +877,8 @@ task automatic test_migrate();
   wait_cycles(800);
   quiesce(60);
   read_rank(2, lines);
+  set_ctrl(0, 1, 0, 5);
+  quiesce(60);
   audit();
   $display("spare: %0d scrub write-backs raced a spare write of their line", race_scrub_spare);
 endtask
@@ -2102,4 +2104,185 @@ task automatic test_reset_axi();
   gen_on = 0;
   quiesce(40);
   audit();
+endtask
+
+// ----------------------------------------------------------------------------
+// rclk_restart: a lane's rclk stopped through rst_n, then started under reads
+// ----------------------------------------------------------------------------
+
+// Reads only. Each order entry goes in the cycle after its handshake, and
+// the first half leaves the PHY 6 cycles after it.
+function automatic void restart_policy();
+  default_policy();
+  sch_ready_pct = 100;
+  sch_in_order = 1;
+  sch_extra_max = 0;
+  sch_min_wait = 0;
+  sch_read_return = 6;
+endfunction
+
+// host reads, one per cycle, to lane a (1), lane b (2) or both in turn (3)
+function automatic void lane_reads(bit [1:0] lanes, int count);
+  int lane;
+  for (int i = 0; i < count; i++) begin
+    lane = lanes == 2'b11 ? i % 2 : (lanes == 2'b01 ? 0 : 1);
+    host_read(make_addr($urandom % 8, 2 * ($urandom % 4096) + lane));
+  end
+endfunction
+
+// stop a lane's rclk once its last line has left the PHY
+task automatic rclk_stop(int lane);
+  while ((lane == 0 ? launch_a.size() : launch_b.size()) > 0 || lane_second[lane])
+    @(posedge clk_core);
+  wait_cycles(2);
+  rclk_stopped[lane] = 1;
+  wait_cycles(2);
+endtask
+
+// rclk starts at the lane's own phase, with valid low at its first two edges
+task automatic rclk_start(int lane);
+  @(posedge clk_core);
+  #(rclk_phase_ns[lane]);
+  rclk_start_edges[lane] = 2;
+  rclk_stopped[lane] = 0;
+endtask
+
+task automatic start_lanes(bit [1:0] lanes);
+  for (int lane = 0; lane < 2; lane++)
+    if (lanes[lane])
+      rclk_start(lane);
+endtask
+
+// Reads handshaken before rclk starts leave the PHY from its third edge,
+// within the longest read return.
+task automatic reads_then_start(bit [1:0] lanes);
+  longint target;
+  int waited;
+  target = sch_reads + 8;
+  lane_reads(lanes, 8);
+  waited = 0;
+  while (sch_reads < target && waited < 200) begin
+    @(posedge clk_core);
+    waited++;
+  end
+  if (sch_reads < target)
+    fail($sformatf("bench set-up: %0d of 8 reads taken by the scheduler", 8 - (target - sch_reads)));
+  wait_cycles(4);
+  start_lanes(lanes);
+endtask
+
+// The lanes stop between bursts and stay stopped through rst_n and the
+// quiet window. They start start_edge cycles after the release, or 50
+// cycles after mesh_cmd_ready rises when start_edge is 0.
+task automatic restart_case(string name, bit [1:0] lanes, bit with_reset, int start_edge, bit reads_first);
+  longint responses;
+  responses = mesh_responses;
+  restart_policy();
+  lane_reads(2'b11, 16);
+  wait_responses();
+  for (int lane = 0; lane < 2; lane++)
+    if (lanes[lane])
+      rclk_stop(lane);
+  wait_cycles(20);
+
+  if (with_reset) begin
+    #(0.45 * period_ns);
+    core_reset(8, 0);
+    restart_policy();
+    if (start_edge > 0) begin
+      while (edge_index() < reset_edge + start_edge)
+        @(posedge clk_core);
+      start_lanes(lanes);
+    end
+    wait_ready_after_reset();
+  end else
+    wait_cycles(300);
+
+  if (start_edge > 0)
+    lane_reads(lanes, 8);
+  else if (reads_first)
+    reads_then_start(lanes);
+  else begin
+    wait_cycles(50);
+    start_lanes(lanes);
+    lane_reads(lanes, 8);
+  end
+  wait_responses();
+  lane_reads(2'b11, 64);
+  wait_responses();
+  $display("rclk restart, %s: %0d lines returned", name, mesh_responses - responses);
+endtask
+
+task automatic test_rclk_restart();
+  longint responses;
+
+  // lane b without an rclk edge since power-up
+  if (!rclk_stopped[1] || rclk_b !== 1'b0)
+    fail("bench set-up: rclk_b is not held from power-up");
+  restart_policy();
+  wait_cycles(50);
+  rclk_start(1);
+  lane_reads(2'b10, 8);
+  wait_responses();
+  lane_reads(2'b11, 64);
+  wait_responses();
+  $display("rclk restart, lane b from power-up: %0d lines returned", mesh_responses);
+
+  restart_case("lane a through rst_n", 2'b01, 1, 0, 0);
+  restart_case("lane b through rst_n, reads waiting", 2'b10, 1, 0, 1);
+  restart_case("lane a through rst_n, reads waiting", 2'b01, 1, 0, 1);
+  restart_case("lane b through rst_n, started in the quiet window", 2'b10, 1, 90, 0);
+  restart_case("lane a through rst_n, started in the quiet window", 2'b01, 1, 92, 0);
+  restart_case("both lanes through rst_n, reads waiting", 2'b11, 1, 0, 1);
+  restart_case("lane a between bursts", 2'b01, 0, 0, 1);
+  restart_case("lane b between bursts", 2'b10, 0, 0, 1);
+
+  // mixed traffic on both lanes afterwards
+  default_policy();
+  gen_on = 1;
+  gen_ranks = 8'hFF;
+  gen_line_hi = 511;
+  wait_cycles(500);
+  quiesce(60);
+  audit();
+endtask
+
+// ----------------------------------------------------------------------------
+// order_backlog: order entries sent at once, read data near the longest return
+// ----------------------------------------------------------------------------
+
+// Each read's order entry goes in the cycle after its handshake and its last
+// beat last_beat cycles after it, in handshake order, so a lane that takes a
+// read every two cycles holds about last_beat / 2 read entries.
+task automatic backlog_stream(bit [1:0] lanes, int spacing, int count, int last_beat);
+  int lane;
+  longint responses;
+  restart_policy();
+  sch_read_return = last_beat - 1;
+  launch_peak[0] = 0;
+  launch_peak[1] = 0;
+  responses = mesh_responses;
+  for (int i = 0; i < count; i++) begin
+    lane = lanes == 2'b11 ? i % 2 : (lanes == 2'b01 ? 0 : 1);
+    host_read(make_addr($urandom % 8, 2 * ($urandom % 4096) + lane));
+    wait_cycles(spacing);
+  end
+  wait_responses();
+  for (lane = 0; lane < 2; lane++)
+    if (lanes[lane]) begin
+      $display("order backlog: lanes %b, a command every %0d cycles, last beat at %0d cycles, %0d read entries waiting on lane %0d at most",
+               lanes, spacing, last_beat, launch_peak[lane], lane);
+      if (launch_peak[lane] < last_beat / 2 - 6)
+        fail($sformatf("bench set-up: only %0d read entries waited on lane %0d", launch_peak[lane], lane));
+    end
+  if (mesh_responses - responses != count)
+    fail($sformatf("order backlog: %0d of %0d reads returned", mesh_responses - responses, count));
+  sch_read_return = 0;
+endtask
+
+task automatic test_order_backlog();
+  backlog_stream(2'b11, 1, 240, 90);
+  backlog_stream(2'b11, 1, 240, READ_RETURN_MAX);
+  backlog_stream(2'b01, 2, 160, READ_RETURN_MAX);
+  backlog_stream(2'b10, 2, 160, READ_RETURN_MAX);
 endtask
