@@ -7,8 +7,8 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
-# RELEASE=1.1 selects the functional ECO on the 1.0 layout: its
-# configuration, stamps, layout and views, with the same checks.
+# RELEASE=1.1 selects release 1.1, the 1.0 sources with the patch applied:
+# its configuration, stamps, layout and views, with the same checks.
 RELEASE     ?= 1.0
 ECO_PATCH   := eco/lathe_ras_1v1.patch
 ECO_SRC     := build/eco/src
@@ -38,6 +38,19 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh model/*.svh))
 include tools/tools.mk
 include tools/eco.mk
 
+# Each release is laid out from its own synthesized netlist, on the outline
+# and pins of 1.0. The 1.1 layout follows the patched netlist's content,
+# which synthesis writes anew whenever the patch is applied again.
+ifeq ($(RELEASE),1.1)
+LAYOUT_NETLIST := $(ECO_SYNTH_NETLIST)
+LAYOUT_INPUT   := $(ECO_STAMPS)/eco_netlist.sha
+else
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_INPUT   := $(SYNTH_NETLIST)
+endif
+export PNR_NETLIST := $(LAYOUT_NETLIST)
+export RELEASE
+
 .PHONY: help
 help:
 	@echo "make ci          checks of every landing (README, Testing)"
@@ -65,7 +78,7 @@ help:
 	@echo "make eco-src     the 1.1 patch applied to a copy of rtl/, tb/ and model/ in $(ECO_SRC)"
 	@echo "make eco-synth   the patched RTL synthesized on its own, build/eco/synth/lathe_ras.v"
 	@echo "make bench-eco   lock, design and bench checks of the 1.1 configuration"
-	@echo "make finish RELEASE=1.1  the functional ECO on the 1.0 layout, build/eco/pnr/6_final.*"
+	@echo "make finish RELEASE=1.1  the 1.1 layout from the patched RTL on the 1.0 outline, build/eco/pnr/6_final.*"
 	@echo "make signoff     both releases: every check of the sign-off command on each final layout, then the own checks"
 	@echo "                 (RELEASE=1.0 or 1.1 with signoff-release for one of them)"
 
@@ -101,18 +114,8 @@ $(STAMPS)/place.sha: FORCE
 $(ECO_STAMPS)/src.sha: FORCE
 	@scripts/content_stamp $@ $(ECO_PATCH) $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 
-# The ECO stage follows the patched netlist's content, which synthesis
-# writes anew whenever the patch is applied again.
 $(ECO_STAMPS)/eco_netlist.sha: $(ECO_SYNTH_NETLIST) FORCE
 	@scripts/content_stamp $@ $(ECO_SYNTH_NETLIST)
-
-$(ECO_STAMPS)/eco_insert.sha: FORCE
-	@scripts/content_stamp $@ flow/7_eco_insert.tcl $(wildcard flow/eco/*.tcl) $(FLOW_FILES) \
-	    constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
-
-$(ECO_STAMPS)/eco_repair.sha: FORCE
-	@scripts/content_stamp $@ flow/7_eco_repair.tcl $(wildcard flow/eco/*.tcl) $(FLOW_FILES) \
-	    constraints/func.sdc constraints/shift.sdc constraints/ports.tcl
 
 # ==================================================================
 # Release 1.1 sources
@@ -134,13 +137,11 @@ $(ECO_SRC)/.patched: $(ECO_STAMPS)/src.sha
 # Layout stages
 # ==================================================================
 
-ifeq ($(RELEASE),1.0)
-
 .PHONY: floorplan place
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/floorplan.sha
+$(PNR_DIR)/1_floorplan.odb: $(LAYOUT_INPUT) $(STAMPS)/floorplan.sha
 	mkdir -p $(PNR_DIR)
 	$(PNR) flow/1_floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/1_floorplan.log; exit 1; }
@@ -169,24 +170,6 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb $(STAMPS)/route.sha
 $(PNR_DIR)/4_eco.odb: $(PNR_DIR)/4_route.odb $(STAMPS)/eco.sha
 	$(PNR) flow/4_eco.tcl > $(PNR_DIR)/4_eco.log 2>&1 \
 	    || { tail -40 $(PNR_DIR)/4_eco.log; exit 1; }
-
-else
-
-# Release 1.1: the functional ECO stage on the routed 1.0 layout, which
-# RELEASE=1.0 builds
-.PHONY: eco
-eco: $(PNR_DIR)/4_eco.odb
-
-$(PNR_DIR)/7_eco_insert.odb: build/pnr/6_final.odb $(ECO_STAMPS)/eco_netlist.sha $(STAMPS)/eco_insert.sha
-	mkdir -p $(PNR_DIR)
-	PNR_NETLIST=$(ECO_SYNTH_NETLIST) PNR_THREADS=$(ECO_PNR_THREADS) $(ECO_PNR) flow/7_eco_insert.tcl \
-	    > $(PNR_DIR)/7_eco_insert.log 2>&1 || { tail -40 $(PNR_DIR)/7_eco_insert.log; exit 1; }
-
-$(PNR_DIR)/4_eco.odb: $(PNR_DIR)/7_eco_insert.odb $(STAMPS)/eco_repair.sha
-	PNR_THREADS=$(ECO_PNR_THREADS) $(ECO_PNR) flow/7_eco_repair.tcl \
-	    > $(PNR_DIR)/7_eco_repair.log 2>&1 || { tail -40 $(PNR_DIR)/7_eco_repair.log; exit 1; }
-
-endif
 
 .PHONY: finish
 
@@ -274,18 +257,13 @@ $(VIEWS_DIR)/lathe_ras.odb: $(PNR_DIR)/6_final.odb
 
 FPCHECK_CASES := $(sort $(wildcard tests/cases/fpcheck_*.tcl))
 
-# 1.1 is held to the 1.0 floorplan, from which its outline was frozen
-ifeq ($(RELEASE),1.1)
-FPCHECK_INPUT := $(PNR_DIR)/6_final.odb
-FPCHECK_RUN   := FPCHECK_FLOORPLAN=build/pnr/1_floorplan.def FPCHECK_DEF=$(PNR_DIR)/6_final.def \
-                 openroad -no_init -exit
-TARGETS_CELLS := $(PNR_DIR)/6_final.def
-RESET_X_RUN   := RESET_X_DESIGN=eco/design.json RESET_X_SRC=$(ECO_SRC)/ RESET_X_WORK=build/eco/reset_x \
-                 scripts/reset_x.sh
-else
 FPCHECK_INPUT := $(PNR_DIR)/2_place.odb
 FPCHECK_RUN   := openroad -no_init -exit
 TARGETS_CELLS := $(PNR_DIR)/2_place.def
+ifeq ($(RELEASE),1.1)
+RESET_X_RUN   := RESET_X_DESIGN=eco/design.json RESET_X_SRC=$(ECO_SRC)/ RESET_X_WORK=build/eco/reset_x \
+                 scripts/reset_x.sh
+else
 RESET_X_RUN   := scripts/reset_x.sh
 endif
 
@@ -363,7 +341,8 @@ TARGETS_BENCH ?= build/signoff/bench/bench
 
 .PHONY: targets
 targets: $(FPCHECK_INPUT)
-	scripts/targets.py --cells $(TARGETS_CELLS) --bench-dir $(TARGETS_BENCH)
+	scripts/targets.py --outline $(PNR_DIR)/reports/1_outline.rpt --cells $(TARGETS_CELLS) \
+	    --bench-dir $(TARGETS_BENCH)
 	scripts/targets.py --bad-inputs
 
 # The README's picture is this image scaled down to 760 pixels.
@@ -416,19 +395,18 @@ early: $(PNR_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff/early
 
 # The project's own scripts run after the command, and either one's
-# failure fails the target. Release 1.0 is also held to the layout of its
-# release run V1.
-OWN_CHECKS := fpcheck targets reset-x scan-flush lane-report-final views
-ifeq ($(RELEASE),1.0)
-OWN_CHECKS += release-equal
-endif
+# failure fails the target. Each release is also held to its recorded
+# layout.
+OWN_CHECKS := fpcheck targets reset-x scan-flush lane-report-final views release-equal
 
-# The rebuilt 1.0 layout against V1's: the database, DEF and netlist by
-# SHA-256, the GDS by a digest that leaves out the stream's dates
+# The rebuilt layout against the recorded one: the database, DEF and
+# netlist by SHA-256, the GDS by a digest that leaves out the stream's dates
+LAYOUT_DIGESTS := runs/layout_$(subst .,v,$(RELEASE)).sha256
+
 .PHONY: release-equal
-release-equal: build/pnr/6_final.gds
-	scripts/gds_digest.py --check runs/release_v1.sha256
-	scripts/gds_digest.py --bad-inputs runs/release_v1.sha256
+release-equal: $(PNR_DIR)/6_final.gds
+	scripts/gds_digest.py --check $(LAYOUT_DIGESTS)
+	scripts/gds_digest.py --bad-inputs $(LAYOUT_DIGESTS)
 
 # The command takes its release bars once no open item of the
 # configuration is left; SIGNOFF_FLAGS adds others, such as --record.
@@ -437,14 +415,23 @@ OPEN_ITEMS    := $(shell grep -cE '^[[:space:]]*$(CONFIG_NAME):' signoff/pending
 SIGNOFF_BARS  := $(if $(filter 0,$(OPEN_ITEMS)),--release)
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 first, whose layout the 1.1 ECO starts from; each release's
-# failure fails the target, and both are always run.
+# Release 1.0 first, whose outline and pins the frozen check of 1.1
+# compares; each release's failure fails the target, and both are always
+# run.
 .PHONY: signoff signoff-release own-checks
 signoff:
 	status=0; \
 	$(MAKE) signoff-release RELEASE=1.0 || status=1; \
 	$(MAKE) signoff-release RELEASE=1.1 || status=1; \
 	exit $$status
+
+ifeq ($(RELEASE),1.1)
+.PHONY: frozen-start
+frozen-start:
+	$(MAKE) finish RELEASE=1.0
+
+signoff-release: frozen-start
+endif
 
 signoff-release: $(PNR_DIR)/6_final.gds
 	status=0; \

@@ -47,15 +47,17 @@ MISSES = ROOT / "signoff/misses"
 
 
 def listed_miss(check, figure):
-    """Reason of a miss listed in signoff/misses at exactly this figure, or ''."""
+    """Reason of a miss listed in signoff/misses for this release at exactly
+    this figure, or ''."""
+    release = os.environ.get("RELEASE", "1.0")
     for line in read_text(MISSES).splitlines():
         if not line.strip() or line.lstrip().startswith("#"):
             continue
-        fields = line.split(None, 2)
-        if len(fields) != 3:
+        fields = line.split(None, 3)
+        if len(fields) != 4:
             raise CannotRun(f"{shown(MISSES)}: line not understood: {line}")
-        if fields[0] == check and fields[1] == figure:
-            return fields[2]
+        if fields[0] == check and fields[1] == release and fields[2] == figure:
+            return fields[3]
     return ""
 
 

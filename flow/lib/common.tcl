@@ -7,9 +7,10 @@ proc fail {message} {
   exit 1
 }
 
-# Reason of a miss listed in signoff/misses at exactly this figure, or
-# an empty string
+# Reason of a miss listed in signoff/misses for this release at exactly
+# this figure, or an empty string
 proc listed_miss {check figure} {
+  set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
   set handle [open signoff/misses]
   set lines [split [read $handle] "\n"]
   close $handle
@@ -17,10 +18,10 @@ proc listed_miss {check figure} {
     if {[regexp {^\s*(#|$)} $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+(\S+)\s+(.+)$} $line -> name listed reason]} {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(.+)$} $line -> name listed_release listed reason]} {
       fail "signoff/misses: line not understood: $line"
     }
-    if {$name eq $check && $listed eq $figure} {
+    if {$name eq $check && $listed_release eq $release && $listed eq $figure} {
       return $reason
     }
   }
