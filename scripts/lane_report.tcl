@@ -31,6 +31,13 @@ set launch_pattern   u_wr_lane_%s/launch_*
 set write_ports      phy_%s_wr_*
 set divider_pattern  u_clk_rst/div_q*
 
+# clk_core sinks on macros, by master and clock pin
+set core_macro_pins {
+  fakeregfile_64x64/rclk  "FIFO read clocks"
+  fakeram7_64x256/clk     "buffer macros"
+  fakeram7_256x32/clk     "count macro"
+}
+
 # ps
 set core_insertion_target     350
 set core_skew_target           80
@@ -158,6 +165,11 @@ proc figure {clock name value target} {
   puts "row [format $row_format $corners $clock $name $value $target $result]"
 }
 
+proc note {clock text} {
+  global corners
+  puts "row [format "%-6s %-9s %s" $corners $clock $text]"
+}
+
 proc clock_exists {clock} {
   if {[catch {get_clocks $clock} found] || [llength $found] == 0} {
     miss "clock $clock is not defined"
@@ -185,27 +197,85 @@ proc pin_latencies {pins clock} {
   lassign [lindex $lates 0] first first_pin
   lassign [lindex $lates end] last last_pin
   puts [format "%s %s: earliest %.1f ps at %s, latest %.1f ps at %s" $corners $clock $first $first_pin $last $last_pin]
-  return [list $last [expr {$last - $first}]]
+  return [list $last [expr {$last - $first}] $last_pin $first $first_pin]
 }
 
-# clk_core over its registers, as the port budgets count them: macros,
-# clock gates and the divider are left out
+# clk_core over every sink, the register and macro clock pins. Clock gates
+# are not sinks. The divider flop hangs on an early tap by design, so it
+# stays out and its arrival is printed beside the figures.
 if {[clock_exists $core_clock]} {
   set pins {}
-  foreach pin [all_registers -rise_clock $core_clock -edge_triggered -clock_pins] {
-    set cell [$pin instance]
-    if {[get_property $cell ref_name] in $macro_masters || [string match ICG* [get_property $cell ref_name]] ||
-        [string match $divider_pattern [get_full_name $cell]]} {
+  set divider_pins {}
+  set unlisted {}
+  foreach pin [all_registers -clock $core_clock -clock_pins] {
+    set cell   [$pin instance]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      continue
+    }
+    if {[string match $divider_pattern [get_full_name $cell]]} {
+      lappend divider_pins $pin
+      continue
+    }
+    if {$master in $macro_masters} {
+      if {![dict exists $core_macro_pins $master/[get_property $pin lib_pin_name]]} {
+        lappend unlisted [get_full_name $pin]
+      }
       continue
     }
     lappend pins $pin
   }
-  if {[llength $pins] == 0} {
+  if {[llength $unlisted] > 0} {
+    miss "[llength $unlisted] macro clock pins on $core_clock are of no listed kind, [lindex $unlisted 0] first"
+  }
+  set register_count [llength $pins]
+  if {$register_count == 0} {
     miss "no register of $core_clock found"
   }
-  lassign [pin_latencies $pins $core_clock] insertion skew
-  figure $core_clock insertion $insertion $core_insertion_target
-  figure $core_clock skew $skew $core_skew_target
+
+  # Macro pins are looked up by name on every instance, so a macro whose
+  # clock pin is off the clk_core tree fails here.
+  set kinds [list "$register_count registers"]
+  set macro_count 0
+  dict for {key kind} $core_macro_pins {
+    lassign [split $key /] master port
+    set found 0
+    set missing {}
+    foreach cell [get_cells -quiet -hierarchical * -filter "ref_name == $master"] {
+      set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $port"]
+      if {[llength $pin] != 1 || $core_clock ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+        lappend missing [get_full_name $cell]
+        continue
+      }
+      lappend pins $pin
+      incr found
+    }
+    if {[llength $missing] > 0} {
+      miss "[llength $missing] instances of $master have no $port pin on $core_clock, [lindex $missing 0] first"
+    }
+    if {$found == 0 && [llength $missing] == 0} {
+      miss "no instance of $master found"
+    }
+    lappend kinds "$found $kind"
+    incr macro_count $found
+  }
+  if {$macro_count == 0} {
+    miss "no macro clock pin of $core_clock found"
+  }
+
+  lassign [pin_latencies $pins $core_clock] insertion skew last_pin first first_pin
+  figure $core_clock "insertion, [llength $pins] sinks" $insertion $core_insertion_target
+  figure $core_clock "skew, [llength $pins] sinks" $skew $core_skew_target
+  note $core_clock "sinks: [join $kinds {, }]"
+  if {$insertion ne ""} {
+    note $core_clock [format "latest %.1f ps at %s" $insertion $last_pin]
+    note $core_clock [format "earliest %.1f ps at %s" $first $first_pin]
+  }
+  foreach pin $divider_pins {
+    set arrival [edge_arrival $pin $core_clock ^ $corner]
+    set late [expr {$arrival eq "" ? "no arrival" : [format "%.1f ps" [lindex $arrival 1]]}]
+    note $core_clock "left out: [get_full_name $pin] at $late, divider on its early tap"
+  }
 }
 
 # Worst slew at any register or macro clock pin

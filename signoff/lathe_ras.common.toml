@@ -146,3 +146,12 @@ reason = "block reset from outside, asserted asynchronously, released through on
 module = "ras_scrub"
 text   = ["default: state_q <= IDLE;"]
 reason = "state_q is loaded only with the five named states, from reset on, so no input reaches the codes 5 to 7"
+
+# ---------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------
+
+# The static drop limit stands at SS, so the workload's power and the drop
+# are taken there rather than at the typical corner.
+[power]
+corner = "SS"
