@@ -162,10 +162,13 @@ module ras_rd_lane (
   // The rclk side's reset release, seen in clk_core. rclk_sync_q is cleared
   // at once by rst_n and rises at the second rclk edge after its release; at
   // each rclk edge before that the write pointer is set to 0. While rclk is
-  // stopped the write pointer keeps an old value, so reading waits until the
-  // release has crossed and for 7 cycles more. Both pointers then start at 0,
-  // on a line boundary, however long rclk was stopped, and halves written in
-  // the meantime wait in the FIFO.
+  // stopped the write pointer keeps an old value, so reading waits for the
+  // release. Its step to 0 comes a whole rclk period ahead of the release,
+  // and the pointer's crossing is bounded within that period, so the
+  // synchronized pointer shows 0 or a later count once the release is seen.
+  // Both pointers then start at 0, on a line boundary, however long rclk
+  // was stopped. The 7 cycles after the core reset cover an rst_n pulse too
+  // short for the release synchronizer to see, while rclk runs.
   wire rclk_ready_sync;
 
   ras_sync #(
@@ -183,7 +186,7 @@ module ras_rd_lane (
   assign settled = &settle_count_q;
 
   always @(posedge clk) begin
-    if (!rst_n || !rclk_ready_sync) begin
+    if (!rst_n) begin
       settle_count_q <= 3'd0;
     end else if (!settled) begin
       settle_count_q <= settle_count_q + 3'd1;
@@ -197,7 +200,7 @@ module ras_rd_lane (
   wire [6:0] read_binary_next;
 
   assign read_binary_next = read_binary_q + 7'd1;
-  assign read_enable      = run & settled & (write_gray_sync != read_gray_q);
+  assign read_enable      = run & settled & rclk_ready_sync & (write_gray_sync != read_gray_q);
 
   always @(posedge clk) begin
     if (!rst_n) begin

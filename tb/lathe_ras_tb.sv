@@ -141,6 +141,7 @@ lathe_ras dut (
 localparam int    WR_LAT          = 4;
 localparam int    RESET_QUIET     = 128;
 localparam int    READ_RETURN_MAX = 100;
+localparam int    READ_LATENCY_LIMIT = 14;
 localparam int    CFG_SYNC_EDGES  = 4;
 localparam int    TURNAROUND      = 2;
 localparam real   FIRST_EDGE_NS   = 5.0;
@@ -307,6 +308,9 @@ longint window_end;
 longint window_lines;
 int     launch_peak [2];
 real    last_second_launch [2];
+real    second_launch_at [longint];
+bit     line_latency_armed;
+int     line_latency_max;
 int     latency_max;
 bit     latency_armed;
 bit     expect_scrub_only;
@@ -488,6 +492,15 @@ function automatic void mesh_response(longint now, line_data_t data, int tag, bi
     $display("latency: line %08h, rclk %0d ps after clk_core, %0d cycles", entry.addr,
              int'((last_second_launch[addr_lane(entry.addr)] - FIRST_EDGE_NS) * 1000) % int'(period_ns * 1000),
              now - last_beat);
+  end
+  if (line_latency_armed && second_launch_at.exists(longint'(entry.addr))) begin
+    longint line_beat;
+    line_beat = longint'($ceil((second_launch_at[longint'(entry.addr)] - FIRST_EDGE_NS) / period_ns - 0.001));
+    if (now - line_beat > line_latency_max)
+      line_latency_max = int'(now - line_beat);
+    if (now - line_beat > READ_LATENCY_LIMIT)
+      fail($sformatf("read of line %08h returned %0d cycles after its last beat, limit %0d",
+                     entry.addr, now - line_beat, READ_LATENCY_LIMIT));
   end
   host_reads_to[entry.addr]--;
   if (entry.seq != line_done_seq[entry.addr])
@@ -929,6 +942,7 @@ function automatic void lane_beat(int lane);
     beat_valid[lane] = 1;
     lane_second[lane] = 0;
     last_second_launch[lane] = $realtime;
+    second_launch_at[longint'(lane_line[lane].addr)] = $realtime;
     id_busy[lane_line[lane].id] = 0;
     ids_in_use--;
     if (ref_spare_state == 1 && addr_rank(lane_line[lane].addr) == ref_spare_owner)
@@ -1674,6 +1688,8 @@ initial begin
   window_lines = 0;
   latency_max = 0;
   latency_armed = 0;
+  line_latency_max = 0;
+  line_latency_armed = 0;
   trigger_read_armed = 0;
   trigger_write_armed = 0;
   trigger_read_delay = 0;

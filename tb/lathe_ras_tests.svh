@@ -2213,6 +2213,41 @@ task automatic restart_case(string name, bit [1:0] lanes, bit with_reset, int st
   $display("rclk restart, %s: %0d lines returned", name, mesh_responses - responses);
 endtask
 
+// After a start through rst_n, with reads already due, the first half
+// leaves at rclk edge 2, the earliest that the interface allows, and 48
+// lines follow without a gap. Each must keep the latency limit, so the
+// lane must not start reading late.
+task automatic restart_stream(int lane);
+  bit [1:0] lanes;
+  longint target;
+  lanes = lane == 0 ? 2'b01 : 2'b10;
+  restart_policy();
+  lane_reads(2'b11, 16);
+  wait_responses();
+  rclk_stop(lane);
+  wait_cycles(20);
+  #(0.45 * period_ns);
+  core_reset(8, 0);
+  restart_policy();
+  wait_ready_after_reset();
+  wait_cycles(50);
+  line_latency_max = 0;
+  line_latency_armed = 1;
+  target = sch_reads + 8;
+  lane_reads(lanes, 8);
+  while (sch_reads < target)
+    @(posedge clk_core);
+  wait_cycles(4);
+  @(posedge clk_core);
+  #(rclk_phase_ns[lane]);
+  rclk_start_edges[lane] = 1;
+  rclk_stopped[lane] = 0;
+  lane_reads(lanes, 40);
+  wait_responses();
+  line_latency_armed = 0;
+  $display("rclk restart, lane %0d streaming from its second edge: %0d cycles at most", lane, line_latency_max);
+endtask
+
 task automatic test_rclk_restart();
   longint responses;
 
@@ -2236,6 +2271,8 @@ task automatic test_rclk_restart();
   restart_case("both lanes through rst_n, reads waiting", 2'b11, 1, 0, 1);
   restart_case("lane a between bursts", 2'b01, 0, 0, 1);
   restart_case("lane b between bursts", 2'b10, 0, 0, 1);
+  restart_stream(0);
+  restart_stream(1);
 
   // mixed traffic on both lanes afterwards
   default_policy();
