@@ -572,3 +572,47 @@ findings.
      - low
      - Corrected; one pin in about 3.6 M5 tracks.
      - floorplan check (pins per side)
+
+6 Review of the read-lane repair
+================================
+
+The repair of the read lanes (specification, sections 2.2, 2.3 and 3.2;
+interface, sections 5 and 7.1) was reviewed by a reviewer who had no part
+in it and read the requirements, the specification, the interface and the
+change to ``ras_rd_lane`` and ``ras_lane_ctl``. The reviewer worked a
+stopped rclk from power-up, through ``rst_n`` and between bursts against
+every start time, short and long ``rst_n`` pulses, metastability at the
+write pointer's step to 0, the order queue at 64 entries, scan and a start
+from random values, and ran a unit bench of the lane and of the queue.
+DR-58 and DR-59 are the findings, and the change was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-58
+     - A lane's rclk starts through ``rst_n`` with reads due, the first
+       half at the earliest rclk edge that the interface allows, and lines
+       follow without a gap. The read side waited 7 cycles after the rclk
+       side's release had crossed, so every line of the burst left 5 cycles
+       late, 16 cycles from last beat to the mesh against the limit of 14.
+     - medium
+     - The release gates the read directly, and the 7 cycles count from the
+       core reset only. The write pointer steps to 0 a whole rclk period
+       before the release, within the bound of its crossing, so the
+       synchronized pointer is 0 or later whenever the release is seen.
+     - ``rclk_restart`` (each lane started at its second edge with 48
+       lines streaming, every line held to 14 cycles: 16 before the fix,
+       11 after)
+   * - DR-59
+     - The read ID count of section 2.2 took 4 lines of FIFO occupancy,
+       while section 2.3 gave up to 7 after a reset.
+     - low
+     - With DR-58's fix the occupancy after a reset is that of steady
+       streaming, 8 halves, and both sections say so.
+     - reading the documents

@@ -27,9 +27,14 @@ sign-off verdict             SIGNOFF PASS, release bars, 29 passed  V1
 setup slack, func, SS        +45.7 ps                               V1
 hold slack, func, FF         +8.1 ps                                V1
 hold slack, shift, FF        +7.4 ps (+29.8 ps at SS)               V1
-read latency                 11 clk_core cycles (limit 14)          RTL bench
+read latency, worst phase    12 clk_core cycles (limit 14)          RTL stages
 read throughput              2000 lines in 2000 cycles              RTL bench
 ===========================  =====================================  ===========
+
+The read latency is the count of the RTL's stages at the worst rclk phase
+("Lathe-RAS specification", section 2.1). The RTL bench's latency run
+prints 11, because none of the rclk phases that it visits puts an rclk edge
+on a clk_core edge (the same document, section 10.3).
 
 2 Hand-off views
 ================
@@ -170,8 +175,11 @@ logic and cannot stand in for a reset.
 Each lane x (a or b) has a read clock rclk_x, forwarded by the PHY with the
 read data at 1.0 GHz from the memory clock and asynchronous to clk_core and
 to the other lane. Read data crosses into clk_core only through the lane's
-FIFO macros and the Gray write pointer, so the top declares rclk_a, rclk_b
-and clk_core asynchronous to each other and needs no other exception.
+FIFO macros, the Gray write pointer and the synchronizer of the lane's
+reset release, so the top declares rclk_a, rclk_b and clk_core
+asynchronous to each other and needs no other exception. The PHY may stop
+rclk_x between reads and through ``rst_n``, within the obligation of
+"Lathe-RAS interface", section 5.
 
 The write clock wclk_x is clk_core inverted, driven through an inverter from
 the leaf clock of the lane's launch flops. It runs between writes and during
@@ -204,7 +212,8 @@ write-bit spread against wclk      FF      100 ps  28.4 ps   27.0 ps   V1
 included. Its assertion takes the handshake outputs low at once. clk_core
 logic leaves reset at the second clk_core edge after ``rst_n`` rises,
 clk_cfg logic at the second clk_cfg edge, and each lane's rclk side at the
-second edge of its rclk.
+second edge of its rclk, which need not run during the reset. "Lathe-RAS
+interface", section 7.1, gives the first beat that a lane takes after it.
 
 A quiet window of 128 clk_core cycles follows, in which lane data and order
 entries are discarded and no command is taken or issued. Queued writes are
@@ -303,15 +312,18 @@ Neighbour  Obligation
 =========  ====================================================================================
 mesh       takes a returned line in any cycle, because ``mesh_rsp_valid`` has no ready
 mesh       drives ``mesh_cmd[46:44]`` with 0 and matches returned lines by their tag
+mesh       does not address ``spare_rank`` while ``spare_enable`` is set
 scheduler  keeps commands to the same ``sch_cmd_addr`` in the order received
-scheduler  sends each read's order entry on its lane, in data order, no later than the
-           cycle in which its first half is at the PHY pins
+scheduler  sends each read's order entry on its lane, in data order, by the deadline of
+           rule 3 of "Lathe-RAS interface", section 5
 scheduler  sends one order entry per write, write entries of a lane at least two cycles apart
 scheduler  sends at most one order entry per lane and cycle
 scheduler  brings each read's last beat to the PHY within 100 cycles of its handshake
 scheduler  carries read or write data on a lane's bus, not both at once
 scheduler  resets its command queues with ``rst_n`` (section 4.3)
 PHY        forwards rclk_x at the clk_core frequency, from the memory clock
+PHY        runs rclk_x for the edges before and after each line that "Lathe-RAS interface",
+           section 5, gives, and may stop it otherwise
 PHY        delivers a read as two consecutive rclk beats, first half first, with
            ``phy_x_rd_valid`` high for those two beats only
 PHY        takes ``phy_x_wr_data`` on the wclk rising edge, qualified by its valid
@@ -460,12 +472,13 @@ The block is signed off in release run V1. The items below remain open.
 ==============
 
 Release 1.1 adds three registers for firmware, in addresses that 1.0 leaves
-unmapped, and raises ID to 0x4C52_0011. Ports, pins, pin order, outline and
-the placement of every 1.0 cell are those of 1.0, so the abstract and the
-pin order of section 7 hold for it. ``make views RELEASE=1.1`` builds its
-views from the ECO's final database into ``build/eco/views``, in the same
-files and sessions as those of section 2, and checks them. Its status is
-given in section 11.1.
+unmapped, and raises ID to 0x4C52_0011. It is laid out in full from its own
+netlist on the outline of 1.0, with the ports, pins and pin order of 1.0, so
+the abstract and the pin order of section 7 hold for it. Its placement,
+clock trees and routing are its own. ``make views RELEASE=1.1`` builds its
+views from its final database into ``build/eco/views``, in the same files
+and sessions as those of section 2, and checks them. Its status is given in
+section 11.1.
 
 The registers are listed below. "Lathe-RAS interface", sections 3 and 4.6,
 gives their fields and outcomes.
@@ -485,33 +498,34 @@ soft error also sets valid with scattered clear.
 
 A line is logged one clk_core edge after it leaves its lane's decoder
 output, so ERROR_LOG holds an uncorrectable scrub or copy line before
-IRQ_STATUS can show its interrupt. A write of 1 to a log bit acts at the
-first clk_core edge after the write is taken, and only ``rst_n`` clears
-the logs; ``axi_aresetn`` leaves them as they are.
+IRQ_STATUS can show its interrupt. "Lathe-RAS interface", section 4.6,
+gives the clk_core edge at which a line is logged and the one at which a
+write of 1 to a log bit acts. Only ``rst_n`` clears the logs, and
+``axi_aresetn`` leaves them as they are.
 
 11.1 Status of release 1.1
 --------------------------
 
-The ECO layout's figures are given below beside 1.0's, from release run
-V2: slack and slew from the sign-off command, and the clock trees from the
-per-lane report.
+The layout figures of both releases are given below, from the sign-off
+command for slack, slew, drop and power, and from the per-lane report for
+the clock trees.
 
 =============================  ==================  ==================
-Figure                         1.0, runs V1, V2    1.1, run V2
+Figure                         1.0                 1.1
 =============================  ==================  ==================
-setup, worst mode and corner   +45.7 ps            +42.1 ps
-hold, worst mode and corner    +7.4 ps             +7.3 ps
-clock pin slew at TT           49.0 ps             47.4 ps
-clk_core insertion at SS       276.3 ps            278.8 ps
-clk_core skew at SS            23.1 ps             31.9 ps
-rclk_a insertion at SS         119.9 ps            117.2 ps
-static drop, VDD / VSS         1.22% / 1.54%       1.22% / 1.54%
-power on the workload, TT      142.6 mW            142.9 mW
-cells added by the ECO         -                   1,712
+setup, worst mode and corner   see README          see README
+hold, worst mode and corner    see README          see README
+clock pin slew at TT           see README          see README
+clk_core insertion at SS       see README          see README
+clk_core skew at SS            see README          see README
+rclk_a insertion at SS         see README          see README
+static drop, VDD / VSS         see README          see README
+power on the workload, TT      see README          see README
+starting utilization           57.5%               58.0%
 =============================  ==================  ==================
 
-Release 1.1 passes every check of the sign-off command but one. Its
-equivalence check leaves the next states of 97 registers in the decoders'
-syndrome trees undecided, where the project's own equivalence check proves
-the final netlist equal to the patched RTL. The views of 1.1 were built and
-checked from the ECO database of run V2, at SS, TT and FF.
+The starting utilization of both releases lies above the band of 56% +- 1
+point on the frozen outline and is a listed miss ("Lathe-RAS
+specification", section 5.1). The flow's own timing of the 1.1 layout gives
+setup slack of +48.7 ps at SS and hold slack of +14.5 ps at FF in both the
+functional and the shift mode, and the router leaves no violation.

@@ -45,18 +45,18 @@ which ``mesh_cmd_valid`` and ``mesh_cmd_ready`` are both high. A write's data
 comes with its command in the same transfer. The read return has no ready,
 and the mesh takes one line per cycle.
 
-===============  ===  =====  ====================================================================
+===============  ===  =====  ================================================================================
 Port             Dir  Width  Function
-===============  ===  =====  ====================================================================
+===============  ===  =====  ================================================================================
 mesh_cmd_valid   in   1      a command is offered
 mesh_cmd_ready   out  1      the block takes a command, a flop output
 mesh_cmd         in   48     [31:0] line address, [43:32] tag, [46:44] zero, [47] write
 mesh_wdata       in   512    write data, valid with a write command
 mesh_rsp_valid   out  1      a read line is returned, for one cycle
-mesh_rsp_data    out  512    the corrected line, or the raw line when poisoned
+mesh_rsp_data    out  512    the line, each codeword corrected, or raw where it is uncorrectable (section 2)
 mesh_rsp_tag     out  12     the tag of the host read
 mesh_rsp_poison  out  1      the line is uncorrectable or was read from a poisoned copy
-===============  ===  =====  ====================================================================
+===============  ===  =====  ================================================================================
 
 1.3 Scheduler
 -------------
@@ -217,11 +217,17 @@ The fields act as follows.
 * ``scrub_enable`` starts the patrol. Scrub reads walk line addresses 0 to
   SCRUB_LIMIT of ranks 0 to 7 in turn, one in flight, each at least
   SCRUB_INTERVAL cycles after the last and only in a cycle in which no host or
-  copy command waits at H2.
-* ``spare_enable`` allows migrations to ``spare_rank``. ``rank_lines_log2``
-  gives the rank size as 2^n lines (29 for the full rank, less for tests), and
-  a value above 29 is taken as 29. Both ``spare_rank`` and
-  ``rank_lines_log2`` must only be changed while spare_state is free.
+  copy command waits at H2. A scrub read already due when ``scrub_enable`` is
+  cleared is still issued. The line after each scrub read is chosen when that
+  read is granted, with the SCRUB_LIMIT then in force. Setting
+  ``scrub_enable`` again resumes the walk at the next line, and ``rst_n``
+  restarts it at rank 0, line 0.
+* ``spare_enable`` allows migrations to ``spare_rank``. Clearing it holds
+  back starts only, and a migration under way runs to its end.
+  ``rank_lines_log2`` gives the rank size as 2^n lines (29 for the full
+  rank, less for tests), and a value above 29 is taken as 29. Both
+  ``spare_rank`` and ``rank_lines_log2`` must only be changed while
+  spare_state is free.
 * The total correctable count of physical rank r, over host, scrub and copy
   reads, crosses when it exceeds THRESHOLD[r]. The compare is registered, so
   a crossing acts a cycle after the total passes. At the reset threshold of
@@ -233,13 +239,17 @@ The fields act as follows.
   a migration of that rank (spare_state copying, spare_owner the rank).
   Otherwise it sets the rank's bit in spare_pending and the pending_set
   interrupt, and a pending rank starts once the spare is free and
-  ``spare_enable`` is 1. The spare rank never starts, so its crossings and a
+  ``spare_enable`` is 1. A rank's pending bit clears when the rank starts.
+  pending_set is set when a pending bit goes from 0 to 1, and not again
+  while it stays set. The spare rank never starts, so its crossings and a
   kick naming it are ignored, and neither sets a pending bit. A crossing or
   kick of the rank that the spare is copying or holding is ignored too. When
   the last spare write has been granted, spare_state becomes holding, which
   lasts until ``rst_n``, and migrate_done is set.
 * ERASE[r] with valid set marks device [3:0] (0 to 9) of physical rank r as
-  failed, and every read of that rank is then decoded with that erasure.
+  failed, and every read of that rank is then decoded with that erasure. A
+  change applies to each half line that reaches the decoder after it, so
+  each half of a line in flight may be decoded with either value.
 * BOUNDARY[r] counts the lines of rank r whose spare writes have been granted.
   Host commands to rank r below it go to ``spare_rank``. It reaches
   2^rank_lines_log2 when the migration ends, and has one bit more than a line
@@ -371,19 +381,24 @@ which another rank starts is dropped, and must be written again.
 4.6 Error logs
 --------------
 
-The error logs are clk_core registers, written for each line that leaves
-its lane's decoder output and read through AXI4-Lite. A line leaves the
-decoder output exactly once, after any landing stall (section 4.4) or count
-hold (section 4.5), in the cycle in which the counts take it. It enters the
-log stage at the clk_core edge that ends that cycle, and it is logged at
-the next clk_core edge, which ends the cycle called below the cycle in
-which the line is to be logged. Lines of both lanes that leave in one
-cycle reach the logs in one cycle, where ERROR_LOG takes lane a's and
-DEVICE_LOG takes both, as the table gives. The address logged for a scrub
-or copy line is that line's own address within its rank. ERROR_LOG shows an uncorrectable scrub or copy line from the
-cycle after it is logged, before IRQ_STATUS can show the uncorrectable
-interrupt of the same line. Their outcomes where events meet are given
-below.
+The error logs are clk_core registers, written for each line that leaves its
+lane's decoder output and read through AXI4-Lite. A line leaves the decoder
+output exactly once, after any landing stall (section 4.4) or count hold
+(section 4.5), in the cycle in which the counts take it. It enters the log
+stage at the clk_core edge that ends that cycle, and it is logged at the
+next clk_core edge, which ends the cycle called below the cycle in which the
+line is to be logged. A line that is not held at the decoder output is
+logged at E0 + 10, or E0 + 11 at the worst rclk phase, with E0 as section 6
+defines it. A host line is therefore logged at the clk_core edge at which
+``mesh_rsp_valid`` goes high for it, one edge before the mesh samples it. A
+lane b line that waits a cycle behind lane a's (section 4.3) is logged one
+edge before its ``mesh_rsp_valid`` goes high. Lines of both lanes that leave
+in one cycle reach the logs in one cycle, where ERROR_LOG takes lane a's and
+DEVICE_LOG takes both, as the table gives. The address logged for a scrub or
+copy line is that line's own address within its rank. ERROR_LOG shows an
+uncorrectable scrub or copy line from the cycle after it is logged, before
+IRQ_STATUS can show the uncorrectable interrupt of the same line. Their
+outcomes where events meet are given below.
 
 ==================================================================================  ==================================================================================================
 Case                                                                                Outcome
@@ -418,11 +433,13 @@ loaded for ``axi_rvalid``.
 -------------------------------
 
 Each lane pairs every line that reaches its decoder with the oldest read
-entry not yet paired. Write entries do not take part in the pairing. A line
-whose first half finds no read entry waiting breaks the scheduler's
-obligations in section 5 and is discarded. Entries and lane data that arrive
-in the quiet window after ``rst_n`` are discarded. Each lane looks up the
-context of a read ID in its own table, using bits [5:0] of the entry's tag.
+entry not yet paired. Write entries do not take part in the pairing. A lane
+holds a read entry for each of its 64 read IDs at once, so every entry that
+section 5 allows to wait is kept. A line whose first half finds no read
+entry waiting breaks the scheduler's obligations in section 5 and is
+discarded. Entries and lane data that arrive in the quiet window after
+``rst_n`` are discarded. Each lane looks up the context of a read ID in its
+own table, using bits [5:0] of the entry's tag.
 
 4.8 AXI4-Lite
 -------------
@@ -445,8 +462,9 @@ The block relies on the following of the scheduler.
    consecutive rclk beats, first half then second half, with
    ``phy_x_rd_valid`` high for exactly those two beats.
 3. For every read it sends one order entry on ``sch_ord_x`` (write 0, tag the
-   read ID) no later than the clk_core cycle in which the read's first half is
-   at the PHY pins, in the order of the read data on that lane.
+   read ID), sampled at the latest at the clk_core edge that ends the cycle
+   in which the read's first half changes at the PHY pins, in the order of
+   the read data on that lane.
 4. For every write it sends one order entry (write 1, tag as sent) in some
    cycle t. Two write entries on one lane are at least two cycles apart.
 5. It sends at most one order entry per lane per cycle, one per data transfer.
@@ -460,9 +478,14 @@ The block relies on the following of the scheduler.
 It relies on the following of the rest of the system.
 
 * The PHY forwards rclk_x at the frequency of clk_core, both from the memory
-  clock.
+  clock. rclk_x may stop while no read data is due. It runs from at least
+  two rising edges before the edge that launches a line's first half until
+  at least three after the edge that launches its second half. Section 7.1
+  gives what a lane needs when rclk_x starts after ``rst_n``.
 * The mesh takes a returned line in every cycle, uses ``mesh_cmd[46:44]`` = 0,
-  and treats host reads outstanding at ``rst_n`` as lost.
+  and treats host reads outstanding at ``rst_n`` as lost. It does not
+  address ``spare_rank`` while ``spare_enable`` is set, because a migration
+  overwrites that rank.
 * The top gives ``phase_sync`` pulses in the phase of the fabric's half-rate
   clock, during or after ``rst_n``. A pulse that changes the clk_cfg phase
   stretches one clk_cfg period to three clk_core cycles, and an interrupt
@@ -500,15 +523,12 @@ faster write stream holds ``mesh_cmd_ready`` low.
 included. Its assertion takes effect at once on every handshake output, and on
 other flops at their next clock edge. clk_core logic leaves reset at the
 second clk_core edge after ``rst_n`` rises, clk_cfg logic at the second
-clk_cfg edge, and each lane's rclk side at the second edge of its rclk. A
-lane writes read data into its FIFO again only from a beat with
-``phy_x_rd_valid`` low, and its FIFO read pointer follows the synchronized
-write pointer, bit 0 cleared, for 7 cycles after the release, so no line is
-framed from the halves of two lines. After clk_core logic leaves reset, a
-quiet window of 128 cycles discards lane data and order entries, which is
-longer than the scheduler's longest read return. Commands are taken and
-issued only once it has ended. The count memory is not cleared, so counts
-are taken from the first cycle. The ports behave as below.
+clk_cfg edge, and each lane's rclk side at the second edge of its rclk.
+After clk_core logic leaves reset, a quiet window of 128 cycles discards
+lane data and order entries, which is longer than the scheduler's longest
+read return. Commands are taken and issued only once it has ended. The
+count memory is not cleared, so counts are taken from the first cycle. The
+ports behave as below.
 
 =====================================  =====================================  ==========================================================
 Port                                   While rst_n is low                     After release
@@ -532,6 +552,19 @@ A write cut by ``rst_n`` during its launch is abandoned, with the scheduler's
 queues, and the buffer slots and read IDs are all free after release. Every
 register returns to its reset value, every count and total reads 0, the spare
 returns to free, and every boundary returns to 0.
+
+rclk_x need not run while ``rst_n`` is low, and it may start at any time
+after ``rst_n`` rises. Number the rising edges of rclk_x from the first one
+after ``rst_n`` rises, whether rclk_x ran through the reset or starts
+later. The lane's rclk side leaves reset at edge 2. It writes halves into
+its FIFO again only after a beat sampled with ``phy_x_rd_valid`` low at edge
+2 or later, so no line is framed from the halves of two lines. The first
+half that a lane can take is therefore the one sampled at edge 3 (launched
+at edge 2), with ``phy_x_rd_valid`` sampled low at edge 2. The FIFO is read
+once the lane's release has crossed into clk_core, and no earlier than 7
+clk_core cycles after clk_core logic leaves reset. The release crosses
+before the first half taken can be read, so every line keeps the latency
+of section 6 from the start of rclk_x on.
 
 7.2 axi_aresetn
 ---------------

@@ -23,7 +23,7 @@ which carry the tightest timing. The planned size is the synthesized count
 at copy-window depth 16, 60,805 standard cells at the freeze, which is the
 accepted depth nearest the first estimate of about 50,000. Every accepted
 depth lies above that estimate because of the control logic (section 9).
-The drain fix after the freeze brought the count to 62,174 (section 12).
+The changes after the freeze bring it to 64,689 (section 12).
 
 There are two lanes, one per subchannel of ten x4 devices. The lowest bit of
 the line address selects the lane, so consecutive lines alternate lanes. A
@@ -58,23 +58,26 @@ C3        E0 + 5      read request register (address and enable of the FIFO macr
 C4        E0 + 6      macro read register, ``out_valid`` of the lane
 C5        E0 + 7      syndromes
 C6        E0 + 8      error location and classification
-C7        E0 + 9      correction, and the line is formed with the held first half
-C8        E0 + 10     lane arbitration and the ``mesh_rsp_*`` registers
-mesh      E0 + 11     the mesh samples ``mesh_rsp_valid`` high
+C7        E0 + 9      correction, the decoder output
+C8        E0 + 10     the lane's line register in ``ras_rsp`` takes the line with the held first half
+C9        E0 + 11     lane arbitration and the ``mesh_rsp_*`` registers
+mesh      E0 + 12     the mesh samples ``mesh_rsp_valid`` high
 ========  ==========  ===========================================================
 
-The worst rclk phase is the one in which the launching rclk edge falls at or
-just before a clk_core edge. E0 then follows it closely, and the pointer
-change at R2 arrives at the first synchronizer flop just after E0 + 2 (a late
-metastable resolution gives the same edge). At any other phase C1 is E0 + 2.
-The read latency is therefore 11 core cycles at the worst phase and 10 at the
-best, within the limit of 14. The latency run measures it as defined in
+The table gives the worst rclk phase, the one in which the launching rclk
+edge falls at or just before a clk_core edge. E0 then follows it closely,
+and the pointer change at R2 arrives at the first synchronizer flop just
+after E0 + 2 (a late metastable resolution gives the same edge). At any
+other phase C1 is E0 + 2. The read latency is therefore 12 core cycles at
+the worst phase and 11 at the best, within the limit of 14. In a zero-delay
+simulation only an rclk edge that coincides with a clk_core edge gives the
+worst phase, because clk_core flops take the values from before a
+coinciding rclk edge. The latency run measures the latency as defined in
 "Lathe-RAS interface", section 6, and section 10.3 gives the result.
 
 The figure holds without contention. A landing stall (section 2.6) or a
-count hold (section 2.7) holds C1 to C7 of its lane for a cycle, and a line
-that completes in the same cycle as one of the other lane waits one cycle in
-C8.
+count hold (section 2.7) holds C1 to C7 of its lane for a cycle, and a lane
+b line formed in the same cycle as a lane a line waits one cycle in C8.
 
 2.2 Read IDs
 ------------
@@ -94,6 +97,12 @@ the ``sch_cmd`` output and skid registers (section 2.5), and at most 6 lie
 between the pins and the end of C7 (4 lines of FIFO occupancy, section 2.3,
 and 2 in C4 to C7). That makes 58 of the 64. A read that finds the pool of
 its lane empty waits in H2 and takes no grant.
+
+Each lane controller keeps the read entries that wait for their lines in an
+order queue of 64 entries behind a head register, which holds the oldest.
+The scheduler may send an entry as early as the cycle after the read's
+handshake, so every one of the lane's 64 IDs can wait at once, and the
+queue never fills.
 
 2.3 Read FIFO depth
 -------------------
@@ -116,8 +125,7 @@ costs nothing. The occupancy it must absorb is small:
 
 rclk and clk_core come from the same memory clock, so no rate difference
 accumulates. The worst occupancy without count holds is 8 halves (4 lines),
-which leaves 56 halves for them. The block has no flow control toward the
-PHY and needs none.
+after a reset too (section 3.2), which leaves 56 halves for them. The block has no flow control toward the PHY and needs none.
 
 2.4 Host commands and the copy window
 -------------------------------------
@@ -353,19 +361,19 @@ write is granted no earlier than that either, so W <= L < W + 16 still
 holds.
 
 The stage exists for timing. A line leaves in the cycle in which its
-lane's landing and count hold allow it, and that condition is late: in run
-X7 the ECO's copy of it arrived at 928.7 ps at SS, and the lane select, the
-copy address and the device compares behind it missed setup by 228.1 ps.
-Behind the stage, ERROR_LOG_ADDR is the 6-bit compare, the 23-bit increment
-and the three-way address select from flops, and each other log register
-one lane select and one update. ERROR_LOG shows an uncorrectable scrub or
+lane's landing and count hold allow it, and that condition is late. In
+run X7 a copy of it in the routed 1.0 layout arrived at 928.7 ps at SS, and
+the lane select, the copy address and the device compares behind it missed
+setup by 228.1 ps. Behind the stage, ERROR_LOG_ADDR is the 6-bit compare,
+the 23-bit increment and the three-way address select from flops, and each
+other log register one lane select and one update. ERROR_LOG shows an uncorrectable scrub or
 copy line before IRQ_STATUS can show its uncorrectable interrupt, which
 passes two clk_core flops in ``ras_spare`` before the clk_cfg register
 block takes it.
 
 W is the register that the host's H1 boundary compare reads, so the new
-loads on its outputs lie on that compare's paths. The ECO's repair holds
-every 1.0 net, and its timing is judged by the sign-off run of the ECO.
+loads on its outputs lie on that compare's paths, and the 1.1 layout is
+timed and repaired with them.
 
 The decoder registers, beside its stage 3 data and under the same clock
 gate, the OR of its four codewords' hit flags for each of the ten positions.
@@ -395,9 +403,7 @@ ps in run X8. Only ``rst_n`` resets the toggle, and the core reset the flop
 of the last state seen, so ``axi_aresetn`` never clears a log.
 
 The new flops hold by enables rather than behind new clock gates, except
-the decoder's, which share its stage 3 gate. A new gate would add a branch
-to the frozen clock tree of release 1.0, with a subtree of its own, for at
-most 48 flops of one enable.
+the decoder's, which share its stage 3 gate.
 
 3 Clocks, resets and modes
 ==========================
@@ -440,6 +446,22 @@ totals, BOUNDARY) sampled by a register read. A status read may or may not see
 a clk_core update made at the edge at which clk_cfg samples it, so its value
 can be one clk_core cycle old. Verification must accept either value.
 
+The block's synchronizers are listed below, each of two flops
+(``ras_sync``). Signals cross from rclk_x into clk_core only at the first
+two. Lane x stands for a and b.
+
+=======================================================  ===============  ========  ===========================================
+Synchronizer                                             From             To        Signal
+=======================================================  ===============  ========  ===========================================
+``u_rd_lane_x.g_write_ptr_sync[0..6].u_write_ptr_sync``  rclk_x           clk_core  Gray FIFO write pointer, 7 bits
+``u_rd_lane_x.u_rclk_ready_sync``                        rclk_x           clk_core  the rclk side's reset release (section 3.2)
+``u_clk_rst.u_phase_sync``                               ``phase_sync``   clk_core  the pulse that sets the clk_cfg phase
+``u_clk_rst.u_core_rst_sync``                            ``rst_n``        clk_core  reset release
+``u_clk_rst.u_cfg_rst_sync``                             ``rst_n``        clk_cfg   reset release
+``u_rd_lane_x.u_rclk_rst_sync``                          ``rst_n``        rclk_x    reset release
+``u_csr.u_axi_rst_sync``                                 ``axi_aresetn``  clk_cfg   AXI4-Lite reset release
+=======================================================  ===============  ========  ===========================================
+
 The kit has no clock mux cell, so ``ras_clock_mux`` is an AO22x2 with an
 inverter for the select.
 
@@ -458,15 +480,30 @@ its domain's asynchronously asserted reset.
 
 After core reset a quiet window of 128 cycles, longer than the scheduler's
 longest read return, discards lane data and order entries, and no command is
-taken or granted until it has ended. The rclk side of a lane writes into its
-FIFO again only from a beat with ``phy_x_rd_valid`` low, which is a line
-boundary. The FIFO read pointer keeps loading the synchronized write pointer,
-with bit 0 cleared, during reset and for 7 cycles after it, and lines that
-land meanwhile are skipped inside the quiet window. A line is therefore never
-framed from the halves of two lines. The divider and the ``phase_sync``
-synchronizer are outside every reset. What each reset does alone, and what
-every port does during and after it, is specified in "Lathe-RAS interface",
-section 7.
+taken or granted until it has ended. The divider and the ``phase_sync``
+synchronizer are outside every reset.
+
+A lane's rclk may be stopped through ``rst_n`` and start at any time after
+it, so the two sides of the read FIFO can leave reset far apart. The write
+pointer is set to 0 at each rclk edge until the rclk side leaves reset, and
+the read pointer is set to 0 by the core reset. The rclk side's release, the
+output of ``u_rclk_rst_sync``, passes ``u_rclk_ready_sync`` into clk_core,
+and the read side reads only once it is seen, and no earlier than 7 cycles
+after the core reset. A stopped rclk leaves the write pointer at its value
+from before the reset, and its step to 0 can change several Gray bits at
+once. That step comes a whole rclk period ahead of the release, and the
+constraints bound the pointer's crossing to 800 ps, so the
+synchronized pointer shows 0 or a later count whenever the release is seen,
+and the step is never taken as new entries. The release crosses ahead of
+the first half's pointer step, so a lane started late reads its first line
+with the latency of section 2.1. The 7 cycles after the core reset cover an
+``rst_n`` pulse too short for ``u_rclk_ready_sync`` to see while rclk runs,
+in which the write pointer's step to 0 settles within them. The rclk side writes again
+only from a beat with ``phy_x_rd_valid`` low, which is a line boundary, and
+both pointers start at 0, so a line is never framed from the halves of two
+lines. Lines read in the quiet window are discarded. What each reset does
+alone, and what every port does during and after it, is specified in
+"Lathe-RAS interface", section 7.
 
 3.3 Modes
 ---------
@@ -544,9 +581,13 @@ adds a margin of 1.62 um on each side.
 The outline is frozen with the RTL (section 12), and the locked limits hold
 the die area to at most 35,200 um2. The floorplan stage takes the frozen
 rows and sites as settings. It still derives the outline from the current
-netlist for its log, and stops where the frozen outline leaves the starting
-utilization more than one point from 56%, because the outline must then be
-derived again. The table gives the derivation from the frozen netlist.
+netlist for its log. Where the frozen outline leaves the starting
+utilization more than one point from 56%, the stage stops, because the
+outline must then be derived again. The exception is a figure that
+``signoff/misses`` lists for the release being built. The floorplan check
+and the targets check report such a figure as a miss and accept it only at
+exactly the listed value, to one decimal, so any change of the figure still
+fails. The table gives the derivation from the frozen netlist.
 
 ==========================================================  =====================
 Item (frozen RTL, depth 16)                                 Figure
@@ -567,11 +608,28 @@ die aspect                                                  1.487 to 1
 
 The floorplan check accepts die aspects within 0.05 of 1.5.
 
-The drain fix after the freeze (section 12) added 137 um2 of standard cells
-after scan replacement, 10,191 um2 in all. On the frozen outline the
-starting utilization is then 56.4%. Derived again at 56%, the outline would
-be 559 rows of 4,187 sites, a die of 229.34 x 154.17 um (35,357 um2), above
-the locked die area.
+The changes after the freeze (section 12) and the error logs of release 1.1
+(section 13) add standard cells to the netlist that the outline was derived
+from, and both releases are laid out on the frozen outline. Their starting
+utilization is therefore outside the band of 56% +- 1 point, as the table
+gives for the current netlists.
+
+===============================================  ========================  ========================
+Item                                             Release 1.0               Release 1.1
+===============================================  ========================  ========================
+synthesized cells, of which flops                64,704, 15,638            65,716, 15,843
+standard cell area after scan replacement        10,553 um2                10,730 um2
+starting utilization on the frozen outline       57.5%                     58.0%
+outline derived again at 56%                     564 rows of 4,228 sites   567 rows of 4,244 sites
+die of that outline                              231.55 x 155.52 um        232.42 x 156.33 um
+die area of that outline                         36,011 um2                36,334 um2
+===============================================  ========================  ========================
+
+An outline derived again would exceed the locked die area, and the frozen
+outline is the block's footprint in the processor's floorplan. Both
+releases therefore keep it, with the pins and pin order of 1.0, and
+``signoff/misses`` lists 57.5% for 1.0 and 58.0% for 1.1 as misses of the
+starting utilization target, with this reason.
 
 5.2 Lane edge stack and least core height
 -----------------------------------------
@@ -861,7 +919,7 @@ ERROR_LOG_ADDR and every DEVICE_LOG[r] with the model.
 Run               Coverage
 ================  ============================================================================================
 workload          both lanes streaming reads at full rate with writes mixed in, prints read_lines and read_cycles (ratio at most 1.0), gives the activity for power, checks that wclk runs in every cycle
-latency           one line at a time, clean and with a corrected error, on both lanes over 20 rclk phase steps of 50 ps, prints read_latency_cycles (at most 14)
+latency           one line at a time, clean and with a corrected error, on both lanes, with up to 20 rclk phase steps of 50 ps (section 10.3), prints read_latency_cycles (at most 14)
 ecc               every single-device error, erasure with and without one more error, the poison signature, status and counts, DEVICE_LOG for one device, the same device, another device, two positions in one half and across the halves, both lanes in one cycle and under an erasure, clears of valid and scattered swept across the edge at which a line is logged, reads in the cycle in which a line changes it, ERROR_LOG unchanged by host lines
 scrub             interval and walk, write-back of corrected lines, uncorrectable lines never written back, cancel by a host write and by a spare write to the same physical line, a scrub landing against a launch, the first uncorrectable line of a pass kept in ERROR_LOG and ERROR_LOG_ADDR with overflow for the later ones, clears of valid and overflow swept across the edge at which a scrub line is logged
 migrate           threshold crossing and kick, a whole rank with a reduced rank size through its last line, boundary remap, poisoned copy lines and merges over them, a second crossing during and after a migration, read-to-write turnaround during a migration, copy-buffer slot reuse
@@ -872,6 +930,8 @@ reset_core        rst_n at several phases in mid-traffic, between the halves of 
 reset_axi         axi_aresetn alone in mid-traffic, with a count read outstanding, an access in the first cycle after release, and lines logged while it is asserted
 csr               reset values and access types of every register, ID 0x4C52_0011, write-one-to-clear, byte strobes and read-only fields of the error logs, the interrupt, unmapped addresses
 phase_sync        phase_sync during and after rst_n, the clk_cfg phase against the pulse, a pulse that matches the running phase, a DEVICE_LOG clear acting inside a stretched clk_cfg period
+rclk_restart      a lane's rclk held without edges from power-up, through rst_n and the quiet window, or between bursts, each lane and both, then started with valid low at its first two edges under reads already waiting or sent at once, every line returned with its own tag and data
+order_backlog     each order entry sent in the cycle after its read's handshake with the last beat 90 and 100 cycles after it, both lanes at one command a cycle and each lane alone at one read every two cycles, at least 40 entries of a lane waiting, every line returned with its own tag and data
 ================  ============================================================================================
 
 In every run that makes an uncorrectable scrub or copy line, the bench
@@ -940,15 +1000,30 @@ drop, DRC and LVS.
 ---------------------
 
 The figures below were measured so far. The testbench figures are from the
-RTL, with all twelve runs passing.
+RTL, with all fourteen runs passing.
 
-==================================  ==========================  ====================================================
-Figure                              Result                      Run
-==================================  ==========================  ====================================================
-read latency                        11 cycles (limit 14)        RTL testbench, ``+test=latency``, largest over 20 rclk phase steps on both lanes
-read throughput                     2000 lines in 2000 cycles   RTL testbench, ``+test=workload``
-decoder register-to-register        894 ps of 1000 ps           synthesis of the decoder alone at SS
-==================================  ==========================  ====================================================
+==================================  ===================================  ====================================================
+Figure                              Result                               Run
+==================================  ===================================  ====================================================
+read latency, worst rclk phase      12 cycles (limit 14)                 stage count of section 2.1
+read latency, latency run           11 cycles (limit 14)                 RTL testbench, ``+test=latency``, largest over the phases it visits on both lanes
+read throughput                     2000 lines in 2000 cycles            RTL testbench, ``+test=workload``
+decoder register-to-register        894 ps of 1000 ps                    synthesis of the decoder alone at SS
+==================================  ===================================  ====================================================
+
+The latency run counts from the edge that "Lathe-RAS interface", section
+6, defines, the first clk_core edge at or after the rclk edge that launches
+a line's second half. The one difference is that it counts an rclk edge up
+to 1 ps after a clk_core edge from that clk_core edge, and so prints one
+cycle more at such a phase. It prints the largest latency over the phases
+that it visits. Its 50 ps phase steps are written at a clk_core edge, and a
+step is lost where the lane's rclk is low at that edge, which is at phases
+below 500 ps. A lane whose random starting phase lies below 500 ps
+therefore keeps it, and one above steps up to the first phase past a
+clk_core edge and keeps that. The 11 that sign-off records as
+bench_read_latency_cycles is the latency at the phases that its seed
+visited, none of which puts an rclk edge on a clk_core edge, and not the
+worst phase of section 2.1.
 
 The static drop of runs F2 and V1 is given in section 7.2, and the
 per-lane figures of the extracted layout in the per-lane report (section 11
@@ -1046,20 +1121,27 @@ review finding or a failing test. The reason is written in the change's
 commit and in a record under runs/. A change that moves the outline is
 derived again in section 5.1.
 
-One change followed the freeze. The ``count_drain`` run failed on the
+Two changes followed the freeze. The ``count_drain`` run failed on the
 frozen RTL, because the fullest-entry search of ``ras_spare`` drained only
 every fourth cycle when all pending counts lay in one group of 64 (run D1).
-The fix keeps the drain at one every two cycles. Synthesis then gives
-62,174 cells, and the frozen outline holds them at 56.4% starting
-utilization (section 5.1).
+The fix keeps the drain at one every two cycles. The second mends two
+faults of the read lanes, each on inputs that the interface allows. A lane
+whose rclk was stopped through ``rst_n`` returned stale FIFO words as
+lines, and a read order entry that arrived while 33 waited was dropped. The
+read side of each lane's FIFO starts from the rclk side's synchronized
+reset release (section 3.2), and each order queue holds 64 entries (section
+2.2). The ``rclk_restart`` and ``order_backlog`` runs cover both. Synthesis
+then gives 64,704 cells, which start at 57.5% on the frozen outline, a
+listed miss (section 5.1).
 
-13 Release 1.1 functional ECO
-=============================
+13 Release 1.1
+==============
 
-Release 1.1 adds the error logs of section 2.10 as a functional ECO on the
-routed database of release 1.0. The 1.0 RTL, constraints and layout scripts
-stay as they are, so ``make`` still rebuilds the 1.0 database, and the 1.0
-RTL and constraints are locked.
+Release 1.1 adds the error logs of section 2.10 to release 1.0. It is built
+from the 1.0 sources with one patch applied, synthesized on its own and laid
+out in full by the stages of 1.0, on the outline, pins and pin order of 1.0.
+The patch is applied to a copy, so the 1.0 sources stay as they are and
+``make`` still builds release 1.0.
 
 13.1 Patch and netlist
 ----------------------
@@ -1067,15 +1149,14 @@ RTL and constraints are locked.
 The RTL and testbench change is one patch, ``eco/lathe_ras_1v1.patch``,
 which make applies to a copy of ``rtl/``, ``tb/`` and ``model/`` in
 ``build/eco/src``. The patched RTL is synthesized on its own with the
-synthesis script of 1.0, in which registers keep their RTL names. That
-netlist is the reference of the sign-off's equivalence check of the ECO's
-final netlist. The sign-off's RTL comparison holds the final netlist to the
-patched RTL itself, and ``make equivalence-eco`` proves the patched netlist
-equal to the patched RTL.
+synthesis script of 1.0, in which registers keep their RTL names, into
+``build/eco/synth``. That netlist is the reference of the sign-off's
+equivalence check of the final 1.1 netlist. The sign-off's RTL comparison
+holds the final netlist to the patched RTL itself, and ``make
+equivalence-eco`` proves the patched netlist equal to the patched RTL.
 
-The change is additive at the register level. The new registers are listed
-below, and every other register keeps its function, so the ECO copies logic
-in and replaces none.
+The patch adds the registers below, and every other register keeps its
+function.
 
 =====================================  ==========  ===============  ===========================================
 Registers                              Flops       Clock            Unit
@@ -1095,91 +1176,36 @@ total                                  205
 The logic beside them is the read multiplexer of the log registers (about
 350 cells), the log and device updates of both lanes (about 300), the copy
 line's address (about 80), the clear decode and the device flag ORs (about
-80), the hold multiplexers of the new flops (about 135), and copies of the
-existing logic that the new registers read, such as each lane's
-line-leaves condition, which the ECO copies rather than taps because
-synthesis does not keep those nets by name (about 200). That is about
-1,300 cells and, at the 1.0 average of 0.164 um2 a cell, about 210 um2. The
-log stage and the bits to clear of section 2.10 add 50 flops and about 60
-gates (about 25 um2), and the copies of clock leaf buffers of section 13.2
-about 40 cells (about 5 um2), so the change is about 1,450 cells and 240
-um2. The synthesized utilization of 1.0 (cells and macros against the
-core), 56.4%, rises to about 57.1%, and that of the routed 1.0 layout,
-62.3% with its tree, buffers and repairs, to about 63.0%. The floorplan stage's band of one point around 56% holds the
-starting utilization of 1.0, from which the outline was derived, and does
-not apply to the ECO.
+80) and the hold multiplexers of the new flops (about 135). Section 5.1
+gives the synthesized size of both releases.
 
-13.2 ECO stage
---------------
+13.2 Layout
+-----------
 
-The ECO is a layout stage, ``flow/7_eco_insert.tcl``, on the routed 1.0
-database ``build/pnr/6_final``, and writes ``build/eco/pnr``. The steps are
-these.
+``make finish RELEASE=1.1`` lays out the patched netlist in
+``build/eco/pnr`` by the stages, settings and constraints of 1.0, from the
+floorplan to the final GDS. The floorplan stage takes the frozen rows and
+sites of section 5.1, and the ports are those of 1.0, so the pin placement
+gives the pins and pin order of 1.0. Placement, clock trees, repair and
+routing are built anew for the 1.1 netlist. On the frozen outline 1.1 starts
+at 58.0%, outside the band of section 5.1, and ``signoff/misses`` lists that
+figure for release 1.1.
 
-1. The patched netlist is read, and the new registers (those whose names
-   the layout lacks) and the output ports whose function changed (30
-   ``axi_rdata`` bits) are found. The stage stops where a 1.0 register is
-   missing from the patched netlist, because the change is then not
-   additive.
-2. The fan-in cones of the new registers are copied into the database
-   gate by gate, stopping at the outputs of existing registers and macros,
-   matched by instance name, and at the inner nets of the port buffers.
-3. Each changed output's port buffer is driven by a new OR gate of its old
-   input net and the new register, so the old driver keeps its load and no
-   1.0 cell is removed.
-4. New cells are placed at the centroid of the pins they connect and then
-   moved to the nearest 10 um bin with room at 55% density. The region of
-   the read return and the register block at the die centre (x 100 to 165
-   um, y 90 to 150 um) takes no new cell, because the route of the first
-   runs could not clear there (run X1). Every 1.0 cell is held while the
-   new cells are legalized, and fill is taken out and put back around them.
-5. New flops become scan flops and are stitched in front of the nearest
-   scan flop of their clock domain, so no chain end and no ``scan_out``
-   driver changes. Each takes its scan enable from the nearest scan enable
-   leaf, at most two new pins a leaf. Each is clocked from the tree that
-   the patched netlist gives it, at the leaf whose registers lie nearest.
-   A leaf takes at most two new clock pins itself, each within 5 um of
-   one of its registers. The other new flops of a leaf are split by place
-   into groups of at most 12 within 20 um, and each group gets a copy of
-   the leaf's buffer, placed beside that buffer and fed from its input
-   net, so that the group is clocked at the leaf's level and the frozen
-   parent net gains only a pin and a short stub. Run X7 hung up to six new
-   flops on a leaf, some 30 um away, and missed the clock pin slew limit
-   at TT (106.1 ps) and the clk_core skew limit at SS (222.4 ps). Every
-   leaf of 1.0, gated trees and clk_cfg included, is driven by a buffer,
-   and the stage stops on a leaf that is not, so no new flop is clocked
-   ahead of a tree's root. The stage reports the copies on each parent
-   net.
-6. Lane a's read clock tree gets a BUFx12f root and BUFx6f leaves in place
-   (run T1).
-7. The layout is routed globally as a whole, and the router routes the nets
-   without wires, keeping the existing ones, in repeated calls while they
-   gain. It is extracted, setup and hold are repaired in both modes on the
-   change's nets only, with every 1.0 net held, and it is routed again.
-8. The finishing stage of 1.0 fills, checks and streams the result to GDS.
+The sign-off configuration ``signoff/lathe_ras_eco.toml`` includes the
+locked limits of 1.0. Its frozen table holds the ports, pins, pin order and
+outline to the routed 1.0 layout, because 1.1 takes the place of 1.0 in the
+processor's floorplan, and it has no goals of its own. The project's own
+checks run on the 1.1 floorplan, placement and final layout as on those of
+1.0. ``make release-equal`` holds the rebuilt layout of each release to its
+recorded digest list, ``runs/layout_1v0.sha256`` for 1.0 and
+``runs/layout_1v1.sha256`` for 1.1.
 
-13.3 Frozen items and size bounds
----------------------------------
-
-The ECO's sign-off configuration includes the locked limits of 1.0 and
-holds the ports, pins, pin order, outline and placement to the routed 1.0
-database. The fill and decap cells under new cells are the only cells that
-the change replaces and the only exceptions. Tap cells stay. The bounds on
-the ECO's own figures follow from section 13.1, with half as much again for
-the hold buffers of new paths and chain links. Run X7 gave 1,556 cells
-added, none removed or moved, 21 resized and 2,085 nets routed again by the
-stage's own count.
-
-===================  ===========  =========================================================
-Figure               Bound        Derivation
-===================  ===========  =========================================================
-cells_added          2,200        1,450 cells of section 13.1, plus half for repair
-cells_removed        fill only    fill and decap cells under new cells
-cells_moved          0            every 1.0 cell is held
-cells_resized        21           lane a's read clock tree (step 6); repair changes new cells only
-nets_rerouted        6,000        about 1,500 new nets, the existing nets they load, and
-                                  the neighbours that the router moves
-===================  ===========  =========================================================
+The ECO stage scripts, ``flow/7_eco_insert.tcl``, ``flow/7_eco_repair.tcl``
+and ``flow/eco/``, stay in the tree outside the build and CI. They inserted
+the 1.1 change into the routed 1.0 database, and commit 272e5d3 builds 1.1
+that way (``make finish RELEASE=1.1`` there). They add registers only and
+hold every 1.0 cell, and on the current 1.0 layout their insertion left
+setup at -262 ps at SS.
 
 14 Release 2.0 area plan
 ========================
@@ -1319,8 +1345,11 @@ each copy window entry: 208 gates on 3,920 flops. Seven more gates take
 queue entries, the lane controllers' sideband stages and the CSR write
 data. Only flops with no reset and no writer but their own entry's write
 are gated, so the window's valid, landed and merge bits keep their logic
-and ``rst_n`` still clears them. The CSR read data stays as it is, because
-its enable comes from a clk_core flop, and a gate on it failed
+and ``rst_n`` still clears them. These counts are those of the probe, on
+order queues of 32 entries. The order queues of section 2.2 hold 64, which
+makes 272 gates on 4,560 flops, and the area figures of this plan do not
+yet include the 64 added entries (576 flops). The CSR read data stays as it
+is, because its enable comes from a clk_core flop, and a gate on it failed
 ``count_storm``. Saving: 620.3 um2 (568.1 for the three named groups).
 Cost: 215 more gated clocks on leaves of the register tree, each timed for
 its enable by the clock gating checks; 69 nets that each drive up to 128
@@ -1390,7 +1419,7 @@ miss by hundreds of picoseconds. The register stays.
 comparison of S1 with S0 times each of ten powers) and correction (an AND
 and an XOR per bit) are one stage, and one more read request register
 stands ahead of the FIFO read, so that every line leaves the decoder and
-reaches the ports in the same cycle as in 1.1 (the latency run measures 11
+reaches the ports in the same cycle as in 1.1 (the latency run prints 11
 cycles, the workload 2000 lines in 2000 cycles). Landing stalls and count
 holds hold every stage as before, and the lane controller's sideband loses
 one stage. Saving: 268.2 um2 and 712 registers. Cost: a deeper stage. In A1
@@ -1478,10 +1507,10 @@ adds power beyond its clock gates.
 ------------------------
 
 The path from a line's last beat to ``mesh_rsp`` has these registers in
-1.1 and in 2.0. Section 2.1 counts the correction register and the line
-register as one stage (C7), though the RTL has both, so the table counts
-them apart. The testbench's ``latency`` run measured 11 cycles at the worst
-of its rclk phases in 1.1 with all of them, and 11 with the 2.0 probe.
+1.1 and in 2.0. Both have as many clk_core registers as the stages of
+section 2.1, so the latency is 12 cycles at the worst rclk phase in both.
+The testbench's ``latency`` run printed 11 for 1.1 and for the 2.0 probe
+(section 10.3).
 
 =================================  ==========  ==========  ==========
 Register                           Clock       1.1         2.0
@@ -1496,7 +1525,8 @@ location                           clk_core    yes         no (item f)
 correction (decoder output)        clk_core    yes         yes
 line (lane a: second half only)    clk_core    yes         yes (item b)
 ``mesh_rsp``                       clk_core    yes         yes
-latency, worst phase, measured                 11          11
+latency, worst phase                           12          12
+latency run figure                             11          11
 =================================  ==========  ==========  ==========
 
 14.4 Outline
@@ -1552,7 +1582,7 @@ die_area_um2        at most 32,950    section 14.4
 core_area_um2       at most 32,150    section 14.4
 synth_cells         at most 52,500    50,872 standard cells of the combined probe, plus 3%
 cell_area_um2       at most 10,950    A1's 12,702 less 1,402 and about 900 of hold buffers, plus 5%
-read latency        at most 14        unchanged limit; the bench figure is expected to stay 11
+read latency        at most 14        unchanged limit; 12 at the worst phase as in 1.1, and the bench figure is expected to stay 11
 ==================  ================  ===========================================================
 
 Hold buffers (at most 2,500) and the rclk insertion of each lane (at most
@@ -1598,11 +1628,11 @@ Item     What shows it                                                 Figure
 a        every run of the testbench; ``reset_core`` (``rst_n`` with a   215 gates, no enable multiplexer on the gated groups
          migration in flight); equivalence of the synthesized
          netlist with the RTL; sign-off clock gating checks
-b        ``workload`` (2000 lines in 2000 cycles, and its task that     1.000 cycle per line, latency 11
+b        ``workload`` (2000 lines in 2000 cycles, and its task that     1.000 cycle per line, latency run 11 (12 at the worst phase)
          sends writes to every write slot), ``latency``,
          ``count_drain``, ``migrate_race``
 c        ``csr`` and ``count_drain`` (count reads in drain slots)       counts equal the model's
-f        ``ecc``, ``count_drain``, ``latency``; setup at SS at the      latency 11, setup met
+f        ``ecc``, ``count_drain``, ``latency``; setup at SS at the      latency run 11 (12 at the worst phase), setup met
          placement of the first build
 g        the hold repair report of the layout run, and                 at most 2,500 hold buffers
          ``make audit`` on the final DEF
