@@ -79,9 +79,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=csr",
-      "+test=phase_sync",
-      "+test=rclk_restart",
-      "+test=order_backlog"
+      "+test=phase_sync"
     ]
   },
   "spec": "doc/spec.rst",

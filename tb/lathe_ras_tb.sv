@@ -207,9 +207,9 @@ initial begin
   rclk_start_edges[0] = 0;
   rclk_start_edges[1] = 0;
 
-  // In rclk_restart the PHY holds rclk_b from power-up until its first read.
+  // In reset_core the PHY holds rclk_b from power-up until its first read.
   rclk_stopped[0] = 0;
-  rclk_stopped[1] = $test$plusargs("test=rclk_restart");
+  rclk_stopped[1] = $test$plusargs("test=reset_core") || $test$plusargs("test=rclk_restart");
   clk_core = 0;
   rclk_a = 0;
   rclk_b = 0;
@@ -1803,14 +1803,14 @@ initial begin
 
   case (test_name)
     "workload":      test_workload();
-    "latency":       test_latency();
+    "latency":       begin test_latency(); test_order_backlog(); end
     "ecc":           test_ecc();
     "scrub":         test_scrub();
     "migrate":       test_migrate();
     "migrate_race":  test_migrate_race();
     "count_storm":   test_count_storm();
     "count_drain":   test_count_drain();
-    "reset_core":    test_reset_core();
+    "reset_core":    begin test_rclk_restart(); test_reset_core(); end
     "reset_axi":     test_reset_axi();
     "csr":           test_csr();
     "phase_sync":    test_phase_sync();
