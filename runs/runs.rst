@@ -68,6 +68,11 @@ Q2      f3221e6  record       n/a      n/a       n/a      n/a       n/a    n/a  
 A1      f3221e6  final        +60.2    0.0       -0.5     0         0      12,702 um2   audit_a1.rst
 M4      61412bb  bench        n/a      n/a       n/a      n/a       n/a    n/a          mutants_m4.rst
 N1      61412bb  bench        n/a      n/a       n/a      n/a       n/a    n/a          bench_n1.rst
+L1      470e77f  final        +47.5    0.0       +10.1    0         0      n/a          repair_l1.rst
+L1-eco  470e77f  ECO repair   -262.2   -6372.5   -53.2    1         n/a    n/a          repair_l1.rst
+L1-1v1  470e77f  final        +48.7    0.0       +14.5    0         0      n/a          repair_l1.rst
+L2      d8e5c10  final        +39.7    0.0       +1.1     0         0      n/a          repair_l1.rst
+L2-1v1  d8e5c10  final        +73.3    0.0       +10.8    0         0      n/a          repair_l1.rst
 Y1      61412bb  synthesis    n/a      n/a       n/a      n/a       n/a    n/a          probes_y1.rst
 V3      039f514  release      +45.7    0.0       +7.4     0         0      12,027 um2   release_v3.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
@@ -102,4 +107,8 @@ current flow for the area audit of release 2.0, with the flow's figures
 mutant cases and proofs of the third draw, and the 1.1 migrate run over
 simulator seeds. Y1 tried the changes of the 2.0 plan as RTL probes in
 the simulator and synthesis. V3 is the release run of commit 039f514; its
-row gives 1.0's figures, and its run of 1.1 had not ended at the stop.
+row gives 1.0's figures, and its run of 1.1 had not ended at the stop. L1 laid out the first form of the
+read-lane repair in 1.0 (L1), tried the 1.1 ECO stage on it (L1-eco, its
+figures before the repair that stopped) and laid 1.1 out in full (L1-1v1);
+L2 built both releases of the repair's final form from a clean clone. The
+hold of the L rows is the worst of both modes at FF, from the flow.

@@ -1,0 +1,108 @@
+.. ----------------------------------------------------------------------------
+.. repair_l1.rst  Layout of the read-lane repair in both releases
+.. ----------------------------------------------------------------------------
+
+============================================================
+Runs L1 and L2: the read-lane repair laid out in 1.0 and 1.1
+============================================================
+
+The read lanes were repaired in two places (specification, sections 2.2
+and 3.2): the read side of each lane's FIFO starts from the rclk side's
+synchronized reset release, and each lane's order queue holds 64 entries
+instead of 32. Both releases carry the repair, so both were laid out again.
+Run L1 tried the first form of the repair (commit 470e77f) in 1.0 and the
+1.1 ECO stage on that layout, and then a full layout of 1.1. Run L2 built
+both releases of the final form (commit d8e5c10) from a clean clone by
+``make finish`` and ``make finish RELEASE=1.1``. Figures are the flow's
+own unless marked, at 4 threads.
+
+1 Release 1.0 on its frozen outline
+===================================
+
+The queue adds 576 flops (32 entries of 9 bits a lane, the tag's lane bit
+being constant) with their write enables and read select. Synthesis gave
+64,698 cells of which 15,638 flops, against 62,174 and 15,054 before, and
+the floorplan stage stopped:
+
+    outline derived at 56 %: 564 rows of 4229 sites
+    ERROR: the frozen outline of 557 rows of 4171 sites gives 57.5 % utilization: derive the outline again
+
+An outline derived again at 56% gives a die of about 36,010 um2, over the
+locked goal of 35,200 um2, and moves every pin of a block that the
+processor's floorplan already holds. The outline, pins and die therefore
+stay, and the miss is listed in ``signoff/misses`` for the floorplan stage,
+the floorplan check and the targets check, which still fail at any other
+figure. The layout then closed in 9 minutes with no router violation:
+setup +47.5 ps at SS, hold +11.9 ps at FF and +10.1 ps in shift mode at FF.
+
+2 Release 1.1 as an ECO on the new 1.0 layout
+=============================================
+
+The ECO stage of 1.1 adds the 205 log registers and their cones to the
+routed 1.0 database. On the new layout its global route kept 4 tracks of
+overflow at (164.2, 80.9) um, just below the east end of the stage's
+keep-out, where the spare control's repair buffers now stand. Trials of
+the insertion alone, each reading the tightest area of its global route:
+
+================================================  ========  ====================  ==========
+Insertion setting                                 Overflow  Tightest area, um     Routed
+================================================  ========  ====================  ==========
+as committed (bins to 55%, one keep-out)          4         (164.2, 80.9)         no
+bins to 50%                                       6         (167.6, 83.2)         no
+keep-out down to y = 75 um and east to 172 um     4         (183.5, 98.0)         no
+second keep-out over x 158 to 172, y 76 to 90     0         (153.9, 78.7), 112%   0 violations
+bins to 45%                                       0         (171.0, 98.0), 108%   0 violations
+================================================  ========  ====================  ==========
+
+With the second keep-out the repair stage found the inserted layout at
+-262.2 ps of setup at SS (total -6,372.5 ps), -28.7 ps of hold at FF and
+-53.2 ps in shift mode at FF, against -36.6 ps of setup on the old layout
+(run X9). Its repair left setup unmet (RSZ-0062) after 360 hold buffers,
+and its global route kept 1 track of overflow, so the stage stopped. The
+ECO stage can only add registers, and the repair also changes existing
+ones (the queue pointers, the head and the read pointer), so it could not
+carry the repair in any case.
+
+3 Release 1.1 laid out in full
+==============================
+
+The patched netlist (65,650 cells, 15,843 flops) was laid out by the 1.0
+stages on the same outline, pins and pin order, in 8.5 minutes. It starts
+at 58.0% (listed) and closed with setup +48.7 ps at SS, hold +14.5 ps at
+FF in both modes and no router violation. Release 1.1 is built this way
+since commit 31050fc. The ECO stage files stay in ``flow/`` outside the
+build and CI, and build 1.1 on the 1.0 layout of run V1 at commit 272e5d3.
+
+4 Final form, run L2
+====================
+
+A review of the first form (design review, DR-58) found that a lane whose
+rclk started late read its first burst 5 cycles late, 16 cycles from last
+beat to the mesh, and the read side now starts as soon as the release is
+seen (commit d8e5c10). L2 built both releases of that commit. Both final
+layouts are recorded in ``runs/layout_1v0.sha256`` and
+``runs/layout_1v1.sha256``.
+
+==============================  ==============  ==============
+Figure                          1.0             1.1
+==============================  ==============  ==============
+synthesized cells, flops        64,704, 15,638  65,716, 15,843
+starting utilization (listed)   57.5%           58.0%
+placed DEF components           83,457          84,400
+hold buffers the flow inserted  5,592           6,906
+setup at SS, after repair       +39.7 ps        +73.3 ps
+hold at FF, after repair        +20.5 ps        +16.2 ps
+shift hold at FF, after repair  +1.1 ps         +10.8 ps
+router violations               0               0
+==============================  ==============  ==============
+
+The sign-off command's figures of both layouts are those of release run
+V4 (runs/release_v4.rst).
+
+5 Not checked
+=============
+
+* L1's ECO trials were judged at global route and at the repair stage's
+  timing; none was signed off.
+* The flow's shift hold of 1.0 at FF, +1.1 ps, rests on its own extraction
+  and estimate; the sign-off command's slack check judges it.
