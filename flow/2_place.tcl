@@ -309,6 +309,19 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell -max_utilization 0
 global_connect
 
+proc switching_ports {} {
+  set names {}
+  foreach bterm [[current_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match phy_?_wr_* [$bterm getName]]} {
+      continue
+    }
+    lappend names [$bterm getName]
+  }
+  return $names
+}
+lassign [port_buffers [switching_ports]] first_buffers
+
 # ==============================================================================
 # Placement again, repair and legalization
 # ==============================================================================
@@ -318,6 +331,18 @@ global_placement -incremental -timing_driven -routability_driven -routability_ta
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# An input port whose buffer the repair took out gets one again, as the
+# repair of run L2 took the one of rst_n in 1.1.
+lassign [port_buffers [dict keys $first_buffers]] kept_buffers lost_ports
+foreach port $lost_ports {
+  set bterm [$block findBTerm $port]
+  if {[$bterm getIoType] ne "INPUT"} {
+    fail "the repair took out the buffer of output $port"
+  }
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer
+}
+puts "port buffers put back after the repair: [llength $lost_ports]"
 detailed_placement
 optimize_mirroring
 
@@ -328,15 +353,7 @@ if {[catch {check_placement -verbose -report_file_name $report_dir/2_check_place
 # The port buffers are kept out of later repair, which took the one of
 # rst_n out while working toward its setup margin. The write pins get
 # their own drivers at the clock tree stage.
-set buffered_ports {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match phy_?_wr_* [$bterm getName]]} {
-    continue
-  }
-  lappend buffered_ports [$bterm getName]
-}
-lassign [port_buffers $buffered_ports] buffers missing
+lassign [port_buffers [switching_ports]] buffers missing
 dict for {port inst} $buffers {
   $inst setDoNotTouch 1
 }
