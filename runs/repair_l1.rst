@@ -2,9 +2,9 @@
 .. repair_l1.rst  Layout of the read-lane repair in both releases
 .. ----------------------------------------------------------------------------
 
-============================================================
-Runs L1 and L2: the read-lane repair laid out in 1.0 and 1.1
-============================================================
+===========================================================
+Runs L1 to L3: the read-lane repair laid out in 1.0 and 1.1
+===========================================================
 
 The read lanes were repaired in two places (specification, sections 2.2
 and 3.2): the read side of each lane's FIFO starts from the rclk side's
@@ -73,28 +73,38 @@ FF in both modes and no router violation. Release 1.1 is built this way
 since commit 31050fc. The ECO stage files stay in ``flow/`` outside the
 build and CI, and build 1.1 on the 1.0 layout of run V1 at commit 272e5d3.
 
-4 Final form, run L2
-====================
+4 Final form, runs L2 and L3
+============================
 
 A review of the first form (design review, DR-58) found that a lane whose
 rclk started late read its first burst 5 cycles late, 16 cycles from last
 beat to the mesh, and the read side now starts as soon as the release is
-seen (commit d8e5c10). L2 built both releases of that commit. Both final
-layouts are recorded in ``runs/layout_1v0.sha256`` and
-``runs/layout_1v1.sha256``.
+seen (commit d8e5c10). L2 built both releases of that commit from a clean
+clone. The sign-off command's electrical check then failed on L2's 1.1
+layout:
 
-==============================  ==============  ==============
-Figure                          1.0             1.1
-==============================  ==============  ==============
-synthesized cells, flops        64,704, 15,638  65,716, 15,843
-starting utilization (listed)   57.5%           58.0%
-placed DEF components           83,457          84,400
-hold buffers the flow inserted  5,592           6,906
-setup at SS, after repair       +39.7 ps        +73.3 ps
-hold at FF, after repair        +20.5 ps        +16.2 ps
-shift hold at FF, after repair  +1.1 ps         +10.8 ps
-router violations               0               0
-==============================  ==============  ==============
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+The placement stage's repair had taken out the port buffer of ``rst_n``,
+before the stage marks port buffers to be left alone. The stage now puts
+back the buffer of any input port that the repair took out (commit
+76c57b5), and run L3 built 1.1 again with it: one buffer put back. The
+same stage left 1.0 unchanged, its layout equal to L2's by digest. The
+final layouts are recorded in ``runs/layout_1v0.sha256`` (L2) and
+``runs/layout_1v1.sha256`` (L3).
+
+==============================  ==============  ==============  ==============
+Figure                          1.0, L2         1.1, L2         1.1, L3
+==============================  ==============  ==============  ==============
+synthesized cells, flops        64,704, 15,638  65,716, 15,843  65,716, 15,843
+starting utilization (listed)   57.5%           58.0%           58.0%
+placed DEF components           83,457          84,400          84,401
+hold buffers the flow inserted  5,592           6,906           5,522
+setup at SS, after repair       +39.7 ps        +73.3 ps        +64.0 ps
+hold at FF, after repair        +20.5 ps        +16.2 ps        +24.3 ps
+shift hold at FF, after repair  +1.1 ps         +10.8 ps        +14.5 ps
+router violations               0               0               0
+==============================  ==============  ==============  ==============
 
 The sign-off command's figures of both layouts are those of release run
 V4 (runs/release_v4.rst).
