@@ -54,6 +54,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# A net over its slew or load limit on the extracted wires is repaired here
+# too, with a margin for the sign-off extraction. The route of run L3's 1.1
+# layout left a hold buffer's net at 358 ps against 320 ps, and the stages
+# before it repair on estimated wires only.
+set eco_electrical_margin 5
+set electrical_violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$electrical_violators > 0} {
+  repair_design -slew_margin $eco_electrical_margin
+}
+puts "electrical repair: $electrical_violators pins over their limits"
 detailed_placement
 
 # Only new and resized cells moved; their nets are routed again.
