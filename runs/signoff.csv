@@ -2,20 +2,20 @@ name,figure,value
 lathe_ras,bench_read_cycles,2000
 lathe_ras,bench_read_latency_cycles,11
 lathe_ras,bench_read_lines,2000
-lathe_ras,cell_area_um2,12026.7
+lathe_ras,cell_area_um2,13029
 lathe_ras,core_area_um2,33872.9
 lathe_ras,die_area_um2,35100.5
-lathe_ras,excepted_endpoints,30204
+lathe_ras,excepted_endpoints,31372
 lathe_ras,exceptions,20
-lathe_ras,hold_slack_ns,0.007364
+lathe_ras,hold_slack_ns,0.009565
 lathe_ras,max_delays_ns,13.8
 lathe_ras,period_ns,1
-lathe_ras,power_mw,142.591
+lathe_ras,power_mw,137.72
 lathe_ras,read_cycles_per_line,1
-lathe_ras,setup_slack_ns,0.045716
-lathe_ras,synth_cells,62159
-lathe_ras,timed_endpoints,81544
-lathe_ras,wire_length_um,1.50569e+06
+lathe_ras,setup_slack_ns,0.054715
+lathe_ras,synth_cells,64689
+lathe_ras,timed_endpoints,84464
+lathe_ras,wire_length_um,1.54155e+06
 lathe_ras_eco,bench_read_cycles,2000
 lathe_ras_eco,bench_read_latency_cycles,11
 lathe_ras_eco,bench_read_lines,2000
