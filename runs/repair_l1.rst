@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ===========================================================
-Runs L1 to L3: the read-lane repair laid out in 1.0 and 1.1
+Runs L1 to L4: the read-lane repair laid out in 1.0 and 1.1
 ===========================================================
 
 The read lanes were repaired in two places (specification, sections 2.2
@@ -73,8 +73,8 @@ FF in both modes and no router violation. Release 1.1 is built this way
 since commit 31050fc. The ECO stage files stay in ``flow/`` outside the
 build and CI, and build 1.1 on the 1.0 layout of run V1 at commit 272e5d3.
 
-4 Final form, runs L2 and L3
-============================
+4 Final form, runs L2 to L4
+===========================
 
 A review of the first form (design review, DR-58) found that a lane whose
 rclk started late read its first burst 5 cycles late, 16 cycles from last
@@ -90,17 +90,28 @@ before the stage marks port buffers to be left alone. The stage now puts
 back the buffer of any input port that the repair took out (commit
 76c57b5), and run L3 built 1.1 again with it: one buffer put back. The
 same stage left 1.0 unchanged, its layout equal to L2's by digest. The
-final layouts are recorded in ``runs/layout_1v0.sha256`` (L2) and
-``runs/layout_1v1.sha256`` (L3).
+electrical check of L3's 1.1 layout then failed on one net:
+
+    fail slew/func/SS: 1 pins over; worst hold24808/Y 0.3304 ns (at most 0.32)
+
+The flow's own report of the routed layout had listed it (358 ps against
+320 ps), and no stage after the route repaired slew. The hold ECO stage now
+repairs a net over its slew or load limit on the extracted wires at a 5%
+margin, after its hold repair (commit 691f71b), and run L4 built 1.1 again
+with it: 7 buffers on 7 nets, no violator left in the flow's report. 1.0 has
+no such net, and its layout stayed equal to L2's by digest. The final
+layouts are recorded in ``runs/layout_1v0.sha256`` (L2) and
+``runs/layout_1v1.sha256`` (L4).
 
 ==============================  ==============  ==============  ==============
-Figure                          1.0, L2         1.1, L2         1.1, L3
+Figure                          1.0, L2         1.1, L2         1.1, L4
 ==============================  ==============  ==============  ==============
 synthesized cells, flops        64,704, 15,638  65,716, 15,843  65,716, 15,843
 starting utilization (listed)   57.5%           58.0%           58.0%
 placed DEF components           83,457          84,400          84,401
 hold buffers the flow inserted  5,592           6,906           5,522
-setup at SS, after repair       +39.7 ps        +73.3 ps        +64.0 ps
+slew buffers of the hold ECO    0               0               7
+setup at SS, after repair       +39.7 ps        +73.3 ps        +63.9 ps
 hold at FF, after repair        +20.5 ps        +16.2 ps        +24.3 ps
 shift hold at FF, after repair  +1.1 ps         +10.8 ps        +14.5 ps
 router violations               0               0               0

@@ -74,6 +74,7 @@ L1-1v1  470e77f  final        +48.7    0.0       +14.5    0         0      n/a  
 L2      d8e5c10  final        +39.7    0.0       +1.1     0         0      n/a          repair_l1.rst
 L2-1v1  d8e5c10  final        +73.3    0.0       +10.8    0         0      n/a          repair_l1.rst
 L3-1v1  76c57b5  final        +64.0    0.0       +14.5    0         0      n/a          repair_l1.rst
+L4-1v1  691f71b  final        +63.9    0.0       +14.5    0         0      n/a          repair_l1.rst
 Y1      61412bb  synthesis    n/a      n/a       n/a      n/a       n/a    n/a          probes_y1.rst
 V3      039f514  release      +45.7    0.0       +7.4     0         0      12,027 um2   release_v3.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
@@ -111,6 +112,7 @@ the simulator and synthesis. V3 is the release run of commit 039f514; its
 row gives 1.0's figures, and its run of 1.1 had not ended at the stop. L1 laid out the first form of the
 read-lane repair in 1.0 (L1), tried the 1.1 ECO stage on it (L1-eco, its
 figures before the repair that stopped) and laid 1.1 out in full (L1-1v1);
-L2 built both releases of the repair's final form from a clean clone, and L3
-1.1 again with its port buffer of rst_n put back. The
+L2 built both releases of the repair's final form from a clean clone, L3
+1.1 again with its port buffer of rst_n put back, and L4 with one net's
+slew repaired in the hold ECO stage. The
 hold of the L rows is the worst of both modes at FF, from the flow.
