@@ -6,10 +6,10 @@
 include = ["signoff/lathe_ras.limits.toml", "signoff/lathe_ras.common.toml"]
 design  = "eco/design.json"
 
-# The 1.1 testbench compiles to one C++ file of about 18 MB, which took 45
-# to over 60 minutes on a loaded machine, against the 60 minutes that the
-# default time-out gives a design of this size.
-patience = 4
+# The 1.1 testbench compiles to one C++ file of about 18 MB, which took
+# over 60 minutes of one core, against the 60 minutes that the default
+# time-out gives a design of this size.
+patience = 6
 
 # The patched RTL, synthesized on its own, and its layout
 [files]
