@@ -714,7 +714,9 @@ the leaf clock of its lane's launch flops, so the whole clock path but the
 inverter is common to the data and the forwarded clock.
 
 The tree targets below are measured by the per-lane report on the extracted
-database.
+database. clk_core is measured over every sink, the register and macro
+clock pins; the divider's flop, on its early tap, is left out and its
+arrival reported.
 
 ===================================================  =======================
 Target                                               Limit
@@ -792,10 +794,11 @@ for M8 and M9.
 7.2 Static drop
 ---------------
 
-The limit is 2% of the 0.7 V typical supply on each rail, 14 mV. The block
-was signed off against the whole limit as a level by itself. In the
-processor the drops of the levels add, and the share that the block leaves
-to the levels above is given in "Lathe-RAS integration notes", section 6.2.
+The limit is 2% of the 0.63 V supply at SS (100 C) on each rail, 12.6 mV.
+The sign-off configuration sets the power corner to SS, so the workload's
+power, its current and the drop are taken at SS. In the processor the
+drops of the levels add, and the share that the block leaves to the levels
+above is given in "Lathe-RAS integration notes", section 6.2.
 
 The power check adds the specification's figures for the macros (4 mW for
 each 64x256, 2 mW for each 64x64 and 1 mW for the 256x32) to each macro's own
@@ -819,18 +822,21 @@ macro at the east end of the band, most of it along the M6 straps to the next
 M7 strap, 10.8 um away at a 21.6 um pitch. Run G1 compared grids by their
 drop on that layout, and the grid of section 7.1 was taken from it. Run F2
 measured the drop on its routed layout at the power of the workload run on
-the final netlist.
+the final netlist, at TT and as a share of 0.7 V. Run V4 gives the drop of
+the released layouts at SS.
 
 ====  ================  ====================================================  ======
 Rail  Worst drop        Worst point                                           Run
 ====  ================  ====================================================  ======
 VDD   9.02 mV (1.29%)   top rows of the north-east corner (217.3, 156.9 um)   F2
 VSS   11.1 mV (1.58%)   ``u_rd_lane_b/u_fifo_ram_4`` (206.8, 21.9 um)         F2
-VDD   8.56 mV (1.22%)   ``u_rd_lane_b/u_fifo_ram_2`` (170.6, 21.9 um)         V1
-VSS   10.8 mV (1.54%)   ``u_rd_lane_a/u_fifo_ram_3`` (80.6, 21.9 um)          V1
+VDD   9.52 mV (1.51%)   ``u_rd_lane_b/u_fifo_ram_2`` (170.6, 21.9 um)         V4
+VSS   12.0 mV (1.90%)   ``u_rd_lane_a/u_fifo_ram_4`` (103.1, 21.9 um)         V4
 ====  ================  ====================================================  ======
 
-Run V1 is the release layout on the 1.5 to 1 outline, at 142.6 mW.
+Run V4's rows are release 1.0's layout on the 1.5 to 1 outline, at 137.7 mW
+on the workload at SS. Release 1.1 draws 138.3 mW there, and its drop is
+9.51 mV (1.51%) on VDD and 11.95 mV (1.90%) on VSS.
 
 8 Budgets
 =========

@@ -75,6 +75,8 @@ L2      d8e5c10  final        +39.7    0.0       +1.1     0         0      n/a  
 L2-1v1  d8e5c10  final        +73.3    0.0       +10.8    0         0      n/a          repair_l1.rst
 L3-1v1  76c57b5  final        +64.0    0.0       +14.5    0         0      n/a          repair_l1.rst
 L4-1v1  691f71b  final        +63.9    0.0       +14.5    0         0      n/a          repair_l1.rst
+V4      be86768  release      +54.7    0.0       +9.6     0         0      13,029 um2   release_v4.rst
+V4-1v1  7e85992  record       +82.3    0.0       +23.3    0         n/a    13,230 um2   release_v4.rst
 Y1      61412bb  synthesis    n/a      n/a       n/a      n/a       n/a    n/a          probes_y1.rst
 V3      039f514  release      +45.7    0.0       +7.4     0         0      12,027 um2   release_v3.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
@@ -115,4 +117,6 @@ figures before the repair that stopped) and laid 1.1 out in full (L1-1v1);
 L2 built both releases of the repair's final form from a clean clone, L3
 1.1 again with its port buffer of rst_n put back, and L4 with one net's
 slew repaired in the hold ECO stage. The
-hold of the L rows is the worst of both modes at FF, from the flow.
+hold of the L rows is the worst of both modes at FF, from the flow. V4 is the release run
+of 1.0 (be86768) and the record run of 1.1 (7e85992), with the sign-off
+command's figures; its 1.1 run had not ended at the stop.

@@ -19,17 +19,17 @@ lathe_ras,wire_length_um,1.54155e+06
 lathe_ras_eco,bench_read_cycles,2000
 lathe_ras_eco,bench_read_latency_cycles,11
 lathe_ras_eco,bench_read_lines,2000
-lathe_ras_eco,cell_area_um2,12233.1
+lathe_ras_eco,cell_area_um2,13229.8
 lathe_ras_eco,core_area_um2,33872.9
 lathe_ras_eco,die_area_um2,35100.5
-lathe_ras_eco,excepted_endpoints,30614
+lathe_ras_eco,excepted_endpoints,31782
 lathe_ras_eco,exceptions,20
-lathe_ras_eco,hold_slack_ns,0.007318
+lathe_ras_eco,hold_slack_ns,0.023259
 lathe_ras_eco,max_delays_ns,13.8
 lathe_ras_eco,period_ns,1
-lathe_ras_eco,power_mw,142.873
+lathe_ras_eco,power_mw,138.322
 lathe_ras_eco,read_cycles_per_line,1
-lathe_ras_eco,setup_slack_ns,0.042133
-lathe_ras_eco,synth_cells,63526
-lathe_ras_eco,timed_endpoints,82569
-lathe_ras_eco,wire_length_um,1.52231e+06
+lathe_ras_eco,setup_slack_ns,0.082343
+lathe_ras_eco,synth_cells,65701
+lathe_ras_eco,timed_endpoints,85489
+lathe_ras_eco,wire_length_um,1.61466e+06
