@@ -34,7 +34,7 @@ Step                               Start   End
 1 Release 1.0
 =============
 
-The command's checks and its verdict line, with the release bars:
+The command's checks and its verdict line, with the release bars::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -75,7 +75,7 @@ The command's checks and its verdict line, with the release bars:
 The lock check compared the project's copies with the locked files. The
 record check compared the run's figures with those that run L2's record
 run wrote (commit be86768). The rebuilt layout equals run L2's by digest
-(``make release-equal``):
+(``make release-equal``)::
 
     equal      build/pnr/6_final.odb
     equal      build/pnr/6_final.def
@@ -142,7 +142,7 @@ that had ended at 02:28:
 
 Three more runs of the command on the same clone, each with ``--only``
 and a folder of its own, started the longest compiles at once and
-renewed the figures that a whole run records:
+renewed the figures that a whole run records::
 
     --only design,size,placement,routing,slack,exceptions,constrained,goals --record
         PASS design, size, placement, slack, routing, exceptions, constrained;
@@ -183,7 +183,7 @@ cell area                           13,230 um2
 ===============
 
 A rehearsal of ``.ci/run`` on a clean clone of commit 9d96dd3, with only
-PATH and an empty HOME, beside the record runs, stopped in the 1.1 bench:
+PATH and an empty HOME, beside the record runs, stopped in the 1.1 bench::
 
     ERROR bench        0 of 1 items passed, 3642 s
             error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
