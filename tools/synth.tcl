@@ -23,13 +23,22 @@ read_lef     $::env(SYNTH_LEFS)
 # a twin of the same Vt. DFFHQx4 has no scan twin at all. Scan flops and
 # clock gates are placed by the layout and the RTL, never inferred. The
 # smallest (xp) cells crowd the pin tracks and are left out as in the kit's
-# own flow.
+# own flow, but for two: OAI22xp5 and AOI22xp5 take the hold multiplexer in
+# front of each register with an enable, which the flow's set maps to
+# AO32x1. They are 0.087 um2 against 0.117, have the same five pins and
+# drive only the flop's D pin, and take the starting utilization of 1.0
+# from 57.5% to 55.6% and of 1.1 from 58.0% to 56.1% on the frozen
+# outline, with the same register count. Every other xp cell is still
+# left out: with all of them (run A2) the standard cells fell to 54.5%,
+# below the 55% at which the outline's band ends, and weak cells drove
+# fan-outs of up to 13 pins at -557 ps by the estimate.
 set flop_vt [lindex $::env(SYNTH_VT) 0]
 set other_flops {}
 foreach vt [lrange $::env(SYNTH_VT) 1 end] {
     lappend other_flops DFF*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt
 }
 set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*} $other_flops]
+unset_dont_use {OAI22xp5_ASAP7* AOI22xp5_ASAP7*}
 
 # ==============================================================================
 # Design
