@@ -98,19 +98,21 @@ set_input_delay -clock rclk_a -max 450 $phy_a_read
 set_input_delay -clock rclk_b -min 150 $phy_b_read
 set_input_delay -clock rclk_b -max 450 $phy_b_read
 
-# Only the Gray write pointers cross from a lane's rclk into clk_core, into
-# the first flops of their synchronizers. The bound keeps every pointer bit
-# within one rclk period, so a sample is either the old or the new count.
-set write_ptr_sync_a [get_pins u_rd_lane_a/g_write_ptr_sync*/stage1_q*/D]
-set write_ptr_sync_b [get_pins u_rd_lane_b/g_write_ptr_sync*/stage1_q*/D]
+# The Gray write pointers and the rclk side's reset release cross from a
+# lane's rclk into clk_core, each into the first flop of its synchronizer.
+# The bound keeps every pointer bit within one rclk period, so a sample is
+# either the old or the new count. The release is launched a period after
+# the pointer's step to 0, so under the same bound it is never seen first.
+set crossing_a [get_pins {u_rd_lane_a/g_write_ptr_sync*/stage1_q*/D u_rd_lane_a/u_rclk_ready_sync/stage1_q*/D}]
+set crossing_b [get_pins {u_rd_lane_b/g_write_ptr_sync*/stage1_q*/D u_rd_lane_b/u_rclk_ready_sync/stage1_q*/D}]
 
-# Gray pointer crossing of lane a: bounded, no hold relation between the clocks
-set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_a] -to $write_ptr_sync_a
-set_false_path -hold                    -from [get_clocks rclk_a] -to $write_ptr_sync_a ;# asynchronous clocks
+# Crossings of lane a: bounded, no hold relation between the clocks
+set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_a] -to $crossing_a
+set_false_path -hold                    -from [get_clocks rclk_a] -to $crossing_a ;# asynchronous clocks
 
-# Gray pointer crossing of lane b: bounded, no hold relation between the clocks
-set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_b] -to $write_ptr_sync_b
-set_false_path -hold                    -from [get_clocks rclk_b] -to $write_ptr_sync_b ;# asynchronous clocks
+# Crossings of lane b: bounded, no hold relation between the clocks
+set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk_b] -to $crossing_b
+set_false_path -hold                    -from [get_clocks rclk_b] -to $crossing_b ;# asynchronous clocks
 
 # ==============================================================================
 # wclk_a, wclk_b: write lanes
