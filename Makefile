@@ -64,7 +64,7 @@ help:
 	@echo "make finish      fill, final database, netlist and GDS, $(PNR_DIR)/6_final.*"
 	@echo "make views       hand-off views in build/views: database, GDS, LEF, Liberty, SPEF, SDC, netlist, pins, lane report, MANIFEST"
 	@echo "make lane-report-final  per-lane report on the extracted final layout, build/views/lane_report.rpt"
-	@echo "make fpcheck     floorplan and scan targets on the placed design, and the check's bad inputs"
+	@echo "make fpcheck     floorplan and scan targets on the placed design, its bad inputs and the floorplan stage's"
 	@echo "make bench       design, bench, coverage and mutant checks of the sign-off command"
 	@echo "make early       constraints and taps on the placed design"
 	@echo "make equivalence  equivalence of the synthesized netlist with the RTL"
@@ -256,6 +256,9 @@ $(VIEWS_DIR)/lathe_ras.odb: $(PNR_DIR)/6_final.odb
 # ==================================================================
 
 FPCHECK_CASES := $(sort $(wildcard tests/cases/fpcheck_*.tcl))
+# Bad inputs of the floorplan stage's utilization check, each sourced after
+# the stage's settings and procedures
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.tcl))
 
 FPCHECK_INPUT := $(PNR_DIR)/2_place.odb
 FPCHECK_RUN   := openroad -no_init -exit
@@ -278,6 +281,15 @@ fpcheck: $(FPCHECK_INPUT)
 	        echo "fpcheck: bad input $$case was not caught"; exit 1; \
 	    else \
 	        echo "fpcheck: bad input $$case caught"; \
+	    fi; \
+	done
+	@for case in $(FLOORPLAN_CASES); do \
+	    log=$(PNR_DIR)/$$(basename $$case .tcl).log; \
+	    echo "source flow/settings.tcl; source flow/lib/common.tcl; source $$case" | tclsh > $$log 2>&1; \
+	    if grep -q '^ERROR: the frozen outline' $$log; then \
+	        echo "floorplan stage: bad input $$case caught"; \
+	    else \
+	        echo "floorplan stage: bad input $$case was not caught"; cat $$log; exit 1; \
 	    fi; \
 	done
 

@@ -105,20 +105,13 @@ set sites       [expr {int(round($core_area / $core_height / $site_width))}]
 puts [format "outline derived at %.0f %%: %d rows of %d sites" [expr {100 * $target_utilization}] $rows $sites]
 
 # The outline frozen with the RTL stands while a later change keeps the
-# starting utilization within its band, or where signoff/misses lists the
-# figure, because the released outline, pins and die must stay.
+# starting utilization within its band; outside it the stage stops, as the
+# released outline, pins and die must stay.
 set rows        $frozen_rows
 set sites       $frozen_sites
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$sites * $site_width}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {abs($utilization - 100.0 * $target_utilization) > $utilization_band} {
-  set figure [format %.1f $utilization]
-  if {[listed_miss utilization $figure] eq ""} {
-    fail "the frozen outline of $rows rows of $sites sites gives $figure % utilization: derive the outline again"
-  }
-  puts "listed miss: the frozen outline of $rows rows of $sites sites gives $figure % utilization"
-}
+set utilization [check_frozen_utilization $cell_area $macro_area]
 if {$core_height + 1e-6 < $min_core_height} {
   fail [format "the frozen core height %.2f um is under the lane's edge stack of %.2f um" $core_height $min_core_height]
 }

@@ -135,12 +135,7 @@ set floorplan_core [$floorplan_block getCoreArea]
 set core_area [expr {[microns [$floorplan_core dx]] * [microns [$floorplan_core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
 if {abs($utilization - $utilization_target) > $utilization_band} {
-  set figure [format %.1f $utilization]
-  if {[listed_miss utilization $figure] eq ""} {
-    miss [format "starting utilization %s %%, target %.0f +- %.0f" $figure $utilization_target $utilization_band]
-  } else {
-    puts [format "listed miss: starting utilization %s %%, target %.0f +- %.0f (signoff/misses)" $figure $utilization_target $utilization_band]
-  }
+  miss [format "starting utilization %.1f %%, target %.0f +- %.0f" $utilization $utilization_target $utilization_band]
 } else {
   pass [format "starting utilization %.1f %%" $utilization]
 }

@@ -34,31 +34,12 @@ class CannotRun(Exception):
 
 
 class Result:
-    def __init__(self, name, passed, figure, limit, source, listed=""):
+    def __init__(self, name, passed, figure, limit, source):
         self.name = name
         self.passed = passed
         self.figure = figure
         self.limit = limit
         self.source = source
-        self.listed = listed
-
-
-MISSES = ROOT / "signoff/misses"
-
-
-def listed_miss(check, figure):
-    """Reason of a miss listed in signoff/misses for this release at exactly
-    this figure, or ''."""
-    release = os.environ.get("RELEASE", "1.0")
-    for line in read_text(MISSES).splitlines():
-        if not line.strip() or line.lstrip().startswith("#"):
-            continue
-        fields = line.split(None, 3)
-        if len(fields) != 4:
-            raise CannotRun(f"{shown(MISSES)}: line not understood: {line}")
-        if fields[0] == check and fields[1] == release and fields[2] == figure:
-            return fields[3]
-    return ""
 
 
 def shown(path):
@@ -104,8 +85,7 @@ def check_utilization(outline):
 
     passed = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_BAND
     return Result("utilization", passed, f"{utilization:.1f} %",
-                  f"{UTILIZATION_TARGET:.0f} +- {UTILIZATION_BAND:.0f} %", outline,
-                  listed=listed_miss("utilization", f"{utilization:.1f}"))
+                  f"{UTILIZATION_TARGET:.0f} +- {UTILIZATION_BAND:.0f} %", outline)
 
 
 # ==============================================================================
@@ -249,7 +229,6 @@ def run_checks(checks, inputs):
     }
     status = 0
     passed = 0
-    listed = 0
     print(f"{'target':<12} {'verdict':<8} {'figure':<32} {'limit':<22} source")
     for name in checks:
         try:
@@ -258,18 +237,14 @@ def run_checks(checks, inputs):
             print(f"{name:<12} {'ERROR':<8} cannot run: {error}")
             status = 2
             continue
-        verdict = "pass" if result.passed else "MISS" if result.listed else "FAIL"
+        verdict = "pass" if result.passed else "FAIL"
         print(f"{name:<12} {verdict:<8} {result.figure:<32} {result.limit:<22} "
               f"{shown(result.source)}")
         if result.passed:
             passed += 1
-        elif result.listed:
-            print(f"{'':<12} listed in {shown(MISSES)}: {result.listed}")
-            listed += 1
         elif status == 0:
             status = 1
-    print(f"targets: {passed} passed, {listed} listed misses, "
-          f"{len(checks) - passed - listed} failed")
+    print(f"targets: {passed} passed, {len(checks) - passed} failed")
     return status
 
 

@@ -7,25 +7,18 @@ proc fail {message} {
   exit 1
 }
 
-# Reason of a miss listed in signoff/misses for this release at exactly
-# this figure, or an empty string
-proc listed_miss {check figure} {
-  set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
-  set handle [open signoff/misses]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  foreach line $lines {
-    if {[regexp {^\s*(#|$)} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(.+)$} $line -> name listed_release listed reason]} {
-      fail "signoff/misses: line not understood: $line"
-    }
-    if {$name eq $check && $listed_release eq $release && $listed eq $figure} {
-      return $reason
-    }
+# Starting utilization, in percent, of cells and macros of the given areas
+# (um2) on the frozen outline; stops the stage outside the band around the
+# target utilization. Settings give the outline, target and band.
+proc check_frozen_utilization {cell_area macro_area} {
+  global frozen_rows frozen_sites row_height site_width target_utilization utilization_band
+  set core_area   [expr {$frozen_rows * $row_height * $frozen_sites * $site_width}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  if {abs($utilization - 100.0 * $target_utilization) > $utilization_band} {
+    fail [format "the frozen outline of %d rows of %d sites gives %.2f %% utilization, more than %.0f point from %.0f %%" \
+      $frozen_rows $frozen_sites $utilization $utilization_band [expr {100 * $target_utilization}]]
   }
-  return ""
+  return $utilization
 }
 
 proc current_block {} {
