@@ -64,6 +64,7 @@ help:
 	@echo "make finish      fill, final database, netlist and GDS, $(PNR_DIR)/6_final.*"
 	@echo "make views       hand-off views in build/views: database, GDS, LEF, Liberty, SPEF, SDC, netlist, pins, lane report, MANIFEST"
 	@echo "make lane-report-final  per-lane report on the extracted final layout, build/views/lane_report.rpt"
+	@echo "make crossing-report  bound and hold relation of the lanes' crossing pins on the final layout, both modes"
 	@echo "make fpcheck     floorplan and scan targets on the placed design, its bad inputs and the floorplan stage's"
 	@echo "make bench       design, bench, coverage and mutant checks of the sign-off command"
 	@echo "make early       constraints and taps on the placed design"
@@ -334,6 +335,30 @@ lane-report-final: $(VIEWS_DIR)/lane_report.rpt
 	    fi; \
 	done
 
+# Each lane's crossing set on the final layout at SS, in both modes: every
+# pin bounded by the 800 ps path delay and without a hold check
+CROSSING_CASES := $(sort $(wildcard tests/cases/crossing_report_*.tcl))
+CROSSING_DIR   := $(VIEWS_LOGS)/crossing_report
+CROSSING_RUN   := CROSSING_REPORT_DB=$(PNR_DIR)/6_final.odb CROSSING_REPORT_SPEF=$(VIEWS_DIR)/lathe_ras.spef $(PNR)
+
+.PHONY: crossing-report
+crossing-report: $(PNR_DIR)/6_final.odb $(VIEWS_DIR)/lathe_ras.spef
+	mkdir -p $(CROSSING_DIR)
+	CROSSING_REPORT_FILE=$(VIEWS_DIR)/crossing_report.rpt $(CROSSING_RUN) scripts/crossing_report.tcl \
+	    > $(CROSSING_DIR)/crossing_report.log 2>&1 || { tail -30 $(CROSSING_DIR)/crossing_report.log; exit 1; }
+	tail -1 $(CROSSING_DIR)/crossing_report.log
+	@for case in $(CROSSING_CASES); do \
+	    log=$(CROSSING_DIR)/$$(basename $$case .tcl).log; \
+	    if CROSSING_REPORT_CASE=$$case CROSSING_REPORT_FILE=$(CROSSING_DIR)/$$(basename $$case .tcl).rpt \
+	        $(CROSSING_RUN) scripts/crossing_report.tcl > $$log 2>&1; then \
+	        echo "crossing-report: bad input $$case was not caught"; exit 1; \
+	    elif grep -q '^crossing report: .* modes have a crossing' $$log; then \
+	        echo "crossing-report: bad input $$case caught"; \
+	    else \
+	        echo "crossing-report: bad input $$case stopped the report without a verdict"; tail -5 $$log; exit 1; \
+	    fi; \
+	done
+
 .PHONY: reset-x
 ifeq ($(RELEASE),1.1)
 reset-x: $(ECO_SRC)/.patched
@@ -409,7 +434,7 @@ early: $(PNR_DIR)/2_place.def
 # The project's own scripts run after the command, and either one's
 # failure fails the target. Each release is also held to its recorded
 # layout.
-OWN_CHECKS := fpcheck targets reset-x scan-flush lane-report-final views release-equal
+OWN_CHECKS := fpcheck targets reset-x scan-flush lane-report-final crossing-report views release-equal
 
 # The rebuilt layout against the recorded one: the database, DEF and
 # netlist by SHA-256, the GDS by a digest that leaves out the stream's dates
