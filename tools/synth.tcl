@@ -29,7 +29,7 @@ read_lef     $::env(SYNTH_LEFS)
 # drive only the flop's D pin, and take the starting utilization of 1.0
 # from 57.5% to 55.6% and of 1.1 from 58.0% to 56.1% on the frozen
 # outline, with the same register count. Every other xp cell is still
-# left out: with all of them (run A2) the standard cells fell to 54.5%,
+# left out: with all of them (run U2) the standard cells fell to 54.5%,
 # below the 55% at which the outline's band ends, and weak cells drove
 # fan-outs of up to 13 pins at -557 ps by the estimate.
 set flop_vt [lindex $::env(SYNTH_VT) 0]
