@@ -5,7 +5,7 @@
 # The floorplan check must fail: unplaced scan flops are added to the
 # floorplan until its standard cells and macros take 57.5% of the core,
 # the starting utilization of release 1.0 on the frozen outline before the
-# synthesis change of run A4.
+# synthesis change of run U4.
 set fill_block  [$floorplan_chip getBlock]
 set fill_master [$floorplan_db findMaster SDFHx1_ASAP7_75t_L]
 set fill_area   [expr {[microns [$fill_master getWidth]] * [microns [$fill_master getHeight]]}]
