@@ -390,7 +390,7 @@ image: $(PNR_DIR)/2_place.odb
 	convert $(PNR_DIR)/2_place.png -resize 760x -colors 128 PNG8:doc/images/layout_place.png
 
 # The README's picture of the routed layout, cells shaded by unit
-PICTURE_RUN   := L2
+PICTURE_RUN   := L5
 PICTURE_CASES := $(sort $(wildcard tests/cases/layout_picture_*.def))
 
 .PHONY: picture
