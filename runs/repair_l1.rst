@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ===========================================================
-Runs L1 to L4: the read-lane repair laid out in 1.0 and 1.1
+Runs L1 to L5: the read-lane repair laid out in 1.0 and 1.1
 ===========================================================
 
 The read lanes were repaired in two places (specification, sections 2.2
@@ -13,8 +13,9 @@ instead of 32. Both releases carry the repair, so both were laid out again.
 Run L1 tried the first form of the repair (commit 470e77f) in 1.0 and the
 1.1 ECO stage on that layout, and then a full layout of 1.1. Run L2 built
 both releases of the final form (commit d8e5c10) from a clean clone by
-``make finish`` and ``make finish RELEASE=1.1``. Figures are the flow's
-own unless marked, at 4 threads.
+``make finish`` and ``make finish RELEASE=1.1``; runs L3 and L4 mended
+1.1, and run L5 built both again on the netlists of synthesis U4 (section
+5). Figures are the flow's own unless marked, at 4 threads.
 
 1 Release 1.0 on its frozen outline
 ===================================
@@ -120,7 +121,40 @@ router violations               0               0               0
 The sign-off command's figures of both layouts are those of release run
 V4 (runs/release_v4.rst).
 
-5 Not checked
+5 Run L5: both releases on the netlists of synthesis U4
+======================================================
+
+The locked constraints now hold each lane's reset-release synchronizer in
+its crossing set, and synthesis maps the registers' hold multiplexers to
+OAI22xp5 and AOI22xp5 (run U4, runs/utilization_u1.rst), which brings both
+releases back into the band of starting utilization on the frozen outline.
+Both netlists changed, so run L5 laid both releases out again in full by
+the same stages (commit 3e91c4d), at 4 threads each, side by side. A clean
+clone of the same commit, with an empty build folder and only PATH and an
+empty HOME, gave layouts equal by digest to those of the working tree; they
+are recorded in ``runs/layout_1v0.sha256`` and ``runs/layout_1v1.sha256``.
+
+================================  ==============  ==============
+Figure                            1.0, L5         1.1, L5
+================================  ==============  ==============
+synthesized cells, flops          64,653, 15,638  65,641, 15,843
+starting utilization              55.6%           56.1%
+placed DEF components             86,194          85,391
+hold buffers, clock-tree stage    5,219           4,977
+hold buffers, hold ECO stage      590             2,262
+setup at SS, after the hold ECO   +70.7 ps        +46.1 ps
+hold at FF, after the hold ECO    +14.1 ps        +12.1 ps
+shift hold at FF, after it        +15.6 ps        +8.3 ps
+router violations                 0               0
+antenna violations                0               0
+layout, wall clock                12.9 min        12.4 min
+================================  ==============  ==============
+
+The hold buffers are the counts that the repair prints (RSZ-0032). The
+sign-off command's figures of both layouts are those of release run V5
+(runs/release_v5.rst).
+
+6 Not checked
 =============
 
 * L1's ECO trials were judged at global route and at the repair stage's
