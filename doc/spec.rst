@@ -583,11 +583,9 @@ the die area to at most 35,200 um2. The floorplan stage takes the frozen
 rows and sites as settings. It still derives the outline from the current
 netlist for its log. Where the frozen outline leaves the starting
 utilization more than one point from 56%, the stage stops, because the
-outline must then be derived again. The exception is a figure that
-``signoff/misses`` lists for the release being built. The floorplan check
-and the targets check report such a figure as a miss and accept it only at
-exactly the listed value, to one decimal, so any change of the figure still
-fails. The table gives the derivation from the frozen netlist.
+outline must then be derived again; the floorplan check and the targets
+check fail such a figure too. The table gives the derivation from the
+frozen netlist.
 
 ==========================================================  =====================
 Item (frozen RTL, depth 16)                                 Figure
@@ -609,27 +607,20 @@ die aspect                                                  1.487 to 1
 The floorplan check accepts die aspects within 0.05 of 1.5.
 
 The changes after the freeze (section 12) and the error logs of release 1.1
-(section 13) add standard cells to the netlist that the outline was derived
-from, and both releases are laid out on the frozen outline. Their starting
-utilization is therefore outside the band of 56% +- 1 point, as the table
-gives for the current netlists.
+(section 13) add registers to the netlist that the outline was derived
+from, and both releases are laid out on the frozen outline, with the pins
+and pin order of 1.0. Synthesis maps the hold multiplexer in front of each
+register with an enable to OAI22xp5 or AOI22xp5 (0.087 um2), the only two
+of the smallest (xp) cells that it uses, which keeps both releases within
+the band. The table gives the current netlists.
 
 ===============================================  ========================  ========================
 Item                                             Release 1.0               Release 1.1
 ===============================================  ========================  ========================
-synthesized cells, of which flops                64,704, 15,638            65,716, 15,843
-standard cell area after scan replacement        10,553 um2                10,730 um2
-starting utilization on the frozen outline       57.5%                     58.0%
-outline derived again at 56%                     564 rows of 4,228 sites   567 rows of 4,244 sites
-die of that outline                              231.55 x 155.52 um        232.42 x 156.33 um
-die area of that outline                         36,011 um2                36,334 um2
+synthesized cells, of which flops                64,653, 15,638            65,641, 15,843
+standard cell area after scan replacement        9,926 um2                 10,070 um2
+starting utilization on the frozen outline       55.6%                     56.1%
 ===============================================  ========================  ========================
-
-An outline derived again would exceed the locked die area, and the frozen
-outline is the block's footprint in the processor's floorplan. Both
-releases therefore keep it, with the pins and pin order of 1.0, and
-``signoff/misses`` lists 57.5% for 1.0 and 58.0% for 1.1 as misses of the
-starting utilization target, with this reason.
 
 5.2 Lane edge stack and least core height
 -----------------------------------------
@@ -1137,8 +1128,8 @@ lines, and a read order entry that arrived while 33 waited was dropped. The
 read side of each lane's FIFO starts from the rclk side's synchronized
 reset release (section 3.2), and each order queue holds 64 entries (section
 2.2). The ``rclk_restart`` and ``order_backlog`` runs cover both. Synthesis
-then gives 64,704 cells, which start at 57.5% on the frozen outline, a
-listed miss (section 5.1).
+gives 64,653 cells, which start at 55.6% on the frozen outline (section
+5.1).
 
 13 Release 1.1
 ==============
@@ -1194,8 +1185,7 @@ floorplan to the final GDS. The floorplan stage takes the frozen rows and
 sites of section 5.1, and the ports are those of 1.0, so the pin placement
 gives the pins and pin order of 1.0. Placement, clock trees, repair and
 routing are built anew for the 1.1 netlist. On the frozen outline 1.1 starts
-at 58.0%, outside the band of section 5.1, and ``signoff/misses`` lists that
-figure for release 1.1.
+at 56.1%, within the band of section 5.1.
 
 The sign-off configuration ``signoff/lathe_ras_eco.toml`` includes the
 locked limits of 1.0. Its frozen table holds the ports, pins, pin order and
@@ -1210,8 +1200,8 @@ The ECO stage scripts, ``flow/7_eco_insert.tcl``, ``flow/7_eco_repair.tcl``
 and ``flow/eco/``, stay in the tree outside the build and CI. They inserted
 the 1.1 change into the routed 1.0 database, and commit 272e5d3 builds 1.1
 that way (``make finish RELEASE=1.1`` there). They add registers only and
-hold every 1.0 cell, and on the current 1.0 layout their insertion left
-setup at -262 ps at SS.
+hold every 1.0 cell, so they cannot take a change of existing registers
+such as the read-lane repair.
 
 14 Release 2.0 area plan
 ========================
