@@ -27,7 +27,7 @@ lathe_ras_eco,exceptions,20
 lathe_ras_eco,hold_slack_ns,0.008557
 lathe_ras_eco,max_delays_ns,13.8
 lathe_ras_eco,period_ns,1
-lathe_ras_eco,power_mw,138.322
+lathe_ras_eco,power_mw,137.471
 lathe_ras_eco,read_cycles_per_line,1
 lathe_ras_eco,setup_slack_ns,0.057591
 lathe_ras_eco,synth_cells,65626
