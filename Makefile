@@ -462,6 +462,13 @@ signoff:
 	$(MAKE) signoff-release RELEASE=1.1 || status=1; \
 	exit $$status
 
+# Cores that the sign-off command hands out. Each testbench compile takes
+# four, and one whole run starts the next only once a core is free, so at 6
+# two compiles run at a time; the 1.1 run of V5 took 30, with the six
+# compiles of the bench, coverage, mutants, both netlists and the workload
+# side by side.
+SIGNOFF_JOBS ?= 6
+
 ifeq ($(RELEASE),1.1)
 .PHONY: frozen-start
 frozen-start:
@@ -472,7 +479,7 @@ endif
 
 signoff-release: $(PNR_DIR)/6_final.gds
 	status=0; \
-	signoff run $(CONFIG) -j 6 $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
