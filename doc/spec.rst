@@ -23,7 +23,7 @@ which carry the tightest timing. The planned size is the synthesized count
 at copy-window depth 16, 60,805 standard cells at the freeze, which is the
 accepted depth nearest the first estimate of about 50,000. Every accepted
 depth lies above that estimate because of the control logic (section 9).
-The changes after the freeze bring it to 64,689 (section 12).
+The changes after the freeze bring it to 64,653 (section 12).
 
 There are two lanes, one per subchannel of ten x4 devices. The lowest bit of
 the line address selects the lane, so consecutive lines alternate lanes. A
@@ -813,7 +813,7 @@ macro at the east end of the band, most of it along the M6 straps to the next
 M7 strap, 10.8 um away at a 21.6 um pitch. Run G1 compared grids by their
 drop on that layout, and the grid of section 7.1 was taken from it. Run F2
 measured the drop on its routed layout at the power of the workload run on
-the final netlist, at TT and as a share of 0.7 V. Run V4 gives the drop of
+the final netlist, at TT and as a share of 0.7 V. Run V5 gives the drop of
 the released layouts at SS.
 
 ====  ================  ====================================================  ======
@@ -821,13 +821,14 @@ Rail  Worst drop        Worst point                                           Ru
 ====  ================  ====================================================  ======
 VDD   9.02 mV (1.29%)   top rows of the north-east corner (217.3, 156.9 um)   F2
 VSS   11.1 mV (1.58%)   ``u_rd_lane_b/u_fifo_ram_4`` (206.8, 21.9 um)         F2
-VDD   9.52 mV (1.51%)   ``u_rd_lane_b/u_fifo_ram_2`` (170.6, 21.9 um)         V4
-VSS   12.0 mV (1.90%)   ``u_rd_lane_a/u_fifo_ram_4`` (103.1, 21.9 um)         V4
+VDD   9.50 mV (1.51%)   ``u_rd_lane_b/u_fifo_ram_2`` (170.6, 21.9 um)         V5
+VSS   11.96 mV (1.90%)  ``u_rd_lane_a/u_fifo_ram_4`` (103.1, 21.9 um)         V5
 ====  ================  ====================================================  ======
 
-Run V4's rows are release 1.0's layout on the 1.5 to 1 outline, at 137.7 mW
-on the workload at SS. Release 1.1 draws 138.3 mW there, and its drop is
-9.51 mV (1.51%) on VDD and 11.95 mV (1.90%) on VSS.
+Run V5's rows are release 1.0's layout on the 1.5 to 1 outline, at 137.4 mW
+on the workload at SS. Release 1.1 draws 137.5 mW there, and its drop is
+10.17 mV (1.61%) on VDD, at a macro clock buffer (28.6, 10.5 um), and
+11.95 mV (1.90%) on VSS, at the same FIFO macro as 1.0.
 
 8 Budgets
 =========
