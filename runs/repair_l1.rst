@@ -122,7 +122,7 @@ The sign-off command's figures of both layouts are those of release run
 V4 (runs/release_v4.rst).
 
 5 Run L5: both releases on the netlists of synthesis U4
-======================================================
+=======================================================
 
 The locked constraints now hold each lane's reset-release synchronizer in
 its crossing set, and synthesis maps the registers' hold multiplexers to

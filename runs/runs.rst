@@ -79,6 +79,11 @@ V4      be86768  release      +54.7    0.0       +9.6     0         0      13,02
 V4-1v1  7e85992  record       +82.3    0.0       +23.3    0         n/a    13,230 um2   release_v4.rst
 Y1      61412bb  synthesis    n/a      n/a       n/a      n/a       n/a    n/a          probes_y1.rst
 V3      039f514  release      +45.7    0.0       +7.4     0         0      12,027 um2   release_v3.rst
+U4      3e91c4d  synthesis    -105.0   n/a       n/a      n/a       n/a    9,926 um2    utilization_u1.rst
+L5      3e91c4d  final        +70.7    0.0       +14.1    0         0      n/a          repair_l1.rst
+L5-1v1  3e91c4d  final        +46.1    0.0       +8.3     0         0      n/a          repair_l1.rst
+V5      ee68e97  release      +77.1    0.0       +11.7    0         0      12,704 um2   release_v5.rst
+V5-1v1  ee68e97  release      +57.6    0.0       +8.6     0         0      12,402 um2   release_v5.rst
 ======  =======  ===========  =======  ========  =======  ========  =====  ===========  ==============
 
 Cell area is the placed standard-cell area without macros (synthesis area
@@ -119,4 +124,10 @@ L2 built both releases of the repair's final form from a clean clone, L3
 slew repaired in the hold ECO stage. The
 hold of the L rows is the worst of both modes at FF, from the flow. V4 is the release run
 of 1.0 (be86768) and the record run of 1.1 (7e85992), with the sign-off
-command's figures; its 1.1 run had not ended at the stop.
+command's figures; its 1.1 run had not ended at the stop. U4 is the
+synthesis whose hold multiplexers take OAI22xp5 and AOI22xp5, the last of
+runs U0 to U4 on the starting utilization; its row gives 1.0's estimate and
+standard cells after scan replacement (1.1: -84.7 ps, 10,070 um2). L5 laid
+both releases out on the U4 netlists and the locked constraints, and V5 is
+the release run of both from clean clones of commit ee68e97, under the
+release bars, with the sign-off command's figures.
