@@ -17,17 +17,17 @@ AXI4-Lite east. "Lathe-RAS specification", section 5.1, gives the outline,
 and "Lathe-RAS interface" the ports and registers.
 
 Both releases are laid out on the outline, pins and pin order of release
-1.0. The routed 1.0 layout of release run V4 is signed off, with the
+1.0. The routed 1.0 layout of release run V5 is signed off, with the
 results below, and section 11.1 gives those of 1.1. The layout figures rest
 on the macros' typical-only views and are estimates (section 9).
 
 ===========================  =====================================  ===========
 Figure                       Result                                 Run
 ===========================  =====================================  ===========
-sign-off verdict             SIGNOFF PASS, release bars, 29 passed  V4
-setup slack, func, SS        +54.7 ps                               V4
-hold slack, func, FF         +10.9 ps                               V4
-hold slack, shift, FF        +9.6 ps (+29.9 ps at SS)               V4
+sign-off verdict             SIGNOFF PASS, release bars, 29 passed  V5
+setup slack, func, SS        +77.1 ps                               V5
+hold slack, func, FF         +11.7 ps                               V5
+hold slack, shift, FF        +18.2 ps (+40.5 ps at SS)              V5
 read latency, worst phase    12 clk_core cycles (limit 14)          RTL stages
 read throughput              2000 lines in 2000 cycles              RTL bench
 ===========================  =====================================  ===========
@@ -130,18 +130,19 @@ their arcs. The tree figures from the extracted layout are given below.
 =========================  ======  ======  ========  =====
 Figure                     Corner  Limit   Measured  Run
 =========================  ======  ======  ========  =====
-clk_core insertion delay   SS      350 ps  278.0 ps  V4
-clk_core skew              SS      80 ps   39.1 ps   V4
-clock-pin slew             TT      60 ps   46.8 ps   V4
+clk_core insertion delay   SS      350 ps  283.4 ps  V5
+clk_core skew              SS      80 ps   35.1 ps   V5
+clock-pin slew             TT      60 ps   51.5 ps   V5
 =========================  ======  ======  ========  =====
 
 The insertion and skew are taken over every clk_core sink: 14,600 register
 clock pins and the 15 macro clock pins (ten FIFO read clocks, four buffer
-macros and the count macro). The latest sink at SS is a FIFO macro's read
-clock. Clock gates are not sinks, and the divider's flop hangs on an early
-tap by design, at 67.0 ps at SS, and is left out. The figures at TT and FF,
-for clk_core and both rclk, met the same limits (run V4) and stand in
-``lane_report.rpt`` (runs/release_v4.rst).
+macros and the count macro). The latest sink at SS is a register of the
+host's write skid (``u_host/skid_wdata_q``). Clock gates are not sinks,
+and the divider's flop hangs on an early tap by design, at 65.3 ps at SS,
+and is left out. The figures at TT and FF, for clk_core and both rclk, met
+the same limits (run V5) and stand in ``lane_report.rpt``
+(runs/release_v5.rst).
 
 3.2 clk_cfg and phase_sync
 --------------------------
@@ -201,11 +202,11 @@ The per-lane report on the extracted layout gives the figures below.
 =================================  ======  ======  ========  ========  =====
 Figure                             Corner  Limit   Lane a    Lane b    Run
 =================================  ======  ======  ========  ========  =====
-rclk insertion to capture flops    SS      120 ps  117.5 ps  110.2 ps  V4
-skew among the capture flops       SS      50 ps   11.7 ps   11.0 ps   V4
-write-bit spread against wclk      SS      100 ps  53.8 ps   62.1 ps   V4
-write-bit spread against wclk      TT      100 ps  38.5 ps   44.9 ps   V4
-write-bit spread against wclk      FF      100 ps  30.2 ps   35.0 ps   V4
+rclk insertion to capture flops    SS      120 ps  116.4 ps  100.7 ps  V5
+skew among the capture flops       SS      50 ps   9.0 ps    8.9 ps    V5
+write-bit spread against wclk      SS      100 ps  47.5 ps   64.3 ps   V5
+write-bit spread against wclk      TT      100 ps  32.5 ps   43.2 ps   V5
+write-bit spread against wclk      FF      100 ps  26.4 ps   31.9 ps   V5
 =================================  ======  ======  ========  ========  =====
 
 4 Resets
@@ -295,7 +296,7 @@ Read bits change 150 to 450 ps after the rclk rising edge at the pins and
 are captured on the next rising edge. Write bits are valid from 200 ps
 before to 150 ps after the wclk rising edge. ``test_mode`` is constant in
 each mode and has no budget. The block meets its side of these budgets at SS
-and FF within the slacks of section 1 (run V4). The slacks of the
+and FF within the slacks of section 1 (run V5). The slacks of the
 port paths alone are not in the run records, and the models give them.
 
 5.2 Drivers and loads
@@ -365,12 +366,12 @@ share of 12.6 mV that remains.
 ====  =================  ====================================  =================  =====
 Rail  Block drop         Worst point                           Left for the top   Run
 ====  =================  ====================================  =================  =====
-VDD   9.52 mV (1.51%)    ``u_rd_lane_b/u_fifo_ram_2``          3.08 mV (0.49%)    V4
-VSS   12.0 mV (1.90%)    ``u_rd_lane_a/u_fifo_ram_4``          0.64 mV (0.10%)    V4
+VDD   9.50 mV (1.51%)    ``u_rd_lane_b/u_fifo_ram_2``          3.10 mV (0.49%)    V5
+VSS   11.96 mV (1.90%)   ``u_rd_lane_a/u_fifo_ram_4``          0.64 mV (0.10%)    V5
 ====  =================  ====================================  =================  =====
 
-The power behind these figures is 137.7 mW on the workload at SS (run
-V4), about 219 mA per instance at 0.63 V. The macros' share
+The power behind these figures is 137.4 mW on the workload at SS (run
+V5), about 218 mA per instance at 0.63 V. The macros' share
 adds the requirement's 4 mW per 64x256, 2 mW per 64x64 and 1 mW for the
 256x32 to their typical power, so the power and the drop are estimates.
 
@@ -443,7 +444,7 @@ chain inverts at every stage, and the patterns must allow for it.
 
 In functional operation ``test_mode`` is tied low, and ``scan_en`` is held
 low and changes only while the clocks are stopped. The scan shift
-simulation passed all 20 chains of the final netlist in run V4.
+simulation passed all 20 chains of the final netlist in run V5.
 
 9 Estimates
 ===========
@@ -452,26 +453,26 @@ The macros have typical timing views only. Sign-off derates their delays by
 10%, and a figure that rests on them is an estimate. That covers the timing,
 power and drop figures of this document, and these most directly:
 
-* the worst setup path of the block, which starts at a write buffer macro
-  output (``u_wbuf_b/u_ram/u_macro``, run V4), and the arcs of the timing
-  models that pass a macro,
+* the setup paths that start at a write buffer macro's output, within
+  3.2 ps of the worst path in 1.0 (``u_wbuf_a/u_ram/u_macro``, +80.3 ps
+  against +77.1 ps from the mesh write data port, run V5) and the worst
+  path of 1.1, and the arcs of the timing models that pass a macro,
 * the power and static drop of section 6, most of which the macros draw.
 
 10 Open items
 =============
 
-The block is signed off in release run V4. The items below remain open.
+The block is signed off in release run V5. The items below remain open.
 
 * One mutant in the fullest-entry search survives (29 of 30 and 20 of 20
   caught with the rewritten count_drain run). The drain order is seen at
   the ports only through the timing of the count hold.
-* Hold is +9.6 ps at FF in shift mode (+10.9 ps in functional mode), on
-  the mesh input ports.
-* rclk_a reaches lane a's capture flops 117.5 ps after the pin at SS,
-  2.5 ps inside its 120 ps target.
+* Hold is +11.7 ps at FF in functional mode (+18.2 ps in shift mode).
+* rclk_a reaches lane a's capture flops 116.4 ps after the pin at SS,
+  3.6 ps inside its 120 ps target.
 * The static drop of VSS at SS leaves 0.64 mV of 12.6 mV to the
   processor's grid (section 6.2).
-* DRC ran on the windows that the command samples, 74 of 368 in run V4,
+* DRC ran on the windows that the command samples, 74 of 368 in run V5,
   with no marker.
 
 11 Release 1.1
@@ -513,24 +514,31 @@ write of 1 to a log bit acts. Only ``rst_n`` clears the logs, and
 --------------------------
 
 The layout figures of both releases are given below, from the sign-off
-command for slack, slew, drop and power, and from the per-lane report for
-the clock trees, over every clk_core sink.
+command for slack, drop and power, and from the per-lane report for the
+clock trees, over every clk_core sink, and the clock-pin slew.
 
 ================================  ========================  ========================
 Figure                            1.0                       1.1
 ================================  ========================  ========================
-setup, worst mode and corner      +54.7 ps, func, SS        +82.3 ps, func, SS
-hold, worst mode and corner       +9.6 ps, shift, FF        +23.3 ps, func, FF
-clock pin slew at TT              45.2 ps                   52.0 ps (per-lane)
-clk_core insertion at SS          278.0 ps                  283.6 ps
-clk_core skew at SS               39.1 ps                   35.7 ps
-rclk_a insertion at SS            117.5 ps                  111.9 ps
-static drop at SS, VDD / VSS      1.51% / 1.90%             1.51% / 1.90%
-power on the workload at SS       137.7 mW                  138.3 mW
-starting utilization              57.5%                     58.0%
+sign-off verdict, release bars    PASS, 29 passed           PASS, 30 passed
+setup, worst mode and corner      +77.1 ps, func, SS        +57.6 ps, func, SS
+hold, worst mode and corner       +11.7 ps, func, FF        +8.6 ps, shift, FF
+clock pin slew at TT (per-lane)   51.5 ps                   58.1 ps
+clk_core insertion at SS          283.4 ps                  288.2 ps
+clk_core skew at SS               35.1 ps                   38.4 ps
+rclk_a insertion at SS            116.4 ps                  112.5 ps
+static drop at SS, VDD / VSS      1.51% / 1.90%             1.61% / 1.90%
+power on the workload at SS       137.4 mW                  137.5 mW
+starting utilization              55.6%                     56.1%
 ================================  ========================  ========================
 
-The starting utilization of both releases lies above the band of 56% +- 1
-point on the frozen outline and is a listed miss ("Lathe-RAS
-specification", section 5.1). The figures are those of release run V4,
-whose sign-off run of 1.1, made with ``--record``, had passed every check that had ended at the session's stop (the README gives which).
+Both releases start within the band of 56% +- 1 point on the frozen
+outline ("Lathe-RAS specification", section 5.1). The figures are those of
+release run V5, which signed off each release from a clean checkout under
+the release bars. The worst VDD point of 1.1 is a macro clock buffer in
+the south-west corner (28.6, 10.5 um), 10.17 mV; its VSS point is that of
+1.0, and it leaves 0.65 mV of 12.6 mV to the processor's grid. The 1.1
+clock-pin slew at TT is 55.9 ps by the sign-off command and 58.1 ps by the
+per-lane report, inside its 60 ps limit. In 1.1 the mutant that holds the
+configuration reset off the log's clear toggle (``ras_csr``) survives the
+bench, and a test for it is not written.
