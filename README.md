@@ -103,7 +103,9 @@ Its sign-off configuration is `signoff/lathe_ras_eco.toml`, with the locked
 limits and a frozen table that holds its ports, pins, pin order and outline
 to the 1.0 layout. Run V5 built it from a clean checkout of commit ee68e97,
 its layout equal to run L5's by digest, with `SIGNOFF PASS lathe_ras_eco: 30 passed` under the release
-bars, and every own check passing.
+bars, and every own check passing. The command ran on 1.1 with
+`SIGNOFF_JOBS` of 30 (runs/release_v5.rst), since at 6 it compiles two of
+the six testbenches at a time.
 
 `signoff/pending` holds no row of either release.
 
@@ -161,7 +163,7 @@ checks them, and lists them in `build/views/MANIFEST` with each file's
 size, SHA-256 and content. Each view is written in a layout tool session of
 its own. The per-lane report comes from `make lane-report-final`, on which
 `make views` depends. `make views RELEASE=1.1` builds the same files from
-the 1.1 layout into `build/eco/views`, as run V4 did. Integration is
+the 1.1 layout into `build/eco/views`, as run V5 did. Integration is
 described in doc/integration.rst.
 
 | File | Content |
