@@ -103,8 +103,8 @@ Its sign-off configuration is `signoff/lathe_ras_eco.toml`, with the locked
 limits and a frozen table that holds its ports, pins, pin order and outline
 to the 1.0 layout. Run V5 built it from a clean checkout of commit ee68e97,
 its layout equal to run L5's by digest, with `SIGNOFF PASS lathe_ras_eco: 30 passed` under the release
-bars, and every own check passing. The command ran on 1.1 with
-`SIGNOFF_JOBS` of 30 (runs/release_v5.rst), since at 6 it compiles two of
+bars, and every own check passing. The command ran on 1.1 with `-j 30`
+(`SIGNOFF_JOBS=30` now; runs/release_v5.rst), since at 6 it compiles two of
 the six testbenches at a time.
 
 `signoff/pending` holds no row of either release.
